@@ -1,0 +1,75 @@
+# acrux_rsb: the top of the retransmit scoreboard, eight rsb_slice blocks on a centre spine
+kind = "block"
+kit = "asap7"
+cells = 32000                  # twice the planned 16,000 cells of the top's own logic
+
+[limits]
+ir_drop_pct = 2.1              # the top's share of 3% per rail at 1.25 times the power virus (2.4% at 1x), the slice has 0.3
+
+[routing]
+top_layer = "M7"
+
+[timing]
+max_delay_ns = 1.25            # crossings between hclk and core_clk, and the asynchronous reset inputs
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.037]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.037]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.037]
+
+[[timing.port]]
+name = ["nack*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["wupd*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["fetch*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_nack_gfps"     # accepted NACK rate of the sustained workload, from its FIGURE nack_gfps line
+min = 2.38
