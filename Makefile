@@ -2,7 +2,7 @@
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all lint bench model signoff clean
+.PHONY: all lint bench model signoff clean ci ci-bench-slice ci-bench-top
 
 all: bench
 
@@ -11,6 +11,18 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/rsb_slice.mk
 -include flow/acrux_rsb.mk
+
+# continuous integration
+CI_STEPS = ci-bench-slice ci-bench-top
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+ci-bench-slice:
+	signoff run signoff/rsb_slice.toml --only lock,design,bench --out $(BUILD)/ci/rsb_slice.bench
+
+ci-bench-top:
+	signoff run signoff/acrux_rsb.toml --only lock,design,bench --out $(BUILD)/ci/acrux_rsb.bench
 
 clean:
 	rm -rf $(BUILD)/*
