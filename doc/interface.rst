@@ -356,8 +356,8 @@ The access inserts wait states while the handshake runs. With the core domain
 running, a core register access completes after at most 16 wait states,
 including the wait for the return to zero of the handshake before it. The bound
 allows three cycles of the receiving clock for each synchronizer and one cycle
-on each side for the request, the acknowledge and the response,
-both for the access itself and for the return to zero of a handshake before it.
+on each side for the request, the acknowledge and the response, both for the
+access and for the handshake before it.
 
 A write has taken effect in the core domain when its data phase completes, so a
 later read returns the new value. A new weight reaches every slice a few cycles
@@ -396,9 +396,10 @@ free, and a testbench must accept either outcome.
      - Order free. The earlier one is normally applied first, but a lane FIFO
        held behind another slice can delay it.
    * - Two NACKs of one PSN in window with its bit clear
-     - Exactly one is queued and the other is a duplicate. Accepted in one
-       cycle, the lower lane's NACK is queued and the node has its class.
-       Otherwise which one is queued, and so the node's class, is free.
+     - Exactly one is queued and the other is a duplicate. On one lane the
+       earlier NACK is queued. Accepted in one cycle, the lower lane's NACK is
+       queued and the node has its class. Otherwise which one is queued, and
+       so the node's class, is free.
    * - Two window updates of one connection
      - Applied in acceptance order, across both lanes. In one cycle lane 0
        comes first.
