@@ -1,0 +1,639 @@
+Acrux-RSB design specification
+==============================
+
+Acrux-RSB is the retransmit scoreboard of the transport NIC's sender, built in
+ASAP7 for an 800 MHz core clock at SS, 0.63 V and 100 C. It is hardened in two
+levels. The slice (``rsb_slice``) owns 256 connections and is hardened once and
+placed eight times. The top (``acrux_rsb``) holds the slices on a centre spine
+with the steering, the fetch merge and the register block. The behaviour seen at
+the ports and registers is given in the Acrux-RSB interface specification, and
+this document does not repeat its rules.
+
+The block is about 24,000 cells per slice and 16,000 at the top, so 40,000
+unique and about 208,000 placed, with 96 SRAM macros of 128 x 64 bits, twelve
+per slice.
+
+============================== ==========================================================
+item                           name
+============================== ==========================================================
+levels                         ``rsb_slice``, ``acrux_rsb``
+slice instances                ``u_slice0`` to ``u_slice7``
+clocks                         ``core_clk`` (1.25 ns), ``hclk`` (2.5 ns), both 10 ns in shift
+resets                         ``core_rst_n`` and ``hresetn`` at the top, ``rst_n`` at the slice
+modes                          ``func``, ``shift``
+sizing parameter               ``QUEUES`` in ``rsb_pkg``, 16, allowed 8, 16 or 32
+SRAM wrapper                   ``rsb_sram_128x64`` around the kit macro ``fakeregfile_128x64``
+clock gate and synchronizer    ``rsb_clock_gate`` (ICG with test enable), ``rsb_sync`` (two flops)
+============================== ==========================================================
+
+
+Slice
+-----
+
+A slice keeps, for each of its connections, a 64-bit state word (``una``,
+``nxt``, open flag) in two state macros and a 256-bit bitmap in eight bank
+macros. It queues NACKs in ``QUEUES`` linked-list queues held in two entry
+macros, and a weighted scheduler dequeues them towards the fetch ports. NACKs and
+window updates share one pipeline that takes one operation per cycle, and the
+dequeue pipeline issues one fetch per cycle.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port is flop to pin on both sides. Outputs are driven by flops and
+inputs are captured by flops before any logic, so each side of the boundary
+gets half the period. The connection's slice bits are stripped by the top, and
+the words below carry only the local index ``local = conn[10:3]``.
+
+=============== ========= ============= =======================================================
+port            direction width         meaning
+=============== ========= ============= =======================================================
+core_clk        input     1             clock, gated inside by the root clock gate
+rst_n           input     1             synchronous reset from the top's synchronized core reset
+nack_valid      input     1             NACK offered
+nack_ready      output    1             NACK taken, low while nodes run short or initializing
+nack_data       input     41            [7:0] local, [31:8] psn, [34:32] reason, [36:35] urgency,
+                                        [40:37] path
+wupd_valid      input     1             window update offered
+wupd_ready      output    1             window update taken
+wupd_data       input     34            [7:0] local, [9:8] op, [33:10] value
+fetch_valid     output    1             fetch offered
+fetch_ready     input     1             fetch taken by the top's landing buffer
+fetch_data      output    32+CLASS_BITS [7:0] local, [31:8] psn, class above
+cfg_valid       input     1             weight write
+cfg_addr        input     5             class
+cfg_data        input     8             weight
+evt_duplicate   output    1             one-cycle pulse per duplicate
+evt_outside     output    1             one-cycle pulse per NACK outside the window
+evt_discard     output    1             one-cycle pulse per discarded node
+wake            input     1             opens the root clock gate
+init_done       output    1             initialization finished
+scan_en         input     1             scan shift enable
+test_mode       input     1             test mode, holds the root gate open
+scan_in         input     8             chain inputs
+scan_out        output    8             chain outputs
+=============== ========= ============= =======================================================
+
+NACK and window pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The operations are NACK, OPEN, SENT, ACK and CLOSE. At S0 a window update goes
+first when both wait, except that a NACK that has waited two cycles goes first,
+so neither lane starves.
+
+===== ==========================================================================================
+stage work
+===== ==========================================================================================
+S0    input flops, decode of local index, PSN, class and operation, node reserved for a NACK
+S1    read of the state word (macro ``local[0]``, row ``local[7:1]``) and of the bitmap word
+      (bank ``{psn[7:6], local[0]}``, row ``local[7:1]``)
+S2    forwarding of last cycle's state and bitmap writes, window check, merge of the NACK bit,
+      duplicate test, write of the bitmap word and of the state word
+S3    enqueue, one entry macro write into the tail node of the class queue
+S4    node visible, queue counter counts it, eligible for dequeue
+===== ==========================================================================================
+
+SENT and CLOSE are masked state writes. OPEN writes the state, clears the
+connection's four bitmap words (banks ``{w, local[0]}`` for ``w`` from 0 to 3,
+one row, one cycle) and marks the connection's nodes stale. ACK reads the state,
+builds a clear mask from the old ``una`` to the new one, clears it in the four
+words and writes ``una``.
+
+The window check is built from three parallel 24-bit comparisons, ``psn >= una``,
+``psn < nxt`` and ``nxt >= una``. The PSN is in the window when all three hold,
+or when the window wraps (``nxt < una``) and one of the first two holds. The
+result gates the bitmap write in the same cycle. A check by subtraction and then
+comparison takes about 1,210 ps from the state macro's read data to the bitmap
+write enable, against about 1,160 ps available, and the parallel form takes about
+900 ps (estimates, since they rest on the SRAM's typical-only timing model).
+
+State forwarding is field by field, from the state write of the previous cycle
+into the operation now in S2.
+
+Bitmap and its loop
+~~~~~~~~~~~~~~~~~~~
+
+The bank index ``{psn[7:6], local[0]}`` puts the four words of a connection in
+four different banks, in one row. Only the words written in the previous cycle
+can be hit by a read, at most one NACK or window word set and one dequeue clear
+word, so the slice keeps two forward entries in the logic band and none per
+bank. Each entry holds the banks and row it wrote, the value and a write mask. A
+masked clear of an OPEN or ACK is forwarded in the same way, so no
+read-modify-write in flight can restore a bit that it cleared.
+
+The bitmap loop is the bank's read data, the forward mux selected by a
+registered address compare, the OR of the NACK bit, the AND of the inverted
+clear bit and the bank's write data pins, all in one cycle. It takes about 420 ps
+(estimate). The clear is applied after the set, so a duplicate that meets the
+clear of its own PSN leaves the bit clear.
+
+A dequeue clear is a read-modify-write through the same path. An operation in
+S2 holds its banks first. A clear that has already waited one cycle takes its
+bank, and the operation behind it waits in S1, so no clear waits more than one
+cycle and none is lost. The clear of a node that became stale after its check is
+dropped, because the OPEN has cleared the word already.
+
+Queues, nodes and stale flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``QUEUES`` singly linked queues share 256 nodes in two entry macros (node ``n``
+in macro ``n[7]``, row ``n[6:0]``). Each queue owns an empty tail node, so an
+enqueue is one write (payload and the pointer to a newly allocated node, written
+into the tail node) and a dequeue is one read of the head node. The usable
+capacity is ``256 - QUEUES`` nodes. A free list in flops supplies one node per
+enqueue and takes one back per dequeue.
+
+A node is reserved when S0 accepts a NACK and returned at S2 when the NACK is
+dropped, so no NACK reaches S3 without a node. ``nack_ready`` is a flop, and it
+is low while fewer than five unreserved nodes are free. Five covers the NACKs
+that S0 to S3 can still hold while their reservations settle, plus the one NACK
+that the registered ready can still admit. Window updates need no node.
+
+Each node keeps its connection's local index in flops, with a stale flag, from
+its reservation until its dequeue check. An OPEN compares its local index with
+every node in one cycle and sets the stale flag of every match, in the NACK
+pipeline, in the queues and in the dequeue pipeline alike. The flags are exact
+and need no bound on how long a node stays queued. They cost about 2,300 flops
+and 256 eight-bit comparators per slice, which the first synthesis measures.
+
+Dequeue pipeline and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===== ==========================================================================================
+stage work
+===== ==========================================================================================
+D0    pick, the entry macro samples the head address of the chosen queue
+D1    node data, node returned to the free list, head advanced
+D2    state read of the node's connection
+D3    check of stale flag, open flag and window, then fetch buffer and bitmap clear, or discard
+===== ==========================================================================================
+
+The pick is a weighted round robin over the non-empty queues with an 8-bit
+weight per class, and it reads only per-queue counters in flops. When one queue
+is picked in consecutive cycles, the head address comes from the entry macro's
+read data through a two-way mux. This is the slice's second one-cycle macro loop
+and takes about 840 ps (estimate). The D2 state read shares the state macros'
+read port with S1. S1 goes first, and a dequeue read that has waited one cycle
+goes before it. The slice picks only when its two-entry fetch buffer has room
+for everything that can still be in flight after the pick, so a discarded node
+and a fetched node cost the same.
+
+Events and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The event pulses come from flops that count in ``busy``, so no pulse stays high
+while the slice clock is stopped. ``busy`` is high while any stage holds an
+operation, any queue is non-empty, the fetch buffer is occupied, an event pulse
+is high or the slice is initializing.
+
+Initializing is the reset state of the slice's control. After ``rst_n`` rises,
+the slice writes zero into all 128 rows of the two state macros and the eight
+bitmap banks in parallel, with ``nack_ready`` and ``wupd_ready`` low, and then
+raises ``init_done``. The entry macros need no clearing, since no node is
+reachable until it is written.
+
+
+Top
+---
+
+The spine carries the top's logic from west to east along the data flow. Every
+signal along the spine goes flop to flop, and flow control on the spine is by
+credits, so no valid and ready handshake crosses it combinationally.
+
+==================== ============== ==================================================================
+unit                 place          function
+==================== ============== ==================================================================
+``rsb_ingress``      west end       lane FIFOs, shared window FIFO, slice decode, credit counters
+``rsb_slice_port``   beside each    slice NACK FIFO (three writes per cycle), slice window FIFO (two
+                     slice's pins   writes per cycle), credit return, wake flop, reset flop, counters
+``rsb_fetch_merge``  east end       landing buffer per slice with credits, round robin onto three
+                                    ports, output flops
+``rsb_regs``         spine centre   AHB-Lite slave on ``hclk``, register map, crossing
+==================== ============== ==================================================================
+
+Each NACK lane has a small FIFO at the pins, and the lane's ``ready`` is a flop
+driven by that FIFO's own occupancy. The steering takes NACKs from the lane
+FIFOs in lane order, at most three per cycle, and moves each one only with a
+credit of its slice's NACK FIFO. A NACK of one lane never passes a NACK of a
+lower lane accepted in the same cycle. Both window lanes write one shared window
+FIFO in order of acceptance, lane 0 first within a cycle, and the steering moves
+window updates out of it strictly in order, at most two per cycle, stopping at
+the first one without a credit. NACKs and window updates for a disabled slice
+are taken and dropped here.
+
+A registered lane ``ready`` cannot know where the next NACK goes. If it
+depended on the slice FIFOs, each slice would have to keep six entries free,
+and with eight entries the ready would fall in about a fifth of the cycles,
+about 1.85 G NACKs/s. The lane FIFOs remove that dependence. The depths are set
+by the credit loop, which is the spine crossing there and back plus the slice
+FIFO's read, and by the stall probability accepted for the sustained workload.
+The lane FIFO, slice FIFO and landing buffer depths, with the credit loop and
+stall probability they rest on, are given in the top design description.
+
+The fetch merge keeps a landing buffer per slice, with the slice's
+``fetch_ready`` from a flop on the buffer's credits. A work-conserving round
+robin moves up to three slices' fetches per cycle onto the three ports. A port
+keeps each slice's order, and a port held not ready does not stop the others.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Without contention a NACK moves through the block on these edges, edge 0 being
+its acceptance at the pin. The interface specification states the limits of 8
+cycles to eligibility and 13 to the fetch port.
+
+==== ================ ===================================================================
+edge unit             step
+==== ================ ===================================================================
+0    ingress          accepted at the lane pin
+1    ingress          steered into its slice's NACK FIFO with a credit
+2    slice port       ``nack_valid`` driven at the slice pin
+3    slice S0         input flops
+4    slice S1         state and bitmap reads
+5    slice S2         bitmap and state writes
+6    slice S3         enqueue
+7    slice S4         queue counter counts the node
+8    slice D0         pick
+9    slice D1         node data
+10   slice D2         state read
+11   slice D3         ``fetch_valid`` driven at the slice pin
+12   fetch merge      landing buffer
+13   fetch merge      fetch port output flop
+==== ================ ===================================================================
+
+The top may bypass its FIFOs when they are empty where timing allows, which makes
+the path shorter. A stall at S0 or S1 makes it longer, which the ordering margins
+of the interface specification allow for.
+
+
+Register block and crossing
+---------------------------
+
+Configuration (slice enables and weights) and the counters live in the core
+domain. The counters are in the slice ports, 16 bits each, fed by the slices'
+event pulses. A weight write is sent to every slice on the configuration bus, so
+all slices hold the same table. ID and STATUS live in the ``hclk`` domain.
+
+A core register access is a four-phase request and acknowledge handshake through
+``rsb_sync`` in each direction. The address, write data and read snapshot
+registers of the crossing have no reset and load only while the handshake is
+idle, so that a reset of either side can never change them under a request in
+flight. Only the request and acknowledge control is reset. The ``hclk`` side
+starts no request until the synchronized acknowledge is low. The core side
+serves a request only while the core domain is out of reset and every slice has
+raised ``init_done``, so that no weight write reaches a slice that is still in
+reset.
+
+
+Resets
+------
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. Only pure data registers go without.
+
+``core_rst_n`` is asynchronous. It is synchronized by ``rsb_sync`` on
+``core_clk``, and ``test_mode`` selects the raw pin in place of the
+synchronizer. Each slice port adds one flop stage before its slice's ``rst_n``,
+which keeps the reset fanout local.
+
+``hresetn`` is released on an ``hclk`` edge, as AHB-Lite requires, so the
+``hclk`` domain uses it directly as a timed input and ``ahb_hreadyout`` is high
+during it. Through a two-flop synchronizer, the port would answer the two address
+phases after the release with OKAY while the logic behind it was still in reset.
+The core domain takes its own copy of ``hresetn`` through ``rsb_sync``, which
+resets the core side of the crossing.
+
+The minimum length of each reset is 20 ns, 16 ``core_clk`` or 8 ``hclk``
+cycles. It must cover the longest of these:
+
+* the core reset synchronizer and the slice port's reset flop, four edges,
+* the pipelines, which clear in one edge of synchronous reset once the reset
+  reaches them,
+* for ``hresetn``, the core side's synchronized copy, which must reset the
+  acknowledge (four ``core_clk`` edges, 5 ns) before the ``hclk`` side leaves
+  reset, so that no stale acknowledge meets a new request,
+* the root clock gates, which ``wake`` opens no later than the slice's
+  ``rst_n`` falls.
+
+The longest of these is about seven ``core_clk`` cycles, so 16 leave a wide
+margin, and 8 ``hclk`` cycles cover the core side's copy of ``hresetn`` with the
+same margin. The slice's root gate is open throughout, because the slice port holds
+``wake`` high from reset until ``init_done``, so an idle slice is reset as well
+as a busy one.
+
+
+Clocking and power
+------------------
+
+``core_clk`` enters on the west edge at the spine and ``hclk`` on the north edge
+with the AHB pins. The top's ``core_clk`` tree is a trunk along the spine with
+one tap per slice clock pin, balanced against the slices' insertion delay as
+given by their timing views. The ``hclk`` tree is small and local to the
+register block at the spine centre.
+
+Inside the slice the root clock gate ``u_root_gate`` sits at the clock pin, with
+enable ``wake | busy | test_mode`` and test enable ``scan_en``. The slice port
+raises ``wake`` one cycle before a NACK, window update or configuration write
+reaches the slice, and holds it high from reset until ``init_done``. The gate
+sits beside the ``wake`` pin, and the ``wake`` flop is clocked from the slice's
+own clock tap rather than from the top's leaf level. The enable path then keeps
+the full period less the wire. Launched from the top's leaf level against a gate
+at the slice clock pin, it would lose the slice's insertion delay, between about
+50 and 270 ps. ``busy`` is launched inside the slice, so its path to the gate
+does lose the insertion delay, which its few levels of OR logic can afford.
+
+Leaf gates are inferred by synthesis. The SRAM clock pins are kept off the tree
+builder and are connected to the register tree after it is built, at the leaf
+nearest each macro. Every flop-driven macro input then needs about one to five
+hold buffers at FF, which sit in the macro channels. Where the constraints limit
+the slew on clock paths, it is measured on the final layout at every clock pin,
+at each corner and mode, and the tree is built to meet it at the slow corner.
+
+Idle power
+~~~~~~~~~~
+
+Idle means no NACKs, no window updates and a quiet register port. Every slice's
+root gate is then closed, and idle standard-cell power is the top trunk up to
+the slice clock pins, the top's own flops behind their leaf gates, leakage and
+the ``hclk`` domain. The limit is 15% of the full-load standard-cell power of the
+sustained workload, with the clock tree counted. The design estimate is about 6%.
+Both figures come from the project's power script on the final netlist, with the
+activity of the ``idle`` and ``workload`` runs.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Slices have M1 and M2 rails and M5 and M6 straps. The M5 straps cross the macros
+to reach their M4 supply pins, and the slice's supply pins are on M6. The top
+has M7 straps, which drop onto the slices' M6 pins, and M8 and M9. VDD and VSS
+bumps stand in a checkerboard on a 50 um pitch over the whole outline, about 48
+of them on 600 x 215 um. Each bump is given to sign-off as source points on the
+M9 straps under its pad rather than as one point, and M9 is widened at the bumps.
+Bumps of one rail are about 71 um apart.
+
+The limit is 3% per rail at 1.25 times the power virus. Static drop is linear in
+current, so this is 2.4% at the virus's own power, which is the run that
+sign-off makes. It is shared between the levels, whose drops add:
+
+========== ======= ==========================================================
+level      share   basis
+========== ======= ==========================================================
+top        2.1%    bump sources on M9, M7 to M9 straps, about 1.6 W/mm2 at
+                   1.25 times the virus (estimate)
+slice      0.3%    own grid fed over its whole area from the top's M7, about
+                   0.2% expected (estimate)
+========== ======= ==========================================================
+
+Each SRAM is counted at 1.2 mW in that run, which is 1.5 mW at 1.25 times, so
+the 96 macros give about 115 mW. These SRAM figures rest on the kit's
+typical-only model and are estimates. Hot spots are expected over the macro rows
+and under clustered clock buffers. They are cleared by added straps and vias and
+by spreading clock buffers, and the IR maps from before and after are kept. The
+strap widths and pitches are given in the run record of the first IR run.
+
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice's pins are on its south edge, which faces the spine. The ten loop
+macros (two state, eight bitmap) stand in one row along the north edge, far from
+the pins, in five facing pairs whose pins face each other across a channel. The
+two entry macros form a further facing pair in the logic band beside the
+scheduler. Logic fills the band between the macro row and the pin edge.
+
+The row sets the width. A macro is 8.36 x 33.6 um with all its pins on one long
+edge in M4, so a pair with a 9.72 um channel is 26.44 um wide, and five pairs
+with their backs abutting are 132.2 um. With a margin of four rows (1.08 um) on
+each side the slice is about 134.4 um wide.
+
+The utilization sets the height. The twelve macros cover 3,371 um2. At 54%
+starting utilization, (cells + macros) / core, and with 24,000 cells of about
+0.11 um2 on average, the core is about 11,000 um2, so about 83 um high, and the
+slice is about 135 x 85 um. The first synthesis gives the cell area, and the
+outline follows from it by the same rule.
+
+============================= ===============================================
+item                          size
+============================= ===============================================
+macro                         8.36 x 33.6 um, pins on one long edge, M4
+channel in a facing pair      9.72 um
+halo around macros            1.08 um
+macro row                     five pairs, 132.2 um wide, 33.6 um high
+logic band                    about 48 um high, entry pair inside
+outline                       about 135 x 85 um at 54%
+============================= ===============================================
+
+The state pair stands in the middle of the row, with two bank pairs on each
+side, to keep the path from the state read to the bitmap write enable short.
+The forward entries and merge logic lie in the band just below the row.
+
+The channels give pin access and hold the hold buffers, and little else. A pair
+has about 160 flop-fed macro inputs. At one to five buffers per pin and about
+0.06 um2 per buffer, they take between 10 and 50 um2 of the channel's 327 um2,
+at most about 15%. A merge unit per bank would have added about 56 um2 per bank
+and filled a 6 um channel to between 62 and 85% before routing, which is why the
+forward entries stay in the band.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a rectangle with the slices in two rows of four, ``u_slice0`` to
+``u_slice3`` north from west to east and ``u_slice4`` to ``u_slice7`` south.
+The north row is placed as drawn and the south row mirrored about the x axis, so
+that every slice's pin edge faces the spine.
+
+======================= ==============================================================
+item                    size
+======================= ==============================================================
+channel between slices  10 um, at most 12 um
+spine                   40 um high, full width
+width                   15 + 4 x 135 + 3 x 10 + 15 = 600 um
+height                  2.5 + 85 + 40 + 85 + 2.5 = 215 um
+======================= ==============================================================
+
+The spine is sized by its wiring. At its busiest point it carries three NACK
+words and two window words with their per-slice valids (about 230 signals), the
+credit returns and configuration bus (about 30), the counter read path (about
+20) and the fetch buses of the four western slices on their way east (about 150),
+about 430 signals in all. They take about half of the 833 M4 tracks of a 40 um
+spine, which leaves M2 and M6 for the spine's own cells and the repeaters.
+The longest spine wires, about 500 um, take about 350 ps with repeaters and fit
+in one cycle between flops.
+
+NACK and window pins are on the west edge and the fetch pins on the east edge,
+centred on the spine. The AHB-Lite pins, ``hclk``, ``hresetn`` and the test pins
+are on the north edge above the central channel, whose wiring runs down to the
+register block. Signals route on M1 to M7 at the top and M1 to M6 in the slices.
+M8 and M9 carry power only. The outline is fixed from the slice outline at RTL
+freeze.
+
+
+Test
+----
+
+Both levels are fully scanned, and every flop is a scan flop. Clock gates take
+``scan_en`` on their test enable. Shift runs at 100 MHz on both clocks.
+
+========= ====== ========================================================================
+level     chains content
+========= ====== ========================================================================
+slice     8      the slice's flops, balanced
+top       17     chains 0 to 15 each link four slice chains and a share of the top's
+                 ``core_clk`` flops, chain 16 holds the ``hclk`` flops
+========= ====== ========================================================================
+
+No chain changes clock, and no chain ends on the first stage of a synchronizer.
+The chain lengths are given in the scan records of the first placement of each
+level.
+
+
+Constraints
+-----------
+
+Constraints are written per level and mode, arranged by clock and interface. The
+top and the slice each have a ``func`` and a ``shift`` mode.
+
+====== ============================================================================================
+mode   settings
+====== ============================================================================================
+func   ``core_clk`` 1.25 ns, ``hclk`` 2.5 ns, setup uncertainty 37 ps, hold uncertainty 8 ps,
+       ``scan_en`` and ``test_mode`` held at 0, port budgets below
+shift  both clocks 10 ns, ``scan_en`` and ``test_mode`` held at 1, top ports 2.0 ns each way,
+       slice ports half the period on each side
+====== ============================================================================================
+
+On-chip variation is 5% on cells and nets, early and late. The SRAM has a
+typical view only, so its cells take 10% at every corner. Setup is checked at
+SS, 0.63 V, 100 C, and hold also at FF.
+
+The only timing exceptions are these, each with its reason next to it in the
+constraints:
+
+* Paths between ``hclk`` and ``core_clk`` are bounded by a maximum delay of
+  1.25 ns ignoring clock latency, and their hold is not checked. Each ends at a
+  synchronizer or at a register that loads only after a synchronized handshake.
+* ``core_rst_n`` reaches only its synchronizer in ``func``. It is bounded to one
+  core cycle, and its hold is not checked.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers. Drivers are
+``BUFx2_ASAP7_75t_R`` and loads 5 fF. A budget stated for one direction holds
+for the lane's other direction too, because the far end is the same distance
+away.
+
+================== ========= ============== ==============================================
+interface          clock     budget (func)  note
+================== ========= ============== ==============================================
+NACK lanes         core_clk  625 ps         receive parser across the die
+window lanes       core_clk  500 ps
+fetch ports        core_clk  560 ps
+AHB-Lite, hresetn  hclk      1.0 ns
+scan, chains 0-15  core_clk  625 ps         also ``scan_en`` and ``test_mode``
+scan, chain 16     hclk      1.0 ns
+slice ports        core_clk  625 ps         half the period on each side of the boundary
+================== ========= ============== ==============================================
+
+
+Verification
+------------
+
+The interface specification and a reference model in SystemVerilog come before
+the RTL. The model applies the rules of the interface specification per
+transaction, and the self-checking top-level testbench compares every fetch,
+counter and register read against it, accepting either outcome wherever the
+interface specification leaves the order free. The testbench is written from
+the specification by an engineer other than the RTL's author. The slice is
+tested where it stands, inside the top.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+Each run is selected by ``+test=NAME``.
+
+=============== ===========================================================================================
+run             what it does and checks
+=============== ===========================================================================================
+random          random NACKs, window updates and register accesses on every lane and port, random
+                backpressure on each fetch port, per-port order, window updates of one connection on
+                both lanes
+dup_stale       duplicates and NACKs outside the window, PSNs acknowledged with their nodes queued and
+                then NACKed again 256 PSNs on
+reopen          close and reopen with nodes queued behind a fetch stall, opens timed against bitmap
+                updates in flight, repeated reopens of one connection while old nodes stay queued
+exhaust         fetch ports held not ready until every slice's nodes run out, then released, with each
+                accepted NACK checked to give exactly one outcome
+bank_stream     a NACK stream to one bank with dequeues of other rows of that bank
+dup_clear       a duplicate NACK timed to reach S2 in the cycle of its node's dequeue clear
+idle_events     single NACKs into the idle block (latency limit of 13), and a single duplicate followed
+                by a long idle, then every counter read
+ahb             register map, reset values, sizes, errors, wait states, snapshots of counting counters,
+                weight and enable writes in traffic
+reset_core      core reset alone at its minimum length, in mid-traffic, with every slice idle and with
+                one slice idle, from a random start state, and an access in the first cycle after
+reset_ahb       AHB reset alone at its minimum length, in each cycle of a crossing handshake, and an
+                access in the first cycle after
+reset_both      both resets together at their minimum length, from a random start state, in each cycle
+                of a transfer between the clocks
+workload        the sustained workload, which prints ``FIGURE nack_gfps`` (at least 2.38) and gives the
+                activity for full-load power
+virus           every macro, queue and fetch port busy in all eight slices, the activity for IR drop
+idle            no traffic and a quiet register port, the activity for idle power
+=============== ===========================================================================================
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The replay rules are model-checked in two small Murphi models, run by rumur
+through ``make model`` outside continuous integration. One models the messages
+(NACK, window update, dequeue and fetch) for one connection with a window of
+four PSNs and two lanes. The other models the slice pipeline cycle by cycle, with
+its state, bitmap and queue tables and only the forwarding and stalls stated
+here. They check that a pending PSN has exactly one queued node, that no fetch
+leaves for a PSN outside the window at its check, that order is kept and that
+nothing deadlocks. Each counterexample becomes a testbench case. What each model
+leaves out to stay within five minutes is stated with its results.
+
+Own scripts
+~~~~~~~~~~~
+
+Sign-off runs the testbench on RTL and netlists, equivalence, timing, the
+physical checks and static IR drop at both levels. The project's own scripts
+cover the rest:
+
+* a scan shift simulation through every chain of both levels,
+* a short four-state reset simulation in which no control output is unknown
+  after reset,
+* flat timing across the hierarchy at SS, including the root gates' enable paths,
+* idle and full-load power from the runs' activity on the final netlist,
+* the clock slew measurement, where the constraints limit it,
+* a check in continuous integration that holds the placed design to the
+  floorplan and scan targets (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers).
+
+
+Changes since the first review
+------------------------------
+
+The design was reviewed a second time after these changes, and the findings are
+DR-15 to DR-19 in the Acrux-RSB design review.
+
+* Per-node stale flags replace the two-bit incarnation number. A number carried
+  by each node aliases after four opens, however long a node may stay queued.
+* Window updates go through the slice's NACK pipeline, one operation per cycle
+  in total, instead of a state write of their own. ACK needs a read of the old
+  ``una``, and one path keeps NACKs and updates of one connection in order.
+* ACK clears the bits of the PSNs it passes, and the dequeue checks the window
+  again. A node of an acknowledged PSN could otherwise keep its bit set and block
+  the NACK of the PSN 256 on.
+* Both window lanes share one ingress FIFO, which the steering empties strictly
+  in order, so updates of one connection cannot overtake across lanes.
+* The crossing's address, data and snapshot registers have no reset and load
+  only while the handshake is idle, so a reset in the middle of a register write
+  can neither apply it twice nor mix its address and data.
+* Bitmap forwarding carries a write mask, so an OPEN or ACK clear reaches every
+  read-modify-write in flight.
