@@ -1,0 +1,176 @@
+Acrux-RSB design review
+=======================
+
+The design was reviewed before any design work, from the requirements and the
+design alone, by working concrete cases through it and recomputing its budgets.
+Every finding below is shown by a failing case, and the design was changed for
+each one. DR-1 to DR-14 come from that first review. The changes listed in the
+Acrux-RSB design specification, section Changes since the first review, were
+reviewed in the same way, and DR-15 to DR-19 come from that second review. The
+budgets found to hold were the slice outline at 54% (within 7%), the pin edges,
+the spine's wiring (about half of its M4 tracks), the bitmap loop (about 420 ps),
+the head-pointer loop (about 840 ps), 500 um spine wires (about 350 ps), the NACK
+input and fetch output budgets, the minimum reset lengths and an idle power of
+about 6% of full load. Runs are named by their testbench name (``+test=NAME``)
+or by the flow step or script that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A 16-cycle core reset reaches an idle slice whose root gate is closed,
+       so the slice sees no clock edge, never resets or initializes, and keeps
+       old open windows. At power-on ``busy`` is unknown and the slice may
+       never start.
+     - serious
+     - ``wake`` is held high from reset until ``init_done``, and initializing
+       is the reset state of the slice's control.
+     - ``reset_core`` (every slice idle, one slice idle), four-state reset
+       simulation
+   * - DR-2
+     - With the fetch ports stalled, NACKs already in S0 to S2 follow the one
+       that takes the last free node, because the registered ``nack_ready``
+       falls too late. They set bits with no node, are never fetched, and
+       every later NACK of their PSNs is a duplicate.
+     - serious
+     - A node is reserved at S0 and returned at S2 for a dropped NACK, and
+       ``nack_ready`` falls while fewer than five unreserved nodes are free.
+     - ``exhaust``, protocol models
+   * - DR-3
+     - NACKs to one bank in consecutive cycles hold off a dequeue clear, a
+       second clear arrives behind it, and one is dropped, leaving a set bit
+       with no node.
+     - serious
+     - A clear that has waited one cycle takes the bank, and the NACK behind
+       it waits in S1.
+     - ``bank_stream``, protocol models, ``workload``
+   * - DR-4
+     - A connection closed and reopened keeps its old bits and nodes. A new
+       NACK of the same ``psn[7:0]`` is dropped as a duplicate, and an old
+       node fetches a PSN outside the new window.
+     - serious
+     - An OPEN clears the connection's bitmap and makes its old nodes stale,
+       and stale nodes are discarded without fetch or clear (stale flags
+       since DR-18).
+     - ``reopen``, protocol models
+   * - DR-5
+     - With ``hresetn`` through a two-flop synchronizer, the address phases
+       at the two edges after its release are answered OKAY and lost.
+     - serious
+     - The ``hclk`` domain uses ``hresetn`` directly as a timed input, with
+       ``ahb_hreadyout`` high in reset. The core domain takes its own
+       synchronized copy.
+     - ``reset_ahb`` (access in the first cycle after the release)
+   * - DR-6
+     - A duplicate dropped as the pipeline empties leaves its event flop high
+       when ``busy`` falls, and the counter gains one in every cycle until the
+       slice wakes again.
+     - serious
+     - Event flops count in ``busy``.
+     - ``idle_events``
+   * - DR-7
+     - A work-conserving merge puts one fetch on a port held not ready and a
+       later fetch of the same connection on another port, so the later one
+       leaves first, against a global fetch order.
+     - serious
+     - Each port keeps each slice's dequeue order, and the order between
+       ports is free and stated as such.
+     - ``random`` (per-port order with random backpressure)
+   * - DR-8
+     - A duplicate that read its bit as set meets the clear of its own PSN in
+       one write, and the set applied last leaves the bit set with no node.
+     - serious
+     - The clear is applied after the set.
+     - ``dup_clear``, protocol models
+   * - DR-9
+     - A registered lane ``ready`` that depends on the slice FIFOs must keep
+       six entries free per slice, and with depth eight it falls in about a
+       fifth of the cycles, about 1.85 G NACKs/s against 2.38.
+     - serious
+     - A FIFO per lane decouples lane ``ready`` from the steering, which moves
+       a NACK only with its slice's credit.
+     - ``workload`` (``FIGURE nack_gfps`` of at least 2.38)
+   * - DR-10
+     - A merge unit per bank (about 56 um2) and the hold buffers of its 80
+       flop-fed macro inputs fill a 6 um channel to between 62 and 85% before
+       routing.
+     - serious
+     - Two forward entries in the logic band serve all banks, channels are 9
+       to 10 um, and the slice is about 135 x 85 um.
+     - first slice placement (channel density), hold buffer count after the
+       clock tree at FF
+   * - DR-11
+     - At about 1.6 W/mm2 at 1.25 times the virus, with each bump a single
+       source point and same-rail bumps 71 um apart, the top drops about 2.7%
+       against its share.
+     - serious
+     - Bumps are source points on the M9 straps under each pad, M9 is widened
+       at the bumps, and the split is 2.1% at the top and 0.3% in the slice.
+     - signoff ir at both levels, IR maps before and after the hot-spot fixes
+   * - DR-12
+     - Sixteen top chains of four slice chains each use all 64 slice chains,
+       so the ``hclk`` flops have no chain of their own.
+     - minor
+     - Seventeen top chains, chain 16 for the ``hclk`` flops.
+     - scan shift simulation
+   * - DR-13
+     - The root gate's enable, launched at the top's leaf level against a gate
+       at the slice's clock pin, loses the slice's insertion delay and keeps
+       between about 50 and 270 ps.
+     - minor
+     - The gate sits beside the ``wake`` pin, and the ``wake`` flop is clocked
+       from the slice's own clock tap.
+     - flat timing at SS (gating check)
+   * - DR-14
+     - A window check by subtraction and comparison takes about 1,210 ps from
+       the state read to the bitmap write enable, against about 1,160 ps.
+     - minor
+     - Three parallel comparisons, about 900 ps.
+     - first slice placement (timing at SS), flat timing at SS
+   * - DR-15
+     - A node of PSN P stays queued while an ACK passes P. The NACK of P + 256
+       finds bit ``P mod 256`` still set and is dropped as a duplicate, and the
+       old node later fetches P outside the window and clears the bit.
+     - serious
+     - ACK clears the bits of the PSNs it passes, and the dequeue checks the
+       window. A node outside it is discarded without fetch or clear.
+     - ``dup_stale``, protocol models
+   * - DR-16
+     - Two window updates of one connection on different lanes, with the
+       first held behind a full slice FIFO, are applied out of order, for
+       example an ACK before the OPEN it follows.
+     - serious
+     - Both window lanes share one ingress FIFO, emptied strictly in order.
+     - ``random`` (updates of one connection on both lanes), protocol models
+   * - DR-17
+     - A NACK or dequeue clear already past its bitmap read when an OPEN
+       clears the word writes back its old word and restores the old bits.
+     - serious
+     - Bitmap forwarding carries a write mask, so the OPEN or ACK clear reaches
+       every read-modify-write in flight, and the clear of a node that became
+       stale is dropped.
+     - ``reopen`` (opens timed against updates in flight), protocol models
+   * - DR-18
+     - The two-bit incarnation number wraps after four opens while an old
+       node is still queued, which nothing bounds, so the old node passes as
+       current and is fetched.
+     - serious
+     - A stale flag per node, set by an OPEN that matches the node's local
+       index, in the queues and in both pipelines.
+     - ``reopen`` (repeated reopens with old nodes queued)
+   * - DR-19
+     - ``hresetn`` asserted during a register write resets the crossing's
+       address and data registers while the core side still reads them, so
+       the write lands at the wrong address or is applied twice.
+     - serious
+     - The crossing's address, data and snapshot registers have no reset and
+       load only while the handshake is idle. Only the request and
+       acknowledge are reset, and no request starts before the synchronized
+       acknowledge is low.
+     - ``reset_ahb`` and ``reset_both`` (reset in each cycle of a handshake)
