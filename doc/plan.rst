@@ -79,7 +79,7 @@ NACK and window pipeline
 
 The operations are NACK, OPEN, SENT, ACK and CLOSE. At S0 a window update goes
 first when both wait, except that a NACK that has waited two cycles goes first,
-so neither lane starves.
+so neither kind of operation starves.
 
 ===== ==========================================================================================
 stage work
@@ -115,9 +115,9 @@ Bitmap and its loop
 
 The bank index ``{psn[7:6], local[0]}`` puts the four words of a connection in
 four different banks, in one row. Only the words written in the previous cycle
-can be hit by a read, at most one NACK or window word set and one dequeue clear
-word, so the slice keeps two forward entries in the logic band and none per
-bank. Each entry holds the banks and row it wrote, the value and a write mask. A
+can be hit by a read. These are the words of one operation (one NACK word, or
+the four words of an OPEN or ACK in one row) and one dequeue clear word, so the
+slice keeps two forward entries in the logic band and none per bank. Each entry holds the banks and row it wrote, the value and a write mask. A
 masked clear of an OPEN or ACK is forwarded in the same way, so no
 read-modify-write in flight can restore a bit that it cleared.
 
@@ -306,7 +306,8 @@ resets the core side of the crossing.
 The minimum length of each reset is 20 ns, 16 ``core_clk`` or 8 ``hclk``
 cycles. It must cover the longest of these:
 
-* the core reset synchronizer and the slice port's reset flop, four edges,
+* the core reset synchronizer, which resets the top's flops at most four edges
+  after the pin falls, and the slice port's reset flop, one edge more,
 * the pipelines, which clear in one edge of synchronous reset once the reset
   reaches them,
 * for ``hresetn``, the core side's synchronized copy, which must reset the
