@@ -517,8 +517,9 @@ port                                core reset             initializing         
 =================================== ====================== ======================== =====================
 
 Every control output (``ready``, ``valid``, ``ahb_hreadyout``, ``ahb_hresp``) is
-0 or 1 from the fourth ``core_clk`` edge and the first ``hclk`` edge of its
-domain's reset on, whatever the state before. ``fetchN_data`` and
+0 or 1, whatever the state before, from the fourth ``core_clk`` edge of a core
+reset on for the core ports and from the first ``hclk`` edge of an AHB reset on
+for the AHB port. ``fetchN_data`` and
 ``ahb_hrdata`` are not specified while the corresponding valid or read response
 is absent.
 
