@@ -1,0 +1,86 @@
+# times in ps, loads in fF
+
+# clocks
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 37 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the register file has a typical view only, so its delays get a wider derate at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# test pins
+# functional mode holds the scan enable and the test mode low, so that the resets come through their synchronizers
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core_ports [at_mean_arrival core_clk]
+set bus_ports [at_mean_arrival hclk]
+
+# nack lanes
+set_input_delay {*}$core_ports -max 625 [get_ports {nack*_valid nack*_data*}]
+set_input_delay {*}$core_ports -min 0 [get_ports {nack*_valid nack*_data*}]
+set_output_delay {*}$core_ports -max 625 [get_ports nack*_ready]
+set_output_delay {*}$core_ports -min 0 [get_ports nack*_ready]
+
+# window update lanes
+set_input_delay {*}$core_ports -max 500 [get_ports {wupd*_valid wupd*_data*}]
+set_input_delay {*}$core_ports -min 0 [get_ports {wupd*_valid wupd*_data*}]
+set_output_delay {*}$core_ports -max 500 [get_ports wupd*_ready]
+set_output_delay {*}$core_ports -min 0 [get_ports wupd*_ready]
+
+# fetch ports
+set_input_delay {*}$core_ports -max 560 [get_ports fetch*_ready]
+set_input_delay {*}$core_ports -min 0 [get_ports fetch*_ready]
+set_output_delay {*}$core_ports -max 560 [get_ports {fetch*_valid fetch*_data*}]
+set_output_delay {*}$core_ports -min 0 [get_ports {fetch*_valid fetch*_data*}]
+
+# ahb-lite and its reset, which is released on an hclk edge
+set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready hresetn}]
+set_input_delay {*}$bus_ports -max 1000 $bus_inputs
+set_input_delay {*}$bus_ports -min 0 $bus_inputs
+set_output_delay {*}$bus_ports -max 1000 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_output_delay {*}$bus_ports -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+
+# scan chains, timed in this mode too; chain 16 holds the hclk registers
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_ports -max 625 [get_ports [concat $core_scan_in scan_en test_mode]]
+set_input_delay {*}$core_ports -min 0 [get_ports [concat $core_scan_in scan_en test_mode]]
+set_output_delay {*}$core_ports -max 625 [get_ports $core_scan_out]
+set_output_delay {*}$core_ports -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$bus_ports -max 1000 [get_ports {scan_in[16]}]
+set_input_delay {*}$bus_ports -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$bus_ports -max 1000 [get_ports {scan_out[16]}]
+set_output_delay {*}$bus_ports -min 0 [get_ports {scan_out[16]}]
+
+# asynchronous reset
+# core_rst_n reaches only its synchronizer in this mode; the bound keeps the wire within one core cycle, and the
+# synchronizer makes a hold check meaningless
+set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# clock crossings
+# hclk and core_clk are asynchronous. Every path between them ends at a synchronizer or at a register that loads
+# only after a synchronized handshake, so setup is bounded to one core cycle and hold is not checked.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

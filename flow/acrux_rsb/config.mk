@@ -1,0 +1,44 @@
+export DESIGN_NAME = acrux_rsb
+export DESIGN_NICKNAME = acrux_rsb
+export PLATFORM = asap7
+
+export FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+REPOSITORY := $(abspath $(FLOW_DIR)/../..)
+
+# synthesis runs before the flow, which takes its netlist and the slice's abstract from flow/acrux_rsb.mk
+export VERILOG_FILES = $(ACRUX_NETLIST)
+export SYNTH_NETLIST_FILES = $(ACRUX_NETLIST)
+export SDC_FILE = $(REPOSITORY)/constraints/acrux_rsb.func.sdc
+export ADDITIONAL_LEFS = $(ACRUX_SLICE_LEF)
+export ADDITIONAL_LIBS = $(ACRUX_SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# libraries: the slow corner, LVT first as in synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# floorplan
+# columns start on a common multiple of the site width (0.054 um) and the M5 and M7 track pitches (0.048, 0.064 um)
+export ACRUX_CHANNEL_UM = 10
+export ACRUX_SIDE_UM = 15
+export ACRUX_EDGE_UM = 2.16
+export ACRUX_COLUMN_GRID_UM = 1.728
+export ACRUX_SPINE_MIN_UM = 40
+export ACRUX_SPINE_UTILIZATION = 0.5
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slices.tcl
+
+# taps and power grid
+export ACRUX_TAP_DISTANCE_UM = 25
+export ACRUX_SLICE_HALO_UM = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/power.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# bumps
+export ACRUX_BUMP_PITCH_UM = 50
+export ACRUX_BUMP_PAD_UM = 16
+export ACRUX_BUMPS_TOML ?= $(abspath $(WORK_HOME))/bumps.toml
+export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
