@@ -33,20 +33,96 @@ module rsb_slice
   output logic [SLICE_CHAINS-1:0]     scan_out
 );
 
-  logic clk;
-  logic busy;
-  logic initializing;
-  logic [6:0] init_row;
+  logic                        clk;
+  logic                        busy;
+  logic                        initializing;
+  logic [6:0]                  init_row;
 
-  logic [1:0][63:0] state_read_data;
-  logic [7:0][63:0] bitmap_read_data;
-  logic [1:0][63:0] entry_read_data;
+  logic                        nack_accepted;
+  logic                        nack_head_valid;
+  logic [SLICE_NACK_BITS-1:0]  nack_head_data;
+  logic                        nack_take;
+  logic                        nack_lane_busy;
+  logic                        wupd_head_valid;
+  logic [SLICE_WUPD_BITS-1:0]  wupd_head_data;
+  logic                        wupd_take;
+  logic                        wupd_lane_busy;
+  logic                        nack_unused_accepted;
+  logic                        node_room;
 
-  logic nack_valid_q;
-  logic [SLICE_NACK_BITS-1:0] nack_data_q;
-  logic wupd_valid_q;
-  logic [SLICE_WUPD_BITS-1:0] wupd_data_q;
-  logic fetch_ready_q;
+  logic [1:0]                  state_read_enable;
+  logic [1:0][6:0]             state_read_row;
+  logic [1:0][63:0]            state_read_data;
+  logic [1:0]                  state_write_enable;
+  logic [6:0]                  state_write_row;
+  logic [63:0]                 state_write_data;
+  logic [63:0]                 state_write_mask;
+  logic                        forward_valid;
+  logic [7:0]                  forward_local;
+  logic                        forward_una;
+  logic                        forward_nxt;
+  logic                        forward_open;
+  logic [PSN_BITS-1:0]         forward_value;
+  logic                        forward_open_value;
+
+  logic [7:0]                  bitmap_read_enable;
+  logic [6:0]                  bitmap_read_row;
+  logic [7:0][63:0]            bitmap_read_data;
+  logic                        bitmap_set;
+  logic                        bitmap_clear;
+  logic [7:0]                  bitmap_local;
+  logic [7:0]                  bitmap_psn;
+  logic [255:0]                bitmap_clear_mask;
+  logic                        clear_valid;
+  logic [7:0]                  clear_local;
+  logic [7:0]                  clear_psn;
+
+  logic                        open_valid;
+  logic [7:0]                  open_local;
+  logic                        enqueue_valid;
+  logic [7:0]                  enqueue_local;
+  logic [PSN_BITS-1:0]         enqueue_psn;
+  logic [CLASS_BITS-1:0]       enqueue_class;
+  logic [NODE_BITS-1:0]        enqueue_node;
+  logic                        drop_valid;
+  logic                        pipe_busy;
+
+  logic [NODE_BITS-1:0]        candidate;
+
+  logic [1:0]                  entry_write_enable;
+  logic [6:0]                  entry_write_row;
+  logic [63:0]                 entry_write_data;
+  logic [1:0]                  entry_read_enable;
+  logic [6:0]                  entry_read_row;
+  logic [1:0][63:0]            entry_read_data;
+
+  logic                        pick_enable;
+  logic                        d1_valid;
+  logic [NODE_BITS-1:0]        d1_node;
+  logic [CLASS_BITS-1:0]       d1_queue;
+  logic [7:0]                  d1_local;
+  logic [PSN_BITS-1:0]         d1_psn;
+  logic                        d1_stale;
+  logic                        scheduler_busy;
+
+  logic                        d2_request;
+  logic [7:0]                  d2_local;
+  logic                        d2_waited;
+  logic                        d2_grant;
+  logic                        d3_valid;
+  logic [7:0]                  d3_local;
+  logic [1:0]                  d3_psn_high;
+  logic                        hold_for_clear;
+  logic                        fetch_push;
+  logic [SLICE_FETCH_BITS-1:0] fetch_push_data;
+  logic [1:0]                  fetch_count;
+  logic                        fetch_permit;
+  logic                        dequeue_busy;
+
+  logic                        cfg_valid_sampled;
+  logic [CFG_ADDR_BITS-1:0]    cfg_addr_sampled;
+  logic [CFG_DATA_BITS-1:0]    cfg_data_sampled;
+  logic [QUEUES-1:0][7:0]      weights;
 
   // root clock gate
   rsb_clock_gate u_root_gate (
@@ -64,83 +140,274 @@ module rsb_slice
     .row          (init_row)
   );
 
-  // port capture
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      nack_valid_q <= 1'b0;
-      wupd_valid_q <= 1'b0;
-      fetch_ready_q <= 1'b0;
-    end else begin
-      nack_valid_q <= nack_valid & nack_ready;
-      wupd_valid_q <= wupd_valid & wupd_ready;
-      fetch_ready_q <= fetch_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    nack_data_q <= nack_data;
-    wupd_data_q <= wupd_data;
-  end
-
-  // storage
-  rsb_state_store u_state (
-    .clk          (clk),
-    .read_enable  ({2{nack_valid_q}}),
-    .read_row     ({2{nack_data_q[7:1]}}),
-    .read_data    (state_read_data),
-    .write_enable ({2{initializing}}),
-    .write_row    (init_row),
-    .write_data   ('0),
-    .write_mask   ('1)
-  );
-
-  rsb_bitmap u_bitmap (
-    .clk          (clk),
-    .read_enable  ({8{nack_valid_q}}),
-    .read_row     (nack_data_q[7:1]),
-    .read_data    (bitmap_read_data),
-    .write_enable ({8{initializing}}),
-    .write_row    ({8{init_row}}),
-    .write_data   ('0),
-    .write_mask   ('1)
-  );
-
-  rsb_queue_store u_queues (
-    .clk          (clk),
-    .read_enable  ({2{wupd_valid_q}}),
-    .read_row     (wupd_data_q[6:0]),
-    .read_data    (entry_read_data),
-    .write_enable ({2{wupd_valid_q}}),
-    .write_row    (wupd_data_q[13:7]),
-    .write_data   ({30'd0, wupd_data_q})
-  );
-
-  // outputs
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      nack_ready <= 1'b0;
-      wupd_ready <= 1'b0;
-      fetch_valid <= 1'b0;
-      evt_duplicate <= 1'b0;
-      evt_outside <= 1'b0;
-      evt_discard <= 1'b0;
       init_done <= 1'b0;
     end else begin
-      nack_ready <= !initializing;
-      wupd_ready <= !initializing;
-      fetch_valid <= fetch_ready_q & (^state_read_data) & (^entry_read_data);
-      evt_duplicate <= ^bitmap_read_data;
-      evt_outside <= 1'b0;
-      evt_discard <= cfg_valid & (^{cfg_addr, cfg_data});
       init_done <= !initializing;
     end
   end
 
+  // input lanes
+  rsb_op_lane #(
+    .WIDTH (SLICE_NACK_BITS)
+  ) u_nack_lane (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (nack_valid),
+    .in_data    (nack_data),
+    .ready      (nack_ready),
+    .allow      (!initializing & node_room),
+    .take       (nack_take),
+    .accepted   (nack_accepted),
+    .head_valid (nack_head_valid),
+    .head_data  (nack_head_data),
+    .occupied   (nack_lane_busy)
+  );
+
+  rsb_op_lane #(
+    .WIDTH (SLICE_WUPD_BITS)
+  ) u_wupd_lane (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (wupd_valid),
+    .in_data    (wupd_data),
+    .ready      (wupd_ready),
+    .allow      (!initializing),
+    .take       (wupd_take),
+    .accepted   (nack_unused_accepted),
+    .head_valid (wupd_head_valid),
+    .head_data  (wupd_head_data),
+    .occupied   (wupd_lane_busy)
+  );
+
+  // nack and window pipeline
+  rsb_nack_pipe u_pipe (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .nack_valid         (nack_head_valid),
+    .nack_data          (nack_head_data),
+    .nack_take          (nack_take),
+    .wupd_valid         (wupd_head_valid),
+    .wupd_data          (wupd_head_data),
+    .wupd_take          (wupd_take),
+    .d2_request         (d2_request),
+    .d2_local           (d2_local),
+    .d2_waited          (d2_waited),
+    .d2_grant           (d2_grant),
+    .d3_valid           (d3_valid),
+    .d3_local           (d3_local),
+    .d3_psn_high        (d3_psn_high),
+    .hold_for_clear     (hold_for_clear),
+    .state_read_enable  (state_read_enable),
+    .state_read_row     (state_read_row),
+    .state_read_data    (state_read_data),
+    .state_write_enable (state_write_enable),
+    .state_write_row    (state_write_row),
+    .state_write_data   (state_write_data),
+    .state_write_mask   (state_write_mask),
+    .forward_valid      (forward_valid),
+    .forward_local      (forward_local),
+    .forward_una        (forward_una),
+    .forward_nxt        (forward_nxt),
+    .forward_open       (forward_open),
+    .forward_value      (forward_value),
+    .forward_open_value (forward_open_value),
+    .bitmap_read_enable (bitmap_read_enable),
+    .bitmap_read_row    (bitmap_read_row),
+    .bitmap_read_data   (bitmap_read_data),
+    .bitmap_set         (bitmap_set),
+    .bitmap_clear       (bitmap_clear),
+    .bitmap_local       (bitmap_local),
+    .bitmap_psn         (bitmap_psn),
+    .bitmap_clear_mask  (bitmap_clear_mask),
+    .clear_valid        (clear_valid),
+    .clear_local        (clear_local),
+    .clear_psn          (clear_psn),
+    .open_valid         (open_valid),
+    .open_local         (open_local),
+    .enqueue_valid      (enqueue_valid),
+    .enqueue_local      (enqueue_local),
+    .enqueue_psn        (enqueue_psn),
+    .enqueue_class      (enqueue_class),
+    .drop_valid         (drop_valid),
+    .evt_duplicate      (evt_duplicate),
+    .evt_outside        (evt_outside),
+    .busy               (pipe_busy)
+  );
+
+  // memories
+  rsb_state_store u_state (
+    .clk          (clk),
+    .initializing (initializing),
+    .init_row     (init_row),
+    .read_enable  (state_read_enable),
+    .read_row     (state_read_row),
+    .read_data    (state_read_data),
+    .write_enable (state_write_enable),
+    .write_row    (state_write_row),
+    .write_data   (state_write_data),
+    .write_mask   (state_write_mask)
+  );
+
+  rsb_bitmap u_bitmap (
+    .clk           (clk),
+    .initializing  (initializing),
+    .init_row      (init_row),
+    .read_enable   (bitmap_read_enable),
+    .read_row      (bitmap_read_row),
+    .read_data     (bitmap_read_data),
+    .op_set        (bitmap_set),
+    .op_clear      (bitmap_clear),
+    .op_local      (bitmap_local),
+    .op_psn        (bitmap_psn),
+    .op_clear_mask (bitmap_clear_mask),
+    .clear_valid   (clear_valid),
+    .clear_local   (clear_local),
+    .clear_psn     (clear_psn)
+  );
+
+  rsb_queue_store u_queues (
+    .clk          (clk),
+    .read_enable  (entry_read_enable),
+    .read_row     (entry_read_row),
+    .read_data    (entry_read_data),
+    .write_enable (entry_write_enable),
+    .write_row    (entry_write_row),
+    .write_data   (entry_write_data)
+  );
+
+  // nodes
+  rsb_free_list u_free_list (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reserve       (nack_accepted),
+    .unreserve     (drop_valid),
+    .allocate      (enqueue_valid),
+    .release_valid (d1_valid),
+    .release_node  (d1_node),
+    .nack_ready    (nack_ready),
+    .candidate     (candidate),
+    .room          (node_room)
+  );
+
+  rsb_node_table u_node_table (
+    .clk         (clk),
+    .write_valid (enqueue_valid),
+    .write_node  (enqueue_node),
+    .write_local (enqueue_local),
+    .open_valid  (open_valid),
+    .open_local  (open_local),
+    .read_node   (d1_node),
+    .read_stale  (d1_stale)
+  );
+
+  // queues and scheduler
+  rsb_scheduler u_scheduler (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .weights            (weights),
+    .enqueue_valid      (enqueue_valid),
+    .enqueue_class      (enqueue_class),
+    .enqueue_local      (enqueue_local),
+    .enqueue_psn        (enqueue_psn),
+    .enqueue_next       (candidate),
+    .enqueue_node       (enqueue_node),
+    .entry_write_enable (entry_write_enable),
+    .entry_write_row    (entry_write_row),
+    .entry_write_data   (entry_write_data),
+    .entry_read_enable  (entry_read_enable),
+    .entry_read_row     (entry_read_row),
+    .entry_read_data    (entry_read_data),
+    .pick_enable        (pick_enable),
+    .d1_valid           (d1_valid),
+    .d1_node            (d1_node),
+    .d1_queue           (d1_queue),
+    .d1_local           (d1_local),
+    .d1_psn             (d1_psn),
+    .busy               (scheduler_busy)
+  );
+
+  // dequeue check and fetch output
+  rsb_dequeue u_dequeue (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .d1_valid           (d1_valid),
+    .d1_queue           (d1_queue),
+    .d1_local           (d1_local),
+    .d1_psn             (d1_psn),
+    .d1_stale           (d1_stale),
+    .open_valid         (open_valid),
+    .open_local         (open_local),
+    .d2_request         (d2_request),
+    .d2_local           (d2_local),
+    .d2_waited          (d2_waited),
+    .d2_grant           (d2_grant),
+    .state_read_data    (state_read_data),
+    .forward_valid      (forward_valid),
+    .forward_local      (forward_local),
+    .forward_una        (forward_una),
+    .forward_nxt        (forward_nxt),
+    .forward_open       (forward_open),
+    .forward_value      (forward_value),
+    .forward_open_value (forward_open_value),
+    .d3_valid           (d3_valid),
+    .d3_local           (d3_local),
+    .d3_psn_high        (d3_psn_high),
+    .hold_for_clear     (hold_for_clear),
+    .fetch_count        (fetch_count),
+    .fetch_permit       (fetch_permit),
+    .pick_enable        (pick_enable),
+    .fetch_push         (fetch_push),
+    .fetch_push_data    (fetch_push_data),
+    .clear_valid        (clear_valid),
+    .clear_local        (clear_local),
+    .clear_psn          (clear_psn),
+    .evt_discard        (evt_discard),
+    .busy               (dequeue_busy)
+  );
+
+  rsb_fetch_buffer u_fetch_buffer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (fetch_push),
+    .push_data   (fetch_push_data),
+    .count       (fetch_count),
+    .permit      (fetch_permit),
+    .fetch_valid (fetch_valid),
+    .fetch_ready (fetch_ready),
+    .fetch_data  (fetch_data)
+  );
+
+  // weight table
   always_ff @(posedge clk) begin
-    fetch_data <= {state_read_data[0][SLICE_FETCH_BITS-1:0] ^ state_read_data[1][SLICE_FETCH_BITS-1:0]};
+    if (!rst_n) begin
+      cfg_valid_sampled <= 1'b0;
+    end else begin
+      cfg_valid_sampled <= cfg_valid;
+    end
   end
 
-  assign busy = initializing | nack_valid_q | wupd_valid_q | fetch_valid;
-  assign scan_out = scan_in;
+  always_ff @(posedge clk) begin
+    cfg_addr_sampled <= cfg_addr;
+    cfg_data_sampled <= cfg_data;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (!rst_n) begin
+        weights[q] <= 8'd1;
+      end else if (cfg_valid_sampled && (cfg_addr_sampled == CFG_ADDR_BITS'(q))) begin
+        weights[q] <= cfg_data_sampled;
+      end
+    end
+  end
+
+  // every flop that still has work to do keeps the clock running
+  assign busy = initializing | nack_lane_busy | wupd_lane_busy | pipe_busy | scheduler_busy
+              | dequeue_busy | (fetch_count != 2'd0) | fetch_valid | cfg_valid_sampled;
+
+  // the chains are stitched by synthesis
+  assign scan_out = '0;
 
 endmodule

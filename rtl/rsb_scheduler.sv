@@ -1,0 +1,153 @@
+module rsb_scheduler
+  import rsb_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic [QUEUES-1:0][7:0]      weights,
+
+  input  logic                        enqueue_valid,
+  input  logic [CLASS_BITS-1:0]       enqueue_class,
+  input  logic [7:0]                  enqueue_local,
+  input  logic [PSN_BITS-1:0]         enqueue_psn,
+  input  logic [NODE_BITS-1:0]        enqueue_next,
+  output logic [NODE_BITS-1:0]        enqueue_node,
+
+  output logic [1:0]                  entry_write_enable,
+  output logic [6:0]                  entry_write_row,
+  output logic [63:0]                 entry_write_data,
+  output logic [1:0]                  entry_read_enable,
+  output logic [6:0]                  entry_read_row,
+  input  logic [1:0][63:0]            entry_read_data,
+
+  input  logic                        pick_enable,
+  output logic                        d1_valid,
+  output logic [NODE_BITS-1:0]        d1_node,
+  output logic [CLASS_BITS-1:0]       d1_queue,
+  output logic [7:0]                  d1_local,
+  output logic [PSN_BITS-1:0]         d1_psn,
+  output logic                        busy
+);
+
+  localparam int NEXT_LSB = 32;
+
+  logic [NODE_BITS-1:0]  head [QUEUES];
+  logic [NODE_BITS-1:0]  tail [QUEUES];
+  logic [NODE_BITS-1:0]  count [QUEUES];
+  logic [QUEUES-1:0]     nonempty;
+  logic [CLASS_BITS-1:0] current;
+  logic [7:0]            credit;
+
+  logic [NEXT_LSB+NODE_BITS-1:0] d1_word;
+  logic [NODE_BITS-1:0]  d1_next;
+  logic [QUEUES-1:0]     after_current;
+  logic [CLASS_BITS-1:0] next_queue;
+  logic                  stay;
+  logic [CLASS_BITS-1:0] target;
+  logic                  pick;
+  logic [NODE_BITS-1:0]  pick_node;
+
+  // lowest set bit by halving
+  function automatic logic [CLASS_BITS-1:0] first_set(input logic [QUEUES-1:0] value);
+    logic [QUEUES-1:0] search;
+    logic [CLASS_BITS-1:0] index;
+    search = value;
+    index = '0;
+    for (int level = CLASS_BITS - 1; level >= 0; level--) begin
+      if ((search & ((QUEUES'(1) << (1 << level)) - QUEUES'(1))) == '0) begin
+        index[level] = 1'b1;
+        search = search >> (1 << level);
+      end
+    end
+    return index;
+  endfunction
+
+  // node read at the last pick: payload and next pointer
+  assign d1_word = entry_read_data[d1_node[7]][NEXT_LSB+NODE_BITS-1:0];
+  assign d1_local = d1_word[7:0];
+  assign d1_psn = d1_word[8 +: PSN_BITS];
+  assign d1_next = d1_word[NEXT_LSB +: NODE_BITS];
+
+  // weighted round robin over flops only
+  assign after_current = nonempty & ~((QUEUES'(2) << current) - QUEUES'(1));
+  assign next_queue = (after_current != '0) ? first_set(after_current) : first_set(nonempty);
+  assign stay = nonempty[current] & (credit != 8'd0);
+  assign target = stay ? current : next_queue;
+  assign pick = pick_enable & (nonempty != '0);
+
+  // head of the queue picked in the last cycle comes from the entry macro's read data
+  assign pick_node = (d1_valid & (d1_queue == target)) ? d1_next : head[target];
+
+  assign entry_read_enable[0] = pick & !pick_node[7];
+  assign entry_read_enable[1] = pick & pick_node[7];
+  assign entry_read_row = pick_node[6:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current <= '0;
+      credit <= '0;
+    end else if (pick) begin
+      if (stay) begin
+        credit <= credit - 8'd1;
+      end else begin
+        current <= next_queue;
+        credit <= (weights[next_queue] == 8'd0) ? 8'd0 : weights[next_queue] - 8'd1;
+      end
+    end
+  end
+
+  // d1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+    end else begin
+      d1_valid <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      d1_node <= pick_node;
+      d1_queue <= target;
+    end
+  end
+
+  // enqueue: payload and the newly allocated next node go into the tail node
+  assign enqueue_node = tail[enqueue_class];
+  assign entry_write_enable[0] = enqueue_valid & !enqueue_node[7];
+  assign entry_write_enable[1] = enqueue_valid & enqueue_node[7];
+  assign entry_write_row = enqueue_node[6:0];
+  assign entry_write_data = {{(64 - NEXT_LSB - NODE_BITS){1'b0}}, enqueue_next, enqueue_psn, enqueue_local};
+
+  // per queue pointers and counts
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [NODE_BITS-1:0] count_next;
+      count_next = count[q];
+      if (enqueue_valid && (enqueue_class == CLASS_BITS'(q))) begin
+        count_next = count_next + 1'b1;
+      end
+      if (pick && (target == CLASS_BITS'(q))) begin
+        count_next = count_next - 1'b1;
+      end
+      if (!rst_n) begin
+        head[q] <= NODE_BITS'(q);
+        tail[q] <= NODE_BITS'(q);
+        count[q] <= '0;
+        nonempty[q] <= 1'b0;
+      end else begin
+        if (d1_valid && (d1_queue == CLASS_BITS'(q))) begin
+          head[q] <= d1_next;
+        end
+        if (enqueue_valid && (enqueue_class == CLASS_BITS'(q))) begin
+          tail[q] <= enqueue_next;
+        end
+        count[q] <= count_next;
+        nonempty[q] <= count_next != '0;
+      end
+    end
+  end
+
+  assign busy = (nonempty != '0) | d1_valid;
+
+endmodule
