@@ -1,0 +1,45 @@
+export SLICE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(SLICE_FLOW_DIR)/../..)
+
+export DESIGN_NAME = rsb_slice
+export DESIGN_NICKNAME = rsb_slice
+export PLATFORM = asap7
+
+# netlist from synthesis, given by the make target
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/rsb_slice/synth/rsb_slice.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/rsb_slice.func.sdc
+
+# corners and cells
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# the platform sets this list after the design, so it is overridden; DFFHQx4 has no scan twin
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* DFFASRHQN*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(SLICE_FLOW_DIR)/taps.tcl
+export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+export CORE_UTILIZATION_TARGET = 0.54
+export MACRO_CHANNEL_UM = 9.72
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# routing layers, signals up to M6
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
