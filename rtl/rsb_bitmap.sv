@@ -7,6 +7,7 @@ module rsb_bitmap (
   input  logic [6:0]        read_row,
   output logic [7:0][63:0]  read_data,
 
+  input  logic              op_nack,
   input  logic              op_set,
   input  logic              op_clear,
   input  logic [7:0]        op_local,
@@ -29,13 +30,16 @@ module rsb_bitmap (
   assign clear_bit = 64'd1 << clear_psn[5:0];
 
   // merge the op write and the dequeue clear per bank; a clear of the same word applies after the set
+  // the row follows the op's bank alone, so the window check only reaches the enable and the mask
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
+      logic op_bank;
       logic op_hit;
       logic clear_hit;
       logic [63:0] op_mask;
       logic [63:0] op_data;
       logic [63:0] clear_mask;
+      op_bank = (op_nack & ({op_psn[7:6], op_local[0]} == 3'(bank))) | (op_clear & (op_local[0] == bank[0]));
       op_hit = (op_set & ({op_psn[7:6], op_local[0]} == 3'(bank))) | (op_clear & (op_local[0] == bank[0]));
       clear_hit = clear_valid & ({clear_psn[7:6], clear_local[0]} == 3'(bank));
       op_mask = op_set ? op_bit : op_clear_mask[64 * (bank / 2) +: 64];
@@ -48,7 +52,7 @@ module rsb_bitmap (
         bank_write_mask[bank] = '1;
       end else begin
         bank_write_enable[bank] = op_hit | clear_hit;
-        bank_write_row[bank] = op_hit ? op_local[7:1] : clear_local[7:1];
+        bank_write_row[bank] = op_bank ? op_local[7:1] : clear_local[7:1];
         bank_write_data[bank] = (op_hit ? op_data : '0) & ~clear_mask;
         bank_write_mask[bank] = (op_hit ? op_mask : '0) | clear_mask;
       end

@@ -32,8 +32,7 @@ module rsb_dequeue
   output logic [1:0]                  d3_psn_high,
   input  logic                        hold_for_clear,
 
-  input  logic [1:0]                  fetch_count,
-  input  logic                        fetch_permit,
+  input  logic [2:0]                  fetch_occupancy,
   output logic                        pick_enable,
   output logic                        fetch_push,
   output logic [SLICE_FETCH_BITS-1:0] fetch_push_data,
@@ -48,7 +47,7 @@ module rsb_dequeue
   localparam int UNA_LSB = 0;
   localparam int NXT_LSB = 24;
   localparam int OPEN_BIT = 48;
-  localparam int FETCH_ROOM = 3;
+  localparam int FETCH_ROOM = 5;
 
   logic [1:0]            wait_count;
   logic [7:0]            wait_local [2];
@@ -71,7 +70,6 @@ module rsb_dequeue
   logic                  in_window;
   logic                  fresh;
 
-  logic [2:0]            fetch_after;
   logic [2:0]            in_flight;
 
   // stale marking by an open in s2 this cycle
@@ -159,8 +157,7 @@ module rsb_dequeue
   end
 
   // pick only when the wait slots and the fetch buffer hold everything in flight after the pick
-  assign fetch_after = {1'b0, fetch_count} + {2'b00, d3_valid} - {2'b00, fetch_permit & ((fetch_count != 2'd0) | d3_valid)};
-  assign in_flight = fetch_after + {2'b00, d1_valid} + {1'b0, wait_count};
+  assign in_flight = fetch_occupancy + {2'b00, d3_valid} + {2'b00, d1_valid} + {1'b0, wait_count};
   assign pick_enable = (wait_count_after <= 2'd1) & (in_flight < 3'(FETCH_ROOM)) & !hold_for_clear;
 
   assign busy = d2_request | d3_valid | clear_valid | evt_discard;

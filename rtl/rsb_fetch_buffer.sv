@@ -6,46 +6,45 @@ module rsb_fetch_buffer
 
   input  logic                        push,
   input  logic [SLICE_FETCH_BITS-1:0] push_data,
-  output logic [1:0]                  count,
-  output logic                        permit,
+  output logic [2:0]                  occupancy,
 
   output logic                        fetch_valid,
   input  logic                        fetch_ready,
   output logic [SLICE_FETCH_BITS-1:0] fetch_data
 );
 
-  logic                        ready_sampled;
-  logic [SLICE_FETCH_BITS-1:0] entry [3];
+  localparam int DEPTH = 4;
+
+  logic [SLICE_FETCH_BITS-1:0] entry [DEPTH];
+  logic [2:0]                  count;
+  logic                        output_free;
   logic                        pop;
-  logic [1:0]                  count_after_pop;
+  logic                        bypass;
+  logic [2:0]                  count_after_pop;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_sampled <= 1'b0;
-    end else begin
-      ready_sampled <= fetch_ready;
-    end
-  end
-
-  // every cycle with fetch_valid high hands one fetch to the top, so send only on a sampled ready
-  assign permit = ready_sampled;
-  assign pop = permit & (count != 2'd0);
-  assign count_after_pop = count - {1'b0, pop};
+  // fetch_ready comes from the landing buffer's flop and decides the transfer at this edge, so it
+  // is used before a flop here: the handshake cannot be kept with a sampled copy
+  assign output_free = !fetch_valid | fetch_ready;
+  assign pop = output_free & (count != 3'd0);
+  assign bypass = output_free & (count == 3'd0) & push;
+  assign count_after_pop = count - {2'b00, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       count <= '0;
     end else begin
-      fetch_valid <= permit & ((count != 2'd0) | push);
-      count <= count_after_pop + {1'b0, push & !(permit & (count == 2'd0))};
+      if (output_free) begin
+        fetch_valid <= (count != 3'd0) | push;
+      end
+      count <= count_after_pop + {2'b00, push & !bypass};
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
       fetch_data <= entry[0];
-    end else begin
+    end else if (bypass) begin
       fetch_data <= push_data;
     end
   end
@@ -53,12 +52,15 @@ module rsb_fetch_buffer
   // entries shift towards entry 0
   always_ff @(posedge clk) begin
     if (pop) begin
-      entry[0] <= entry[1];
-      entry[1] <= entry[2];
+      for (int i = 0; i < DEPTH - 1; i++) begin
+        entry[i] <= entry[i + 1];
+      end
     end
-    if (push && !(permit && (count == 2'd0))) begin
-      entry[count_after_pop] <= push_data;
+    if (push && !bypass) begin
+      entry[count_after_pop[1:0]] <= push_data;
     end
   end
+
+  assign occupancy = count + {2'b00, fetch_valid};
 
 endmodule

@@ -39,6 +39,7 @@ module rsb_nack_pipe
   output logic [7:0]                 bitmap_read_enable,
   output logic [6:0]                 bitmap_read_row,
   input  logic [7:0][63:0]           bitmap_read_data,
+  output logic                       bitmap_nack,
   output logic                       bitmap_set,
   output logic                       bitmap_clear,
   output logic [7:0]                 bitmap_local,
@@ -279,6 +280,7 @@ module rsb_nack_pipe
   end
 
   // writes at the end of s2
+  assign bitmap_nack = s2_valid & s2_nack;
   assign bitmap_set = s2_valid & s2_nack & in_window;
   assign bitmap_clear = s2_open | s2_ack;
   assign bitmap_local = s2_local;

@@ -68,6 +68,7 @@ module rsb_slice
   logic [7:0]                  bitmap_read_enable;
   logic [6:0]                  bitmap_read_row;
   logic [7:0][63:0]            bitmap_read_data;
+  logic                        bitmap_nack;
   logic                        bitmap_set;
   logic                        bitmap_clear;
   logic [7:0]                  bitmap_local;
@@ -115,8 +116,7 @@ module rsb_slice
   logic                        hold_for_clear;
   logic                        fetch_push;
   logic [SLICE_FETCH_BITS-1:0] fetch_push_data;
-  logic [1:0]                  fetch_count;
-  logic                        fetch_permit;
+  logic [2:0]                  fetch_occupancy;
   logic                        dequeue_busy;
 
   logic                        cfg_valid_sampled;
@@ -216,6 +216,7 @@ module rsb_slice
     .bitmap_read_enable (bitmap_read_enable),
     .bitmap_read_row    (bitmap_read_row),
     .bitmap_read_data   (bitmap_read_data),
+    .bitmap_nack        (bitmap_nack),
     .bitmap_set         (bitmap_set),
     .bitmap_clear       (bitmap_clear),
     .bitmap_local       (bitmap_local),
@@ -257,6 +258,7 @@ module rsb_slice
     .read_enable   (bitmap_read_enable),
     .read_row      (bitmap_read_row),
     .read_data     (bitmap_read_data),
+    .op_nack       (bitmap_nack),
     .op_set        (bitmap_set),
     .op_clear      (bitmap_clear),
     .op_local      (bitmap_local),
@@ -355,8 +357,7 @@ module rsb_slice
     .d3_local           (d3_local),
     .d3_psn_high        (d3_psn_high),
     .hold_for_clear     (hold_for_clear),
-    .fetch_count        (fetch_count),
-    .fetch_permit       (fetch_permit),
+    .fetch_occupancy    (fetch_occupancy),
     .pick_enable        (pick_enable),
     .fetch_push         (fetch_push),
     .fetch_push_data    (fetch_push_data),
@@ -372,8 +373,7 @@ module rsb_slice
     .rst_n       (rst_n),
     .push        (fetch_push),
     .push_data   (fetch_push_data),
-    .count       (fetch_count),
-    .permit      (fetch_permit),
+    .occupancy   (fetch_occupancy),
     .fetch_valid (fetch_valid),
     .fetch_ready (fetch_ready),
     .fetch_data  (fetch_data)
@@ -405,7 +405,7 @@ module rsb_slice
 
   // every flop that still has work to do keeps the clock running
   assign busy = initializing | nack_lane_busy | wupd_lane_busy | pipe_busy | scheduler_busy
-              | dequeue_busy | (fetch_count != 2'd0) | fetch_valid | cfg_valid_sampled;
+              | dequeue_busy | (fetch_occupancy != 3'd0) | cfg_valid_sampled;
 
   // the chains are stitched by synthesis
   assign scan_out = '0;
