@@ -1,0 +1,297 @@
+Acrux-RSB slice microarchitecture
+=================================
+
+The slice ``rsb_slice`` takes one NACK or window update per cycle, checks it
+against the connection's state and bitmap, queues accepted NACKs in ``QUEUES``
+linked-list queues and dequeues one node per cycle towards its fetch port. This
+document describes the RTL as built. The rules seen at the block's ports are in
+the Acrux-RSB interface specification, and the plan of both levels is in the
+Acrux-RSB design specification.
+
+Modules
+-------
+
+=================== ==================================================================
+module              function
+=================== ==================================================================
+``rsb_slice``       root clock gate, weight table, ``init_done``, ``busy``, wiring
+``rsb_slice_init``  128-cycle sweep after reset
+``rsb_op_lane``     pin capture, two hold slots and the registered ``ready`` of one lane
+                    (one instance for NACKs, one for window updates)
+``rsb_nack_pipe``   S0 arbitration, S1 to S3, window check, ACK clear mask, forwarding,
+                    state read port arbitration
+``rsb_state_store`` two state macros ``u_ram0``, ``u_ram1`` with the initialization write
+``rsb_bitmap``      eight bank macros ``u_bank0`` to ``u_bank7``, write merge per bank
+``rsb_queue_store`` two entry macros ``u_entry0``, ``u_entry1``
+``rsb_free_list``   free node vector, next free node, unreserved node count
+``rsb_node_table``  local index and stale flag of every node
+``rsb_scheduler``   head, tail and count of every queue, weighted round robin, pick,
+                    enqueue write
+``rsb_dequeue``     D1 to D3, dequeue check, bitmap clear, fetch room
+``rsb_fetch_buffer`` four-entry buffer behind the ``fetch_valid`` and ``fetch_data`` flops
+=================== ==================================================================
+
+Every slice output is a flop. Every input is captured by a flop before any
+logic, except ``wake``, which goes straight to the root clock gate, and
+``fetch_ready``, which is described under Fetch port.
+
+Operation pipeline
+------------------
+
+NACKs and window updates (OPEN, SENT, ACK, CLOSE) share one pipeline that takes
+one operation per cycle. Edge ``s`` is the edge at which the slice's lane
+accepts the word (``valid`` and ``ready`` both high at the slice pins), which is
+also the edge at which the input flop captures it.
+
+====== ======= ===============================================================================
+edge   stage   work in the cycle after the edge
+====== ======= ===============================================================================
+s      S0      input flop; arbitration between the NACK and window lanes; class of a NACK
+s+1    S1      state read address (macro ``local[0]``, row ``local[7:1]``) for NACK and ACK;
+               bitmap read address (bank ``{psn[7:6], local[0]}``, row ``local[7:1]``) for a NACK
+s+2    S2      read data; forwarding; window check; duplicate test; ACK clear mask;
+               bitmap and state write data at the macro pins
+s+3    S3      bitmap and state writes sampled; event flops; enqueue write data at the
+               entry macro pins
+s+4            entry write sampled; queue count and tail updated; node can be picked
+s+5    D0      earliest pick (entry macro samples the head address)
+====== ======= ===============================================================================
+
+At S0 a window update goes first when both lanes hold a word, except that a
+NACK that has waited two cycles goes first. A word that is not taken in its
+capture cycle moves into one of the lane's two hold slots, and the oldest word
+is always the lane's candidate. S0 takes a word only while S1 is empty or
+advances. Only S1 can stall, so S2 and S3 never hold an operation for more than
+one cycle.
+
+S1 is held for one cycle in two cases. A dequeue read that has already waited a
+cycle for the same state macro takes the read port (see Dequeue pipeline). A
+dequeue clear in D3 needs one of the operation's bitmap banks for another row
+two edges later (see Bitmap writes).
+
+State store and window check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The state word holds ``una`` in bits [23:0], ``nxt`` in [47:24] and the open
+flag in bit 48. Window updates are masked writes of the fields they change, at
+the end of S2. A read sampled at the same edge as a write returns the old word,
+so the write is kept in a forward record (connection, field enables, value) for
+one cycle. S2 and D3 both take the forwarded fields when the record's
+connection matches theirs. Writes at earlier edges are already in the macro.
+
+The window check uses three parallel 24-bit comparisons on the forwarded
+fields, ``psn >= una``, ``psn < nxt`` and ``una <= nxt``. The PSN is in the
+window when the connection is open and either the window does not wrap and the
+first two hold, or the window wraps and one of them holds. There is no
+subtractor on this path.
+
+ACK clear mask
+~~~~~~~~~~~~~~
+
+The ACK's mask covers bit ``i`` of the 256 when ``i`` lies in
+``[old una[7:0], value[7:0])`` taken around the circle, or every bit when
+``(value - old una) mod 2^24`` is 256 or more. The range is built from two
+256-bit thermometer codes, one of the forwarded old ``una[7:0]`` and one of
+``value[7:0]``, each made of 16 upper-nibble and 16 lower-nibble compares. The
+distance test needs no subtractor either. The upper 16 bits of ``value`` and of
+``value`` less 256 are registered at S1, and the test compares the old
+``una[23:8]`` with one of them, chosen by whether ``value[7:0]`` is below
+``old una[7:0]``.
+
+Bitmap writes
+~~~~~~~~~~~~~
+
+Every bitmap write uses the macro's bit write mask, so no write needs the old
+word. A NACK in the window writes its one bit as a set (the write is made for a
+duplicate as well, where it changes nothing). OPEN clears the connection's four
+words (banks ``{w, local[0]}`` for ``w`` from 0 to 3, one row) with a full
+mask, and ACK clears them with its clear mask. A dequeue clear writes one bit.
+The only read of the bitmap is the NACK's duplicate test.
+
+The dequeue clear of a node checked in D3 at cycle ``t`` is loaded into the
+clear register at the next edge and written at the edge after it. To keep the
+bank free for it, S1 is held whenever D3 holds a node whose bank is one of the
+S1 operation's banks and whose row differs. The operation that would have
+written that bank at the same edge is therefore behind by one cycle, and no
+clear ever waits. A clear and an operation on the same word at the same edge
+are merged into one write, with the clear applied after the set. While S1 is
+held for a clear no new node is picked, so a NACK waits at most three cycles for
+clears.
+
+A NACK's read at edge ``r`` misses the writes sampled at the same edge, which
+are the operation then in S2 and the clear register. Two forward records
+describe them, one for the operation (connection, PSN bits [7:0], set, OPEN,
+ACK with its old ``una[7:0]``, wrap and distance results) and one for the clear
+(connection and PSN bits [7:0]). In S2 the NACK's bit is the macro's bit, with
+the operation's clear or set applied and then the dequeue clear. The compares
+against the records use registered values only. The bank's write enable does
+not depend on the bit, since a NACK in the window writes its set in any case, so
+the path from the bank's read data ends at the flops of S3 and of the two event
+pulses, after the bit select and three gates. The path from the state macro's
+read data through the window check to the bank's write enable and mask is the
+longest one behind a macro.
+
+A NACK is a duplicate when it is in the window and its bit is set. It is queued
+when it is in the window and its bit is clear. Otherwise it is outside.
+
+Nodes
+-----
+
+The free list keeps a 256-bit vector of free nodes. Nodes 0 to ``QUEUES - 1``
+start as the empty tails of the queues. The next free node is registered every
+cycle from the vector after this cycle's allocation and release, by an
+eight-level halving search, so an enqueue always finds it ready.
+
+A counter holds the free nodes that no NACK has reserved. A NACK reserves a node
+in the cycle after its capture, and gives it back in the cycle after S2 if it was
+dropped. A dequeued node is released at D1. Let ``A`` be the count after this
+cycle's changes. The registered ``nack_ready`` is high in the next cycle only
+if ``A`` is at least 1 plus the current ``nack_ready``. If ``nack_ready`` is
+high now, one NACK can still be captured at the next edge and takes a node,
+and a high ``nack_ready`` in the next cycle can admit one more at the edge
+after, which needs a node of its own. Every NACK from S0 to S3 has reserved
+its node already. So no NACK reaches S3 without a node, and all
+``256 - QUEUES`` nodes can be queued at once.
+
+The lane's own condition is that the words that can be held after this cycle,
+plus the one that the current ``ready`` can still admit, fit in one hold slot,
+so the two hold slots never overflow. A lane taken every cycle keeps ``ready``
+high.
+
+Stale flags
+~~~~~~~~~~~
+
+The node table keeps the local index of each node, written at its enqueue, and
+a stale flag. An OPEN in S2 compares its connection with all 256 indices and
+sets the flag of every match. The same compare marks the NACK in S3 that is
+being enqueued, the node in D1 (by the index read from the entry macro), both
+wait slots and D3. D1 reads the flag of its node from the table, and each stage
+carries it on. A node is never stale for an OPEN that comes after its check.
+
+Queues and scheduler
+--------------------
+
+An entry word holds the local index in bits [7:0], the PSN in [31:8] and the
+next node in [39:32]. Node ``n`` is in macro ``n[7]`` at row ``n[6:0]``. An
+enqueue writes the NACK and the newly allocated node into the queue's tail node
+and makes the new node the tail. Each queue has a count and a registered
+non-empty flag, both updated at the enqueue and at the pick.
+
+The pick is a weighted round robin that reads only flops. The scheduler keeps
+the queue it is visiting and the picks left in the visit. It stays on that queue
+while the queue is non-empty and picks are left, and otherwise moves to the
+first non-empty queue after it and loads that queue's weight less one (a weight
+of 0 counts as 1). A pick is made whenever a queue is non-empty and the dequeue
+pipeline has room. When the queue picked in the previous cycle is picked again,
+its head is the next node from the entry macro's read data, through one 2-way
+mux, because the head register is only updated at the end of D1.
+
+Dequeue pipeline
+----------------
+
+====== ======= ===============================================================================
+edge   stage   work in the cycle after the edge
+====== ======= ===============================================================================
+p      D1      entry read data (payload, next node); stale flag read; node released
+p+1    D2      node in a wait slot; state read request
+p+2    D3      state read data with forwarding; check of stale flag, open flag and window
+p+3            ``fetch_valid`` and ``fetch_data`` flops loaded; clear register loaded;
+               ``evt_discard`` flop loaded for a discarded node
+p+4            bitmap clear written
+====== ======= ===============================================================================
+
+The D2 read shares each state macro's read port with S1. When S1 and D2 need the
+same macro, S1 goes first, and a D2 read that has waited one cycle goes before
+S1. D2 has two wait slots, and a pick is made only if the slots can take every
+node in flight even if D2 waits once more.
+
+A node is fetched when it is not stale, its connection is open and its PSN is in
+the window. A fetched node clears its bit. Any other node is discarded with no
+fetch and no clear.
+
+Fetch port
+~~~~~~~~~~
+
+``fetch_valid`` and ``fetch_data`` follow the valid and ready handshake of the
+top's landing buffer. A fetch moves at an edge where both ``fetch_valid`` and
+``fetch_ready`` are high, and ``fetch_data`` stays unchanged until then.
+``fetch_ready`` comes from a flop in the landing buffer, and the slice uses it
+directly to load its output flops and shift its buffer, so it has the half
+period that the slice side of the port is given. A sampled copy would learn of a
+transfer one cycle late and offer the same fetch again.
+
+Behind the output flops is a four-entry buffer. A new pick is made only if the
+output flops, the buffer, D1, the wait slots and D3 together hold at most four
+nodes, so even with ``fetch_ready`` low from then on every node in flight finds
+a place. With ``fetch_ready`` high, D1, one wait slot, D3 and the output flops
+hold one node each, so the slice picks in every cycle.
+
+Latency
+-------
+
+Without contention, a NACK captured at edge ``s`` is picked at edge ``s + 5``,
+and ``fetch_valid`` is high at the slice pin from edge ``s + 8``, three edges
+after the pick. With the top's path of the design specification (slice pin at
+edge 2, capture at edge 3), the pick is at edge 8 and ``fetch_valid`` rises at
+edge 11. The duplicate and outside events rise at edge ``s + 3`` and the discard
+event at ``p + 3``.
+
+Contention adds cycles in these places: the S0 arbitration, an S1 hold for the
+state read port or a dequeue clear, a wait in D2, a full queue of nodes, the
+pick order of the weighted round robin and a low ``fetch_ready``.
+
+Events, clock gate and reset
+----------------------------
+
+========================= ======================================================================
+event                     meaning
+========================= ======================================================================
+``evt_duplicate``         one cycle high for each NACK in the window whose bit was set
+``evt_outside``           one cycle high for each NACK of a closed connection or outside the window
+``evt_discard``           one cycle high for each dequeued node that was not fetched
+========================= ======================================================================
+
+The root clock gate ``u_root_gate`` takes ``wake | busy | test_mode`` and
+``scan_en`` as its test enable. ``busy`` is the OR of flops only: the
+initialization flag, a captured or held word in either lane, S1 to S3, the
+dropped-NACK flag, a non-empty queue, D1, the wait slots, D3, the clear
+register, the fetch buffer and output flops, the three event flops and a
+pending weight write. So every event pulse ends and every operation completes
+before the clock stops.
+
+``rst_n`` resets every control flop synchronously. Initializing is the reset
+state, and for 128 cycles after ``rst_n`` rises the slice writes zero into one
+row of both state macros and all eight banks per cycle, with ``nack_ready`` and
+``wupd_ready`` low. ``init_done`` rises one cycle after the sweep ends. The
+entry macros, the node table and the data registers have no reset, since nothing
+reads them before they are written.
+
+Differences from the plan
+-------------------------
+
+These points differ from the Acrux-RSB design specification, sections Bitmap
+and its loop, Queues, nodes and stale flags, and Dequeue pipeline and scheduler.
+None of them changes what is seen at the block's ports beyond latency.
+
+* Bitmap writes use the macro's bit write mask, so a dequeue clear is a masked
+  write with no read, a forward record only needs to give the NACK's own bit,
+  and the bank's read data no longer loops back to its write pins.
+* A dequeue clear is written at a fixed edge, two edges after its check, and S1
+  is held to keep the bank free, in place of a clear that waits one cycle behind
+  a NACK. The fixed edge also means that no clear is still pending when a later
+  ACK, SENT and NACK of the same bit could follow each other.
+* ``nack_ready`` follows an exact count of unreserved nodes instead of a
+  threshold of five, so all ``256 - QUEUES`` nodes can be queued.
+* The fetch buffer has four entries behind the output flops instead of two, the
+  least that lets the slice pick in every cycle with room for every node in
+  flight.
+
+Known limits
+------------
+
+The two state macros each have one read port, shared by S1 (NACK and ACK) and
+D2. When a slice takes a NACK in every cycle and also dequeues in every cycle,
+about half of the cycles find both reads on one macro, and with the one-cycle
+alternation the slice sustains about 0.7 operations and 0.7 dequeues per cycle
+in a unit run of that case. Traffic spread over the eight slices uses less than
+half of a slice's capacity, so the sustained workload is not limited by it.
