@@ -1,47 +1,69 @@
+# top: synthesis with the slices as black boxes, the stock flow through global placement on the slice's abstract,
+# early sign-off and the layout picture
+.PHONY: top-synth top-place top-early top-image
+
 TOP_BUILD ?= $(BUILD)/acrux_rsb
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/acrux_rsb.json"))["files"]))')
-TOP_FLOW = $(TOP_BUILD)/flow
-TOP_RESULTS = $(TOP_FLOW)/results/asap7/acrux_rsb/base
+TOP_SDC = constraints/acrux_rsb.func.sdc
+TOP_NETLIST = $(TOP_BUILD)/synth/acrux_rsb.v
+TOP_WORK = $(abspath $(TOP_BUILD)/flow)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/acrux_rsb/base
+TOP_PLACED = $(TOP_BUILD)/placed
 
 # the slice's abstract from the slice flow; a run may point these at other views
-ACRUX_SLICE_LEF ?= $(abspath $(BUILD)/rsb_slice/rsb_slice.lef)
-ACRUX_SLICE_LIB ?= $(abspath $(BUILD)/rsb_slice/rsb_slice_slow.lib)
+ACRUX_SLICE_LEF ?= $(abspath $(BUILD)/rsb_slice/abstract/rsb_slice.lef)
+ACRUX_SLICE_LIB ?= $(abspath $(BUILD)/rsb_slice/abstract/rsb_slice_slow.lib)
 
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL* DFFASRHQN* ICG*
-TOP_ORFS = $(MAKE) -C $(TOP_FLOW) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/acrux_rsb/config.mk) WORK_HOME=. \
+TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(TOP_LIB_DIR)/fakeregfile_128x64.lib $(ACRUX_SLICE_LIB)
+
+# the stock flow, on the router, from the synthesized netlist
+TOP_FLOW = $(MAKE) -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/acrux_rsb/config.mk) WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(TOP_DONT_USE)" \
-	ACRUX_NETLIST=$(abspath $(TOP_BUILD)/synth/acrux_rsb.v) \
-	ACRUX_SLICE_LEF=$(ACRUX_SLICE_LEF) ACRUX_SLICE_LIB=$(ACRUX_SLICE_LIB) \
-	-o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
+	ACRUX_NETLIST=$(abspath $(TOP_NETLIST)) \
+	ACRUX_SLICE_LEF=$(ACRUX_SLICE_LEF) ACRUX_SLICE_LIB=$(ACRUX_SLICE_LIB)
 
-.PHONY: top-synth top-floorplan top-place top-def top-image top-early
+top-synth: $(TOP_NETLIST)
 
-top-synth: $(TOP_BUILD)/synth/acrux_rsb.v
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth/acrux_rsb.tcl
+	mkdir -p $(TOP_BUILD)/synth
+	$(SYNTH) tools/synth/acrux_rsb.tcl $(TOP_BUILD)/synth $(THREADS) $(TOP_SDC) \
+		$(if $(wildcard $(ACRUX_SLICE_LIB)),$(ACRUX_SLICE_LIB),-) $(TOP_RTL) > $(TOP_BUILD)/synth/synth.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/synth/synth.log; exit 1)
+	grep -A1 "^cells" $(TOP_BUILD)/synth/results.txt
 
-$(TOP_BUILD)/synth/acrux_rsb.v: $(TOP_RTL) constraints/acrux_rsb.func.sdc tools/synth/acrux_rsb.tcl
-	$(SYNTH) tools/synth/acrux_rsb.tcl $(TOP_BUILD)/synth $(THREADS) constraints/acrux_rsb.func.sdc \
-		$(if $(wildcard $(ACRUX_SLICE_LIB)),$(ACRUX_SLICE_LIB),-) $(TOP_RTL) > $(TOP_BUILD)/synth.log 2>&1 \
-		|| (tail -20 $(TOP_BUILD)/synth.log; exit 1)
+# placed layout as DEF and netlist, held to the constraints, the slices' places and the supplies
+top-place: $(TOP_PLACED)/acrux_rsb.def
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/acrux_rsb.v constraints/acrux_rsb.func.sdc
-	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_BUILD)/synth/acrux_rsb.v $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/acrux_rsb.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+$(TOP_PLACED)/acrux_rsb.def: $(TOP_NETLIST) $(ACRUX_SLICE_LEF) flow/acrux_rsb/config.mk flow/acrux_rsb/*.tcl
+	rm -rf $(TOP_WORK)
+	mkdir -p $(TOP_WORK)
+	$(TOP_FLOW) place > $(TOP_BUILD)/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/flow.log; exit 1)
+	mkdir -p $(TOP_PLACED)
+	TOP_RESULTS=$(TOP_RESULTS) TOP_PLACED=$(abspath $(TOP_PLACED)) TOP_SDC=$(abspath $(TOP_SDC)) \
+		TOP_LIBS="$(TOP_LIBS)" FLOW_DIR=$(abspath flow/acrux_rsb) \
+		$(PNR) -exit flow/acrux_rsb/export_placed.tcl > $(TOP_PLACED)/export.log 2>&1 \
+		|| (tail -30 $(TOP_PLACED)/export.log; exit 1)
+	tail -14 $(TOP_PLACED)/export.log
 
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
-	$(TOP_ORFS) floorplan
+# early sign-off on the placed DEF once the slice's abstract exists, else on the synthesized netlist
+top-early:
+	@start=$$(date +%s); \
+	if [ -f $(ACRUX_SLICE_LEF) ]; then \
+		$(MAKE) --no-print-directory top-place && \
+		signoff run signoff/acrux_rsb.toml --early $(TOP_PLACED)/acrux_rsb.def \
+			-D slice=$(patsubst %/,%,$(dir $(ACRUX_SLICE_LEF))) --out $(TOP_BUILD)/early; \
+	else \
+		$(MAKE) --no-print-directory top-synth && \
+		signoff run signoff/acrux_rsb.toml --early $(TOP_NETLIST) --out $(TOP_BUILD)/early; \
+	fi; \
+	status=$$?; echo "top-early: $$(( $$(date +%s) - start )) s"; exit $$status
 
-top-place: $(TOP_RESULTS)/1_2_yosys.v
-	$(TOP_ORFS) place
-
-# the router's database is read by nothing else, so the placed layout goes on as DEF
-top-def: top-place
-	PLACED_DB=$(TOP_RESULTS)/3_place.odb PLACED_DEF=$(TOP_BUILD)/acrux_rsb_placed.def \
-		$(PNR) -exit flow/acrux_rsb/write_def.tcl > $(TOP_BUILD)/write_def.log 2>&1
-
-top-image: top-def
+# layout picture for the documents; generated here, committed as doc/images/acrux_rsb_placed.png
+top-image: $(TOP_PLACED)/acrux_rsb.def
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_BUILD)/acrux_rsb_placed.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
-		IMAGE=doc/images/acrux_rsb_placed.png openroad -exit flow/acrux_rsb/image.tcl > $(TOP_BUILD)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_PLACED)/acrux_rsb.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
+		IMAGE=$(abspath doc/images/acrux_rsb_placed.png) openroad -exit flow/acrux_rsb/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/image.log; exit 1)

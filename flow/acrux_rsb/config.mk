@@ -16,6 +16,9 @@ export ADDITIONAL_LIBS = $(ACRUX_SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# the platform sets this list after the design, so it is overridden; DFFHQx4 has no scan twin
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* DFFASRHQN*
+
 # floorplan
 # columns start on a common multiple of the site width (0.054 um) and the M5 and M7 track pitches (0.048, 0.064 um)
 export ACRUX_CHANNEL_UM = 10
@@ -27,6 +30,7 @@ export ACRUX_SPINE_UTILIZATION = 0.5
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slices.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # taps and power grid
 export ACRUX_TAP_DISTANCE_UM = 25
@@ -34,8 +38,9 @@ export ACRUX_SLICE_HALO_UM = 1.08
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/power.tcl
 
-# placement
+# placement; the scan chains are stitched once the flops have places
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # bumps
 export ACRUX_BUMP_PITCH_UM = 50

@@ -35,6 +35,10 @@ proc slice_columns {} {
 }
 
 proc row_height {} {
+  set rows [[ord::get_db_block] getRows]
+  if {[llength $rows]} {
+    return [um [[[lindex $rows 0] getSite] getHeight]]
+  }
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {

@@ -1,0 +1,122 @@
+# the placed top as DEF and netlist; the session fails on a constraint that names nothing, an unconstrained
+# endpoint, a slice placed off its place or facing away from the spine, or an unconnected supply
+read_db $::env(TOP_RESULTS)/3_place.odb
+foreach lib $::env(TOP_LIBS) {
+  read_liberty $lib
+}
+set block [ord::get_db_block]
+set faults {}
+
+# constraints, each query of which must find something
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$query ::sdc_$query
+  proc ::$query {args} [string map [list QUERY $query] {
+    set found [sdc_QUERY {*}$args]
+    if {![llength $found]} {
+      lappend ::faults "QUERY $args matches nothing"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(TOP_SDC)
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$query {}
+  rename ::sdc_$query ::$query
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# endpoints; the core reset pin has a bound but no clock, so the timer lists its synchronizer's first stage
+proc from_core_reset {pin_name} {
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin
+  set net [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+  set net [$net getNet]
+  while {$net ne "NULL"} {
+    if {"core_rst_n" in [lmap bterm [$net getBTerms] { $bterm getName }]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+set unconstrained {}
+foreach line [split $report "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning* $name] || [from_core_reset $name]} continue
+  lappend unconstrained $name
+}
+if {[llength $unconstrained]} {
+  lappend faults "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
+}
+
+# slices: fixed, inside the die, apart, and with the pin edge toward the spine, which the rows span
+source $::env(FLOW_DIR)/geometry.tcl
+set spine_low [tcl::mathfunc::min {*}[lmap row [$block getRows] { um [[$row getBBox] yMin] }]]
+set spine_high [tcl::mathfunc::max {*}[lmap row [$block getRows] { um [[$row getBBox] yMax] }]]
+set die [$block getDieArea]
+set boxes {}
+foreach name [slice_instances] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    lappend faults "$name is not fixed"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend faults "$name lies outside the die"
+  }
+  foreach other $boxes {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      lappend faults "$name overlaps another slice"
+    }
+  }
+  lappend boxes $box
+  set pin_y {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend pin_y [um $y]
+      }
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y]}]
+  set facing [expr {abs($mean - $spine_low) < 1.0 || abs($mean - $spine_high) < 1.0}]
+  if {!$facing} {
+    lappend faults [format "%s has its pins at %.1f um, away from the spine" $name $mean]
+  }
+}
+
+# supplies
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend faults "$net: $message"
+  }
+}
+
+file mkdir $::env(TOP_PLACED)
+write_def $::env(TOP_PLACED)/acrux_rsb.def
+write_verilog $::env(TOP_PLACED)/acrux_rsb.v
+report_design_area
+report_tns
+report_wns
+report_clock_min_period
+
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "fault: $fault"
+  }
+  utl::error FLW 41 "[llength $faults] faults in the placed top"
+}
+utl::report "placed top: no fault"
