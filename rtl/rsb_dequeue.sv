@@ -15,6 +15,7 @@ module rsb_dequeue
 
   output logic                        d2_request,
   output logic [7:0]                  d2_local,
+  output logic [1:0]                  d2_psn_high,
   output logic                        d2_waited,
   input  logic                        d2_grant,
 
@@ -27,9 +28,6 @@ module rsb_dequeue
   input  logic [PSN_BITS-1:0]         forward_value,
   input  logic                        forward_open_value,
 
-  output logic                        d3_valid,
-  output logic [7:0]                  d3_local,
-  output logic [1:0]                  d3_psn_high,
   input  logic                        hold_for_clear,
 
   input  logic [2:0]                  fetch_occupancy,
@@ -59,8 +57,10 @@ module rsb_dequeue
   logic                  pop;
   logic [1:0]            wait_count_after;
 
-  logic [CLASS_BITS-1:0] d3_queue;
+  logic                  d3_valid;
+  logic [7:0]            d3_local;
   logic [PSN_BITS-1:0]   d3_psn;
+  logic [CLASS_BITS-1:0] d3_queue;
   logic                  d3_stale;
   logic [63:0]           state_word;
   logic                  state_hit;
@@ -80,6 +80,7 @@ module rsb_dequeue
   // d2: up to two nodes wait for the state read port
   assign d2_request = wait_count != 2'd0;
   assign d2_local = wait_local[0];
+  assign d2_psn_high = wait_psn[0][7:6];
   assign pop = d2_request & d2_grant;
   assign wait_count_after = wait_count + {1'b0, d1_valid} - {1'b0, pop};
 
@@ -134,8 +135,6 @@ module rsb_dequeue
   assign open = (state_hit & forward_open) ? forward_open_value : state_word[OPEN_BIT];
   assign in_window = (una <= nxt) ? ((d3_psn >= una) & (d3_psn < nxt)) : ((d3_psn >= una) | (d3_psn < nxt));
   assign fresh = !d3_stale & !(open_valid & (open_local == d3_local));
-
-  assign d3_psn_high = d3_psn[7:6];
 
   assign fetch_push = d3_valid & fresh & open & in_window;
   assign fetch_push_data = {d3_queue, d3_psn, d3_local};

@@ -16,48 +16,49 @@ module rsb_fetch_buffer
   localparam int DEPTH = 4;
 
   logic [SLICE_FETCH_BITS-1:0] entry [DEPTH];
+  logic [1:0]                  read_pointer;
+  logic [1:0]                  write_pointer;
   logic [2:0]                  count;
   logic                        output_free;
   logic                        pop;
-  logic                        bypass;
-  logic [2:0]                  count_after_pop;
+  logic                        store;
 
   // fetch_ready comes from the landing buffer's flop and decides the transfer at this edge, so it
-  // is used before a flop here: the handshake cannot be kept with a sampled copy
+  // is used before a flop here: a sampled copy would offer a taken fetch again
   assign output_free = !fetch_valid | fetch_ready;
   assign pop = output_free & (count != 3'd0);
-  assign bypass = output_free & (count == 3'd0) & push;
-  assign count_after_pop = count - {2'b00, pop};
+  assign store = push & !(output_free & (count == 3'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       count <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
     end else begin
       if (output_free) begin
         fetch_valid <= (count != 3'd0) | push;
       end
-      count <= count_after_pop + {2'b00, push & !bypass};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      fetch_data <= entry[0];
-    end else if (bypass) begin
-      fetch_data <= push_data;
-    end
-  end
-
-  // entries shift towards entry 0
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      for (int i = 0; i < DEPTH - 1; i++) begin
-        entry[i] <= entry[i + 1];
+      count <= count - {2'b00, pop} + {2'b00, store};
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      if (store) begin
+        write_pointer <= write_pointer + 2'd1;
       end
     end
-    if (push && !bypass) begin
-      entry[count_after_pop[1:0]] <= push_data;
+  end
+
+  // only the output flops wait for fetch_ready; the entries are written in place
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      fetch_data <= (count != 3'd0) ? entry[read_pointer] : push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      entry[write_pointer] <= push_data;
     end
   end
 

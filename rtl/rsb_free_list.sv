@@ -34,17 +34,30 @@ module rsb_free_list
     end
   end
 
-  // lowest free node by halving, eight levels deep
-  always_comb begin
-    logic [NODES-1:0] search;
-    search = free_next;
-    first_free = '0;
-    for (int level = NODE_BITS - 1; level >= 0; level--) begin
-      if ((search & ((NODES'(1) << (1 << level)) - NODES'(1))) == '0) begin
-        first_free[level] = 1'b1;
+  // lowest set bit of sixteen by halving
+  function automatic logic [3:0] first_of_sixteen(input logic [15:0] value);
+    logic [15:0] search;
+    logic [3:0] index;
+    search = value;
+    index = '0;
+    for (int level = 3; level >= 0; level--) begin
+      if ((search & ((16'd1 << (1 << level)) - 16'd1)) == '0) begin
+        index[level] = 1'b1;
         search = search >> (1 << level);
       end
     end
+    return index;
+  endfunction
+
+  // lowest free node: first group of sixteen with a free node, then the node inside it
+  always_comb begin
+    logic [15:0] group_free;
+    logic [3:0] group;
+    for (int g = 0; g < 16; g++) begin
+      group_free[g] = free_next[16 * g +: 16] != '0;
+    end
+    group = first_of_sixteen(group_free);
+    first_free = {group, first_of_sixteen(free_next[16 * group +: 16])};
   end
 
   always_ff @(posedge clk) begin

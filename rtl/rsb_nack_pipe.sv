@@ -13,11 +13,9 @@ module rsb_nack_pipe
 
   input  logic                       d2_request,
   input  logic [7:0]                 d2_local,
+  input  logic [1:0]                 d2_psn_high,
   input  logic                       d2_waited,
   output logic                       d2_grant,
-  input  logic                       d3_valid,
-  input  logic [7:0]                 d3_local,
-  input  logic [1:0]                 d3_psn_high,
   output logic                       hold_for_clear,
 
   output logic [1:0]                 state_read_enable,
@@ -78,6 +76,10 @@ module rsb_nack_pipe
   logic                  s1_hold;
   logic                  s1_free;
   logic                  hold_for_state;
+  logic                  d3_next;
+  logic                  clash_s1;
+  logic                  clash_nack;
+  logic                  clash_wupd;
 
   logic                  s2_valid;
   logic                  s2_nack;
@@ -188,9 +190,32 @@ module rsb_nack_pipe
     end
   end
 
-  // hold s1 while the dequeue clear two cycles ahead needs one of its banks for another row
-  assign hold_for_clear = s1_valid & d3_valid & (d3_local[0] == s1_local[0]) & (d3_local != s1_local)
-                        & (s1_nack ? (d3_psn_high == s1_value[7:6]) : (s1_op == WUPD_OPEN) | (s1_op == WUPD_ACK));
+  // a dequeue clear is written two edges after its check, so s1 is held while the node in d3 needs
+  // one of its banks for another row; the compare is made a cycle early and registered
+  function automatic logic clash(input logic [7:0] node_local, input logic [1:0] node_psn_high,
+                                 input logic nack, input wupd_op_t op, input logic [7:0] op_local,
+                                 input logic [1:0] op_psn_high);
+    logic banks;
+    banks = nack ? (node_psn_high == op_psn_high) : ((op == WUPD_OPEN) | (op == WUPD_ACK));
+    return (node_local[0] == op_local[0]) & (node_local != op_local) & banks;
+  endfunction
+
+  assign d3_next = d2_request & d2_grant;
+  assign clash_s1 = clash(d2_local, d2_psn_high, s1_nack, s1_op, s1_local, s1_value[7:6]);
+  assign clash_wupd = clash(d2_local, d2_psn_high, 1'b0, wupd_op_t'(wupd_data[SLICE_WUPD_OP_LSB +: 2]), wupd_data[7:0], 2'b00);
+  assign clash_nack = clash(d2_local, d2_psn_high, 1'b1, WUPD_OPEN, nack_data[7:0], nack_data[SLICE_NACK_PSN_LSB + 6 +: 2]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_for_clear <= 1'b0;
+    end else if (s1_valid & s1_hold) begin
+      hold_for_clear <= d3_next & clash_s1;
+    end else if (wupd_take) begin
+      hold_for_clear <= d3_next & clash_wupd;
+    end else begin
+      hold_for_clear <= d3_next & nack_take & clash_nack;
+    end
+  end
 
   // state read port of each macro: s1 first, a dequeue read that waited goes first
   assign s1_needs_state = s1_valid & (s1_nack | (s1_op == WUPD_ACK));

@@ -4,7 +4,7 @@ module rsb_scheduler
   input  logic                        clk,
   input  logic                        rst_n,
 
-  input  logic [QUEUES-1:0][7:0]      weights,
+  input  logic [QUEUES-1:0][7:0]      reloads,
 
   input  logic                        enqueue_valid,
   input  logic [CLASS_BITS-1:0]       enqueue_class,
@@ -91,7 +91,7 @@ module rsb_scheduler
         credit <= credit - 8'd1;
       end else begin
         current <= next_queue;
-        credit <= (weights[next_queue] == 8'd0) ? 8'd0 : weights[next_queue] - 8'd1;
+        credit <= reloads[next_queue];
       end
     end
   end
@@ -119,17 +119,13 @@ module rsb_scheduler
   assign entry_write_row = enqueue_node[6:0];
   assign entry_write_data = {{(64 - NEXT_LSB - NODE_BITS){1'b0}}, enqueue_next, enqueue_psn, enqueue_local};
 
-  // per queue pointers and counts
+  // per queue pointers and counts; the pick arrives late, so it only selects among prepared values
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      logic [NODE_BITS-1:0] count_next;
-      count_next = count[q];
-      if (enqueue_valid && (enqueue_class == CLASS_BITS'(q))) begin
-        count_next = count_next + 1'b1;
-      end
-      if (pick && (target == CLASS_BITS'(q))) begin
-        count_next = count_next - 1'b1;
-      end
+      logic enqueued;
+      logic picked;
+      enqueued = enqueue_valid && (enqueue_class == CLASS_BITS'(q));
+      picked = pick && (target == CLASS_BITS'(q));
       if (!rst_n) begin
         head[q] <= NODE_BITS'(q);
         tail[q] <= NODE_BITS'(q);
@@ -139,11 +135,15 @@ module rsb_scheduler
         if (d1_valid && (d1_queue == CLASS_BITS'(q))) begin
           head[q] <= d1_next;
         end
-        if (enqueue_valid && (enqueue_class == CLASS_BITS'(q))) begin
+        if (enqueued) begin
           tail[q] <= enqueue_next;
         end
-        count[q] <= count_next;
-        nonempty[q] <= count_next != '0;
+        if (picked && !enqueued) begin
+          count[q] <= count[q] - 1'b1;
+        end else if (enqueued && !picked) begin
+          count[q] <= count[q] + 1'b1;
+        end
+        nonempty[q] <= enqueued | (count[q] > NODE_BITS'(1)) | (nonempty[q] & !picked);
       end
     end
   end

@@ -110,9 +110,7 @@ module rsb_slice
   logic [7:0]                  d2_local;
   logic                        d2_waited;
   logic                        d2_grant;
-  logic                        d3_valid;
-  logic [7:0]                  d3_local;
-  logic [1:0]                  d3_psn_high;
+  logic [1:0]                  d2_psn_high;
   logic                        hold_for_clear;
   logic                        fetch_push;
   logic [SLICE_FETCH_BITS-1:0] fetch_push_data;
@@ -122,7 +120,7 @@ module rsb_slice
   logic                        cfg_valid_sampled;
   logic [CFG_ADDR_BITS-1:0]    cfg_addr_sampled;
   logic [CFG_DATA_BITS-1:0]    cfg_data_sampled;
-  logic [QUEUES-1:0][7:0]      weights;
+  logic [QUEUES-1:0][7:0]      reloads;
 
   // root clock gate
   rsb_clock_gate u_root_gate (
@@ -193,11 +191,9 @@ module rsb_slice
     .wupd_take          (wupd_take),
     .d2_request         (d2_request),
     .d2_local           (d2_local),
+    .d2_psn_high        (d2_psn_high),
     .d2_waited          (d2_waited),
     .d2_grant           (d2_grant),
-    .d3_valid           (d3_valid),
-    .d3_local           (d3_local),
-    .d3_psn_high        (d3_psn_high),
     .hold_for_clear     (hold_for_clear),
     .state_read_enable  (state_read_enable),
     .state_read_row     (state_read_row),
@@ -308,7 +304,7 @@ module rsb_slice
   rsb_scheduler u_scheduler (
     .clk                (clk),
     .rst_n              (rst_n),
-    .weights            (weights),
+    .reloads            (reloads),
     .enqueue_valid      (enqueue_valid),
     .enqueue_class      (enqueue_class),
     .enqueue_local      (enqueue_local),
@@ -343,6 +339,7 @@ module rsb_slice
     .open_local         (open_local),
     .d2_request         (d2_request),
     .d2_local           (d2_local),
+    .d2_psn_high        (d2_psn_high),
     .d2_waited          (d2_waited),
     .d2_grant           (d2_grant),
     .state_read_data    (state_read_data),
@@ -353,9 +350,6 @@ module rsb_slice
     .forward_open       (forward_open),
     .forward_value      (forward_value),
     .forward_open_value (forward_open_value),
-    .d3_valid           (d3_valid),
-    .d3_local           (d3_local),
-    .d3_psn_high        (d3_psn_high),
     .hold_for_clear     (hold_for_clear),
     .fetch_occupancy    (fetch_occupancy),
     .pick_enable        (pick_enable),
@@ -393,12 +387,13 @@ module rsb_slice
     cfg_data_sampled <= cfg_data;
   end
 
+  // kept as the picks left after the first of a visit, a weight of 0 counting as 1
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (!rst_n) begin
-        weights[q] <= 8'd1;
+        reloads[q] <= '0;
       end else if (cfg_valid_sampled && (cfg_addr_sampled == CFG_ADDR_BITS'(q))) begin
-        weights[q] <= cfg_data_sampled;
+        reloads[q] <= (cfg_data_sampled == '0) ? '0 : cfg_data_sampled - 8'd1;
       end
     end
   end
