@@ -1,5 +1,6 @@
-# chains 0 to 15 each run through four chains of one slice and then through a share of the top's core_clk flops
-# near that slice; chain 16 holds the hclk flops, so that no chain changes clock
+# chains 0 to 15 each run through half of a share of the top's core_clk flops near one slice, four chains of that
+# slice and the other half; chain 16 holds the hclk flops, so that no chain changes clock. Top flops on both sides
+# keep the slice's pins off the scan ports, since both sides of such a path would take half the period.
 source $::env(FLOW_DIR)/geometry.tcl
 set block [ord::get_db_block]
 
@@ -148,7 +149,19 @@ for {set column 0} {$column < 4} {incr column} {
 set lengths {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set slice [$block findInst u_slice[expr {$chain / 2}]]
+  set flops $top_part($chain)
+  set half [expr {[llength $flops] / 2}]
+  if {$half == 0} {
+    utl::error FLW 34 "chain $chain has too few top flops to wrap its slice chains"
+  }
+  while {[dict exists $followers [[lindex $flops [expr {$half - 1}]] getName]]} {
+    incr half
+  }
   set net [port_net "scan_in\[$chain\]"]
+  foreach inst [lrange $flops 0 [expr {$half - 1}]] {
+    connect_input [$inst findITerm SI] $net
+    set net [scan_output_net $inst]
+  }
   for {set link 0} {$link < 4} {incr link} {
     set slice_chain [expr {4 * ($chain % 2) + $link}]
     connect_input [$slice findITerm "scan_in\[$slice_chain\]"] $net
@@ -158,12 +171,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
       [$slice findITerm "scan_out\[$slice_chain\]"] connect $net
     }
   }
-  foreach inst $top_part($chain) {
+  foreach inst [lrange $flops $half end] {
     connect_input [$inst findITerm SI] $net
     set net [scan_output_net $inst]
   }
   drive_scan_output "scan_out\[$chain\]" $net
-  lappend lengths [llength $top_part($chain)]
+  lappend lengths [llength $flops]
 }
 
 set net [port_net "scan_in\[16\]"]
