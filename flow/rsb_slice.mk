@@ -49,6 +49,6 @@ slice-image: $(SLICE_PLACED)/rsb_slice.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(SLICE_ENV) SLICE_IMAGE=$(abspath doc/images/rsb_slice_placed.png) openroad -exit flow/rsb_slice/image.tcl
 
-# what CI runs for the slice, with the time of each step
+# what CI runs for the slice, each step timed; a step that fails fails the target
 slice-ci:
-	scripts/timed.sh slice-synth slice-place slice-equiv slice-early slice-floorplan-check
+	scripts/ci.sh slice-synth slice-place slice-equiv slice-early slice-floorplan-check

@@ -6,13 +6,26 @@ set block [ord::get_db_block]
 set placed $::env(SLICE_PLACED)
 set faults {}
 
-# every query of the constraints must find something
+# every name or pattern in a query of the constraints must find something
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$query ::all_$query
   proc ::$query {args} [string map [list QUERY $query] {
-    set found [all_QUERY {*}$args]
-    if {![llength $found]} { lappend ::faults "QUERY $args matches nothing" }
-    return $found
+    set options {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      set word [lindex $args $index]
+      if {$word in {-of_objects -filter}} {
+        lappend options $word [lindex $args [incr index]]
+      } elseif {[string match -* $word]} {
+        lappend options $word
+      } else {
+        lappend patterns {*}$word
+      }
+    }
+    foreach pattern $patterns {
+      if {![llength [all_QUERY -quiet {*}$options $pattern]]} { lappend ::faults "QUERY $pattern matches nothing" }
+    }
+    return [all_QUERY {*}$args]
   }]
 }
 read_sdc $::env(SLICE_SDC)
@@ -33,6 +46,11 @@ foreach pin [concat [all_registers -data_pins] [all_outputs]] {
 }
 if {[llength $unconstrained]} {
   lappend faults "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
+}
+
+# and every input but the clock starts a constrained path
+foreach port [all_inputs -no_clocks] {
+  if {[get_property $port slack_max] > 1e20} { lappend faults "input [get_full_name $port] starts no constrained path" }
 }
 
 # macros placed, locked, inside the core and clear of each other
