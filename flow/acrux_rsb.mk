@@ -53,11 +53,11 @@ top-early:
 	@start=$$(date +%s); \
 	if [ -f $(ACRUX_SLICE_LEF) ]; then \
 		$(MAKE) --no-print-directory top-place && \
-		signoff run signoff/acrux_rsb.toml --early $(TOP_PLACED)/acrux_rsb.def \
+		signoff run signoff/acrux_rsb.toml -j $(THREADS) --early $(TOP_PLACED)/acrux_rsb.def \
 			-D slice=$(patsubst %/,%,$(dir $(ACRUX_SLICE_LEF))) --out $(TOP_BUILD)/early; \
 	else \
 		$(MAKE) --no-print-directory top-synth && \
-		signoff run signoff/acrux_rsb.toml --early $(TOP_NETLIST) --out $(TOP_BUILD)/early; \
+		signoff run signoff/acrux_rsb.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(TOP_BUILD)/early; \
 	fi; \
 	status=$$?; echo "top-early: $$(( $$(date +%s) - start )) s"; exit $$status
 

@@ -52,7 +52,7 @@ set north [ports ahb_h* hclk hresetn scan_en test_mode scan_in* scan_out*]
 place_side $north north M5 [expr {$channel_middle - [llength $north] * $vertical_step / 2}] $vertical_step
 
 set unplaced [lmap bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue
+  if {[$bterm getFirstPinPlacementStatus] ni {NONE UNPLACED}} continue
   $bterm getName
 }]
 if {[llength $unplaced]} {
