@@ -19,45 +19,54 @@ module rsb_free_list
 
   logic [NODES-1:0]     free;
   logic [NODES-1:0]     free_next;
-  logic [NODE_BITS-1:0] first_free;
+  logic [15:0]          candidate_group;
+  logic [15:0]          candidate_member;
+  logic [15:0]          next_group;
+  logic [15:0]          next_member;
+  logic [15:0]          member_in_group [16];
   logic [NODE_BITS:0]   available;
   logic [NODE_BITS:0]   available_next;
 
-  // free nodes, the first QUEUES nodes start as the queues' empty tails
-  always_comb begin
-    free_next = free;
-    if (allocate) begin
-      free_next[candidate] = 1'b0;
+  // one-hot lowest set bit of sixteen, by a prefix or
+  function automatic logic [15:0] lowest(input logic [15:0] value);
+    logic [15:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < 16; i++) begin
+      below[i] = below[i - 1] | value[i - 1];
     end
-    if (release_valid) begin
-      free_next[release_node] = 1'b1;
-    end
-  end
+    return value & ~below;
+  endfunction
 
-  // lowest set bit of sixteen by halving
-  function automatic logic [3:0] first_of_sixteen(input logic [15:0] value);
-    logic [15:0] search;
+  function automatic logic [3:0] index_of(input logic [15:0] hot);
     logic [3:0] index;
-    search = value;
     index = '0;
-    for (int level = 3; level >= 0; level--) begin
-      if ((search & ((16'd1 << (1 << level)) - 16'd1)) == '0) begin
-        index[level] = 1'b1;
-        search = search >> (1 << level);
-      end
+    for (int i = 0; i < 16; i++) begin
+      index = index | (4'(i) & {4{hot[i]}});
     end
     return index;
   endfunction
 
-  // lowest free node: first group of sixteen with a free node, then the node inside it
+  // free nodes, the first QUEUES nodes start as the queues' empty tails; the candidate is kept as
+  // two one-hot halves so that taking it out of the vector is one gate
+  always_comb begin
+    for (int n = 0; n < NODES; n++) begin
+      free_next[n] = (free[n] & !(allocate & candidate_group[n / 16] & candidate_member[n % 16]))
+                   | (release_valid & (release_node == NODE_BITS'(n)));
+    end
+  end
+
+  // lowest free node: every group finds its own lowest node while the first group is chosen
   always_comb begin
     logic [15:0] group_free;
-    logic [3:0] group;
     for (int g = 0; g < 16; g++) begin
       group_free[g] = free_next[16 * g +: 16] != '0;
+      member_in_group[g] = lowest(free_next[16 * g +: 16]);
     end
-    group = first_of_sixteen(group_free);
-    first_free = {group, first_of_sixteen(free_next[16 * group +: 16])};
+    next_group = lowest(group_free);
+    next_member = '0;
+    for (int g = 0; g < 16; g++) begin
+      next_member = next_member | (member_in_group[g] & {16{next_group[g]}});
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -65,12 +74,16 @@ module rsb_free_list
       for (int n = 0; n < NODES; n++) begin
         free[n] <= n >= QUEUES;
       end
-      candidate <= NODE_BITS'(QUEUES);
+      candidate_group <= 16'd1 << (QUEUES / 16);
+      candidate_member <= 16'd1 << (QUEUES % 16);
     end else begin
       free <= free_next;
-      candidate <= first_free;
+      candidate_group <= next_group;
+      candidate_member <= next_member;
     end
   end
+
+  assign candidate = {index_of(candidate_group), index_of(candidate_member)};
 
   // unreserved free nodes: taken when a nack is accepted, given back when it is dropped or its node dequeued
   assign available_next = available - {{NODE_BITS{1'b0}}, reserve}

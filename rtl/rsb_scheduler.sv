@@ -31,35 +31,45 @@ module rsb_scheduler
 
   localparam int NEXT_LSB = 32;
 
-  logic [NODE_BITS-1:0]  head [QUEUES];
-  logic [NODE_BITS-1:0]  tail [QUEUES];
-  logic [NODE_BITS-1:0]  count [QUEUES];
-  logic [QUEUES-1:0]     nonempty;
-  logic [CLASS_BITS-1:0] current;
-  logic [7:0]            credit;
+  logic [NODE_BITS-1:0]          head [QUEUES];
+  logic [NODE_BITS-1:0]          tail [QUEUES];
+  logic [NODE_BITS-1:0]          count [QUEUES];
+  logic [QUEUES-1:0]             nonempty;
+  logic [QUEUES-1:0]             current;
+  logic [QUEUES-1:0]             after_current;
+  logic [7:0]                    credit;
+  logic [QUEUES-1:0]             d1_hot;
 
   logic [NEXT_LSB+NODE_BITS-1:0] d1_word;
-  logic [NODE_BITS-1:0]  d1_next;
-  logic [QUEUES-1:0]     after_current;
-  logic [CLASS_BITS-1:0] next_queue;
-  logic                  stay;
-  logic [CLASS_BITS-1:0] target;
-  logic                  pick;
-  logic [NODE_BITS-1:0]  pick_node;
+  logic [NODE_BITS-1:0]          d1_next;
+  logic [QUEUES-1:0]             later;
+  logic [QUEUES-1:0]             next_queue;
+  logic                          stay;
+  logic [QUEUES-1:0]             target;
+  logic                          pick;
+  logic [NODE_BITS-1:0]          head_of_target;
+  logic [7:0]                    reload_of_next;
+  logic [NODE_BITS-1:0]          pick_node;
+  logic [CLASS_BITS-1:0]         target_index;
 
-  // lowest set bit by halving
-  function automatic logic [CLASS_BITS-1:0] first_set(input logic [QUEUES-1:0] value);
-    logic [QUEUES-1:0] search;
-    logic [CLASS_BITS-1:0] index;
-    search = value;
-    index = '0;
-    for (int level = CLASS_BITS - 1; level >= 0; level--) begin
-      if ((search & ((QUEUES'(1) << (1 << level)) - QUEUES'(1))) == '0) begin
-        index[level] = 1'b1;
-        search = search >> (1 << level);
-      end
+  // one-hot lowest set bit, by a prefix or
+  function automatic logic [QUEUES-1:0] lowest(input logic [QUEUES-1:0] value);
+    logic [QUEUES-1:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < QUEUES; i++) begin
+      below[i] = below[i - 1] | value[i - 1];
     end
-    return index;
+    return value & ~below;
+  endfunction
+
+  // queues after a one-hot queue, for the next visit
+  function automatic logic [QUEUES-1:0] above(input logic [QUEUES-1:0] hot);
+    logic [QUEUES-1:0] result;
+    result[0] = 1'b0;
+    for (int i = 1; i < QUEUES; i++) begin
+      result[i] = result[i - 1] | hot[i - 1];
+    end
+    return result;
   endfunction
 
   // node read at the last pick: payload and next pointer
@@ -68,15 +78,26 @@ module rsb_scheduler
   assign d1_psn = d1_word[8 +: PSN_BITS];
   assign d1_next = d1_word[NEXT_LSB +: NODE_BITS];
 
-  // weighted round robin over flops only
-  assign after_current = nonempty & ~((QUEUES'(2) << current) - QUEUES'(1));
-  assign next_queue = (after_current != '0) ? first_set(after_current) : first_set(nonempty);
-  assign stay = nonempty[current] & (credit != 8'd0);
+  // weighted round robin over flops only, with one-hot queue selects
+  assign later = nonempty & after_current;
+  assign next_queue = (later != '0) ? lowest(later) : lowest(nonempty);
+  assign stay = ((nonempty & current) != '0) & (credit != 8'd0);
   assign target = stay ? current : next_queue;
   assign pick = pick_enable & (nonempty != '0);
 
+  always_comb begin
+    head_of_target = '0;
+    reload_of_next = '0;
+    target_index = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      head_of_target = head_of_target | (head[q] & {NODE_BITS{target[q]}});
+      reload_of_next = reload_of_next | (reloads[q] & {8{next_queue[q]}});
+      target_index = target_index | (CLASS_BITS'(q) & {CLASS_BITS{target[q]}});
+    end
+  end
+
   // head of the queue picked in the last cycle comes from the entry macro's read data
-  assign pick_node = (d1_valid & (d1_queue == target)) ? d1_next : head[target];
+  assign pick_node = (d1_valid & ((d1_hot & target) != '0)) ? d1_next : head_of_target;
 
   assign entry_read_enable[0] = pick & !pick_node[7];
   assign entry_read_enable[1] = pick & pick_node[7];
@@ -84,14 +105,16 @@ module rsb_scheduler
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      current <= '0;
+      current <= QUEUES'(1);
+      after_current <= above(QUEUES'(1));
       credit <= '0;
     end else if (pick) begin
       if (stay) begin
         credit <= credit - 8'd1;
       end else begin
         current <= next_queue;
-        credit <= reloads[next_queue];
+        after_current <= above(next_queue);
+        credit <= reload_of_next;
       end
     end
   end
@@ -108,7 +131,8 @@ module rsb_scheduler
   always_ff @(posedge clk) begin
     if (pick) begin
       d1_node <= pick_node;
-      d1_queue <= target;
+      d1_hot <= target;
+      d1_queue <= target_index;
     end
   end
 
@@ -125,14 +149,14 @@ module rsb_scheduler
       logic enqueued;
       logic picked;
       enqueued = enqueue_valid && (enqueue_class == CLASS_BITS'(q));
-      picked = pick && (target == CLASS_BITS'(q));
+      picked = pick && target[q];
       if (!rst_n) begin
         head[q] <= NODE_BITS'(q);
         tail[q] <= NODE_BITS'(q);
         count[q] <= '0;
         nonempty[q] <= 1'b0;
       end else begin
-        if (d1_valid && (d1_queue == CLASS_BITS'(q))) begin
+        if (d1_valid && d1_hot[q]) begin
           head[q] <= d1_next;
         end
         if (enqueued) begin

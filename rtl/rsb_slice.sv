@@ -34,6 +34,7 @@ module rsb_slice
 );
 
   logic                        clk;
+  logic                        slice_rst_n;
   logic                        busy;
   logic                        initializing;
   logic [6:0]                  init_row;
@@ -130,16 +131,21 @@ module rsb_slice
     .gated_clk   (clk)
   );
 
+  // reset flop, so that the reset tree starts inside the slice with a whole cycle
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
   // initialization sweep
   rsb_slice_init u_init (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (slice_rst_n),
     .initializing (initializing),
     .row          (init_row)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       init_done <= 1'b0;
     end else begin
       init_done <= !initializing;
@@ -151,7 +157,7 @@ module rsb_slice
     .WIDTH (SLICE_NACK_BITS)
   ) u_nack_lane (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (slice_rst_n),
     .in_valid   (nack_valid),
     .in_data    (nack_data),
     .ready      (nack_ready),
@@ -167,7 +173,7 @@ module rsb_slice
     .WIDTH (SLICE_WUPD_BITS)
   ) u_wupd_lane (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (slice_rst_n),
     .in_valid   (wupd_valid),
     .in_data    (wupd_data),
     .ready      (wupd_ready),
@@ -182,7 +188,7 @@ module rsb_slice
   // nack and window pipeline
   rsb_nack_pipe u_pipe (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (slice_rst_n),
     .nack_valid         (nack_head_valid),
     .nack_data          (nack_head_data),
     .nack_take          (nack_take),
@@ -278,7 +284,7 @@ module rsb_slice
   // nodes
   rsb_free_list u_free_list (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (slice_rst_n),
     .reserve       (nack_accepted),
     .unreserve     (drop_valid),
     .allocate      (enqueue_valid),
@@ -303,7 +309,7 @@ module rsb_slice
   // queues and scheduler
   rsb_scheduler u_scheduler (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (slice_rst_n),
     .reloads            (reloads),
     .enqueue_valid      (enqueue_valid),
     .enqueue_class      (enqueue_class),
@@ -329,7 +335,7 @@ module rsb_slice
   // dequeue check and fetch output
   rsb_dequeue u_dequeue (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (slice_rst_n),
     .d1_valid           (d1_valid),
     .d1_queue           (d1_queue),
     .d1_local           (d1_local),
@@ -364,7 +370,7 @@ module rsb_slice
 
   rsb_fetch_buffer u_fetch_buffer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (slice_rst_n),
     .push        (fetch_push),
     .push_data   (fetch_push_data),
     .occupancy   (fetch_occupancy),
@@ -375,7 +381,7 @@ module rsb_slice
 
   // weight table
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       cfg_valid_sampled <= 1'b0;
     end else begin
       cfg_valid_sampled <= cfg_valid;
@@ -390,7 +396,7 @@ module rsb_slice
   // kept as the picks left after the first of a visit, a weight of 0 counting as 1
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      if (!rst_n) begin
+      if (!slice_rst_n) begin
         reloads[q] <= '0;
       end else if (cfg_valid_sampled && (cfg_addr_sampled == CFG_ADDR_BITS'(q))) begin
         reloads[q] <= (cfg_data_sampled == '0) ? '0 : cfg_data_sampled - 8'd1;
