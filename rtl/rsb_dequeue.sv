@@ -16,7 +16,6 @@ module rsb_dequeue
   output logic                        d2_request,
   output logic [7:0]                  d2_local,
   output logic [1:0]                  d2_psn_high,
-  output logic                        d2_waited,
   input  logic                        d2_grant,
 
   input  logic [1:0][63:0]            state_read_data,
@@ -87,10 +86,8 @@ module rsb_dequeue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
-      d2_waited <= 1'b0;
     end else begin
       wait_count <= wait_count_after;
-      d2_waited <= d2_request & !d2_grant;
     end
   end
 

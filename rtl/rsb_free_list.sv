@@ -24,15 +24,18 @@ module rsb_free_list
   logic [15:0]          next_group;
   logic [15:0]          next_member;
   logic [15:0]          member_in_group [16];
+  logic                 release_pending;
+  logic [15:0]          release_group;
+  logic [15:0]          release_member;
   logic [NODE_BITS:0]   available;
   logic [NODE_BITS:0]   available_next;
 
-  // one-hot lowest set bit of sixteen, by a prefix or
+  // one-hot lowest set bit of sixteen, by a four-level prefix or
   function automatic logic [15:0] lowest(input logic [15:0] value);
     logic [15:0] below;
-    below[0] = 1'b0;
-    for (int i = 1; i < 16; i++) begin
-      below[i] = below[i - 1] | value[i - 1];
+    below = value << 1;
+    for (int shift = 1; shift < 16; shift = shift * 2) begin
+      below = below | (below << shift);
     end
     return value & ~below;
   endfunction
@@ -46,12 +49,27 @@ module rsb_free_list
     return index;
   endfunction
 
+  // a released node returns to the vector and to the count one cycle later, decoded into two one-hot
+  // halves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_pending <= 1'b0;
+    end else begin
+      release_pending <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_group <= 16'd1 << release_node[7:4];
+    release_member <= 16'd1 << release_node[3:0];
+  end
+
   // free nodes, the first QUEUES nodes start as the queues' empty tails; the candidate is kept as
   // two one-hot halves so that taking it out of the vector is one gate
   always_comb begin
     for (int n = 0; n < NODES; n++) begin
       free_next[n] = (free[n] & !(allocate & candidate_group[n / 16] & candidate_member[n % 16]))
-                   | (release_valid & (release_node == NODE_BITS'(n)));
+                   | (release_pending & release_group[n / 16] & release_member[n % 16]);
     end
   end
 
@@ -88,7 +106,7 @@ module rsb_free_list
   // unreserved free nodes: taken when a nack is accepted, given back when it is dropped or its node dequeued
   assign available_next = available - {{NODE_BITS{1'b0}}, reserve}
                         + {{NODE_BITS{1'b0}}, unreserve}
-                        + {{NODE_BITS{1'b0}}, release_valid};
+                        + {{NODE_BITS{1'b0}}, release_pending};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -14,7 +14,6 @@ module rsb_nack_pipe
   input  logic                       d2_request,
   input  logic [7:0]                 d2_local,
   input  logic [1:0]                 d2_psn_high,
-  input  logic                       d2_waited,
   output logic                       d2_grant,
   output logic                       hold_for_clear,
 
@@ -75,11 +74,15 @@ module rsb_nack_pipe
   logic                  s1_state_read;
   logic                  s1_hold;
   logic                  s1_free;
-  logic                  hold_for_state;
   logic                  d3_next;
-  logic                  clash_s1;
-  logic                  clash_nack;
-  logic                  clash_wupd;
+  logic                  d2_stays;
+  wupd_op_t              wupd_op;
+  logic                  clear_s1;
+  logic                  clear_nack;
+  logic                  clear_wupd;
+  logic                  state_s1;
+  logic                  state_nack;
+  logic                  state_wupd;
 
   logic                  s2_valid;
   logic                  s2_nack;
@@ -190,8 +193,10 @@ module rsb_nack_pipe
     end
   end
 
-  // a dequeue clear is written two edges after its check, so s1 is held while the node in d3 needs
-  // one of its banks for another row; the compare is made a cycle early and registered
+  // s1 waits in two cases, both decided a cycle early from the operation that will be in s1 and
+  // registered: the node entering d3 needs one of its bitmap banks for another row (its clear is
+  // written two edges after the check), or the dequeue read in d2 has waited once for the same
+  // state macro
   function automatic logic clash(input logic [7:0] node_local, input logic [1:0] node_psn_high,
                                  input logic nack, input wupd_op_t op, input logic [7:0] op_local,
                                  input logic [1:0] op_psn_high);
@@ -200,27 +205,39 @@ module rsb_nack_pipe
     return (node_local[0] == op_local[0]) & (node_local != op_local) & banks;
   endfunction
 
+  function automatic logic reads(input logic nack, input wupd_op_t op, input logic op_macro,
+                                 input logic node_macro);
+    return (nack | (op == WUPD_ACK)) & (op_macro == node_macro);
+  endfunction
+
   assign d3_next = d2_request & d2_grant;
-  assign clash_s1 = clash(d2_local, d2_psn_high, s1_nack, s1_op, s1_local, s1_value[7:6]);
-  assign clash_wupd = clash(d2_local, d2_psn_high, 1'b0, wupd_op_t'(wupd_data[SLICE_WUPD_OP_LSB +: 2]), wupd_data[7:0], 2'b00);
-  assign clash_nack = clash(d2_local, d2_psn_high, 1'b1, WUPD_OPEN, nack_data[7:0], nack_data[SLICE_NACK_PSN_LSB + 6 +: 2]);
+  assign d2_stays = d2_request & !d2_grant;
+  assign wupd_op = wupd_op_t'(wupd_data[SLICE_WUPD_OP_LSB +: 2]);
+  assign clear_s1 = d3_next & clash(d2_local, d2_psn_high, s1_nack, s1_op, s1_local, s1_value[7:6]);
+  assign clear_wupd = d3_next & clash(d2_local, d2_psn_high, 1'b0, wupd_op, wupd_data[7:0], 2'b00);
+  assign clear_nack = d3_next & clash(d2_local, d2_psn_high, 1'b1, WUPD_OPEN, nack_data[7:0], nack_data[SLICE_NACK_PSN_LSB + 6 +: 2]);
+  assign state_s1 = d2_stays & reads(s1_nack, s1_op, s1_local[0], d2_local[0]);
+  assign state_wupd = d2_stays & reads(1'b0, wupd_op, wupd_data[0], d2_local[0]);
+  assign state_nack = d2_stays & reads(1'b1, WUPD_OPEN, nack_data[0], d2_local[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_for_clear <= 1'b0;
+      s1_hold <= 1'b0;
     end else if (s1_valid & s1_hold) begin
-      hold_for_clear <= d3_next & clash_s1;
+      hold_for_clear <= clear_s1;
+      s1_hold <= clear_s1 | state_s1;
     end else if (wupd_take) begin
-      hold_for_clear <= d3_next & clash_wupd;
+      hold_for_clear <= clear_wupd;
+      s1_hold <= clear_wupd | state_wupd;
     end else begin
-      hold_for_clear <= d3_next & nack_take & clash_nack;
+      hold_for_clear <= nack_take & clear_nack;
+      s1_hold <= nack_take & (clear_nack | state_nack);
     end
   end
 
   // state read port of each macro: s1 first, a dequeue read that waited goes first
   assign s1_needs_state = s1_valid & (s1_nack | (s1_op == WUPD_ACK));
-  assign hold_for_state = s1_needs_state & d2_request & d2_waited & (d2_local[0] == s1_local[0]);
-  assign s1_hold = hold_for_clear | hold_for_state;
   assign s1_state_read = s1_needs_state & !s1_hold;
   assign d2_grant = d2_request & !(s1_state_read & (d2_local[0] == s1_local[0]));
 

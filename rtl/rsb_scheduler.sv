@@ -52,24 +52,19 @@ module rsb_scheduler
   logic [NODE_BITS-1:0]          pick_node;
   logic [CLASS_BITS-1:0]         target_index;
 
-  // one-hot lowest set bit, by a prefix or
-  function automatic logic [QUEUES-1:0] lowest(input logic [QUEUES-1:0] value);
-    logic [QUEUES-1:0] below;
-    below[0] = 1'b0;
-    for (int i = 1; i < QUEUES; i++) begin
-      below[i] = below[i - 1] | value[i - 1];
+  // queues below each queue that hold a set bit, as a four-level prefix or
+  function automatic logic [QUEUES-1:0] below(input logic [QUEUES-1:0] value);
+    logic [QUEUES-1:0] prefix;
+    prefix = value << 1;
+    for (int shift = 1; shift < QUEUES; shift = shift * 2) begin
+      prefix = prefix | (prefix << shift);
     end
-    return value & ~below;
+    return prefix;
   endfunction
 
-  // queues after a one-hot queue, for the next visit
-  function automatic logic [QUEUES-1:0] above(input logic [QUEUES-1:0] hot);
-    logic [QUEUES-1:0] result;
-    result[0] = 1'b0;
-    for (int i = 1; i < QUEUES; i++) begin
-      result[i] = result[i - 1] | hot[i - 1];
-    end
-    return result;
+  // one-hot lowest set bit
+  function automatic logic [QUEUES-1:0] lowest(input logic [QUEUES-1:0] value);
+    return value & ~below(value);
   endfunction
 
   // node read at the last pick: payload and next pointer
@@ -106,14 +101,14 @@ module rsb_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current <= QUEUES'(1);
-      after_current <= above(QUEUES'(1));
+      after_current <= below(QUEUES'(1));
       credit <= '0;
     end else if (pick) begin
       if (stay) begin
         credit <= credit - 8'd1;
       end else begin
         current <= next_queue;
-        after_current <= above(next_queue);
+        after_current <= below(next_queue);
         credit <= reload_of_next;
       end
     end

@@ -109,7 +109,6 @@ module rsb_slice
 
   logic                        d2_request;
   logic [7:0]                  d2_local;
-  logic                        d2_waited;
   logic                        d2_grant;
   logic [1:0]                  d2_psn_high;
   logic                        hold_for_clear;
@@ -198,7 +197,6 @@ module rsb_slice
     .d2_request         (d2_request),
     .d2_local           (d2_local),
     .d2_psn_high        (d2_psn_high),
-    .d2_waited          (d2_waited),
     .d2_grant           (d2_grant),
     .hold_for_clear     (hold_for_clear),
     .state_read_enable  (state_read_enable),
@@ -346,7 +344,6 @@ module rsb_slice
     .d2_request         (d2_request),
     .d2_local           (d2_local),
     .d2_psn_high        (d2_psn_high),
-    .d2_waited          (d2_waited),
     .d2_grant           (d2_grant),
     .state_read_data    (state_read_data),
     .forward_valid      (forward_valid),
