@@ -4,5 +4,5 @@ source $::env(SLICE_FLOW_DIR)/lefs.tcl
 read_def $::env(SLICE_PLACED)/rsb_slice.def
 
 set hidden {Layers/M1 Layers/M2 Layers/M6 Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5 Instances/Physical/*}
-save_image -resolution 0.08 {*}[concat {*}[lmap control $hidden { list -display_option [list $control false] }]] \
+save_image -resolution 0.12 {*}[concat {*}[lmap control $hidden { list -display_option [list $control false] }]] \
   $::env(SLICE_IMAGE)
