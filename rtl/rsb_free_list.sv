@@ -18,7 +18,9 @@ module rsb_free_list
   localparam int FREE_AT_RESET = NODES - QUEUES;
 
   logic [NODES-1:0]     free;
-  logic [NODES-1:0]     free_next;
+  logic [NODES-1:0]     free_in;
+  logic                 candidate_valid;
+  logic                 take;
   logic [15:0]          candidate_group;
   logic [15:0]          candidate_member;
   logic [15:0]          next_group;
@@ -64,12 +66,11 @@ module rsb_free_list
     release_member <= 16'd1 << release_node[3:0];
   end
 
-  // free nodes, the first QUEUES nodes start as the queues' empty tails; the candidate is kept as
-  // two one-hot halves so that taking it out of the vector is one gate
+  // the candidate is taken out of the free vector ahead of its allocation, so that an allocation
+  // only decides whether the search result is taken; it is kept as two one-hot halves
   always_comb begin
     for (int n = 0; n < NODES; n++) begin
-      free_next[n] = (free[n] & !(allocate & candidate_group[n / 16] & candidate_member[n % 16]))
-                   | (release_pending & release_group[n / 16] & release_member[n % 16]);
+      free_in[n] = free[n] | (release_pending & release_group[n / 16] & release_member[n % 16]);
     end
   end
 
@@ -77,8 +78,8 @@ module rsb_free_list
   always_comb begin
     logic [15:0] group_free;
     for (int g = 0; g < 16; g++) begin
-      group_free[g] = free_next[16 * g +: 16] != '0;
-      member_in_group[g] = lowest(free_next[16 * g +: 16]);
+      group_free[g] = free_in[16 * g +: 16] != '0;
+      member_in_group[g] = lowest(free_in[16 * g +: 16]);
     end
     next_group = lowest(group_free);
     next_member = '0;
@@ -87,17 +88,25 @@ module rsb_free_list
     end
   end
 
+  assign take = allocate | !candidate_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int n = 0; n < NODES; n++) begin
-        free[n] <= n >= QUEUES;
+        free[n] <= n > QUEUES;
       end
+      candidate_valid <= 1'b1;
       candidate_group <= 16'd1 << (QUEUES / 16);
       candidate_member <= 16'd1 << (QUEUES % 16);
     end else begin
-      free <= free_next;
-      candidate_group <= next_group;
-      candidate_member <= next_member;
+      for (int n = 0; n < NODES; n++) begin
+        free[n] <= free_in[n] & !(take & next_group[n / 16] & next_member[n % 16]);
+      end
+      if (take) begin
+        candidate_valid <= next_group != '0;
+        candidate_group <= next_group;
+        candidate_member <= next_member;
+      end
     end
   end
 

@@ -38,6 +38,7 @@ module rsb_scheduler
   logic [QUEUES-1:0]             current;
   logic [QUEUES-1:0]             after_current;
   logic [7:0]                    credit;
+  logic                          credit_left;
   logic [QUEUES-1:0]             d1_hot;
 
   logic [NEXT_LSB+NODE_BITS-1:0] d1_word;
@@ -76,7 +77,7 @@ module rsb_scheduler
   // weighted round robin over flops only, with one-hot queue selects
   assign later = nonempty & after_current;
   assign next_queue = (later != '0) ? lowest(later) : lowest(nonempty);
-  assign stay = ((nonempty & current) != '0) & (credit != 8'd0);
+  assign stay = ((nonempty & current) != '0) & credit_left;
   assign target = stay ? current : next_queue;
   assign pick = pick_enable & (nonempty != '0);
 
@@ -103,13 +104,16 @@ module rsb_scheduler
       current <= QUEUES'(1);
       after_current <= below(QUEUES'(1));
       credit <= '0;
+      credit_left <= 1'b0;
     end else if (pick) begin
       if (stay) begin
         credit <= credit - 8'd1;
+        credit_left <= credit != 8'd1;
       end else begin
         current <= next_queue;
         after_current <= below(next_queue);
         credit <= reload_of_next;
+        credit_left <= reload_of_next != 8'd0;
       end
     end
   end
