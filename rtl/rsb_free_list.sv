@@ -19,7 +19,7 @@ module rsb_free_list
 
   logic [NODES-1:0]     free;
   logic [NODES-1:0]     free_in;
-  logic                 candidate_valid;
+  logic [NODES-1:0]     search;
   logic                 take;
   logic [15:0]          candidate_group;
   logic [15:0]          candidate_member;
@@ -66,11 +66,13 @@ module rsb_free_list
     release_member <= 16'd1 << release_node[3:0];
   end
 
-  // the candidate is taken out of the free vector ahead of its allocation, so that an allocation
-  // only decides whether the search result is taken; it is kept as two one-hot halves
+  // the candidate stays in the free vector until its allocation and is left out of the search, so
+  // that an allocation only decides whether the search result is taken; it is kept as two one-hot
+  // halves, both zero when no node is free
   always_comb begin
     for (int n = 0; n < NODES; n++) begin
       free_in[n] = free[n] | (release_pending & release_group[n / 16] & release_member[n % 16]);
+      search[n] = free_in[n] & !(candidate_group[n / 16] & candidate_member[n % 16]);
     end
   end
 
@@ -78,8 +80,8 @@ module rsb_free_list
   always_comb begin
     logic [15:0] group_free;
     for (int g = 0; g < 16; g++) begin
-      group_free[g] = free_in[16 * g +: 16] != '0;
-      member_in_group[g] = lowest(free_in[16 * g +: 16]);
+      group_free[g] = search[16 * g +: 16] != '0;
+      member_in_group[g] = lowest(search[16 * g +: 16]);
     end
     next_group = lowest(group_free);
     next_member = '0;
@@ -88,22 +90,20 @@ module rsb_free_list
     end
   end
 
-  assign take = allocate | !candidate_valid;
+  assign take = allocate | (candidate_group == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int n = 0; n < NODES; n++) begin
-        free[n] <= n > QUEUES;
+        free[n] <= n >= QUEUES;
       end
-      candidate_valid <= 1'b1;
       candidate_group <= 16'd1 << (QUEUES / 16);
       candidate_member <= 16'd1 << (QUEUES % 16);
     end else begin
       for (int n = 0; n < NODES; n++) begin
-        free[n] <= free_in[n] & !(take & next_group[n / 16] & next_member[n % 16]);
+        free[n] <= free_in[n] & !(allocate & candidate_group[n / 16] & candidate_member[n % 16]);
       end
       if (take) begin
-        candidate_valid <= next_group != '0;
         candidate_group <= next_group;
         candidate_member <= next_member;
       end
