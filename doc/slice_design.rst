@@ -67,7 +67,9 @@ one cycle.
 S1 is held for one cycle in two cases. A dequeue read that has already waited a
 cycle for the same state macro takes the read port (see Dequeue pipeline). A
 dequeue clear in D3 needs one of the operation's bitmap banks for another row
-two edges later (see Bitmap writes).
+two edges later (see Bitmap writes). Both cases are decided in the cycle before,
+from the operation that will be in S1 (the one held there, or the lane word that
+S0 takes) and the node that will be in D2 or D3, and the hold is a flop.
 
 State store and window check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,14 +140,17 @@ Nodes
 -----
 
 The free list keeps a 256-bit vector of free nodes. Nodes 0 to ``QUEUES - 1``
-start as the empty tails of the queues. The next free node is registered every
-cycle from the vector after this cycle's allocation and release, by an
-eight-level halving search, so an enqueue always finds it ready.
+start as the empty tails of the queues. The next node to allocate (the
+candidate) is held in a register as two one-hot halves (group of sixteen and
+node in the group). It stays in the vector until an enqueue allocates it, and
+the search for the following candidate leaves it out, so the enqueue only
+decides whether the search result is taken. The search finds the lowest node of
+every group and the lowest group with a free node in parallel. A node released
+at D1 returns to the vector and to the count one cycle later.
 
 A counter holds the free nodes that no NACK has reserved. A NACK reserves a node
 in the cycle after its capture, and gives it back in the cycle after S2 if it was
-dropped. A dequeued node is released at D1. Let ``A`` be the count after this
-cycle's changes. The registered ``nack_ready`` is high in the next cycle only
+dropped. Let ``A`` be the count after this cycle's changes. The registered ``nack_ready`` is high in the next cycle only
 if ``A`` is at least 1 plus the current ``nack_ready``. If ``nack_ready`` is
 high now, one NACK can still be captured at the next edge and takes a node,
 and a high ``nack_ready`` in the next cycle can admit one more at the edge
@@ -259,10 +264,14 @@ register, the fetch buffer and output flops, the three event flops and a
 pending weight write. So every event pulse ends and every operation completes
 before the clock stops.
 
-``rst_n`` resets every control flop synchronously. Initializing is the reset
-state, and for 128 cycles after ``rst_n`` rises the slice writes zero into one
+``rst_n`` is captured by a flop inside the slice, which then resets every
+control flop synchronously, so the reset tree starts inside the slice with a
+whole cycle. The root gate must therefore pass at least two edges while
+``rst_n`` is low, which ``wake`` provides. Initializing is the reset state, and for 128 cycles after ``rst_n`` rises the slice writes zero into one
 row of both state macros and all eight banks per cycle, with ``nack_ready`` and
-``wupd_ready`` low. ``init_done`` rises one cycle after the sweep ends. The
+``wupd_ready`` low. If edge ``e`` is the first at which the slice samples ``rst_n`` high, the rows
+are written at edges ``e + 1`` to ``e + 128``, and ``init_done``,
+``nack_ready`` and ``wupd_ready`` rise at edge ``e + 129``. The
 entry macros, the node table and the data registers have no reset, since nothing
 reads them before they are written.
 
