@@ -152,6 +152,9 @@ module rsb_dequeue
     clear_psn <= d3_psn[7:0];
   end
 
+  // no node beyond the two wait slots
+  assert property (@(posedge clk) disable iff (!rst_n) !((wait_count == 2'd2) && d1_valid && !pop));
+
   // pick only when the wait slots and the fetch buffer hold everything in flight after the pick
   assign in_flight = fetch_occupancy + {2'b00, d3_valid} + {2'b00, d1_valid} + {1'b0, wait_count};
   assign pick_enable = (wait_count_after <= 2'd1) & (in_flight < 3'(FETCH_ROOM)) & !hold_for_clear;
