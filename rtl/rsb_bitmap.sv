@@ -25,8 +25,6 @@ module rsb_bitmap (
   logic [7:0][63:0] bank_write_mask;
   logic [63:0]      op_bit;
   logic [63:0]      clear_bit;
-  logic [7:0]       op_banks;
-  logic [7:0]       clear_banks;
 
   assign op_bit = 64'd1 << op_psn[5:0];
   assign clear_bit = 64'd1 << clear_psn[5:0];
@@ -47,8 +45,6 @@ module rsb_bitmap (
       op_mask = op_set ? op_bit : op_clear_mask[64 * (bank / 2) +: 64];
       op_data = op_set ? op_bit : '0;
       clear_mask = clear_hit ? clear_bit : '0;
-      op_banks[bank] = op_bank;
-      clear_banks[bank] = clear_hit;
       if (initializing) begin
         bank_write_enable[bank] = 1'b1;
         bank_write_row[bank] = init_row;
@@ -62,9 +58,6 @@ module rsb_bitmap (
       end
     end
   end
-
-  // one row per bank and edge, which the s1 hold keeps
-  assert property (@(posedge clk) ((op_banks & clear_banks) == '0) || (op_local[7:1] == clear_local[7:1]));
 
   // bank {psn[7:6], local[0]}, row local[7:1]
   rsb_sram_128x64 u_bank0 (

@@ -334,6 +334,11 @@ module rsb_nack_pipe
   assign state_write_data = {15'd0, s2_open, s2_value, s2_value};
   assign state_write_mask = {15'd0, s2_open | s2_close, {PSN_BITS{s2_open | s2_sent}}, {PSN_BITS{s2_open | s2_ack}}};
 
+  // one row per bitmap bank and edge, which the s1 hold keeps
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(clear_valid & (clear_local[0] == s2_local[0]) & (clear_local[7:1] != s2_local[7:1])
+      & ((bitmap_nack & (clear_psn[7:6] == s2_value[7:6])) | bitmap_clear)));
+
   assign open_valid = s2_open;
   assign open_local = s2_local;
 
