@@ -29,8 +29,8 @@ module rsb_bitmap (
   assign op_bit = 64'd1 << op_psn[5:0];
   assign clear_bit = 64'd1 << clear_psn[5:0];
 
-  // merge the op write and the dequeue clear per bank; a clear of the same word applies after the set
-  // the row follows the op's bank alone, so the window check only reaches the enable and the mask
+  // op write and dequeue clear merged per bank, clear after set
+  // The row follows the op's bank alone, so the window check reaches only the enable and the mask.
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       logic op_bank;

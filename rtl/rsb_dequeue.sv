@@ -76,7 +76,7 @@ module rsb_dequeue
   assign wait_stale_now[0] = wait_stale[0] | (open_valid & (open_local == wait_local[0]));
   assign wait_stale_now[1] = wait_stale[1] | (open_valid & (open_local == wait_local[1]));
 
-  // d2: up to two nodes wait for the state read port
+  // d2 slots waiting for the state read port
   assign d2_request = wait_count != 2'd0;
   assign d2_local = wait_local[0];
   assign d2_psn_high = wait_psn[0][7:6];

@@ -23,8 +23,8 @@ module rsb_fetch_buffer
   logic                        pop;
   logic                        store;
 
-  // fetch_ready comes from the landing buffer's flop and decides the transfer at this edge, so it
-  // is used before a flop here: a sampled copy would offer a taken fetch again
+  // fetch_ready comes from the landing buffer's flop and decides the transfer at this edge, so it is
+  // used before a flop here. A sampled copy would offer a taken fetch again.
   assign output_free = !fetch_valid | fetch_ready;
   assign pop = output_free & (count != 3'd0);
   assign store = push & !(output_free & (count == 3'd0));
@@ -49,7 +49,7 @@ module rsb_fetch_buffer
     end
   end
 
-  // only the output flops wait for fetch_ready; the entries are written in place
+  // only the output flops wait for fetch_ready
   always_ff @(posedge clk) begin
     if (output_free) begin
       fetch_data <= (count != 3'd0) ? entry[read_pointer] : push_data;

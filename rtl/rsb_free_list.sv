@@ -51,8 +51,7 @@ module rsb_free_list
     return index;
   endfunction
 
-  // a released node returns to the vector and to the count one cycle later, decoded into two one-hot
-  // halves
+  // released node, back one cycle later as two one-hot halves
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_pending <= 1'b0;
@@ -66,9 +65,9 @@ module rsb_free_list
     release_member <= 16'd1 << release_node[3:0];
   end
 
-  // the candidate stays in the free vector until its allocation and is left out of the search, so
-  // that an allocation only decides whether the search result is taken; it is kept as two one-hot
-  // halves, both zero when no node is free
+  // The candidate stays in the free vector until it is allocated and is left out of the search, so
+  // an allocation only decides whether the search result is taken. It is kept as two one-hot
+  // halves, both zero when no node is free.
   always_comb begin
     for (int n = 0; n < NODES; n++) begin
       free_in[n] = free[n] | (release_pending & release_group[n / 16] & release_member[n % 16]);
@@ -76,7 +75,7 @@ module rsb_free_list
     end
   end
 
-  // lowest free node: every group finds its own lowest node while the first group is chosen
+  // lowest free node, each group searched while the first group is chosen
   always_comb begin
     logic [15:0] group_free;
     for (int g = 0; g < 16; g++) begin
@@ -112,7 +111,7 @@ module rsb_free_list
 
   assign candidate = {index_of(candidate_group), index_of(candidate_member)};
 
-  // unreserved free nodes: taken when a nack is accepted, given back when it is dropped or its node dequeued
+  // unreserved free nodes
   assign available_next = available - {{NODE_BITS{1'b0}}, reserve}
                         + {{NODE_BITS{1'b0}}, unreserve}
                         + {{NODE_BITS{1'b0}}, release_pending};

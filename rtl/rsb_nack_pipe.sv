@@ -131,7 +131,7 @@ module rsb_nack_pipe
   logic [255:0]          ack_from_low;
   logic [255:0]          ack_below_high;
 
-  // thermometer code: bit i set when i >= value, built from two 4-bit halves
+  // thermometer code from two 4-bit halves
   function automatic logic [255:0] at_or_above(input logic [7:0] value);
     logic [15:0] high_above;
     logic [15:0] high_equal;
@@ -148,7 +148,7 @@ module rsb_nack_pipe
     return result;
   endfunction
 
-  // arbitration at s0: window updates first, a nack that waited two cycles goes first
+  // s0 arbitration, window update first unless the nack has waited two cycles
   assign nack_first = nack_wait == 2'd2;
   assign s1_free = !s1_valid | !s1_hold;
   assign wupd_take = s1_free & wupd_valid & !(nack_valid & nack_first);
@@ -193,10 +193,9 @@ module rsb_nack_pipe
     end
   end
 
-  // s1 waits in two cases, both decided a cycle early from the operation that will be in s1 and
-  // registered: the node entering d3 needs one of its bitmap banks for another row (its clear is
-  // written two edges after the check), or the dequeue read in d2 has waited once for the same
-  // state macro
+  // s1 waits for a dequeue clear that needs one of its bitmap banks for another row two edges after
+  // the check, or for a dequeue read that has waited once for the same state macro. Both are decided
+  // a cycle early from the operation that will be in s1, and registered.
   function automatic logic clash(input logic [7:0] node_local, input logic [1:0] node_psn_high,
                                  input logic nack, input wupd_op_t op, input logic [7:0] op_local,
                                  input logic [1:0] op_psn_high);
@@ -236,7 +235,7 @@ module rsb_nack_pipe
     end
   end
 
-  // state read port of each macro: s1 first, a dequeue read that waited goes first
+  // state read ports
   assign s1_needs_state = s1_valid & (s1_nack | (s1_op == WUPD_ACK));
   assign s1_state_read = s1_needs_state & !s1_hold;
   assign d2_grant = d2_request & !(s1_state_read & (d2_local[0] == s1_local[0]));

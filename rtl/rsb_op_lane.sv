@@ -24,7 +24,7 @@ module rsb_op_lane #(
   logic             taken;
   logic [1:0]       remaining;
 
-  // pin capture, every cycle
+  // pin capture in every cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;

@@ -68,7 +68,7 @@ module rsb_scheduler
     return value & ~below(value);
   endfunction
 
-  // node read at the last pick: payload and next pointer
+  // payload and next pointer of the last picked node
   assign d1_word = entry_read_data[d1_node[7]][NEXT_LSB+NODE_BITS-1:0];
   assign d1_local = d1_word[7:0];
   assign d1_psn = d1_word[8 +: PSN_BITS];
@@ -135,14 +135,15 @@ module rsb_scheduler
     end
   end
 
-  // enqueue: payload and the newly allocated next node go into the tail node
+  // enqueue into the tail node
   assign enqueue_node = tail[enqueue_class];
   assign entry_write_enable[0] = enqueue_valid & !enqueue_node[7];
   assign entry_write_enable[1] = enqueue_valid & enqueue_node[7];
   assign entry_write_row = enqueue_node[6:0];
   assign entry_write_data = {{(64 - NEXT_LSB - NODE_BITS){1'b0}}, enqueue_next, enqueue_psn, enqueue_local};
 
-  // per queue pointers and counts; the pick arrives late, so it only selects among prepared values
+  // per queue pointers and counts
+  // The pick arrives late, so it only selects among prepared values.
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       logic enqueued;
