@@ -301,6 +301,16 @@ Known limits
 The two state macros each have one read port, shared by S1 (NACK and ACK) and
 D2. When a slice takes a NACK in every cycle and also dequeues in every cycle,
 about half of the cycles find both reads on one macro, and with the one-cycle
-alternation the slice sustains about 0.7 operations and 0.7 dequeues per cycle
-in a unit run of that case. Traffic spread over the eight slices uses less than
+alternation the slice sustains about 0.69 NACKs and as many dequeues per cycle
+in a unit run of that case (eight connections, every NACK queued, fetch port
+always ready). Traffic spread over the eight slices uses less than
 half of a slice's capacity, so the sustained workload is not limited by it.
+
+Size
+----
+
+Synthesis of the slice at ``QUEUES = 16`` with the slow-corner libraries gives
+about 18,700 cells, of which about 4,000 are flops and 650 are leaf clock gates
+inferred by synthesis. The worst slack that synthesis estimates from fan-out,
+before any repair, is about zero. These figures rest on the register file's
+typical-only timing model and are estimates.
