@@ -11,25 +11,25 @@ Acrux-RSB design specification.
 Modules
 -------
 
-=================== ==================================================================
-module              function
-=================== ==================================================================
-``rsb_slice``       root clock gate, weight table, ``init_done``, ``busy``, wiring
-``rsb_slice_init``  128-cycle sweep after reset
-``rsb_op_lane``     pin capture, two hold slots and the registered ``ready`` of one lane
-                    (one instance for NACKs, one for window updates)
-``rsb_nack_pipe``   S0 arbitration, S1 to S3, window check, ACK clear mask, forwarding,
-                    state read port arbitration
-``rsb_state_store`` two state macros ``u_ram0``, ``u_ram1`` with the initialization write
-``rsb_bitmap``      eight bank macros ``u_bank0`` to ``u_bank7``, write merge per bank
-``rsb_queue_store`` two entry macros ``u_entry0``, ``u_entry1``
-``rsb_free_list``   free node vector, next free node, unreserved node count
-``rsb_node_table``  local index and stale flag of every node
-``rsb_scheduler``   head, tail and count of every queue, weighted round robin, pick,
-                    enqueue write
-``rsb_dequeue``     D1 to D3, dequeue check, bitmap clear, fetch room
-``rsb_fetch_buffer`` four-entry buffer behind the ``fetch_valid`` and ``fetch_data`` flops
-=================== ==================================================================
+====================== ==================================================================
+module                 function
+====================== ==================================================================
+``rsb_slice``          root clock gate, weight table, ``init_done``, ``busy``, wiring
+``rsb_slice_init``     128-cycle sweep after reset
+``rsb_op_lane``        pin capture, two hold slots and the registered ``ready`` of one lane
+                       (one instance for NACKs, one for window updates)
+``rsb_nack_pipe``      S0 arbitration, S1 to S3, window check, ACK clear mask, forwarding,
+                       state read port arbitration
+``rsb_state_store``    two state macros ``u_ram0``, ``u_ram1`` with the initialization write
+``rsb_bitmap``         eight bank macros ``u_bank0`` to ``u_bank7``, write merge per bank
+``rsb_queue_store``    two entry macros ``u_entry0``, ``u_entry1``
+``rsb_free_list``      free node vector, next free node, unreserved node count
+``rsb_node_table``     local index and stale flag of every node
+``rsb_scheduler``      head, tail and count of every queue, weighted round robin, pick,
+                       enqueue write
+``rsb_dequeue``        D1 to D3, dequeue check, bitmap clear, fetch room
+``rsb_fetch_buffer``     four-entry buffer behind the ``fetch_valid`` and ``fetch_data`` flops
+====================== ==================================================================
 
 Every slice output is a flop. Every input is captured by a flop before any
 logic, except ``wake``, which goes straight to the root clock gate, and
