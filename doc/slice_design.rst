@@ -32,8 +32,8 @@ module                 function
 ====================== ==================================================================
 
 Every slice output is a flop. Every input is captured by a flop before any
-logic, except ``wake``, which goes straight to the root clock gate, and
-``fetch_ready``, which is described under Fetch port.
+logic, except ``wake``, ``test_mode`` and ``scan_en``, which go straight to the
+root clock gate, and ``fetch_ready``, which is described under Fetch port.
 
 Operation pipeline
 ------------------
@@ -46,14 +46,14 @@ also the edge at which the input flop captures it.
 ====== ======= ===============================================================================
 edge   stage   work in the cycle after the edge
 ====== ======= ===============================================================================
-s      S0      input flop; arbitration between the NACK and window lanes; class of a NACK
-s+1    S1      state read address (macro ``local[0]``, row ``local[7:1]``) for NACK and ACK;
+s      S0      input flop, arbitration between the NACK and window lanes, class of a NACK
+s+1    S1      state read address (macro ``local[0]``, row ``local[7:1]``) for NACK and ACK,
                bitmap read address (bank ``{psn[7:6], local[0]}``, row ``local[7:1]``) for a NACK
-s+2    S2      read data; forwarding; window check; duplicate test; ACK clear mask;
+s+2    S2      read data, forwarding, window check, duplicate test, ACK clear mask,
                bitmap and state write data at the macro pins
-s+3    S3      bitmap and state writes sampled; event flops; enqueue write data at the
+s+3    S3      bitmap and state writes sampled, event flops, enqueue write data at the
                entry macro pins
-s+4            entry write sampled; queue count and tail updated; node can be picked
+s+4            entry write sampled, queue count and tail updated, node can be picked
 s+5    D0      earliest pick (entry macro samples the head address)
 ====== ======= ===============================================================================
 
@@ -117,8 +117,8 @@ S1 operation's banks and whose row differs. The operation that would have
 written that bank at the same edge is therefore behind by one cycle, and no
 clear ever waits. A clear and an operation on the same word at the same edge
 are merged into one write, with the clear applied after the set. While S1 is
-held for a clear no new node is picked, so a NACK waits at most three cycles for
-clears.
+held for a clear no new node is picked, so the clears of the nodes already in
+flight hold a NACK for at most three cycles in a row.
 
 A NACK's read at edge ``r`` misses the writes sampled at the same edge, which
 are the operation then in S2 and the clear register. Two forward records
@@ -149,14 +149,14 @@ every group and the lowest group with a free node in parallel. A node released
 at D1 returns to the vector and to the count one cycle later.
 
 A counter holds the free nodes that no NACK has reserved. A NACK reserves a node
-in the cycle after its capture, and gives it back in the cycle after S2 if it was
-dropped. Let ``A`` be the count after this cycle's changes. The registered ``nack_ready`` is high in the next cycle only
-if ``A`` is at least 1 plus the current ``nack_ready``. If ``nack_ready`` is
-high now, one NACK can still be captured at the next edge and takes a node,
-and a high ``nack_ready`` in the next cycle can admit one more at the edge
-after, which needs a node of its own. Every NACK from S0 to S3 has reserved
-its node already. So no NACK reaches S3 without a node, and all
-``256 - QUEUES`` nodes can be queued at once.
+in the cycle after its capture, and gives it back in the cycle after S2 if it
+was dropped. Let ``A`` be the count after this cycle's changes. The registered
+``nack_ready`` is high in the next cycle only if ``A`` is at least 1 plus the
+current ``nack_ready``. If ``nack_ready`` is high now, one NACK can still be
+captured at the next edge and takes a node, and a high ``nack_ready`` in the
+next cycle can admit one more at the edge after, which needs a node of its own.
+Every NACK from S0 to S3 has reserved its node already. So no NACK reaches S3
+without a node, and all ``256 - QUEUES`` nodes can be queued at once.
 
 The lane's own condition is that the words that can be held after this cycle,
 plus the one that the current ``ready`` can still admit, fit in one hold slot,
@@ -197,10 +197,10 @@ Dequeue pipeline
 ====== ======= ===============================================================================
 edge   stage   work in the cycle after the edge
 ====== ======= ===============================================================================
-p      D1      entry read data (payload, next node); stale flag read; node released
-p+1    D2      node in a wait slot; state read request
-p+2    D3      state read data with forwarding; check of stale flag, open flag and window
-p+3            ``fetch_valid`` and ``fetch_data`` flops loaded; clear register loaded;
+p      D1      entry read data (payload, next node), stale flag read, node released
+p+1    D2      node in a wait slot, state read request
+p+2    D3      state read data with forwarding, check of stale flag, open flag and window
+p+3            ``fetch_valid`` and ``fetch_data`` flops loaded, clear register loaded,
                ``evt_discard`` flop loaded for a discarded node
 p+4            bitmap clear written
 ====== ======= ===============================================================================
@@ -221,8 +221,8 @@ Fetch port
 top's landing buffer. A fetch moves at an edge where both ``fetch_valid`` and
 ``fetch_ready`` are high, and ``fetch_data`` stays unchanged until then.
 ``fetch_ready`` comes from a flop in the landing buffer, and the slice uses it
-directly to load its output flops and shift its buffer, so it has the half
-period that the slice side of the port is given. A sampled copy would learn of a
+directly to load its output flops and advance its buffer's read pointer, so it
+has the half period that the slice side of the port is given. A sampled copy would learn of a
 transfer one cycle late and offer the same fetch again.
 
 Behind the output flops is a four-entry buffer. A new pick is made only if the
@@ -267,11 +267,12 @@ before the clock stops.
 ``rst_n`` is captured by a flop inside the slice, which then resets every
 control flop synchronously, so the reset tree starts inside the slice with a
 whole cycle. The root gate must therefore pass at least two edges while
-``rst_n`` is low, which ``wake`` provides. Initializing is the reset state, and for 128 cycles after ``rst_n`` rises the slice writes zero into one
-row of both state macros and all eight banks per cycle, with ``nack_ready`` and
-``wupd_ready`` low. If edge ``e`` is the first at which the slice samples ``rst_n`` high, the rows
-are written at edges ``e + 1`` to ``e + 128``, and ``init_done``,
-``nack_ready`` and ``wupd_ready`` rise at edge ``e + 129``. The
+``rst_n`` is low, which ``wake`` provides. Initializing is the reset state, and
+for 128 cycles after ``rst_n`` rises the slice writes zero into one row of both
+state macros and all eight banks per cycle, with ``nack_ready`` and
+``wupd_ready`` low. If edge ``e`` is the first at which the slice samples
+``rst_n`` high, the rows are written at edges ``e + 1`` to ``e + 128``, and
+``init_done``, ``nack_ready`` and ``wupd_ready`` rise at edge ``e + 129``. The
 entry macros, the node table and the data registers have no reset, since nothing
 reads them before they are written.
 
@@ -303,8 +304,11 @@ D2. When a slice takes a NACK in every cycle and also dequeues in every cycle,
 about half of the cycles find both reads on one macro, and with the one-cycle
 alternation the slice sustains about 0.69 NACKs and as many dequeues per cycle
 in a unit run of that case (eight connections, every NACK queued, fetch port
-always ready). Traffic spread over the eight slices uses less than
-half of a slice's capacity, so the sustained workload is not limited by it.
+always ready). Traffic spread evenly over the eight slices gives each slice
+about 0.375 NACKs, 0.25 window updates and at most 0.375 dequeues per cycle,
+which needs about 0.85 state reads per cycle of its two ports, so the sustained
+workload is expected to stay below this limit. The sustained workload of the
+top-level testbench measures it.
 
 Size
 ----
