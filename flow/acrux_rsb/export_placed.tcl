@@ -85,8 +85,13 @@ foreach name [slice_instances] {
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y]}]
-  set facing [expr {abs($mean - $spine_low) < 1.0 || abs($mean - $spine_high) < 1.0}]
-  if {!$facing} {
+  if {[um [$box yMin]] >= $spine_high - 1e-3} {
+    set edge [um [$box yMin]]
+  } else {
+    set edge [um [$box yMax]]
+  }
+  set gap [expr {min(abs($edge - $spine_low), abs($edge - $spine_high))}]
+  if {abs($mean - $edge) > 1.0 || $gap > 2.0} {
     lappend faults [format "%s has its pins at %.1f um, away from the spine" $name $mean]
   }
 }
