@@ -30,6 +30,9 @@ export ACRUX_SPINE_UTILIZATION = 0.5
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slices.tcl
+export ACRUX_END_UNIT_UM = 20
+export ACRUX_PORT_BAND_UM = 10.8
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # taps and power grid

@@ -2,6 +2,10 @@ proc um {dbu} {
   expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
+proc dbu_at {um} {
+  expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
 proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
 }
