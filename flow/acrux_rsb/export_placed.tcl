@@ -7,13 +7,18 @@ foreach lib $::env(TOP_LIBS) {
 set block [ord::get_db_block]
 set faults {}
 
-# constraints, each query of which must find something
+# constraints, each pattern of which must find something on its own
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$query ::sdc_$query
   proc ::$query {args} [string map [list QUERY $query] {
     set found [sdc_QUERY {*}$args]
-    if {![llength $found]} {
-      lappend ::faults "QUERY $args matches nothing"
+    set options [lrange $args 0 end-1]
+    if {[lsearch -glob $options -of_objects] < 0} {
+      foreach pattern [lindex $args end] {
+        if {![llength [sdc_QUERY -quiet {*}$options $pattern]]} {
+          lappend ::faults "QUERY $pattern matches nothing"
+        }
+      }
     }
     return $found
   }]
@@ -26,11 +31,20 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
-# endpoints; the core reset pin has a bound but no clock, so the timer lists its synchronizer's first stage
+# every input with a delay and every end with a constraint; the core reset pin is bounded by a maximum delay
+# and has no clock, so the timer lists it and its synchronizer's first stage
 proc from_core_reset {pin_name} {
-  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin
-  set net [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
-  set net [$net getNet]
+  if {$pin_name eq "core_rst_n"} {
+    return 1
+  }
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm $pin] getNet]
   while {$net ne "NULL"} {
     if {"core_rst_n" in [lmap bterm [$net getBTerms] { $bterm getName }]} {
       return 1
@@ -43,15 +57,13 @@ proc from_core_reset {pin_name} {
   }
   return 0
 }
-with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
-set unconstrained {}
+with_output_to_variable report { check_setup -verbose }
+set warning ""
 foreach line [split $report "\n"] {
+  if {[regexp {^Warning: (.*)$} $line -> warning]} continue
   set name [string trim $line]
-  if {$name eq "" || [string match Warning* $name] || [from_core_reset $name]} continue
-  lappend unconstrained $name
-}
-if {[llength $unconstrained]} {
-  lappend faults "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
+  if {$name eq "" || [from_core_reset $name]} continue
+  lappend faults "$warning $name"
 }
 
 # slices: fixed, inside the die, apart, and with the pin edge toward the spine, which the rows span
