@@ -124,6 +124,31 @@ foreach path $entry_pair {
   if {[[[dict get $macros $path] getBBox] yMax] > [lindex $row_y 0]} { fault "$path is not below the loop row" }
 }
 
+# every channel kept for pin access and hold buffers by a soft placement blockage
+foreach pair [concat $loop_pairs [list $entry_pair]] {
+  lassign $pair west east
+  set west_edge [[[dict get $macros $west] getBBox] xMax]
+  set east_edge [[[dict get $macros $east] getBBox] xMin]
+  set kept 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMin] <= $west_edge && [$box xMax] >= $east_edge} { set kept 1 }
+  }
+  if {!$kept} { fault "the channel of $west and $east has no soft blockage" }
+}
+
+# the root clock gate beside the wake pin, in the first row
+set root_gate [$block findInst u_root_gate.u_icg]
+set wake_pin [[lindex [[$block findBTerm wake] getBPins] 0] getBBox]
+if {$root_gate eq "NULL"} {
+  fault "no root clock gate u_root_gate.u_icg"
+} else {
+  set gate_box [$root_gate getBBox]
+  if {abs([$gate_box xMin] - [$wake_pin xMin]) > 5 * $dbu || [$gate_box yMin] != $core_ymin} {
+    fault "the root clock gate stands at ([um [$gate_box xMin]], [um [$gate_box yMin]]), not beside the wake pin"
+  }
+}
+
 # keep-outs: no cell but taps inside a macro's halo
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

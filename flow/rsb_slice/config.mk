@@ -28,9 +28,11 @@ export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(SLICE_FLOW_DIR)/taps.tcl
+export POST_TAPCELL_TCL = $(SLICE_FLOW_DIR)/clock_root.tcl
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 export CORE_UTILIZATION_TARGET = 0.54
 export MACRO_CHANNEL_UM = 9.72
+export MACRO_BACK_GAP_UM = 0.27
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
@@ -43,3 +45,10 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+
+# clock tree, then the constraints again and timing repair at both corners
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10

@@ -32,10 +32,12 @@ if {$loop_macros == 0 || $loop_macros % 2} {
   utl::error FLW 901 "the loop macros ($loop_macros) do not form facing pairs"
 }
 
-# macro row: facing pairs around channels, backs abutting
+# macro row: facing pairs around channels, backs a small gap apart
 set channel [expr {round($::env(MACRO_CHANNEL_UM) / $site_width) * $site_width}]
+set back_gap [expr {round($::env(MACRO_BACK_GAP_UM) / $site_width) * $site_width}]
 set pair_width [expr {2 * $macro_width + $channel}]
-set core_width [expr {$loop_macros / 2 * $pair_width}]
+set pairs [expr {$loop_macros / 2}]
+set core_width [expr {$pairs * $pair_width + ($pairs - 1) * $back_gap}]
 
 # height at the starting utilization, in whole rows, and never less than the loop row above the entry pair
 set utilization $::env(CORE_UTILIZATION_TARGET)

@@ -1,5 +1,5 @@
 # loop macros in one row along the north edge of the core, far from the spine: facing pairs, pins into a
-# channel, backs abutting; the state pair in the middle, where the window check meets every bank
+# channel; the state pair in the middle, where the window check meets every bank
 set loop_pairs {
   {u_bitmap.u_bank0 u_bitmap.u_bank1}
   {u_bitmap.u_bank2 u_bitmap.u_bank3}
@@ -32,26 +32,33 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set macro_width [expr {int(ceil([$master getWidth] / double($site_width))) * $site_width}]
 set macro_height [$master getHeight]
 set channel [expr {round($::env(MACRO_CHANNEL_UM) * $dbu / $site_width) * $site_width}]
+set back_gap [expr {round($::env(MACRO_BACK_GAP_UM) * $dbu / $site_width) * $site_width}]
 set m4 [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 lassign [$m4 getGridY] track_first track_next
 set track_pitch [expr {$track_next - $track_first}]
 proc snap_down {value pitch} { expr {$value - $value % $pitch} }
 
+# the channel between a pair's pin edges stays for pin access and hold buffers: a soft blockage keeps the
+# global placer's logic out of it, while repair may still put buffers there
 proc place_pair {macros pair x y} {
-  upvar macro_width macro_width channel channel dbu dbu
+  upvar macro_width macro_width macro_height macro_height channel channel dbu dbu
   lassign $pair west east
   place_macro -macro_name [[dict get $macros $west] getName] -orientation MY \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   place_macro -macro_name [[dict get $macros $east] getName] -orientation R0 \
     -location [list [expr {($x + $macro_width + $channel) / double($dbu)}] [expr {$y / double($dbu)}]]
+  set west_edge [[[dict get $macros $west] getBBox] xMax]
+  set east_edge [[[dict get $macros $east] getBBox] xMin]
+  create_blockage -soft -region [lmap value [list $west_edge $y $east_edge [expr {$y + $macro_height}]] { expr {$value / double($dbu)} }]
 }
 
-# loop row flush with the north edge of the core
+# loop row flush with the north edge of the core; pairs stand a small gap apart, since the macros'
+# obstructions are wide metal that may not touch
 set row_y [snap_down [expr {[$core yMax] - $macro_height}] $track_pitch]
 set x [$core xMin]
 foreach pair $loop_pairs {
   place_pair $macros $pair $x $row_y
-  incr x [expr {2 * $macro_width + $channel}]
+  incr x [expr {2 * $macro_width + $channel + $back_gap}]
 }
 
 # entry pair flush with the east edge, midway up the logic band, beside the scheduler and the fetch pins
