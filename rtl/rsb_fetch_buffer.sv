@@ -22,12 +22,18 @@ module rsb_fetch_buffer
   logic                        output_free;
   logic                        pop;
   logic                        store;
+  logic [2:0]                  count_after_pop;
+  logic [2:0]                  count_after_store;
 
   // fetch_ready comes from the landing buffer's flop and decides the transfer at this edge, so it is
   // used before a flop here. A sampled copy would offer a taken fetch again.
   assign output_free = !fetch_valid | fetch_ready;
   assign pop = output_free & (count != 3'd0);
   assign store = push & !(output_free & (count == 3'd0));
+
+  // the push comes late from the dequeue check, so it only selects the count
+  assign count_after_pop = count - {2'b00, pop};
+  assign count_after_store = count_after_pop + {2'b00, !(output_free & (count == 3'd0))};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -39,7 +45,7 @@ module rsb_fetch_buffer
       if (output_free) begin
         fetch_valid <= (count != 3'd0) | push;
       end
-      count <= count - {2'b00, pop} + {2'b00, store};
+      count <= push ? count_after_store : count_after_pop;
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end

@@ -18,7 +18,6 @@ module rsb_free_list
   localparam int FREE_AT_RESET = NODES - QUEUES;
 
   logic [NODES-1:0]     free;
-  logic [NODES-1:0]     free_in;
   logic [NODES-1:0]     search;
   logic                 take;
   logic [15:0]          candidate_group;
@@ -67,11 +66,11 @@ module rsb_free_list
 
   // The candidate stays in the free vector until it is allocated and is left out of the search, so
   // an allocation only decides whether the search result is taken. It is kept as two one-hot
-  // halves, both zero when no node is free.
+  // halves, both zero when no node is free. A released node enters the vector first and the search
+  // a cycle later.
   always_comb begin
     for (int n = 0; n < NODES; n++) begin
-      free_in[n] = free[n] | (release_pending & release_group[n / 16] & release_member[n % 16]);
-      search[n] = free_in[n] & !(candidate_group[n / 16] & candidate_member[n % 16]);
+      search[n] = free[n] & !(candidate_group[n / 16] & candidate_member[n % 16]);
     end
   end
 
@@ -100,7 +99,8 @@ module rsb_free_list
       candidate_member <= 16'd1 << (QUEUES % 16);
     end else begin
       for (int n = 0; n < NODES; n++) begin
-        free[n] <= free_in[n] & !(allocate & candidate_group[n / 16] & candidate_member[n % 16]);
+        free[n] <= (free[n] & !(allocate & candidate_group[n / 16] & candidate_member[n % 16]))
+                 | (release_pending & release_group[n / 16] & release_member[n % 16]);
       end
       if (take) begin
         candidate_group <= next_group;

@@ -48,7 +48,8 @@ module rsb_scheduler
   logic                          stay;
   logic [QUEUES-1:0]             target;
   logic                          pick;
-  logic [NODE_BITS-1:0]          head_of_target;
+  logic [NODE_BITS-1:0]          head_of_current;
+  logic [NODE_BITS-1:0]          head_of_next;
   logic [7:0]                    reload_of_next;
   logic [NODE_BITS-1:0]          pick_node;
   logic [CLASS_BITS-1:0]         target_index;
@@ -81,19 +82,24 @@ module rsb_scheduler
   assign target = stay ? current : next_queue;
   assign pick = pick_enable & (nonempty != '0);
 
+  // The head of the queue picked in the last cycle comes from the entry macro's read data. That
+  // choice is made per queue before the queue select, off the round robin's path.
   always_comb begin
-    head_of_target = '0;
+    head_of_current = '0;
+    head_of_next = '0;
     reload_of_next = '0;
     target_index = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      head_of_target = head_of_target | (head[q] & {NODE_BITS{target[q]}});
+      logic [NODE_BITS-1:0] head_now;
+      head_now = (d1_valid & d1_hot[q]) ? d1_next : head[q];
+      head_of_current = head_of_current | (head_now & {NODE_BITS{current[q]}});
+      head_of_next = head_of_next | (head_now & {NODE_BITS{next_queue[q]}});
       reload_of_next = reload_of_next | (reloads[q] & {8{next_queue[q]}});
       target_index = target_index | (CLASS_BITS'(q) & {CLASS_BITS{target[q]}});
     end
   end
 
-  // head of the queue picked in the last cycle comes from the entry macro's read data
-  assign pick_node = (d1_valid & ((d1_hot & target) != '0)) ? d1_next : head_of_target;
+  assign pick_node = stay ? head_of_current : head_of_next;
 
   assign entry_read_enable[0] = pick & !pick_node[7];
   assign entry_read_enable[1] = pick & pick_node[7];
