@@ -145,8 +145,9 @@ candidate) is held in a register as two one-hot halves (group of sixteen and
 node in the group). It stays in the vector until an enqueue allocates it, and
 the search for the following candidate leaves it out, so the enqueue only
 decides whether the search result is taken. The search finds the lowest node of
-every group and the lowest group with a free node in parallel. A node released
-at D1 returns to the vector and to the count one cycle later.
+every group and the lowest group with a free node in parallel. A node picked at
+edge ``p`` returns to the vector and to the count at edge ``p + 2``, and the
+search takes it into account from then on.
 
 A counter holds the free nodes that no NACK has reserved. A NACK reserves a node
 in the cycle after its capture, and gives it back in the cycle after S2 if it
