@@ -126,7 +126,8 @@ module rsb_free_list
 
   // an enqueue always finds a node, and the count never runs below zero
   assert property (@(posedge clk) disable iff (!rst_n) !(allocate && (candidate_group == '0)));
-  assert property (@(posedge clk) disable iff (!rst_n) !((available == '0) && reserve && !unreserve && !release_pending));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((available == '0) && reserve && !unreserve && !release_pending));
 
   // a registered ready can still admit one nack, so keep one node beyond it
   assign room = available_next > {{NODE_BITS{1'b0}}, nack_ready};

@@ -117,6 +117,7 @@ module rsb_nack_pipe
   logic                  forward_hit;
   logic                  ack_ge;
   logic                  ack_lt;
+  logic                  ack_covers;
   logic                  forward_clear;
   logic                  forward_set;
   logic                  forward_clear_dequeue;
@@ -214,7 +215,8 @@ module rsb_nack_pipe
   assign wupd_op = wupd_op_t'(wupd_data[SLICE_WUPD_OP_LSB +: 2]);
   assign clear_s1 = d3_next & clash(d2_local, d2_psn_high, s1_nack, s1_op, s1_local, s1_value[7:6]);
   assign clear_wupd = d3_next & clash(d2_local, d2_psn_high, 1'b0, wupd_op, wupd_data[7:0], 2'b00);
-  assign clear_nack = d3_next & clash(d2_local, d2_psn_high, 1'b1, WUPD_OPEN, nack_data[7:0], nack_data[SLICE_NACK_PSN_LSB + 6 +: 2]);
+  assign clear_nack = d3_next & clash(d2_local, d2_psn_high, 1'b1, WUPD_OPEN, nack_data[7:0],
+                                      nack_data[SLICE_NACK_PSN_LSB + 6 +: 2]);
   assign state_s1 = d2_stays & reads(s1_nack, s1_op, s1_local[0], d2_local[0]);
   assign state_wupd = d2_stays & reads(1'b0, wupd_op, wupd_data[0], d2_local[0]);
   assign state_nack = d2_stays & reads(1'b1, WUPD_OPEN, nack_data[0], d2_local[0]);
@@ -295,10 +297,11 @@ module rsb_nack_pipe
   assign forward_hit = bitmap_forward_local == s2_local;
   assign ack_ge = s2_value[7:0] >= bitmap_forward_low;
   assign ack_lt = s2_value[7:0] < bitmap_forward_psn;
-  assign forward_clear = forward_hit & (bitmap_forward_open
-                       | (bitmap_forward_ack & (bitmap_forward_far | (bitmap_forward_wrap ? (ack_ge | ack_lt) : (ack_ge & ack_lt)))));
+  assign ack_covers = bitmap_forward_far | (bitmap_forward_wrap ? (ack_ge | ack_lt) : (ack_ge & ack_lt));
+  assign forward_clear = forward_hit & (bitmap_forward_open | (bitmap_forward_ack & ack_covers));
   assign forward_set = forward_hit & bitmap_forward_set & (bitmap_forward_psn == s2_value[7:0]);
-  assign forward_clear_dequeue = clear_forward_valid & (clear_forward_local == s2_local) & (clear_forward_psn == s2_value[7:0]);
+  assign forward_clear_dequeue = clear_forward_valid & (clear_forward_local == s2_local)
+                               & (clear_forward_psn == s2_value[7:0]);
   assign bit_set = ((read_bit & !forward_clear) | forward_set) & !forward_clear_dequeue;
 
   assign queued = s2_valid & s2_nack & in_window & !bit_set;
@@ -331,7 +334,8 @@ module rsb_nack_pipe
   assign state_write_enable[1] = s2_valid & !s2_nack & s2_local[0];
   assign state_write_row = s2_local[7:1];
   assign state_write_data = {15'd0, s2_open, s2_value, s2_value};
-  assign state_write_mask = {15'd0, s2_open | s2_close, {PSN_BITS{s2_open | s2_sent}}, {PSN_BITS{s2_open | s2_ack}}};
+  assign state_write_mask = {15'd0, s2_open | s2_close, {PSN_BITS{s2_open | s2_sent}},
+                             {PSN_BITS{s2_open | s2_ack}}};
 
   // one row per bitmap bank and edge, which the s1 hold keeps
   assert property (@(posedge clk) disable iff (!rst_n)
