@@ -1,23 +1,70 @@
 {
   "top": "rsb_slice",
-  "files": ["rtl/rsb_pkg.sv", "rtl/rsb_sram_128x64.sv", "rtl/rsb_clock_gate.sv", "rtl/rsb_sync.sv", "rtl/rsb_slice.sv"],
+  "files": [
+    "rtl/rsb_pkg.sv",
+    "rtl/rsb_sram_128x64.sv",
+    "rtl/rsb_clock_gate.sv",
+    "rtl/rsb_sync.sv",
+    "rtl/rsb_slice_init.sv",
+    "rtl/rsb_op_lane.sv",
+    "rtl/rsb_nack_pipe.sv",
+    "rtl/rsb_state_store.sv",
+    "rtl/rsb_bitmap.sv",
+    "rtl/rsb_queue_store.sv",
+    "rtl/rsb_free_list.sv",
+    "rtl/rsb_node_table.sv",
+    "rtl/rsb_scheduler.sv",
+    "rtl/rsb_dequeue.sv",
+    "rtl/rsb_fetch_buffer.sv",
+    "rtl/rsb_slice.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "acrux_rsb_tb",
     "instance": "dut.u_slice0",
-    "files": ["rtl/acrux_rsb.sv", "tb/models/fakeregfile_128x64.sv", "tb/rsb_ref_model.sv", "tb/acrux_rsb_tb.sv"],
+    "files": [
+      "rtl/acrux_rsb.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/rsb_ref_model.sv",
+      "tb/acrux_rsb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=random"]
+    "plusargs": [
+      "+test=random"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rsb_ref_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rsb_slice/config.mk", "sdc": ["constraints/rsb_slice.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rsb_slice/config.mk",
+    "sdc": [
+      "constraints/rsb_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
