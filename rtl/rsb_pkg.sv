@@ -1,7 +1,7 @@
 package rsb_pkg;
 
   // sizing
-  localparam int QUEUES = 16;
+  localparam int QUEUES = 32;
   localparam int CLASS_BITS = $clog2(QUEUES);
   localparam int SLICES = 8;
   localparam int NODES = 256;
