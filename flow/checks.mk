@@ -52,3 +52,31 @@ check-reset: check-simulator
 # SLVT share of each level's cells and of the whole design
 check-vt:
 	python3 scripts/vt_share.py $(CHECK_TOP_NETLIST) --block $(CHECK_SLICE_NETLIST)
+
+# idle and full-load standard-cell power from the testbench's idle and workload runs on the netlists; with no
+# SPEF of both levels, the wires are estimated from the placed DEFs and the figures say so
+CHECK_KIT = $(FLOW_HOME)/platforms/asap7
+CHECK_TYPICAL_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))) $(CHECK_KIT)/lib/NLDM/fakeregfile_128x64.lib
+CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(CHECK_KIT)/lef/fakeregfile_128x64.lef
+CHECK_SLICE_LEF ?= $(firstword $(wildcard $(BUILD)/rsb_slice/final/rsb_slice.lef) $(BUILD)/rsb_slice/abstract/rsb_slice.lef)
+CHECK_SLICE_DEF ?= $(firstword $(wildcard $(BUILD)/rsb_slice/final/rsb_slice.def) $(BUILD)/rsb_slice/placed/rsb_slice.def)
+CHECK_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/acrux_rsb/final/acrux_rsb.def) $(BUILD)/acrux_rsb/placed/acrux_rsb.def)
+CHECK_SLICE_SPEF ?= $(BUILD)/rsb_slice/final/rsb_slice.spef
+CHECK_TOP_SPEF ?= $(BUILD)/acrux_rsb/final/acrux_rsb.spef
+CHECK_BENCH = rtl/rsb_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv
+
+check-power: check-simulator
+	python3 scripts/power.py --top-netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \
+		--top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) --top-def $(CHECK_TOP_DEF) --slice-def $(CHECK_SLICE_DEF) \
+		--lef $(CHECK_LEFS) $(CHECK_SLICE_LEF) --rc $(CHECK_KIT)/setRC.tcl --liberty $(CHECK_TYPICAL_LIBS) \
+		--sdc constraints/acrux_rsb.func.sdc --bench $(CHECK_BENCH) --models $(CHECK_MODELS) \
+		--simulator "$(SIM_CHECK) $(SIM_CHECK_NETLIST)" --dump-option="$(SIM_CHECK_DUMP)" --timeout $(CHECK_TIMEOUT) \
+		--work $(CHECK_BUILD)/power
+
+# IR drop of both levels at 1.25 times the power virus, from each level's whole sign-off run
+check-ir:
+	python3 scripts/ir_scale.py --level signoff/rsb_slice.toml=$(BUILD)/signoff/rsb_slice/report.json \
+		--level signoff/acrux_rsb.toml=$(BUILD)/signoff/acrux_rsb/report.json --scale 1.25 --limit-pct 3.0 \
+		--sram fakeregfile_128x64=1.5

@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import model_copies
+
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
+
+
+class CheckError(Exception):
+    pass
+
+
+def run(command, log_path, timeout, env=None):
+    with open(log_path + ".cmd", "w") as handle:
+        handle.write(" ".join(shlex.quote(c) for c in command) + "\n")
+    start = time.time()
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout,
+                                    env=env).returncode
+    except subprocess.TimeoutExpired:
+        raise CheckError("%s ran past %d s (%s)" % (command[0], timeout, log_path))
+    with open(log_path, errors="replace") as handle:
+        text = handle.read()
+    return status, text, time.time() - start
+
+
+def simulate(args, name, files):
+    """One testbench run on the netlist, dumped whole, and the window that the run names."""
+    dump = os.path.join(args.work, name + ".vcd")
+    command = shlex.split(args.simulator) + ["-f", files, "--top", args.bench_top,
+                                             "+test=" + name, "+period_ns=%s" % args.period_ns]
+    command += shlex.split(args.dump_option) + [dump]
+    status, log, seconds = run(command, os.path.join(args.work, name + ".sim.log"), args.timeout)
+    own = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")
+           and "warning" not in line]
+    if status != 0 or not own or own[-1].strip() != "BENCH PASS" or "BENCH FAIL" in log:
+        tail = "\n".join(log.splitlines()[-10:])
+        raise CheckError("the %s run did not pass on the netlist (exit %d):\n%s" % (name, status, tail))
+    figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", log, re.M))
+    try:
+        begin = float(figures[name + "_begin_ns"])
+        end = float(figures[name + "_end_ns"])
+    except KeyError:
+        raise CheckError("the %s run prints no FIGURE %s_begin_ns and %s_end_ns" % (name, name, name))
+    if not end > begin:
+        raise CheckError("the %s window is empty (%s to %s ns)" % (name, begin, end))
+    print("%s run: %.0f s, window %.1f to %.1f ns" % (name, seconds, begin, end))
+    return dump, begin, end
+
+
+def window(source, target, begin_ns, end_ns):
+    """Copies the part of a VCD file between two times, shifted to start at zero.
+
+    The state at the window's start becomes the dump at time zero, so that the power tool counts neither
+    the reset nor the set-up ahead of the window.
+    """
+    scale = None
+    state = {}
+    with open(source, "rb") as vcd, open(target, "wb") as out:
+        header = []
+        for line in vcd:
+            header.append(line)
+            if line.startswith(b"$timescale"):
+                text = line.decode()
+                while "$end" not in text:
+                    more = next(vcd)
+                    header.append(more)
+                    text += more.decode()
+                match = re.search(r"(\d+)\s*(s|ms|us|ns|ps|fs)", text)
+                if not match:
+                    raise CheckError("unreadable timescale in %s" % source)
+                unit = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[match.group(2)]
+                scale = int(match.group(1)) * unit
+            if line.startswith(b"$enddefinitions"):
+                break
+        else:
+            raise CheckError("%s ends inside its header" % source)
+        if scale is None:
+            raise CheckError("%s has no timescale" % source)
+        out.writelines(header)
+        begin = round(begin_ns / scale)
+        end = round(end_ns / scale)
+        inside = False
+        now = 0
+        for line in vcd:
+            first = line[:1]
+            if first == b"#":
+                now = int(line[1:])
+                if not inside and now > begin:
+                    out.write(b"#0\n$dumpvars\n")
+                    for code, value in state.items():
+                        out.write(value + (b" " if len(value) > 1 else b"") + code + b"\n")
+                    out.write(b"$end\n")
+                    state = None
+                    inside = True
+                if inside:
+                    if now > end:
+                        out.write(b"#%d\n" % (end - begin))
+                        return
+                    out.write(b"#%d\n" % (now - begin))
+                continue
+            if first == b"$" or first in (b"\n", b""):
+                continue
+            if inside:
+                out.write(line)
+                continue
+            if first in (b"b", b"B", b"r", b"R"):
+                value, code = line.split()
+                state[code] = value
+            else:
+                state[line[1:].rstrip()] = line[:1]
+    if not inside or now < end:
+        raise CheckError("%s ends at %s before the window's end" % (source, now * scale))
+
+
+def parse_power(text, name):
+    groups = {}
+    for group in GROUPS + ("Total",):
+        match = re.search(r"^%s\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)" % group, text, re.M)
+        if not match:
+            raise CheckError("the power report of %s has no %s line" % (name, group))
+        groups[group] = [float(v) * 1000.0 for v in match.groups()]
+    return groups
+
+
+def main():
+    parser = argparse.ArgumentParser(description="idle and full-load standard-cell power of the netlist from "
+                                                 "the testbench's idle and workload runs")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--top-spef", help="extracted parasitics of the top, when the layout is routed")
+    parser.add_argument("--slice-spef", help="extracted parasitics of the slice, when the layout is routed")
+    parser.add_argument("--top-def", help="placed top, for estimated wires when there is no SPEF")
+    parser.add_argument("--slice-def", help="placed slice, for estimated wires when there is no SPEF")
+    parser.add_argument("--lef", nargs="+", default=[], help="LEFs that the DEFs need")
+    parser.add_argument("--rc", help="wire RC settings of the kit, for estimated wires")
+    parser.add_argument("--liberty", nargs="+", required=True, help="typical Liberty of the cells and macros")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--bench", nargs="+", required=True, help="package, models, reference model and testbench")
+    parser.add_argument("--bench-top", default="acrux_rsb_tb")
+    parser.add_argument("--period-ns", default="1.25")
+    parser.add_argument("--models", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs a file list")
+    parser.add_argument("--dump-option", required=True, help="the simulator's option that dumps every signal to a file")
+    parser.add_argument("--layout-tool", default="openroad")
+    parser.add_argument("--timing-tool", default="sta")
+    parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "power.tcl"))
+    parser.add_argument("--runs", nargs=2, default=["idle", "workload"], metavar=("IDLE", "FULL"))
+    parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--min-annotated-pct", type=float, default=95.0)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=5400)
+    parser.add_argument("--keep-dumps", action="store_true")
+    args = parser.parse_args()
+
+    for path in [args.top_netlist, args.slice_netlist, args.sdc, args.tcl] + args.liberty + args.bench:
+        if not os.path.isfile(path):
+            raise CheckError("missing input %s" % path)
+    os.makedirs(args.work, exist_ok=True)
+
+    # parasitics: extracted when both levels are routed, else estimated from the placement
+    estimated = not (args.top_spef and args.slice_spef and os.path.isfile(args.top_spef)
+                     and os.path.isfile(args.slice_spef))
+    if estimated:
+        for path in [args.top_def, args.slice_def, args.rc] + args.lef:
+            if not path or not os.path.isfile(path):
+                raise CheckError("no SPEF of both levels, and the placed layout is incomplete: missing %s" % path)
+        spefs = {}
+        for level, def_path in (("top", args.top_def), ("slice", args.slice_def)):
+            spef = os.path.join(args.work, level + ".estimated.spef")
+            env = dict(os.environ, POWER_STEP="estimate", POWER_DEF=def_path, POWER_LEFS=" ".join(args.lef),
+                       POWER_RC=args.rc, POWER_LIBERTY=" ".join(args.liberty), POWER_SPEF=spef)
+            status, log, seconds = run([args.layout_tool, "-no_init", "-exit", args.tcl],
+                                       os.path.join(args.work, level + ".estimate.log"), args.timeout, env)
+            if status != 0 or not os.path.isfile(spef):
+                raise CheckError("wire estimate of the %s failed (exit %d):\n%s" %
+                                 (level, status, "\n".join(log.splitlines()[-10:])))
+            spefs[level] = spef
+    else:
+        spefs = {"top": args.top_spef, "slice": args.slice_spef}
+
+    # testbench runs on the netlist, then each run's window alone
+    files = model_copies(args.models, os.path.join(args.work, "models"), "0.01")
+    files += args.bench[:1] + [args.slice_netlist, args.top_netlist] + args.bench[1:]
+    file_list = os.path.join(args.work, "files.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(os.path.abspath(f) for f in files) + "\n")
+    windows = []
+    for name in args.runs:
+        dump, begin, end = simulate(args, name, file_list)
+        clipped = os.path.join(args.work, name + ".window.vcd")
+        window(dump, clipped, begin, end)
+        if not args.keep_dumps:
+            os.remove(dump)
+        windows.append(clipped)
+
+    # power of both windows in one session
+    report = os.path.join(args.work, "power.txt")
+    env = dict(os.environ, POWER_STEP="report", POWER_LIBERTY=" ".join(args.liberty),
+               POWER_NETLISTS="%s %s" % (args.slice_netlist, args.top_netlist), POWER_SDC=args.sdc,
+               POWER_TOP_SPEF=spefs["top"], POWER_SLICE_SPEF=spefs["slice"],
+               POWER_SCOPE=args.bench_top + "/dut", POWER_VCDS=" ".join(windows), POWER_RUNS=" ".join(args.runs),
+               POWER_REPORT=report)
+    status, log, seconds = run([args.timing_tool, "-no_init", "-exit", args.tcl],
+                               os.path.join(args.work, "power.log"), args.timeout, env)
+    if status != 0 or not os.path.isfile(report):
+        raise CheckError("power report failed (exit %d):\n%s" % (status, "\n".join(log.splitlines()[-10:])))
+    with open(report) as handle:
+        text = handle.read()
+    sections = re.split(r"^RUN (\S+)$", text, flags=re.M)
+    results = {}
+    for name, body in zip(sections[1::2], sections[2::2]):
+        annotated = re.search(r"^ANNOTATED (\d+) OF (\d+)$", body, re.M)
+        if not annotated or int(annotated.group(2)) == 0:
+            raise CheckError("the power report of %s gives no annotation count" % name)
+        share = 100.0 * int(annotated.group(1)) / int(annotated.group(2))
+        results[name] = (parse_power(body, name), share)
+    if set(results) != set(args.runs):
+        raise CheckError("the power report covers %s, not %s" % (sorted(results), args.runs))
+
+    # standard cells: every group but macros and pads; the clock group holds the tree and its gates
+    idle_name, full_name = args.runs
+    print("power at the typical corner, %s parasitics%s" %
+          ("estimated" if estimated else "extracted", " (placed netlist, no clock tree: an estimate)" if estimated else ""))
+    print("%-10s %10s %10s %10s %10s %10s %10s %9s" % ("run", "sequential", "combinat.", "clock", "cells", "macros",
+                                                       "total", "annotated"))
+    cells = {}
+    for name in args.runs:
+        groups, share = results[name]
+        cells[name] = sum(groups[g][3] for g in ("Sequential", "Combinational", "Clock"))
+        print("%-10s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %8.1f%%" % (
+            name, groups["Sequential"][3], groups["Combinational"][3], groups["Clock"][3], cells[name],
+            groups["Macro"][3], groups["Total"][3], share))
+    low = [name for name in args.runs if results[name][1] < args.min_annotated_pct]
+    for name in low:
+        print("the %s run annotates %.1f%% of the pins, below %.0f%%" % (name, results[name][1], args.min_annotated_pct))
+    if cells[full_name] <= 0:
+        raise CheckError("full-load standard-cell power is %.4f mW" % cells[full_name])
+    ratio = 100.0 * cells[idle_name] / cells[full_name]
+    marker = "_estimate" if estimated else ""
+    print("idle standard-cell power is %.2f%% of full load (limit %.0f%%)" % (ratio, args.limit_pct))
+    print("FIGURE power_idle_mw%s %.3f" % (marker, cells[idle_name]))
+    print("FIGURE power_full_load_mw%s %.3f" % (marker, cells[full_name]))
+    print("FIGURE power_idle_pct%s %.2f" % (marker, ratio))
+    return 1 if ratio > args.limit_pct or low else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError, ValueError) as error:
+        print("power: %s" % error, file=sys.stderr)
+        print("power: FAIL, the check could not run", file=sys.stderr)
+        sys.exit(2)
