@@ -65,7 +65,7 @@ CHECK_SLICE_DEF ?= $(firstword $(wildcard $(BUILD)/rsb_slice/final/rsb_slice.def
 CHECK_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/acrux_rsb/final/acrux_rsb.def) $(BUILD)/acrux_rsb/placed/acrux_rsb.def)
 CHECK_SLICE_SPEF ?= $(BUILD)/rsb_slice/final/rsb_slice.spef
 CHECK_TOP_SPEF ?= $(BUILD)/acrux_rsb/final/acrux_rsb.spef
-CHECK_BENCH = rtl/rsb_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv
+CHECK_BENCH = rtl/rsb_pkg.sv $(CHECK_MACRO_MODEL) tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv
 
 check-power: check-simulator
 	python3 scripts/power.py --top-netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \

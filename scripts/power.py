@@ -56,6 +56,28 @@ def simulate(args, name, files):
     return dump, begin, end
 
 
+SCALAR = re.compile(rb"^([01xzXZ])(\S+)$", re.M)
+VECTOR = re.compile(rb"^([bBrR]\S+) (\S+)$", re.M)
+STAMP = re.compile(rb"^#(\d+)$", re.M)
+CHUNK = 1 << 25
+
+
+def chunks(handle):
+    """The rest of a file in large pieces that end at a line's end."""
+    rest = b""
+    while True:
+        data = handle.read(CHUNK)
+        if not data:
+            if rest:
+                yield rest + b"\n"
+            return
+        data = rest + data
+        cut = data.rfind(b"\n") + 1
+        rest = data[cut:]
+        if cut:
+            yield data[:cut]
+
+
 def window(source, target, begin_ns, end_ns):
     """Copies the part of a VCD file between two times, shifted to start at zero.
 
@@ -89,36 +111,48 @@ def window(source, target, begin_ns, end_ns):
         begin = round(begin_ns / scale)
         end = round(end_ns / scale)
         inside = False
-        now = 0
-        for line in vcd:
-            first = line[:1]
-            if first == b"#":
-                now = int(line[1:])
-                if not inside and now > begin:
-                    out.write(b"#0\n$dumpvars\n")
-                    for code, value in state.items():
-                        out.write(value + (b" " if len(value) > 1 else b"") + code + b"\n")
-                    out.write(b"$end\n")
-                    state = None
-                    inside = True
-                if inside:
-                    if now > end:
-                        out.write(b"#%d\n" % (end - begin))
-                        return
-                    out.write(b"#%d\n" % (now - begin))
-                continue
-            if first == b"$" or first in (b"\n", b""):
-                continue
-            if inside:
-                out.write(line)
-                continue
-            if first in (b"b", b"B", b"r", b"R"):
-                value, code = line.split()
-                state[code] = value
-            else:
-                state[line[1:].rstrip()] = line[:1]
-    if not inside or now < end:
-        raise CheckError("%s ends at %s before the window's end" % (source, now * scale))
+        written = 0
+        last = 0
+        for data in chunks(vcd):
+            stamps = STAMP.finditer(data)
+            if not inside:
+                # the state before the window, up to the first time past its start
+                split = len(data)
+                for match in stamps:
+                    last = int(match.group(1))
+                    if last > begin:
+                        split = match.start()
+                        break
+                for value, code in SCALAR.findall(data, 0, split):
+                    state[code] = value
+                for value, code in VECTOR.findall(data, 0, split):
+                    state[code] = value
+                if split == len(data):
+                    continue
+                out.write(b"#0\n$dumpvars\n")
+                for code, value in state.items():
+                    out.write(value + (b" " if len(value) > 1 else b"") + code + b"\n")
+                out.write(b"$end\n")
+                state = None
+                inside = True
+                data = data[split:]
+                stamps = STAMP.finditer(data)
+
+            # inside the window: every time shifted, up to the first time past its end
+            stop = len(data)
+            for match in stamps:
+                last = int(match.group(1))
+                if last > end:
+                    stop = match.start()
+                    break
+                written = last - begin
+            out.write(STAMP.sub(lambda m: b"#%d" % (int(m.group(1)) - begin), data[:stop]))
+            if stop < len(data):
+                if written < end - begin:
+                    out.write(b"#%d\n" % (end - begin))
+                return
+    if not inside or last < end:
+        raise CheckError("%s ends at %s ns, before the window's end" % (source, last * scale))
 
 
 def parse_power(text, name):
@@ -138,7 +172,8 @@ def main():
     parser.add_argument("--slice-netlist", required=True)
     parser.add_argument("--top-spef", help="extracted parasitics of the top, when the layout is routed")
     parser.add_argument("--slice-spef", help="extracted parasitics of the slice, when the layout is routed")
-    parser.add_argument("--top-def", help="placed top, for estimated wires when there is no SPEF")
+    parser.add_argument("--top-def", help="placed top, for estimated wires when there is no SPEF; without it the "
+                                          "top's own wires are left out")
     parser.add_argument("--slice-def", help="placed slice, for estimated wires when there is no SPEF")
     parser.add_argument("--lef", nargs="+", default=[], help="LEFs that the DEFs need")
     parser.add_argument("--rc", help="wire RC settings of the kit, for estimated wires")
@@ -170,11 +205,12 @@ def main():
     estimated = not (args.top_spef and args.slice_spef and os.path.isfile(args.top_spef)
                      and os.path.isfile(args.slice_spef))
     if estimated:
-        for path in [args.top_def, args.slice_def, args.rc] + args.lef:
+        for path in [args.slice_def, args.rc] + args.lef + ([args.top_def] if args.top_def else []):
             if not path or not os.path.isfile(path):
                 raise CheckError("no SPEF of both levels, and the placed layout is incomplete: missing %s" % path)
         spefs = {}
-        for level, def_path in (("top", args.top_def), ("slice", args.slice_def)):
+        levels = [("slice", args.slice_def)] + ([("top", args.top_def)] if args.top_def else [])
+        for level, def_path in levels:
             spef = os.path.join(args.work, level + ".estimated.spef")
             env = dict(os.environ, POWER_STEP="estimate", POWER_DEF=def_path, POWER_LEFS=" ".join(args.lef),
                        POWER_RC=args.rc, POWER_LIBERTY=" ".join(args.liberty), POWER_SPEF=spef)
@@ -184,6 +220,9 @@ def main():
                 raise CheckError("wire estimate of the %s failed (exit %d):\n%s" %
                                  (level, status, "\n".join(log.splitlines()[-10:])))
             spefs[level] = spef
+        if not args.top_def:
+            print("note: no placed top was given, so the top's own wires are left out")
+            spefs["top"] = ""
     else:
         spefs = {"top": args.top_spef, "slice": args.slice_spef}
 

@@ -30,7 +30,9 @@ if {[catch {read_sdc $::env(POWER_SDC)} message]} {
   }
 }
 
-read_spef $::env(POWER_TOP_SPEF)
+if {$::env(POWER_TOP_SPEF) ne ""} {
+  read_spef $::env(POWER_TOP_SPEF)
+}
 foreach slice [get_cells -filter "ref_name == rsb_slice" *] {
   read_spef -path [get_full_name $slice] $::env(POWER_SLICE_SPEF)
 }
