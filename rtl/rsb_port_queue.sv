@@ -1,0 +1,125 @@
+module rsb_port_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2,
+  parameter int WRITES = 1
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [WRITES-1:0]             in_valid,
+  input  logic [WRITES-1:0][WIDTH-1:0]  in_data,
+
+  output logic                          out_valid,
+  input  logic                          out_ready,
+  output logic [WIDTH-1:0]              out_data,
+
+  output logic [$clog2(DEPTH+1)-1:0]    count_next
+);
+
+  // DEPTH counts the output register, so the storage holds one entry less
+  localparam int STORE = DEPTH - 1;
+  localparam int POINTER_BITS = STORE > 1 ? $clog2(STORE) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [STORE-1:0][WIDTH-1:0]        store_q;
+  logic [POINTER_BITS-1:0]            read_q;
+  logic [POINTER_BITS-1:0]            write_q;
+  logic [COUNT_BITS-1:0]              stored_q;
+  logic                               out_valid_q;
+  logic [WIDTH-1:0]                   out_data_q;
+
+  logic [WRITES-1:0][WIDTH-1:0]       compact;
+  logic [COUNT_BITS-1:0]              in_count;
+  logic                               load;
+  logic                               from_store;
+  logic                               bypass;
+  logic [COUNT_BITS-1:0]              to_store;
+  logic [COUNT_BITS-1:0]              stored_next;
+  logic                               out_valid_next;
+  logic [WRITES-1:0][POINTER_BITS-1:0] slot;
+  logic [WRITES-1:0][WIDTH-1:0]       slot_data;
+  logic [POINTER_BITS-1:0]            read_next;
+  logic [POINTER_BITS-1:0]            write_next;
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer, input int step);
+    int sum;
+    sum = int'(pointer) + step;
+    if (sum >= STORE) begin
+      sum = sum - STORE;
+    end
+    return POINTER_BITS'(sum);
+  endfunction
+
+  // writes packed in index order
+  always_comb begin
+    compact = '0;
+    in_count = '0;
+    for (int k = 0; k < WRITES; k++) begin
+      for (int m = 0; m < WRITES; m++) begin
+        if (in_valid[k] && in_count == COUNT_BITS'(m)) begin
+          compact[m] = in_data[k];
+        end
+      end
+      in_count = in_count + COUNT_BITS'(in_valid[k]);
+    end
+  end
+
+  // the output register refills from the storage, or directly from the writes when it is empty
+  assign load = !out_valid_q || out_ready;
+  assign from_store = load && stored_q != '0;
+  assign bypass = load && stored_q == '0 && in_count != '0;
+  assign out_valid_next = out_valid_q && !out_ready || from_store || bypass;
+  assign to_store = in_count - COUNT_BITS'(bypass);
+  assign stored_next = stored_q - COUNT_BITS'(from_store) + to_store;
+  assign count_next = stored_next + COUNT_BITS'(out_valid_next);
+  assign read_next = from_store ? advance(read_q, 1) : read_q;
+
+  always_comb begin
+    write_next = write_q;
+    for (int o = 0; o < WRITES; o++) begin
+      slot[o] = advance(write_q, o);
+      slot_data[o] = bypass ? compact[(o + 1) % WRITES] : compact[o];
+      if (to_store == COUNT_BITS'(o + 1)) begin
+        write_next = advance(write_q, o + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STORE; e++) begin
+      for (int o = 0; o < WRITES; o++) begin
+        if (COUNT_BITS'(o) < to_store && slot[o] == POINTER_BITS'(e)) begin
+          store_q[e] <= slot_data[o];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      if (from_store) begin
+        out_data_q <= store_q[read_q];
+      end else if (bypass) begin
+        out_data_q <= compact[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      stored_q <= '0;
+      read_q <= '0;
+      write_q <= '0;
+    end else begin
+      out_valid_q <= out_valid_next;
+      stored_q <= stored_next;
+      read_q <= read_next;
+      write_q <= write_next;
+    end
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_data = out_data_q;
+
+endmodule
