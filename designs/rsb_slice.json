@@ -35,6 +35,13 @@
     "top": "acrux_rsb_tb",
     "instance": "dut.u_slice0",
     "files": [
+      "rtl/rsb_shift_queue.sv",
+      "rtl/rsb_port_queue.sv",
+      "rtl/rsb_reset.sv",
+      "rtl/rsb_ingress.sv",
+      "rtl/rsb_slice_port.sv",
+      "rtl/rsb_fetch_merge.sv",
+      "rtl/rsb_regs.sv",
       "rtl/acrux_rsb.sv",
       "tb/models/fakeregfile_128x64.sv",
       "tb/rsb_ref_model.sv",
@@ -44,7 +51,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=random"
+      "+test=random",
+      "+test=dup_stale",
+      "+test=reopen",
+      "+test=exhaust",
+      "+test=bank_stream",
+      "+test=idle",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=workload",
+      "+test=virus"
     ]
   },
   "spec": "doc/interface.rst",
