@@ -31,6 +31,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slices.tcl
 export ACRUX_END_UNIT_UM = 20
+# the slice ports' registers sit right at the slices' pin edges, so the macro step keeps only the row halo
+export MACRO_PLACE_HALO = 1.08 1.08
 export ACRUX_PORT_BAND_UM = 10.8
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
