@@ -37,18 +37,29 @@ set m4 [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 lassign [$m4 getGridY] track_first track_next
 set track_pitch [expr {$track_next - $track_first}]
 proc snap_down {value pitch} { expr {$value - $value % $pitch} }
+set m5 [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5 getGridX] m5_origin m5_next
+set m5_pitch [expr {$m5_next - $m5_origin}]
 
 # the channel between a pair's pin edges stays for pin access and hold buffers: a soft blockage keeps the
-# global placer's logic out of it, while repair may still put buffers there
+# global placer's logic out of it, while repair may still put buffers there. Each pin edge stands on an M5
+# track, so that the router's via into a pin lands on the edge and its M4 patch points into the channel; a
+# track just inside the pin puts the patch against the macro's M4 supply stripes (spacing faults by the
+# hundred)
 proc place_pair {macros pair x y} {
-  upvar macro_width macro_width macro_height macro_height channel channel dbu dbu
+  upvar macro_width macro_width macro_height macro_height channel channel dbu dbu m5_origin m5_origin m5_pitch m5_pitch
   lassign $pair west east
-  place_macro -macro_name [[dict get $macros $west] getName] -orientation MY \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  place_macro -macro_name [[dict get $macros $east] getName] -orientation R0 \
-    -location [list [expr {($x + $macro_width + $channel) / double($dbu)}] [expr {$y / double($dbu)}]]
-  set west_edge [[[dict get $macros $west] getBBox] xMax]
-  set east_edge [[[dict get $macros $east] getBBox] xMin]
+  set west_inst [dict get $macros $west]
+  set east_inst [dict get $macros $east]
+  set real_width [[$west_inst getMaster] getWidth]
+  set west_edge [expr {$x + $real_width}]
+  set west_edge [expr {$west_edge + ($m5_pitch - ($west_edge - $m5_origin) % $m5_pitch) % $m5_pitch}]
+  set east_edge [expr {$x + $macro_width + $channel}]
+  set east_edge [expr {$east_edge - ($east_edge - $m5_origin) % $m5_pitch}]
+  place_macro -macro_name [$west_inst getName] -orientation MY \
+    -location [list [expr {($west_edge - $real_width) / double($dbu)}] [expr {$y / double($dbu)}]]
+  place_macro -macro_name [$east_inst getName] -orientation R0 \
+    -location [list [expr {$east_edge / double($dbu)}] [expr {$y / double($dbu)}]]
   create_blockage -soft -region [lmap value [list $west_edge $y $east_edge [expr {$y + $macro_height}]] { expr {$value / double($dbu)} }]
 }
 
