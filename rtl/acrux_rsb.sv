@@ -57,8 +57,8 @@ module acrux_rsb
   // queue sizes, derived from the credit loops in the design description
   localparam int LANE_DEPTH = 2;
   localparam int WUPD_DEPTH = 4;
-  localparam int NACK_CREDITS = 8;
-  localparam int WUPD_CREDITS = 5;
+  localparam int NACK_CREDITS = 7;
+  localparam int WUPD_CREDITS = 4;
   localparam int LANDING_DEPTH = 2;
 
   logic                                  core_reset_n;
@@ -70,7 +70,6 @@ module acrux_rsb
   logic [CFG_ADDR_BITS-1:0]              cfg_addr;
   logic [CFG_DATA_BITS-1:0]              cfg_data;
   logic [1:0]                            count_select;
-  logic                                  count_sample;
   logic [SLICES-1:0][15:0]               count_value;
 
   logic [SLICES-1:0][2:0]                nack_steer_valid;
@@ -158,7 +157,6 @@ module acrux_rsb
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
     .count_select   (count_select),
-    .count_sample   (count_sample),
     .count_value    (count_value)
   );
 
@@ -196,7 +194,6 @@ module acrux_rsb
     .cfg_in_addr        (cfg_addr),
     .cfg_in_data        (cfg_data),
     .count_select       (count_select),
-    .count_sample       (count_sample),
     .count_value        (count_value[0]),
     .slice_rst_n        (slice_rst_n[0]),
     .nack_valid         (slice_nack_valid[0]),
@@ -258,7 +255,6 @@ module acrux_rsb
     .cfg_in_addr        (cfg_addr),
     .cfg_in_data        (cfg_data),
     .count_select       (count_select),
-    .count_sample       (count_sample),
     .count_value        (count_value[1]),
     .slice_rst_n        (slice_rst_n[1]),
     .nack_valid         (slice_nack_valid[1]),
@@ -320,7 +316,6 @@ module acrux_rsb
     .cfg_in_addr        (cfg_addr),
     .cfg_in_data        (cfg_data),
     .count_select       (count_select),
-    .count_sample       (count_sample),
     .count_value        (count_value[2]),
     .slice_rst_n        (slice_rst_n[2]),
     .nack_valid         (slice_nack_valid[2]),
@@ -382,7 +377,6 @@ module acrux_rsb
     .cfg_in_addr        (cfg_addr),
     .cfg_in_data        (cfg_data),
     .count_select       (count_select),
-    .count_sample       (count_sample),
     .count_value        (count_value[3]),
     .slice_rst_n        (slice_rst_n[3]),
     .nack_valid         (slice_nack_valid[3]),
@@ -444,7 +438,6 @@ module acrux_rsb
     .cfg_in_addr        (cfg_addr),
     .cfg_in_data        (cfg_data),
     .count_select       (count_select),
-    .count_sample       (count_sample),
     .count_value        (count_value[4]),
     .slice_rst_n        (slice_rst_n[4]),
     .nack_valid         (slice_nack_valid[4]),
@@ -506,7 +499,6 @@ module acrux_rsb
     .cfg_in_addr        (cfg_addr),
     .cfg_in_data        (cfg_data),
     .count_select       (count_select),
-    .count_sample       (count_sample),
     .count_value        (count_value[5]),
     .slice_rst_n        (slice_rst_n[5]),
     .nack_valid         (slice_nack_valid[5]),
@@ -568,7 +560,6 @@ module acrux_rsb
     .cfg_in_addr        (cfg_addr),
     .cfg_in_data        (cfg_data),
     .count_select       (count_select),
-    .count_sample       (count_sample),
     .count_value        (count_value[6]),
     .slice_rst_n        (slice_rst_n[6]),
     .nack_valid         (slice_nack_valid[6]),
@@ -630,7 +621,6 @@ module acrux_rsb
     .cfg_in_addr        (cfg_addr),
     .cfg_in_data        (cfg_data),
     .count_select       (count_select),
-    .count_sample       (count_sample),
     .count_value        (count_value[7]),
     .slice_rst_n        (slice_rst_n[7]),
     .nack_valid         (slice_nack_valid[7]),

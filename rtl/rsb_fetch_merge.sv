@@ -19,7 +19,6 @@ module rsb_fetch_merge
   localparam int SLICE_BITS = $clog2(SLICES);
   localparam int PORT_WORD_BITS = FETCH_CLASS_LSB + CLASS_BITS;
   localparam int LANDING_COUNT_BITS = $clog2(LANDING_DEPTH + 1);
-  localparam int RANK_BITS = $clog2(SLICES + 1);
 
   logic [SLICES-1:0]                             landing_push;
   logic [SLICES-1:0]                             landing_valid;
@@ -77,30 +76,50 @@ module rsb_fetch_merge
 
   // Round-robin pick of up to three slices. Slices at or after the pointer (first_q) rank
   // ahead of those before it, and the n-th ranked slice goes to the n-th port with room.
+  // Ranks are prefix counts that stop at three, since three ports is all there is to hand out.
+  function automatic logic [1:0] add_capped(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = 3'(a) + 3'(b);
+    return sum > 3'd3 ? 2'd3 : sum[1:0];
+  endfunction
+
+  function automatic logic [SLICES-1:0][1:0] prefix_count(input logic [SLICES-1:0] bits);
+    logic [SLICES-1:0][1:0] sum;
+    for (int i = 0; i < SLICES; i++) begin
+      sum[i] = 2'(bits[i]);
+    end
+    for (int distance = 1; distance < SLICES; distance = distance * 2) begin
+      for (int i = SLICES - 1; i >= distance; i--) begin
+        sum[i] = add_capped(sum[i], sum[i - distance]);
+      end
+    end
+    return sum;
+  endfunction
+
   always_comb begin
-    logic [SLICES-1:0]    upper;
-    logic [SLICES-1:0]    lower;
-    logic [RANK_BITS-1:0] upper_total;
-    logic [RANK_BITS-1:0] rank;
-    logic [RANK_BITS-1:0] port_rank;
+    logic [SLICES-1:0]      upper;
+    logic [SLICES-1:0]      lower;
+    logic [SLICES-1:0][1:0] upper_sum;
+    logic [SLICES-1:0][1:0] lower_sum;
+    logic [1:0]             rank;
+    logic [1:0]             port_rank;
     upper = landing_valid & first_q;
     lower = landing_valid & ~first_q;
-    upper_total = '0;
-    for (int i = 0; i < SLICES; i++) begin
-      upper_total = upper_total + RANK_BITS'(upper[i]);
-    end
+    upper_sum = prefix_count(upper);
+    lower_sum = prefix_count(lower);
     grant = '0;
     for (int i = 0; i < SLICES; i++) begin
-      rank = upper[i] ? '0 : upper_total;
-      for (int j = 0; j < i; j++) begin
-        rank = rank + RANK_BITS'(upper[i] ? upper[j] : lower[j]);
+      if (upper[i]) begin
+        rank = i == 0 ? 2'd0 : upper_sum[(i + SLICES - 1) % SLICES];
+      end else begin
+        rank = add_capped(upper_sum[SLICES-1], i == 0 ? 2'd0 : lower_sum[(i + SLICES - 1) % SLICES]);
       end
       port_rank = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (landing_valid[i] && port_room[p] && rank == port_rank) begin
           grant[p][i] = 1'b1;
         end
-        port_rank = port_rank + RANK_BITS'(port_room[p]);
+        port_rank = port_rank + 2'(port_room[p]);
       end
     end
   end

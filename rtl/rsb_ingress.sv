@@ -3,8 +3,8 @@ module rsb_ingress
 #(
   parameter int LANE_DEPTH = 2,
   parameter int WUPD_DEPTH = 4,
-  parameter int NACK_CREDITS = 8,
-  parameter int WUPD_CREDITS = 5
+  parameter int NACK_CREDITS = 7,
+  parameter int WUPD_CREDITS = 4
 ) (
   input  logic                              core_clk,
   input  logic                              rst_n,
@@ -36,7 +36,6 @@ module rsb_ingress
   localparam int LANE_COUNT_BITS = $clog2(LANE_DEPTH + 1);
   localparam int NACK_CREDIT_BITS = $clog2(NACK_CREDITS + 1);
   localparam int WUPD_CREDIT_BITS = $clog2(WUPD_CREDITS + 1);
-  localparam int WUPD_COUNT_BITS = $clog2(WUPD_DEPTH + 1);
 
   logic [LANES-1:0][LANE_DEPTH-1:0][NACK_WORD_BITS-1:0]                lane_entry_q;
   logic [LANES-1:0][LANE_DEPTH-1:0][LANES-1:0][LANE_COUNT_BITS-1:0]    lane_ahead_q;
@@ -66,7 +65,7 @@ module rsb_ingress
   logic [WUPD_LANES-1:0]                                               wupd_pop;
   logic [WUPD_LANES-1:0]                                               wupd_send;
   logic [1:0]                                                          wupd_pop_count;
-  logic [WUPD_COUNT_BITS-1:0]                                          wupd_count_next;
+  logic [WUPD_DEPTH-1:0]                                               wupd_filled_next;
   logic [WUPD_LANES-1:0]                                               wupd_ready_q;
   logic [SLICES-1:0][WUPD_CREDIT_BITS-1:0]                             wupd_credit_q;
   logic [SLICES-1:0][WUPD_CREDIT_BITS-1:0]                             wupd_credit_next;
@@ -78,7 +77,7 @@ module rsb_ingress
 
   // A NACK accepted together with one of the same connection on a lower lane records how many
   // entries of that lane must leave first, so the lower lane's NACK reaches the slice first even
-  // when its lane queue is longer.
+  // when its lane queue is longer. It may leave in the cycle after the last of them.
   always_comb begin
     push_ahead = '0;
     for (int k = 0; k < LANES; k++) begin
@@ -103,25 +102,34 @@ module rsb_ingress
     end
   end
 
-  // nack steering in lane order
+  // Nack steering in lane order. A head waits until every entry of a lower lane that must go
+  // first has left, so its order flag comes from flops. A lane counts the credits that the lower
+  // lanes' heads want from its slice, which equals what they take, since a lower head that finds
+  // too few credits leaves even fewer for the lanes above it.
   always_comb begin
-    logic                        order_ok;
+    logic [LANES-1:0]            order_ok;
+    logic [LANES-1:0]            wants;
     logic [NACK_CREDIT_BITS-1:0] prior;
     nack_pop = '0;
     nack_send = '0;
     for (int k = 0; k < LANES; k++) begin
       head_slice[k] = lane_entry_q[k][0][SLICE_BITS-1:0];
-      order_ok = 1'b1;
+      order_ok[k] = 1'b1;
+      for (int j = 0; j < k; j++) begin
+        if (lane_ahead_q[k][0][j] != '0) begin
+          order_ok[k] = 1'b0;
+        end
+      end
+      wants[k] = lane_filled_q[k][0] && order_ok[k] && slice_enable[head_slice[k]];
+    end
+    for (int k = 0; k < LANES; k++) begin
       prior = '0;
       for (int j = 0; j < k; j++) begin
-        if (lane_ahead_q[k][0][j] > LANE_COUNT_BITS'(nack_pop[j])) begin
-          order_ok = 1'b0;
-        end
-        if (nack_send[j] && head_slice[j] == head_slice[k]) begin
+        if (wants[j] && head_slice[j] == head_slice[k]) begin
           prior = prior + NACK_CREDIT_BITS'(1);
         end
       end
-      nack_pop[k] = lane_filled_q[k][0] && order_ok && (!slice_enable[head_slice[k]] || nack_credit_q[head_slice[k]] > prior);
+      nack_pop[k] = lane_filled_q[k][0] && order_ok[k] && (!slice_enable[head_slice[k]] || nack_credit_q[head_slice[k]] > prior);
       nack_send[k] = nack_pop[k] && slice_enable[head_slice[k]];
     end
   end
@@ -232,14 +240,14 @@ module rsb_ingress
     .WRITES (WUPD_LANES),
     .READS  (WUPD_LANES)
   ) u_wupd_queue (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .in_valid   (wupd_push),
-    .in_data    (wupd_word),
-    .pop_count  (wupd_pop_count),
-    .out_valid  (wupd_head_valid),
-    .out_data   (wupd_head),
-    .count_next (wupd_count_next)
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .in_valid    (wupd_push),
+    .in_data     (wupd_word),
+    .pop_count   (wupd_pop_count),
+    .out_valid   (wupd_head_valid),
+    .out_data    (wupd_head),
+    .filled_next (wupd_filled_next)
   );
 
   // window steering strictly in order, stopping at the first update without a credit
@@ -283,8 +291,8 @@ module rsb_ingress
       wupd_credit_q <= {SLICES{WUPD_CREDIT_BITS'(WUPD_CREDITS)}};
       wupd_steer_valid_q <= '0;
     end else begin
-      wupd_ready_q[0] <= core_up && wupd_count_next <= WUPD_COUNT_BITS'(WUPD_DEPTH - 1);
-      wupd_ready_q[1] <= core_up && wupd_count_next <= WUPD_COUNT_BITS'(WUPD_DEPTH - 2);
+      wupd_ready_q[0] <= core_up && !wupd_filled_next[WUPD_DEPTH-1];
+      wupd_ready_q[1] <= core_up && !wupd_filled_next[WUPD_DEPTH-2];
       wupd_credit_q <= wupd_credit_next;
       for (int s = 0; s < SLICES; s++) begin
         for (int j = 0; j < WUPD_LANES; j++) begin

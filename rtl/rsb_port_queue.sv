@@ -27,17 +27,17 @@ module rsb_port_queue #(
   logic [COUNT_BITS-1:0]              stored_q;
   logic                               out_valid_q;
   logic [WIDTH-1:0]                   out_data_q;
+  logic [WIDTH-1:0]                   store_head;
 
   logic [WRITES-1:0][WIDTH-1:0]       compact;
   logic [COUNT_BITS-1:0]              in_count;
+  logic [WRITES-1:0]                  at_least;
   logic                               load;
   logic                               from_store;
   logic                               bypass;
-  logic [COUNT_BITS-1:0]              to_store;
   logic [COUNT_BITS-1:0]              stored_next;
   logic                               out_valid_next;
   logic [WRITES-1:0][POINTER_BITS-1:0] slot;
-  logic [WRITES-1:0][WIDTH-1:0]       slot_data;
   logic [POINTER_BITS-1:0]            read_next;
   logic [POINTER_BITS-1:0]            write_next;
 
@@ -50,36 +50,47 @@ module rsb_port_queue #(
     return POINTER_BITS'(sum);
   endfunction
 
-  // writes packed in index order
+  // writes packed in index order, with a thermometer count that avoids an adder in the selects
   always_comb begin
+    logic [WRITES:0] seen;
     compact = '0;
-    in_count = '0;
+    seen = {{WRITES{1'b0}}, 1'b1};
     for (int k = 0; k < WRITES; k++) begin
       for (int m = 0; m < WRITES; m++) begin
-        if (in_valid[k] && in_count == COUNT_BITS'(m)) begin
+        if (in_valid[k] && seen[m] && !seen[m + 1]) begin
           compact[m] = in_data[k];
         end
       end
+      if (in_valid[k]) begin
+        seen = {seen[WRITES-1:0], 1'b1};
+      end
+    end
+    at_least = seen[WRITES:1];
+  end
+
+  always_comb begin
+    in_count = '0;
+    for (int k = 0; k < WRITES; k++) begin
       in_count = in_count + COUNT_BITS'(in_valid[k]);
     end
   end
 
-  // the output register refills from the storage, or directly from the writes when it is empty
+  // Every write goes into the storage, so the storage never waits on out_ready. The output
+  // register refills from the storage head, or takes the first write directly when the storage
+  // is empty, and the read pointer then steps over that write's copy.
   assign load = !out_valid_q || out_ready;
   assign from_store = load && stored_q != '0;
   assign bypass = load && stored_q == '0 && in_count != '0;
   assign out_valid_next = out_valid_q && !out_ready || from_store || bypass;
-  assign to_store = in_count - COUNT_BITS'(bypass);
-  assign stored_next = stored_q - COUNT_BITS'(from_store) + to_store;
+  assign stored_next = stored_q + in_count - COUNT_BITS'(from_store || bypass);
   assign count_next = stored_next + COUNT_BITS'(out_valid_next);
-  assign read_next = from_store ? advance(read_q, 1) : read_q;
+  assign read_next = from_store || bypass ? advance(read_q, 1) : read_q;
 
   always_comb begin
     write_next = write_q;
     for (int o = 0; o < WRITES; o++) begin
       slot[o] = advance(write_q, o);
-      slot_data[o] = bypass ? compact[(o + 1) % WRITES] : compact[o];
-      if (to_store == COUNT_BITS'(o + 1)) begin
+      if (in_count == COUNT_BITS'(o + 1)) begin
         write_next = advance(write_q, o + 1);
       end
     end
@@ -88,20 +99,27 @@ module rsb_port_queue #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < STORE; e++) begin
       for (int o = 0; o < WRITES; o++) begin
-        if (COUNT_BITS'(o) < to_store && slot[o] == POINTER_BITS'(e)) begin
-          store_q[e] <= slot_data[o];
+        if (at_least[o] && slot[o] == POINTER_BITS'(e)) begin
+          store_q[e] <= compact[o];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      if (from_store) begin
-        out_data_q <= store_q[read_q];
-      end else if (bypass) begin
-        out_data_q <= compact[0];
+  always_comb begin
+    store_head = '0;
+    for (int e = 0; e < STORE; e++) begin
+      if (read_q == POINTER_BITS'(e)) begin
+        store_head = store_q[e];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (from_store) begin
+      out_data_q <= store_head;
+    end else if (bypass) begin
+      out_data_q <= compact[0];
     end
   end
 

@@ -25,7 +25,6 @@ module rsb_regs
   output logic [CFG_ADDR_BITS-1:0]       cfg_addr,
   output logic [CFG_DATA_BITS-1:0]       cfg_data,
   output logic [1:0]                     count_select,
-  output logic                           count_sample,
   input  logic [SLICES-1:0][15:0]        count_value
 );
 
@@ -95,7 +94,6 @@ module rsb_regs
   logic                              cfg_valid_q;
   logic [CFG_ADDR_BITS-1:0]          cfg_addr_q;
   logic [CFG_DATA_BITS-1:0]          cfg_data_q;
-  logic                              count_sample_q;
 
   // synchronizers into hclk
   rsb_sync u_acknowledge_sync (
@@ -236,14 +234,11 @@ module rsb_regs
     if (!crossing_rst_n) begin
       core_state_q <= CORE_IDLE;
       acknowledge_q <= 1'b0;
-      count_sample_q <= 1'b0;
     end else begin
-      count_sample_q <= 1'b0;
       case (core_state_q)
         CORE_IDLE: begin
           if (request_sync && core_up_q) begin
             core_state_q <= CORE_APPLY;
-            count_sample_q <= 1'b1;
           end
         end
 
@@ -332,6 +327,5 @@ module rsb_regs
   assign cfg_addr = cfg_addr_q;
   assign cfg_data = cfg_data_q;
   assign count_select = core_word_q[1:0];
-  assign count_sample = count_sample_q;
 
 endmodule

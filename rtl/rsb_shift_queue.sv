@@ -1,8 +1,8 @@
 module rsb_shift_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2,
-  parameter int WRITES = 1,
-  parameter int READS = 1
+  parameter int DEPTH = 4,
+  parameter int WRITES = 2,
+  parameter int READS = 2
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -14,70 +14,79 @@ module rsb_shift_queue #(
   output logic [READS-1:0]                  out_valid,
   output logic [READS-1:0][WIDTH-1:0]       out_data,
 
-  output logic [$clog2(DEPTH+1)-1:0]        count_next
+  output logic [DEPTH-1:0]                  filled_next
 );
 
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
-  localparam int INDEX_BITS = $clog2(DEPTH + READS + WRITES + 1);
   localparam int EXTENDED = DEPTH + READS;
 
   logic [DEPTH-1:0][WIDTH-1:0]    entry_q;
   logic [DEPTH-1:0]               filled_q;
   logic [EXTENDED-1:0][WIDTH-1:0] entry_extended;
   logic [EXTENDED-1:0]            filled_extended;
-  logic [INDEX_BITS-1:0]          count;
-  logic [INDEX_BITS-1:0]          in_count;
-  logic [INDEX_BITS-1:0]          count_after;
+  logic [EXTENDED-1:0]            first_free;
   logic [WRITES-1:0][WIDTH-1:0]   compact;
+  logic [WRITES-1:0]              at_least;
+  logic [READS:0][DEPTH-1:0][WIDTH-1:0] shifted_entry;
+  logic [READS:0][DEPTH-1:0]      shifted_load;
+  logic [READS:0][DEPTH-1:0]      shifted_filled;
   logic [DEPTH-1:0][WIDTH-1:0]    entry_next;
-  logic [DEPTH-1:0]               filled_next;
+  logic [DEPTH-1:0]               entry_load;
 
-  // occupancy from the fill flags
+  // writes packed in index order, counted as a thermometer
   always_comb begin
-    count = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (filled_q[i]) begin
-        count = INDEX_BITS'(i + 1);
-      end
-    end
-  end
-
-  // writes packed in index order
-  always_comb begin
+    logic [WRITES:0] seen;
     compact = '0;
-    in_count = '0;
+    seen = {{WRITES{1'b0}}, 1'b1};
     for (int k = 0; k < WRITES; k++) begin
       for (int m = 0; m < WRITES; m++) begin
-        if (in_valid[k] && in_count == INDEX_BITS'(m)) begin
+        if (in_valid[k] && seen[m] && !seen[m + 1]) begin
           compact[m] = in_data[k];
         end
       end
-      in_count = in_count + INDEX_BITS'(in_valid[k]);
+      if (in_valid[k]) begin
+        seen = {seen[WRITES-1:0], 1'b1};
+      end
     end
+    at_least = seen[WRITES:1];
   end
 
   assign entry_extended = {{(READS * WIDTH){1'b0}}, entry_q};
   assign filled_extended = {{READS{1'b0}}, filled_q};
-  assign count_after = count - INDEX_BITS'(pop_count) + in_count;
-  assign count_next = COUNT_BITS'(count_after);
 
-  // shift by the pops, then append the writes
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry_next[i] = entry_q[i];
-      filled_next[i] = INDEX_BITS'(i) < count_after;
-      for (int r = 0; r <= READS; r++) begin
-        if (int'(pop_count) == r) begin
-          if (filled_extended[i + r]) begin
-            entry_next[i] = entry_extended[i + r];
-          end else begin
-            for (int m = 0; m < WRITES; m++) begin
-              if (INDEX_BITS'(i + r) == count + INDEX_BITS'(m) && INDEX_BITS'(m) < in_count) begin
-                entry_next[i] = compact[m];
-              end
-            end
+    for (int i = 0; i < EXTENDED; i++) begin
+      first_free[i] = !filled_extended[i] && (i == 0 || filled_extended[(i + EXTENDED - 1) % EXTENDED]);
+    end
+  end
+
+  // For each possible pop count the entries move down and the writes fill the first free
+  // places. The pop count comes late from the steering, so it only picks among the results.
+  always_comb begin
+    for (int r = 0; r <= READS; r++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        shifted_entry[r][i] = entry_extended[i + r];
+        shifted_load[r][i] = r != 0;
+        shifted_filled[r][i] = filled_extended[i + r];
+        for (int m = 0; m < WRITES; m++) begin
+          if (i + r >= m && first_free[(i + r - m) % EXTENDED] && at_least[m]) begin
+            shifted_entry[r][i] = compact[m];
+            shifted_load[r][i] = 1'b1;
+            shifted_filled[r][i] = 1'b1;
           end
         end
+      end
+    end
+  end
+
+  always_comb begin
+    entry_next = shifted_entry[0];
+    entry_load = shifted_load[0];
+    filled_next = shifted_filled[0];
+    for (int r = 1; r <= READS; r++) begin
+      if (int'(pop_count) == r) begin
+        entry_next = shifted_entry[r];
+        entry_load = shifted_load[r];
+        filled_next = shifted_filled[r];
       end
     end
   end
@@ -91,7 +100,11 @@ module rsb_shift_queue #(
   end
 
   always_ff @(posedge clk) begin
-    entry_q <= entry_next;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_load[i]) begin
+        entry_q[i] <= entry_next[i];
+      end
+    end
   end
 
   assign out_valid = filled_q[READS-1:0];

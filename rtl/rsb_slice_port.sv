@@ -1,8 +1,8 @@
 module rsb_slice_port
   import rsb_pkg::*;
 #(
-  parameter int NACK_DEPTH = 8,
-  parameter int WUPD_DEPTH = 5
+  parameter int NACK_DEPTH = 7,
+  parameter int WUPD_DEPTH = 4
 ) (
   input  logic                              core_clk,
   input  logic                              rst_n,
@@ -18,7 +18,6 @@ module rsb_slice_port
   input  logic [CFG_ADDR_BITS-1:0]          cfg_in_addr,
   input  logic [CFG_DATA_BITS-1:0]          cfg_in_data,
   input  logic [1:0]                        count_select,
-  input  logic                              count_sample,
   output logic [15:0]                       count_value,
 
   output logic                              slice_rst_n,
@@ -40,18 +39,15 @@ module rsb_slice_port
 
   logic                              slice_rst_q;
   logic                              nack_pop;
-  logic [$clog2(NACK_DEPTH+1)-1:0]   nack_count_next;
   logic                              wupd_pop;
-  logic [$clog2(WUPD_DEPTH+1)-1:0]   wupd_count_next;
   logic                              nack_credit_q;
   logic                              wupd_credit_q;
   logic                              cfg_valid_q;
   logic [CFG_ADDR_BITS-1:0]          cfg_addr_q;
   logic [CFG_DATA_BITS-1:0]          cfg_data_q;
   logic                              wake_q;
-  logic [EVENTS-1:0]                 event_q;
+  logic [EVENTS-1:0]                 slice_event;
   logic [EVENTS-1:0][15:0]           event_count_q;
-  logic [15:0]                       count_value_q;
 
   // reset stage for the slice
   always_ff @(posedge core_clk) begin
@@ -79,7 +75,7 @@ module rsb_slice_port
     .out_valid  (nack_valid),
     .out_ready  (nack_ready),
     .out_data   (nack_data),
-    .count_next (nack_count_next)
+    .count_next ()
   );
 
   // window queue
@@ -97,7 +93,7 @@ module rsb_slice_port
     .out_valid  (wupd_valid),
     .out_ready  (wupd_ready),
     .out_data   (wupd_data),
-    .count_next (wupd_count_next)
+    .count_next ()
   );
 
   // credit return, one per entry taken by the slice
@@ -134,40 +130,42 @@ module rsb_slice_port
   assign cfg_addr = cfg_addr_q;
   assign cfg_data = cfg_data_q;
 
-  // Wake rises with the valid at the slice pins, so the slice's root gate is open at the edge
-  // that takes the operation. It is held from reset until the slice has cleared its macros.
+  // Wake is high in every cycle in which an operation waits at the slice pins, so the slice's
+  // root gate is open at the edge that takes it. It is held from reset until the slice has
+  // cleared its macros.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       wake_q <= 1'b1;
     end else begin
-      wake_q <= !init_done || nack_count_next != '0 || wupd_count_next != '0 || cfg_in_valid;
+      wake_q <= !init_done || nack_valid || nack_steer_valid != '0 || wupd_valid || wupd_steer_valid != '0 || cfg_in_valid;
     end
   end
 
   assign wake = wake_q;
 
   // event counters
+  assign slice_event = {evt_discard, evt_outside, evt_duplicate};
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      event_q <= '0;
       event_count_q <= '0;
     end else begin
-      event_q <= {evt_discard, evt_outside, evt_duplicate};
       for (int e = 0; e < EVENTS; e++) begin
-        event_count_q[e] <= event_count_q[e] + 16'(event_q[e]);
+        if (slice_event[e]) begin
+          event_count_q[e] <= event_count_q[e] + 16'd1;
+        end
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (count_sample) begin
-      count_value_q <= count_select == 2'(EVT_DUPLICATE) ? event_count_q[EVT_DUPLICATE]
-                     : count_select == 2'(EVT_OUTSIDE) ? event_count_q[EVT_OUTSIDE]
-                     : count_select == 2'(EVT_DISCARD) ? event_count_q[EVT_DISCARD]
-                     : 16'h0000;
+  // read back, held stable by the register block for the snapshot
+  always_comb begin
+    count_value = '0;
+    for (int e = 0; e < EVENTS; e++) begin
+      if (count_select == 2'(e)) begin
+        count_value = event_count_q[e];
+      end
     end
   end
-
-  assign count_value = count_value_q;
 
 endmodule
