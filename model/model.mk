@@ -1,0 +1,82 @@
+# protocol models, checked by rumur outside ci
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_CFLAGS ?= -O2 -mcx16
+MODEL_DIR := $(BUILD)/model
+MODEL_NAMES := rsb_messages rsb_pipeline
+MODEL_TIMEOUT ?= 300
+MODEL_SET_BYTES ?= 2000000000
+
+# rule switches that restore a fault of the plan, one run each, every run must fail
+MODEL_FAULTS := \
+  rsb_messages:SHARED_WINDOW_FIFO \
+  rsb_messages:ACK_CLEARS \
+  rsb_messages:DEQUEUE_WINDOW_CHECK \
+  rsb_messages:STALE_FLAGS \
+  rsb_pipeline:RESERVE_AT_S0 \
+  rsb_pipeline:CLEAR_WAIT_RULE \
+  rsb_pipeline:CLEAR_AFTER_SET \
+  rsb_pipeline:MASKED_FORWARDING \
+  rsb_pipeline:DEQUEUE_STATE_FORWARDING
+
+.PHONY: model model-faults model-tools
+
+model-tools:
+	@command -v $(RUMUR) >/dev/null 2>&1 || { echo "model: $(RUMUR) not found, install the Debian package rumur" >&2; exit 1; }
+	@command -v $(MODEL_CC) >/dev/null 2>&1 || { echo "model: $(MODEL_CC) not found" >&2; exit 1; }
+	@command -v timeout >/dev/null 2>&1 || { echo "model: timeout not found" >&2; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+
+# build and run one verifier: $(1) model source, $(2) name in the build folder
+define model_run
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuttering \
+	  --set-capacity $(MODEL_SET_BYTES) --colour off --output $(MODEL_DIR)/$(2).c $(1)
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(2) $(MODEL_DIR)/$(2).c -lpthread
+	@status=0; \
+	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(2) > $(MODEL_DIR)/$(2).log 2>&1 || status=$$?; \
+	echo $$status > $(MODEL_DIR)/$(2).status; \
+	grep -E "states, .* rules fired" $(MODEL_DIR)/$(2).log | sed 's/^[[:space:]]*/$(2): /' || true
+endef
+
+model: model-tools
+	$(foreach name,$(MODEL_NAMES),$(call model_run,model/$(name).m,$(name))$(newline))
+	@failed=0; \
+	for name in $(MODEL_NAMES); do \
+	  status=$$(cat $(MODEL_DIR)/$$name.status); \
+	  if [ "$$status" = 124 ]; then \
+	    echo "model: $$name ran past $(MODEL_TIMEOUT) s" >&2; failed=1; \
+	  elif [ "$$status" != 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$$name.log; then \
+	    echo "model: $$name FAILED, see $(MODEL_DIR)/$$name.log" >&2; \
+	    grep -A2 "error trace for the error" $(MODEL_DIR)/$$name.log | tail -1 >&2; failed=1; \
+	  else \
+	    echo "model: $$name passed"; \
+	  fi; \
+	done; \
+	exit $$failed
+
+model-faults: model-tools
+	$(foreach fault,$(MODEL_FAULTS),$(call model_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))))$(newline))
+	@failed=0; \
+	for fault in $(MODEL_FAULTS); do \
+	  name=$${fault%%:*}-no-$${fault##*:}; \
+	  status=$$(cat $(MODEL_DIR)/$$name.status); \
+	  message=$$(grep -A2 "error trace for the error" $(MODEL_DIR)/$$name.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  if [ "$$status" = 1 ] && [ -n "$$message" ]; then \
+	    echo "model: $$name fails as expected: $$message"; \
+	  else \
+	    echo "model: $$name did not fail (status $$status)" >&2; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# one switch set to false in a copy of the model
+define model_fault
+	sed 's/^  $(2) : true;/  $(2) : false;/' model/$(1).m > $(MODEL_DIR)/$(1)-no-$(2).m
+	grep -q '^  $(2) : false;' $(MODEL_DIR)/$(1)-no-$(2).m
+	$(call model_run,$(MODEL_DIR)/$(1)-no-$(2).m,$(1)-no-$(2))
+endef
+
+define newline
+
+
+endef
