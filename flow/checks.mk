@@ -7,9 +7,11 @@ CHECK_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_MACRO_MODEL = tb/models/fakeregfile_128x64.sv
 CHECK_TIMEOUT ?= 3600
 
-# the final netlists once the flows write them, else the placed ones
-CHECK_SLICE_NETLIST ?= $(firstword $(wildcard $(BUILD)/rsb_slice/final/rsb_slice.v) $(BUILD)/rsb_slice/placed/rsb_slice.v)
-CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/acrux_rsb/final/acrux_rsb.v) $(BUILD)/acrux_rsb/placed/acrux_rsb.v)
+# each level's final netlist and layout once its flow writes the netlist, else the placed ones
+CHECK_SLICE_DIR ?= $(if $(wildcard $(BUILD)/rsb_slice/final/rsb_slice.v),$(BUILD)/rsb_slice/final,$(BUILD)/rsb_slice/placed)
+CHECK_TOP_DIR ?= $(if $(wildcard $(BUILD)/acrux_rsb/final/acrux_rsb.v),$(BUILD)/acrux_rsb/final,$(BUILD)/acrux_rsb/placed)
+CHECK_SLICE_NETLIST ?= $(CHECK_SLICE_DIR)/rsb_slice.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/acrux_rsb.v
 CHECK_SLICE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsb_slice.json"))["files"]))')
 CHECK_TOP_RTL = rtl/rsb_pkg.sv $(filter-out rtl/rsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -61,10 +63,10 @@ CHECK_TYPICAL_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LV
 CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(CHECK_KIT)/lef/fakeregfile_128x64.lef
 CHECK_SLICE_LEF ?= $(firstword $(wildcard $(BUILD)/rsb_slice/final/rsb_slice.lef) $(BUILD)/rsb_slice/abstract/rsb_slice.lef)
-CHECK_SLICE_DEF ?= $(firstword $(wildcard $(BUILD)/rsb_slice/final/rsb_slice.def) $(BUILD)/rsb_slice/placed/rsb_slice.def)
-CHECK_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/acrux_rsb/final/acrux_rsb.def) $(BUILD)/acrux_rsb/placed/acrux_rsb.def)
-CHECK_SLICE_SPEF ?= $(BUILD)/rsb_slice/final/rsb_slice.spef
-CHECK_TOP_SPEF ?= $(BUILD)/acrux_rsb/final/acrux_rsb.spef
+CHECK_SLICE_DEF ?= $(CHECK_SLICE_DIR)/rsb_slice.def
+CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/acrux_rsb.def
+CHECK_SLICE_SPEF ?= $(CHECK_SLICE_DIR)/rsb_slice.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/acrux_rsb.spef
 CHECK_BENCH = rtl/rsb_pkg.sv $(CHECK_MACRO_MODEL) tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv
 
 check-power: check-simulator

@@ -267,8 +267,8 @@ def main():
 
     # standard cells: every group but macros and pads; the clock group holds the tree and its gates
     idle_name, full_name = args.runs
-    print("power at the typical corner, %s parasitics%s" %
-          ("estimated" if estimated else "extracted", " (placed netlist, no clock tree: an estimate)" if estimated else ""))
+    print("power at the typical corner, %s" % ("wires estimated from the placement: an estimate" if estimated
+                                               else "parasitics extracted from the layouts"))
     print("%-10s %10s %10s %10s %10s %10s %10s %9s" % ("run", "sequential", "combinat.", "clock", "cells", "macros",
                                                        "total", "annotated"))
     cells = {}
