@@ -30,10 +30,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set half_period 625
 
+# the flow pads input hold by 40 ps: the register that carries the mean clock arrival at the tree is not the
+# one nearest the mean once the tree is routed and extracted, and sign-off saw ports miss hold by 18 ps
+set earliest_input [expr {[info exists ::env(SIGNOFF_MODE)] ? 0 : -40}]
+
 proc budget_inputs {ports} {
-  upvar outside outside half_period half_period
+  upvar outside outside half_period half_period earliest_input earliest_input
   set_input_delay {*}$outside -max $half_period $ports
-  set_input_delay {*}$outside -min 0 $ports
+  set_input_delay {*}$outside -min $earliest_input $ports
 }
 
 proc budget_outputs {ports} {

@@ -1,5 +1,5 @@
 # slice: synthesis, the stock flow through global placement, equivalence, early sign-off and the floorplan check
-.PHONY: slice-synth slice-place slice-equiv slice-early slice-floorplan-check slice-image slice-ci
+.PHONY: slice-synth slice-place slice-equiv slice-early slice-floorplan-check slice-image slice-ci slice-final
 
 SLICE_BUILD = $(BUILD)/rsb_slice
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsb_slice.json"))["files"]))')
@@ -48,6 +48,18 @@ slice-floorplan-check: $(SLICE_PLACED)/rsb_slice.def
 slice-image: $(SLICE_PLACED)/rsb_slice.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(SLICE_ENV) SLICE_IMAGE=$(abspath doc/images/rsb_slice_placed.png) openroad -exit flow/rsb_slice/image.tcl
+
+# clock tree, routing and the final layout, from the placement of slice-place
+SLICE_FINAL = $(SLICE_BUILD)/final
+SLICE_KEEP = -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+slice-final: $(SLICE_FINAL)/rsb_slice.def
+
+$(SLICE_FINAL)/rsb_slice.def: $(SLICE_PLACED)/rsb_slice.def
+	$(SLICE_FLOW) $(SLICE_KEEP) finish > $(SLICE_BUILD)/final.log 2>&1 || (tail -30 $(SLICE_BUILD)/final.log; exit 1)
+	mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/rsb_slice.gds
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/rsb_slice.def
 
 # what CI runs for the slice, each step timed; a step that fails fails the target
 slice-ci:

@@ -3,3 +3,6 @@ slice_skeleton_place,rsb_slice,244b974,place,0.209,0.0,,,,9911,skeleton RTL with
 slice_place_01,rsb_slice,cc2f7e5,place,0.058,0.0,,,,11472,first full RTL: 15678 cells and 3889 flops; outline 134.46 x 85.32 um at 53.9%; scan stitched; early sign-off PARTIAL without failure
 slice_place_02,rsb_slice,caf6b07,place,0.048,0.0,,,,11508,15845 cells and 3930 flops; outline 134.46 x 85.59 um at 53.9% (58.3% placed); slice-ci in 99 s
 top_synth_01,acrux_rsb,e7a7703,synth,0.008,0.0,,,,3986,first full top RTL with the slices as black boxes: 27738 cells (8 of them slices) and 6055 flops; slack is synthesis's layout estimate; early sign-off on the netlist PARTIAL without failure in 89 s with synthesis
+slice_route_01,rsb_slice,caf6b07,route,,,0.010,0,461,11508,first clock tree and route; register files hung on the tree through own buffers (729 hold buffers; 3933 and -11 ps setup when hung straight on leaves); M4 spacing at two pin edges
+slice_route_05,rsb_slice,caf6b07,route,0.057,0.0,-0.020,0,0,11528,macro pin edges on M5 tracks: route closes clean; sign-off hold misses at scan_in[0] without a port buffer
+slice_route_09,rsb_slice,caf6b07,route,0.064,0.0,0.010,0,0,11528,scan inputs buffered; flow pads input hold by 40 ps; slew repaired after global route; sign-off slack electrical and clocks pass at SS TT FF in func and shift

@@ -52,3 +52,6 @@ export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_post.tcl

@@ -32,16 +32,25 @@ proc port_net {block name} {
   return [$bterm getNet]
 }
 
-# the net a port buffer drives from the scan input, or the port's own net
+# the net that the scan input's port buffer drives; an input without a buffer of its own (the RTL reads it
+# nowhere, so port buffering passed it over) gets one, or its first flop would meet the port bare
 proc scan_input_net {block name} {
   set net [port_net $block $name]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      foreach out [$inst getITerms] { if {[$out isOutputSignal]} { return [$out getNet] } }
+      set output [[$inst findITerm Y] getNet]
+      if {![llength [$output getBTerms]]} { return $output }
     }
   }
-  return $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 # the scan output's port buffer takes the chain's last flop in place of what the RTL drives there; a port
