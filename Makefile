@@ -11,9 +11,10 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/rsb_slice.mk
 -include flow/acrux_rsb.mk
+-include flow/checks.mk
 
 # continuous integration
-CI_STEPS = ci-bench-slice ci-bench-top
+CI_STEPS = ci-bench-slice ci-bench-top slice-synth slice-place slice-equiv slice-early slice-floorplan-check
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
