@@ -57,7 +57,7 @@ module acrux_rsb
   // queue sizes, derived from the credit loops in the design description
   localparam int LANE_DEPTH = 2;
   localparam int WUPD_DEPTH = 4;
-  localparam int NACK_CREDITS = 7;
+  localparam int NACK_CREDITS = 10;
   localparam int WUPD_CREDITS = 4;
   localparam int LANDING_DEPTH = 2;
 

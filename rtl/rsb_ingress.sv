@@ -3,7 +3,7 @@ module rsb_ingress
 #(
   parameter int LANE_DEPTH = 2,
   parameter int WUPD_DEPTH = 4,
-  parameter int NACK_CREDITS = 7,
+  parameter int NACK_CREDITS = 10,
   parameter int WUPD_CREDITS = 4
 ) (
   input  logic                              core_clk,
@@ -77,7 +77,7 @@ module rsb_ingress
 
   // A NACK accepted together with one of the same connection on a lower lane records how many
   // entries of that lane must leave first, so the lower lane's NACK reaches the slice first even
-  // when its lane queue is longer. It may leave in the cycle after the last of them.
+  // when its lane queue is longer.
   always_comb begin
     push_ahead = '0;
     for (int k = 0; k < LANES; k++) begin
@@ -103,24 +103,26 @@ module rsb_ingress
   end
 
   // Nack steering in lane order. A head waits until every entry of a lower lane that must go
-  // first has left, so its order flag comes from flops. A lane counts the credits that the lower
-  // lanes' heads want from its slice, which equals what they take, since a lower head that finds
-  // too few credits leaves even fewer for the lanes above it.
+  // first has left, or leaves in the same cycle as the last of them. A lane counts the credits
+  // that the lower lanes' heads may take from its slice. That count can only be too high, when a
+  // lower head waits after all, which costs a cycle but never a credit.
   always_comb begin
-    logic [LANES-1:0]            order_ok;
+    logic [LANES-1:0]            may_go;
     logic [LANES-1:0]            wants;
+    logic [LANES-1:0]            base;
+    logic                        order_ok;
     logic [NACK_CREDIT_BITS-1:0] prior;
     nack_pop = '0;
     nack_send = '0;
     for (int k = 0; k < LANES; k++) begin
       head_slice[k] = lane_entry_q[k][0][SLICE_BITS-1:0];
-      order_ok[k] = 1'b1;
+      may_go[k] = 1'b1;
       for (int j = 0; j < k; j++) begin
-        if (lane_ahead_q[k][0][j] != '0) begin
-          order_ok[k] = 1'b0;
+        if (lane_ahead_q[k][0][j] > LANE_COUNT_BITS'(1)) begin
+          may_go[k] = 1'b0;
         end
       end
-      wants[k] = lane_filled_q[k][0] && order_ok[k] && slice_enable[head_slice[k]];
+      wants[k] = lane_filled_q[k][0] && may_go[k] && slice_enable[head_slice[k]];
     end
     for (int k = 0; k < LANES; k++) begin
       prior = '0;
@@ -129,7 +131,16 @@ module rsb_ingress
           prior = prior + NACK_CREDIT_BITS'(1);
         end
       end
-      nack_pop[k] = lane_filled_q[k][0] && order_ok[k] && (!slice_enable[head_slice[k]] || nack_credit_q[head_slice[k]] > prior);
+      base[k] = lane_filled_q[k][0] && may_go[k] && (!slice_enable[head_slice[k]] || nack_credit_q[head_slice[k]] > prior);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      order_ok = 1'b1;
+      for (int j = 0; j < k; j++) begin
+        if (lane_ahead_q[k][0][j] == LANE_COUNT_BITS'(1) && !nack_pop[j]) begin
+          order_ok = 1'b0;
+        end
+      end
+      nack_pop[k] = base[k] && order_ok;
       nack_send[k] = nack_pop[k] && slice_enable[head_slice[k]];
     end
   end

@@ -36,6 +36,8 @@ module rsb_port_queue #(
   logic                               from_store;
   logic                               bypass;
   logic [COUNT_BITS-1:0]              stored_next;
+  logic [COUNT_BITS-1:0]              stored_sum;
+  logic [COUNT_BITS-1:0]              stored_less;
   logic                               out_valid_next;
   logic [WRITES-1:0][POINTER_BITS-1:0] slot;
   logic [POINTER_BITS-1:0]            read_next;
@@ -78,13 +80,16 @@ module rsb_port_queue #(
   // Every write goes into the storage, so the storage never waits on out_ready. The output
   // register refills from the storage head, or takes the first write directly when the storage
   // is empty, and the read pointer then steps over that write's copy.
+  // out_ready comes late from the slice or the pick, so it only selects between sums made ahead
   assign load = !out_valid_q || out_ready;
   assign from_store = load && stored_q != '0;
   assign bypass = load && stored_q == '0 && in_count != '0;
-  assign out_valid_next = out_valid_q && !out_ready || from_store || bypass;
-  assign stored_next = stored_q + in_count - COUNT_BITS'(from_store || bypass);
-  assign count_next = stored_next + COUNT_BITS'(out_valid_next);
-  assign read_next = from_store || bypass ? advance(read_q, 1) : read_q;
+  assign stored_sum = stored_q + in_count;
+  assign stored_less = stored_sum - COUNT_BITS'(stored_sum != '0);
+  assign out_valid_next = out_valid_q && !out_ready || stored_sum != '0 && load;
+  assign stored_next = load ? stored_less : stored_sum;
+  assign count_next = load ? stored_sum : stored_sum + COUNT_BITS'(1);
+  assign read_next = load && stored_sum != '0 ? advance(read_q, 1) : read_q;
 
   always_comb begin
     write_next = write_q;

@@ -1,7 +1,7 @@
 module rsb_slice_port
   import rsb_pkg::*;
 #(
-  parameter int NACK_DEPTH = 7,
+  parameter int NACK_DEPTH = 10,
   parameter int WUPD_DEPTH = 4
 ) (
   input  logic                              core_clk,
