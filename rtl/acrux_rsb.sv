@@ -54,7 +54,7 @@ module acrux_rsb
 );
 
 
-  // queue sizes, derived from the credit loops in the design description
+  // queue depths and credits
   localparam int LANE_DEPTH = 2;
   localparam int WUPD_DEPTH = 4;
   localparam int NACK_CREDITS = 10;

@@ -72,7 +72,7 @@ module rsb_ingress
   logic [SLICES-1:0][1:0]                                              wupd_steer_valid_q;
   logic [1:0][SLICE_WUPD_BITS-1:0]                                     wupd_steer_data_q;
 
-  // nack lane acceptance
+  // NACK lane acceptance
   assign lane_push = nack_valid & lane_ready_q;
 
   // A NACK accepted together with one of the same connection on a lower lane records how many
@@ -102,7 +102,7 @@ module rsb_ingress
     end
   end
 
-  // Nack steering in lane order. A head waits until every entry of a lower lane that must go
+  // NACK steering in lane order. A head waits until every entry of a lower lane that must go
   // first has left, or leaves in the same cycle as the last of them. A lane counts the credits
   // that the lower lanes' heads may take from its slice. That count can only be too high, when a
   // lower head waits after all, which costs a cycle but never a credit.
@@ -197,7 +197,7 @@ module rsb_ingress
     lane_entry_q <= lane_entry_next;
   end
 
-  // nack credits per slice
+  // NACK credits per slice
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       nack_credit_next[s] = nack_credit_q[s] + NACK_CREDIT_BITS'(nack_credit_return[s]);

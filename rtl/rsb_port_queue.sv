@@ -79,8 +79,8 @@ module rsb_port_queue #(
 
   // Every write goes into the storage, so the storage never waits on out_ready. The output
   // register refills from the storage head, or takes the first write directly when the storage
-  // is empty, and the read pointer then steps over that write's copy.
-  // out_ready comes late from the slice or the pick, so it only selects between sums made ahead
+  // is empty, and the read pointer then steps over that write's copy. out_ready comes late
+  // from the slice or the pick, so it only selects between sums made ahead.
   assign load = !out_valid_q || out_ready;
   assign from_store = load && stored_q != '0;
   assign bypass = load && stored_q == '0 && in_count != '0;

@@ -112,7 +112,7 @@ module rsb_regs
     .sync_out (core_up_sync)
   );
 
-  // ahb address phase
+  // AHB address phase
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign handshake_idle = !request_q && !acknowledge_sync;
 

@@ -60,7 +60,7 @@ module rsb_slice_port
 
   assign slice_rst_n = slice_rst_q;
 
-  // nack queue, its head drives the slice pins
+  // NACK queue, its head drives the slice pins
   assign nack_pop = nack_valid && nack_ready;
 
   rsb_port_queue #(
