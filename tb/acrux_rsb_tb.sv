@@ -246,6 +246,8 @@ module acrux_rsb_tb;
   logic [63:0] recent_word [CONNECTIONS];
   bit recent_valid [CONNECTIONS];
   int key_of_class [QUEUES];
+  bit spread_even;
+  int spread_next;
   bit junk_upper;
 
   // fetch ports
@@ -371,10 +373,17 @@ module acrux_rsb_tb;
 
   function automatic logic [63:0] random_nack();
     int conn;
+    int row;
     int psn;
     int size;
     int roll;
-    conn = nack_conns[$urandom_range(nack_conns.size() - 1, 0)];
+    if (spread_even) begin
+      row = int'($urandom_range(nack_conns.size() / SLICES - 1, 0));
+      conn = nack_conns[(spread_next % SLICES) + SLICES * row];
+      spread_next++;
+    end else begin
+      conn = nack_conns[$urandom_range(nack_conns.size() - 1, 0)];
+    end
     roll = int'($urandom_range(99, 0));
     if (roll < mix_duplicate && recent_valid[conn]) begin
       return recent_word[conn];
@@ -395,11 +404,18 @@ module acrux_rsb_tb;
 
   function automatic bit random_wupd(output logic [47:0] word);
     int conn;
+    int row;
     int size;
     int roll;
     int step;
     int value;
-    conn = wupd_conns[$urandom_range(wupd_conns.size() - 1, 0)];
+    if (spread_even) begin
+      row = int'($urandom_range(wupd_conns.size() / SLICES - 1, 0));
+      conn = wupd_conns[(spread_next % SLICES) + SLICES * row];
+      spread_next++;
+    end else begin
+      conn = wupd_conns[$urandom_range(wupd_conns.size() - 1, 0)];
+    end
     if (wupd_pending[conn]) begin
       return 0;
     end
@@ -1267,16 +1283,14 @@ module acrux_rsb_tb;
     key = key_for(6);
     fetch_mode = FETCH_NONE;
     for (int i = 0; i < 64; i++) begin
-      push_nack(i % 3, blockers[i % 4], i, key);
-      if (i % 3 == 2) begin
-        step(1);
-      end
+      push_nack(0, blockers[i % 4], i, key);
     end
     step(2);
     push_nack(0, conn_e, 5010, key);
     push_nack(0, conn_e, 5011, key);
-    step(60);
-    model.mark_strict(conn_e);
+    wait_lanes_empty(1000);
+    step(40);
+    model.set_strict_updates(conn_e);
     fetch_mode = FETCH_ALWAYS;
     step(ORDER_GAP + 1);
     wupd_push(0, make_wupd(conn_e, WUPD_ACK, 5020));
@@ -1315,17 +1329,15 @@ module acrux_rsb_tb;
     // close and reopen with old nodes queued behind 48 blockers
     fetch_mode = FETCH_NONE;
     for (int i = 0; i < 48; i++) begin
-      push_nack(i % 3, blockers[2 * (i % 8)], i, key);
-      if (i % 3 == 2) begin
-        step(1);
-      end
+      push_nack(0, blockers[2 * (i % 8)], i, key);
     end
     step(2);
     for (int i = 0; i < 20; i++) begin
       push_nack(0, conn_x, 100 + i, key);
     end
-    step(60);
-    model.mark_strict(conn_x);
+    wait_lanes_empty(1000);
+    step(40);
+    model.set_strict_updates(conn_x);
     fetch_mode = FETCH_ALWAYS;
     step(ORDER_GAP + 1);
     wupd_push(0, make_wupd(conn_x, WUPD_CLOSE, 0));
@@ -1339,28 +1351,23 @@ module acrux_rsb_tb;
     end
     step(150);
 
-    // five opens while older nodes wait behind 200 blockers of one queue
+    // five opens while older nodes wait behind 180 blockers of one queue
     fetch_mode = FETCH_NONE;
-    for (int i = 0; i < 200; i++) begin
-      push_nack(i % 3, blockers[2 * (i % 8) + 1], i, key);
-      if (i % 3 == 2) begin
-        step(1);
-      end
+    for (int i = 0; i < 180; i++) begin
+      push_nack(0, blockers[2 * (i % 8) + 1], i, key);
     end
-    step(2);
     for (int i = 0; i < 5; i++) begin
       push_nack(0, conn_y, 10 + i, key);
     end
-    step(120);
+    wait_lanes_empty(1000);
+    step(40);
+    model.set_strict_updates(conn_y);
     fetch_mode = FETCH_ALWAYS;
     for (int round = 1; round <= 5; round++) begin
       step(ORDER_GAP + 1);
-      model.flush();
-      model.mark_strict(conn_y);
       wupd_push(0, make_wupd(conn_y, WUPD_OPEN, 0));
-      step(ORDER_GAP + 1);
       wupd_push(0, make_wupd(conn_y, WUPD_SENT, 256));
-      step(ORDER_GAP + 1);
+      step(ORDER_GAP + 2);
       for (int i = 0; i < 5; i++) begin
         push_nack(0, conn_y, 10 * round + 10 + i, key);
         step(1);
@@ -2147,7 +2154,8 @@ module acrux_rsb_tb;
     check_counters("reset_both");
   endtask
 
-  // connections for the sustained runs: NACK targets stay put, window updates go to others
+  // connections for the sustained runs: NACK targets stay put, window updates go to others, and every
+  // cycle's words go to slices in turn, with the connection drawn at random within the slice
   task automatic sustained_setup(int per_slice_nack, int per_slice_wupd);
     int targets [$];
     int movers [$];
@@ -2161,6 +2169,7 @@ module acrux_rsb_tb;
     open_connections(movers, 1, 128, 200);
     nack_conns = targets;
     wupd_conns = movers;
+    spread_even = 1;
     for (int i = 0; i < targets.size(); i++) begin
       cursor[targets[i]] = int'($urandom_range(255, 0));
     end
@@ -2285,6 +2294,8 @@ module acrux_rsb_tb;
     fetch_logging = 0;
     junk_upper = 0;
     fixed_key = 0;
+    spread_even = 0;
+    spread_next = 0;
     for (int port = 0; port < 3; port++) begin
       fetch_pending[port] = 0;
       fetch_since[port] = 0;

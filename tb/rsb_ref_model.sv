@@ -9,6 +9,7 @@ package rsb_ref_model;
   localparam int PICK_TO_PORT = 5;
   localparam int RESET_GRACE = 4;
   localparam int MAX_MESSAGES = 25;
+  localparam int STRICT_MARGIN = 24;
 
   // events are checked 16 cycles late, so that every window update that can race a NACK is known
   localparam int CHECK_DELAY = 16;
@@ -94,6 +95,7 @@ package rsb_ref_model;
     longint order_last [int];
     order_mark_t order_previous [int];
     longint ignore_fetch_until;
+    bit strict_updates [int];
 
     // per slice, since the last core reset
     int accepted [SLICES];
@@ -165,6 +167,7 @@ package rsb_ref_model;
       by_conn.delete();
       order_last.delete();
       order_previous.delete();
+      strict_updates.delete();
       for (int s = 0; s < SLICES; s++) begin
         accepted[s] = 0;
         fetched[s] = 0;
@@ -325,11 +328,41 @@ package rsb_ref_model;
     endfunction
 
     function void doom(int id, longint cycle);
-      nodes[id].live = 0;
-      if (nodes[id].doomed_at < 0) begin
-        nodes[id].doomed_at = cycle;
+      int ahead;
+      if (nodes[id].certain && cycle - nodes[id].accepted >= ORDER_GAP) begin
+        if (nodes[id].doomed_at < 0) begin
+          nodes[id].doomed_at = cycle;
+        end
+        if (strict_updates.exists(nodes[id].conn) && !nodes[id].strict && nodes[id].live) begin
+          nodes[id].strict = 1;
+          total_strict++;
+          ahead = nodes_ahead(id);
+          if (ahead < STRICT_MARGIN) begin
+            fail($sformatf("test setup: connection %0d psn %06h has only %0d nodes ahead in its queue at the update, %0d needed to be sure it is still queued",
+                           nodes[id].conn, nodes[id].psn, ahead, STRICT_MARGIN));
+          end
+        end
       end
+      nodes[id].live = 0;
       release_bit(id);
+    endfunction
+
+    // unfetched nodes of the same slice and queue accepted earlier on the same lane, so surely queued earlier
+    function int nodes_ahead(int id);
+      int count;
+      count = 0;
+      foreach (nodes[other]) begin
+        if (other != id && nodes[other].conn % SLICES == nodes[id].conn % SLICES && nodes[other].lane == nodes[id].lane &&
+            nodes[other].class_index == nodes[id].class_index && nodes[other].accepted < nodes[id].accepted) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // every node that an update of this connection discards must not be fetched
+    function void set_strict_updates(int conn);
+      strict_updates[conn] = 1;
     endfunction
 
     function void remove_node(int id);
@@ -614,20 +647,6 @@ package rsb_ref_model;
         remove_node(ids[i]);
       end
       return lost;
-    endfunction
-
-    // mark every queued node of a connection as one that must be discarded
-    function int mark_strict(int conn);
-      int count;
-      count = 0;
-      if (by_conn.exists(conn)) begin
-        for (int i = 0; i < by_conn[conn].size(); i++) begin
-          nodes[by_conn[conn][i]].strict = 1;
-          count++;
-        end
-      end
-      total_strict += count;
-      return count;
     endfunction
 
     function int queued_count(int conn);
