@@ -34,13 +34,14 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth/acrux_rsb.tcl
 		|| (tail -20 $(TOP_BUILD)/synth/synth.log; exit 1)
 	grep -A1 "^cells" $(TOP_BUILD)/synth/results.txt
 
-# placed layout as DEF and netlist, held to the constraints, the slices' places and the supplies
+# placed and timing-repaired layout as DEF and netlist, held to the constraints, the slices' places and the
+# supplies
 top-place: $(TOP_PLACED)/acrux_rsb.def
 
 $(TOP_PLACED)/acrux_rsb.def: $(TOP_NETLIST) $(ACRUX_SLICE_LEF) flow/acrux_rsb/config.mk flow/acrux_rsb/*.tcl
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_WORK)
-	$(TOP_FLOW) place > $(TOP_BUILD)/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/flow.log; exit 1)
+	$(TOP_FLOW) place place_repair_timing > $(TOP_BUILD)/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/flow.log; exit 1)
 	mkdir -p $(TOP_PLACED)
 	TOP_RESULTS=$(TOP_RESULTS) TOP_PLACED=$(abspath $(TOP_PLACED)) TOP_SDC=$(abspath $(TOP_SDC)) \
 		TOP_LIBS="$(TOP_LIBS)" FLOW_DIR=$(abspath flow/acrux_rsb) \

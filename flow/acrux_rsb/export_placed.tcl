@@ -1,6 +1,6 @@
 # the placed top as DEF and netlist; the session fails on a constraint that names nothing, an unconstrained
 # endpoint, a slice placed off its place or facing away from the spine, or an unconnected supply
-read_db $::env(TOP_RESULTS)/3_place.odb
+read_db $::env(TOP_RESULTS)/3_6_place_repair_timing.odb
 foreach lib $::env(TOP_LIBS) {
   read_liberty $lib
 }
