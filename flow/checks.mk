@@ -62,7 +62,8 @@ CHECK_TYPICAL_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LV
 	$(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))) $(CHECK_KIT)/lib/NLDM/fakeregfile_128x64.lib
 CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(CHECK_KIT)/lef/fakeregfile_128x64.lef
-CHECK_SLICE_LEF ?= $(firstword $(wildcard $(BUILD)/rsb_slice/final/rsb_slice.lef) $(BUILD)/rsb_slice/abstract/rsb_slice.lef)
+# the slice's abstract that the top's layout was made with
+CHECK_SLICE_LEF ?= $(ACRUX_SLICE_LEF)
 CHECK_SLICE_DEF ?= $(CHECK_SLICE_DIR)/rsb_slice.def
 CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/acrux_rsb.def
 CHECK_SLICE_SPEF ?= $(CHECK_SLICE_DIR)/rsb_slice.spef
@@ -71,8 +72,8 @@ CHECK_BENCH = rtl/rsb_pkg.sv $(CHECK_MACRO_MODEL) tb/rsb_ref_model.sv tb/acrux_r
 
 check-power: check-simulator
 	python3 scripts/power.py --top-netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \
-		--top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) --top-def $(CHECK_TOP_DEF) --slice-def $(CHECK_SLICE_DEF) \
-		--lef $(CHECK_LEFS) $(CHECK_SLICE_LEF) --rc $(CHECK_KIT)/setRC.tcl --liberty $(CHECK_TYPICAL_LIBS) \
+		--top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) $(if $(CHECK_TOP_DEF),--top-def $(CHECK_TOP_DEF)) --slice-def $(CHECK_SLICE_DEF) \
+		--lef $(CHECK_LEFS) $(if $(CHECK_TOP_DEF),$(CHECK_SLICE_LEF)) --rc $(CHECK_KIT)/setRC.tcl --liberty $(CHECK_TYPICAL_LIBS) \
 		--sdc constraints/acrux_rsb.func.sdc --bench $(CHECK_BENCH) --models $(CHECK_MODELS) \
 		--simulator "$(SIM_CHECK) $(SIM_CHECK_NETLIST)" --dump-option="$(SIM_CHECK_DUMP)" --timeout $(CHECK_TIMEOUT) \
 		--work $(CHECK_BUILD)/power
