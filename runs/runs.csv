@@ -6,3 +6,5 @@ top_synth_01,acrux_rsb,e7a7703,synth,0.008,0.0,,,,3986,first full top RTL with t
 slice_route_01,rsb_slice,caf6b07,route,,,0.010,0,461,11508,first clock tree and route; register files hung on the tree through own buffers (729 hold buffers; 3933 and -11 ps setup when hung straight on leaves); M4 spacing at two pin edges
 slice_route_05,rsb_slice,caf6b07,route,0.057,0.0,-0.020,0,0,11528,macro pin edges on M5 tracks: route closes clean; sign-off hold misses at scan_in[0] without a port buffer
 slice_route_09,rsb_slice,caf6b07,route,0.064,0.0,0.010,0,0,11528,scan inputs buffered; flow pads input hold by 40 ps; slew repaired after global route; sign-off slack electrical and clocks pass at SS TT FF in func and shift
+slice_place_03,rsb_slice,08ea4c6,place,0.051,0.0,,,,12516,QUEUES = 32: 21077 synthesized cells and 4622 flops; outline 135.54 x 92.34 um at 53.9% (58.4% placed); 22647 placed cells; slice-ci passes
+slice_route_10,rsb_slice,08ea4c6,route,0.088,0.0,0.002,0,0,12516,QUEUES = 32 to GDS in 3 minutes: 24409 cells (taps and fill aside) and 12 register files at 59.9%; 1100 hold buffers at the tree; 186 mm of wire; flow's own figures at SS and FF

@@ -33,6 +33,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 against = "mean"
 
+# power and IR drop on the power virus, every register file counted at 1.2 mW, which is 1.5 mW at the
+# 1.25 times the virus's power that the drop limit is set for
+[power]
+workload = "test=virus"
+macro_mw.fakeregfile_128x64 = 1.2
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
