@@ -11,8 +11,8 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/acrux_rsb/base
 TOP_PLACED = $(TOP_BUILD)/placed
 
 # the slice's abstract from the slice flow; a run may point these at other views
-ACRUX_SLICE_LEF ?= $(abspath $(BUILD)/rsb_slice/abstract/rsb_slice.lef)
-ACRUX_SLICE_LIB ?= $(abspath $(BUILD)/rsb_slice/abstract/rsb_slice_slow.lib)
+ACRUX_SLICE_LEF ?= $(abspath $(BUILD)/rsb_slice/views/rsb_slice.lef)
+ACRUX_SLICE_LIB ?= $(abspath $(BUILD)/rsb_slice/views/rsb_slice_slow.lib)
 
 TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
@@ -27,7 +27,7 @@ TOP_FLOW = $(MAKE) -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth/acrux_rsb.tcl
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth/acrux_rsb.tcl $(wildcard $(ACRUX_SLICE_LIB))
 	mkdir -p $(TOP_BUILD)/synth
 	$(SYNTH) tools/synth/acrux_rsb.tcl $(TOP_BUILD)/synth $(THREADS) $(TOP_SDC) \
 		$(if $(wildcard $(ACRUX_SLICE_LIB)),$(ACRUX_SLICE_LIB),-) $(TOP_RTL) > $(TOP_BUILD)/synth/synth.log 2>&1 \

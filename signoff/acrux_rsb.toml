@@ -2,7 +2,7 @@ include = "signoff/acrux_rsb.limits.toml"
 design = "designs/acrux_rsb.json"
 
 [vars]
-slice = "build/rsb_slice/final"
+slice = "build/rsb_slice/views"
 
 [files]
 synth = "build/acrux_rsb/synth/acrux_rsb.v"

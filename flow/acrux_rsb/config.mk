@@ -46,6 +46,7 @@ export PDN_TCL = $(FLOW_DIR)/power.tcl
 # placement; the scan chains are stitched once the flops have places
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair.tcl
 
 # bumps
 export ACRUX_BUMP_PITCH_UM = 50

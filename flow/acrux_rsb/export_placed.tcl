@@ -126,9 +126,14 @@ file mkdir $::env(TOP_PLACED)
 write_def $::env(TOP_PLACED)/acrux_rsb.def
 write_verilog $::env(TOP_PLACED)/acrux_rsb.v
 report_design_area
+report_worst_slack -max
+report_worst_slack -min
 report_tns
-report_wns
 report_clock_min_period
+with_output_to_variable paths { report_checks -path_delay max -group_path_count 10 -format end }
+set file [open $::env(TOP_PLACED)/timing.txt w]
+puts $file $paths
+close $file
 
 if {[llength $faults]} {
   foreach fault $faults {
