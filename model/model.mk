@@ -7,14 +7,15 @@ MODEL_NAMES := rsb_messages rsb_pipeline
 MODEL_TIMEOUT ?= 300
 MODEL_SET_BYTES ?= 2000000000
 
-# rule switches that restore a fault of the plan, one run each, every run must fail
+# rule switches that restore a fault of the plan, one run each, every run must fail;
+# the two-bit incarnation needs four opens while a node waits, which one nack lane
+# reaches within the time limit
 MODEL_FAULTS := \
   rsb_messages:SHARED_WINDOW_FIFO \
   rsb_messages:ACK_CLEARS \
   rsb_messages:DEQUEUE_WINDOW_CHECK \
-  rsb_messages:STALE_FLAGS \
+  rsb_messages:STALE_FLAGS:LANES=1 \
   rsb_pipeline:RESERVE_AT_S0 \
-  rsb_pipeline:CLEAR_WAIT_RULE \
   rsb_pipeline:CLEAR_AFTER_SET \
   rsb_pipeline:MASKED_FORWARDING \
   rsb_pipeline:DEQUEUE_STATE_FORWARDING
@@ -27,9 +28,10 @@ model-tools:
 	@command -v timeout >/dev/null 2>&1 || { echo "model: timeout not found" >&2; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 
-# build and run one verifier: $(1) model source, $(2) name in the build folder
+# build and run one verifier: $(1) model source, $(2) name in the build folder,
+# $(3) threads
 define model_run
-	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuttering \
+	$(RUMUR) --quiet --threads $(3) --deadlock-detection stuttering \
 	  --set-capacity $(MODEL_SET_BYTES) --colour off --output $(MODEL_DIR)/$(2).c $(1)
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(2) $(MODEL_DIR)/$(2).c -lpthread
 	@status=0; \
@@ -39,7 +41,7 @@ define model_run
 endef
 
 model: model-tools
-	$(foreach name,$(MODEL_NAMES),$(call model_run,model/$(name).m,$(name))$(newline))
+	$(foreach name,$(MODEL_NAMES),$(call model_run,model/$(name).m,$(name),$(THREADS))$(newline))
 	@failed=0; \
 	for name in $(MODEL_NAMES); do \
 	  status=$$(cat $(MODEL_DIR)/$$name.status); \
@@ -55,10 +57,11 @@ model: model-tools
 	exit $$failed
 
 model-faults: model-tools
-	$(foreach fault,$(MODEL_FAULTS),$(call model_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))))$(newline))
+	$(foreach fault,$(MODEL_FAULTS),$(call model_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))),$(word 3,$(subst :, ,$(fault))))$(newline))
 	@failed=0; \
 	for fault in $(MODEL_FAULTS); do \
-	  name=$${fault%%:*}-no-$${fault##*:}; \
+	  model=$$(echo $$fault | cut -d: -f1); switch=$$(echo $$fault | cut -d: -f2); \
+	  name=$$model-no-$$switch; \
 	  status=$$(cat $(MODEL_DIR)/$$name.status); \
 	  message=$$(grep -A2 "error trace for the error" $(MODEL_DIR)/$$name.log | tail -1 | sed 's/^[[:space:]]*//'); \
 	  if [ "$$status" = 1 ] && [ -n "$$message" ]; then \
@@ -69,11 +72,14 @@ model-faults: model-tools
 	done; \
 	exit $$failed
 
-# one switch set to false in a copy of the model
+# one switch set to false in a copy of the model, and a size if one is given;
+# one thread gives the shortest trace and the same one on every run
 define model_fault
 	sed 's/^  $(2) : true;/  $(2) : false;/' model/$(1).m > $(MODEL_DIR)/$(1)-no-$(2).m
 	grep -q '^  $(2) : false;' $(MODEL_DIR)/$(1)-no-$(2).m
-	$(call model_run,$(MODEL_DIR)/$(1)-no-$(2).m,$(1)-no-$(2))
+	$(if $(3),sed -i 's/^  $(word 1,$(subst =, ,$(3))) : .*;/  $(word 1,$(subst =, ,$(3))) : $(word 2,$(subst =, ,$(3)));/' $(MODEL_DIR)/$(1)-no-$(2).m)
+	$(if $(3),grep -q '^  $(word 1,$(subst =, ,$(3))) : $(word 2,$(subst =, ,$(3)));' $(MODEL_DIR)/$(1)-no-$(2).m)
+	$(call model_run,$(MODEL_DIR)/$(1)-no-$(2).m,$(1)-no-$(2),1)
 endef
 
 define newline

@@ -1,7 +1,5 @@
--- One connection at message level. PSNs are 3 bits and the bitmap has 4 bits, so
--- psn and psn+4 share a bit the way psn and psn+256 do in the slice.
-
 const
+  -- psn and psn+4 share a bit the way psn and psn+256 do in the slice
   PSNS : 8;
   BITS : 4;
   WINDOW : 4;

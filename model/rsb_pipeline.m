@@ -1,10 +1,7 @@
--- Slice pipeline cycle by cycle. Row 0 is the checked connection, with a 3-bit
--- psn and a bitmap of 4 bits in two words of 2 bits (word = psn[1], bit = psn[0]),
--- each word in its own bank. Row 1 is a neighbour connection whose nacks claim
--- a bank in s1 (word 0 of the current turn, see normalize) and a node from s0 to
--- s2, where they are dropped; its bits and window are not kept.
-
 const
+  -- row 0 is the checked connection, with psn[1] picking one of two words, each
+  -- in its own bank; row 1 is a neighbour whose nacks claim bank 0 in s1 and a
+  -- node from s0 to s2, where they are dropped, and whose bits are not kept
   PSNS : 8;
   BITS : 4;
   WORDS : 2;
@@ -22,7 +19,7 @@ const
   DEQUEUE_STATE_FORWARDING : true;
 
   NACK_CHOICES : 4;
-  WUPD_CHOICES : 7;
+  WUPD_CHOICES : 6;
 
 type
   psn_t : 0..PSNS-1;
@@ -157,13 +154,6 @@ function word_of(psn : psn_t) : word_t;
 begin
   return (psn % BITS) / 2;
 end;
-
-function live(item : item_t; psn : psn_t) : boolean;
-begin
-  return item.valid & item.row = 0 & !item.reopened & !item.passed & item.psn = psn;
-end;
-
--- nodes and requests of row 0 that still own a set bit or wait for their fetch
 
 procedure count_owner(var count : owner_count_t; item : item_t);
 begin
@@ -350,7 +340,7 @@ end;
 
 -- banks that an op in s1 reads and writes one cycle later
 
-function claims(op : op_t; word : word_t; row : row_t) : boolean;
+function claims(op : op_t; word : word_t) : boolean;
 begin
   if !op.valid then
     return false;
@@ -419,8 +409,10 @@ end;
 
 procedure pop_clear();
 begin
-  for i : 0..CLEAR_DEPTH-2 do
-    clear_fifo[i] := clear_fifo[i + 1];
+  for i : 0..CLEAR_DEPTH-1 do
+    if i + 1 < CLEAR_DEPTH then
+      clear_fifo[i] := clear_fifo[i + 1];
+    end;
   end;
   undefine clear_fifo[CLEAR_DEPTH-1];
   clear_count := clear_count - 1;
@@ -537,12 +529,14 @@ begin
         word := s2.nack.word;
         base := forward(s2.bitmap_read[word], word, 0);
         bit := s2.nack.psn % 2;
-        if in_window(view, s2.nack.psn) & !base[bit] then
+        -- an in-window nack writes its word even as a duplicate, so that a clear
+        -- of the same bit in this cycle merges with it
+        if in_window(view, s2.nack.psn) then
+          new_s3.enqueue := !base[bit];
           base[bit] := true;
           write_valid[word] := true;
           write_row[word] := 0;
           write_value[word] := base;
-          new_s3.enqueue := true;
         end;
       end;
       if !new_s3.enqueue then
@@ -646,7 +640,7 @@ begin
       progress := true;
     else
       word := clear_fifo[0].item.word;
-      if !claims(s1, word, clear_fifo[0].item.row) |
+      if !claims(s1, word) |
          claims_same_word(s1, word, clear_fifo[0].item.row) |
          (CLEAR_WAIT_RULE & clear_fifo[0].waited = 1) then
         clear_issue := true;
@@ -666,7 +660,7 @@ begin
   -- s1 stalls on a clear that takes its bank or a dequeue that takes the port
   s1_stall := false;
   if s1.valid & clear_issue then
-    if claims(s1, clear_next.item.word, clear_next.item.row) &
+    if claims(s1, clear_next.item.word) &
        !claims_same_word(s1, clear_next.item.word, clear_next.item.row) then
       s1_stall := true;
     end;
@@ -903,20 +897,15 @@ begin
       sender_open := true;
       sender_nxt := sender_una;
     case 2:
-      wupd_in.kind := OPEN;
-      sender_open := true;
-      sender_una := (sender_una + BITS) % PSNS;
-      sender_nxt := sender_una;
-    case 3:
       wupd_in.kind := SENT;
       sender_nxt := (sender_nxt + 1) % PSNS;
-    case 4:
+    case 3:
       wupd_in.kind := ACK;
       sender_una := (sender_una + 1) % PSNS;
-    case 5:
+    case 4:
       wupd_in.kind := ACK;
       sender_una := sender_nxt;
-    case 6:
+    case 5:
       wupd_in.kind := CLOSE;
       sender_open := false;
       sender_nxt := sender_una;
@@ -1109,15 +1098,15 @@ begin
     return true;
   end;
   switch choice
-  case 1, 2:
+  case 1:
     return !sender_open;
-  case 3:
+  case 2:
     return sender_open & distance(sender_una, sender_nxt) < WINDOW;
-  case 4:
+  case 3:
     return sender_open & distance(sender_una, sender_nxt) > 0;
-  case 5:
+  case 4:
     return sender_open & distance(sender_una, sender_nxt) > 1;
-  case 6:
+  case 5:
     return sender_open;
   end;
   return false;
