@@ -20,11 +20,12 @@ export ASAP7_USE_VT = LVT RVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* DFFASRHQN*
 
 # floorplan
-# columns start on a common multiple of the site width (0.054 um) and the M5 and M7 track pitches (0.048, 0.064 um)
+# columns start on a common multiple of the site width (0.054 um) and the M5 track pitch (0.048 um), where the
+# slices' pins are
 export ACRUX_CHANNEL_UM = 10
 export ACRUX_SIDE_UM = 15
 export ACRUX_EDGE_UM = 2.16
-export ACRUX_COLUMN_GRID_UM = 1.728
+export ACRUX_COLUMN_GRID_UM = 0.432
 export ACRUX_SPINE_MIN_UM = 40
 export ACRUX_SPINE_UTILIZATION = 0.5
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl

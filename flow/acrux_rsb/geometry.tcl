@@ -25,8 +25,8 @@ proc slice_instances {} {
   }]
 }
 
-# x of the four slice columns; a column starts on a common multiple of the site width and the M5 and M7 track
-# pitches, so that every slice keeps its pins on the top's tracks in either orientation
+# x of the four slice columns; a column starts on a common multiple of the site width and the M5 track pitch,
+# so that every slice keeps its pins on the top's tracks in either orientation
 proc slice_columns {} {
   set width [um [[slice_master] getWidth]]
   set x [snap_up $::env(ACRUX_SIDE_UM) $::env(ACRUX_COLUMN_GRID_UM)]
