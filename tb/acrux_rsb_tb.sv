@@ -264,6 +264,7 @@ module acrux_rsb_tb;
   longint nack_accept_count;
   longint accepted_per_slice [SLICES];
   longint last_nack_accept [3];
+  longint port_fetches [3];
   typedef struct {
     longint first_valid;
     longint cycle;
@@ -497,6 +498,7 @@ module acrux_rsb_tb;
             end
           end
           last_fetch_cycle = cycle;
+          port_fetches[port]++;
           fetch_pending[port] = 0;
         end else begin
           fetch_pending[port] = 1;
@@ -1032,7 +1034,7 @@ module acrux_rsb_tb;
       open_connection(conns[i], una, int'($urandom_range(size_high, size_low)), i % 2);
     end
     wait_lanes_empty(20000);
-    step(ORDER_GAP + 4);
+    step(64);
   endtask
 
   function automatic int conn_of(int slice, int local_index);
@@ -1154,6 +1156,7 @@ module acrux_rsb_tb;
   task automatic test_random();
     int conns [$];
     int weight;
+    longint phase_fetches [3];
     for (int i = 0; i < 192; i++) begin
       conns.push_back(conn_of(i % SLICES, 1 + (i / SLICES) * 7 % 250));
     end
@@ -1181,17 +1184,28 @@ module acrux_rsb_tb;
         fetch_percent[port] = int'($urandom_range(100, 5));
       end
       fetch_hold = (phase == 2) ? 3'b010 : ((phase == 4) ? 3'b101 : 3'b000);
+      for (int port = 0; port < 3; port++) begin
+        phase_fetches[port] = port_fetches[port];
+      end
       generate_nacks = 1;
       generate_wupds = 1;
       repeat (6) begin
         step(200);
         for (int port = 0; port < 3; port++) begin
-          fetch_percent[port] = int'($urandom_range(100, 0));
+          fetch_percent[port] = int'($urandom_range(100, (fetch_hold != 0) ? 30 : 0));
         end
-        if ($urandom_range(3, 0) == 0) begin
+        if (fetch_hold == 0 && $urandom_range(3, 0) == 0) begin
           fetch_mode = FETCH_NONE;
           step(60);
           fetch_mode = FETCH_RANDOM;
+        end
+      end
+
+      // a port held not ready never stops the others
+      for (int port = 0; port < 3; port++) begin
+        if (fetch_hold != 0 && !fetch_hold[port] && port_fetches[port] - phase_fetches[port] < 100) begin
+          fail($sformatf("port %0d carried only %0d fetches while port mask %b was held not ready", port,
+                         port_fetches[port] - phase_fetches[port], fetch_hold));
         end
       end
       drain(64);
@@ -1205,6 +1219,7 @@ module acrux_rsb_tb;
     int conn_c;
     int conn_d;
     int conn_e;
+    int conn_f;
     int blockers [$];
     int una_a;
     int key;
@@ -1214,11 +1229,13 @@ module acrux_rsb_tb;
     conn_c = conn_of(3, 49);
     conn_d = conn_of(4, 65);
     conn_e = conn_of(5, 81);
+    conn_f = conn_of(5, 82);
     una_a = PSN_MASK - 99;
     open_connection(conn_a, una_a, 200, 0);
     open_connection(conn_b, 1000, 100, 1);
     open_connection(conn_d, 4000, 100, 0);
     open_connection(conn_e, 5000, 256, 1);
+    open_connection(conn_f, 2000, 256, 0);
     for (int i = 0; i < 4; i++) begin
       blockers.push_back(conn_of(5, 90 + i));
       open_connection(conn_of(5, 90 + i), 0, 256, i % 2);
@@ -1300,6 +1317,29 @@ module acrux_rsb_tb;
     push_nack(1, conn_e, 5010 + 256, key);
     push_nack(1, conn_e, 5011 + 256, key);
     step(200);
+
+    // a SENT that moves nxt back leaves the discarded node's bit set until an ACK passes the PSN
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 64; i++) begin
+      push_nack(0, blockers[i % 4], 64 + i, key);
+    end
+    push_nack(0, conn_f, 2200, key);
+    wait_lanes_empty(1000);
+    step(40);
+    model.set_strict_updates(conn_f);
+    fetch_mode = FETCH_ALWAYS;
+    step(ORDER_GAP + 1);
+    wupd_push(0, make_wupd(conn_f, WUPD_SENT, 2100));
+    step(150);
+    wupd_push(0, make_wupd(conn_f, WUPD_SENT, 2256));
+    step(ORDER_GAP + 4);
+    push_nack(0, conn_f, 2200, key_for(1));
+    step(ORDER_GAP + 1);
+    wupd_push(0, make_wupd(conn_f, WUPD_ACK, 2201));
+    wupd_push(0, make_wupd(conn_f, WUPD_SENT, 2201 + 256));
+    step(ORDER_GAP + 4);
+    push_nack(0, conn_f, 2200 + 256, key_for(2));
+    step(60);
     check_counters("dup_stale");
   endtask
 
@@ -1419,7 +1459,7 @@ module acrux_rsb_tb;
     index = 0;
     for (int i = 0; i < per_slice; i++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        push_nack(index % 3, conns[2 * slice + (i % 2)], i / 2 + 128 * (i % 2) % 256, key_for(index));
+        push_nack(index % 3, conns[2 * slice + (i % 2)], i / 2, key_for(index));
         index++;
       end
     end
@@ -1572,6 +1612,35 @@ module acrux_rsb_tb;
     check_counters("idle");
   endtask
 
+  // queues 100 NACKs in each of two classes of one slice with the fetch ports held, then releases them
+  task automatic backlog_two_queues(int conns [$], int class_a, int class_b, int psn_base);
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 200; i++) begin
+      push_nack(0, conns[i % 4], psn_base + i / 4 + 64 * ((i / 2) % 2), key_for((i % 2 == 0) ? class_a : class_b));
+    end
+    wait_lanes_empty(2000);
+    step(40);
+    fetch_log.delete();
+    fetch_logging = 1;
+    fetch_mode = FETCH_ALWAYS;
+  endtask
+
+  // counts the fetches of one class among the logged fetches first to last
+  task automatic count_share(int first, int last, int class_a, output int count_a, output int count_b);
+    while (fetch_log.size() < last) begin
+      step(1);
+    end
+    count_a = 0;
+    count_b = 0;
+    for (int i = first; i < last; i++) begin
+      if (fetch_log[i].data[FETCH_CLASS_LSB +: CLASS_BITS] == class_a) begin
+        count_a++;
+      end else begin
+        count_b++;
+      end
+    end
+  endtask
+
   task automatic test_ahb();
     logic [31:0] value;
     logic [31:0] previous_value;
@@ -1690,46 +1759,27 @@ module acrux_rsb_tb;
       mirror_write(requests[i], ahb_results[ids[i]]);
     end
 
-    // weights while the scheduler uses them
+    // weights while the scheduler uses them, with two queues of one slice backed up
     class_a = 2;
     class_b = 9;
     for (int c = 0; c < QUEUES; c++) begin
       reg_write(12'h100 + 12'(4 * c), 1);
     end
-    reg_write(12'h100 + 12'(4 * class_a), 1);
     reg_write(12'h100 + 12'(4 * class_b), 7);
     for (int i = 0; i < 4; i++) begin
       conns.push_back(conn_of(6, 20 + i));
     end
     open_connections(conns, 0, 256, 256);
-    fetch_mode = FETCH_NONE;
-    for (int i = 0; i < 200; i++) begin
-      push_nack(i % 3, conns[i % 4], i / 4 + 64 * ((i / 2) % 2), key_for((i % 2 == 0) ? class_a : class_b));
-    end
-    wait_lanes_empty(2000);
-    step(40);
-    fetch_log.delete();
-    fetch_logging = 1;
-    fetch_mode = FETCH_ALWAYS;
-    while (fetch_log.size() < 64) begin
-      step(1);
-    end
-    count_a = 0;
-    count_b = 0;
-    for (int i = 8; i < 64; i++) begin
-      if (fetch_log[i].data[FETCH_CLASS_LSB +: CLASS_BITS] == class_a) begin
-        count_a++;
-      end else begin
-        count_b++;
-      end
-    end
+    backlog_two_queues(conns, class_a, class_b, 0);
+    count_share(8, 64, class_a, count_a, count_b);
+    model.note($sformatf("weights 1 and 7: %0d and %0d picks", count_a, count_b));
     if (count_a * 8 > (count_a + count_b) * 3 || count_a == 0) begin
       fail($sformatf("weights 1 and 7: class %0d got %0d of %0d picks", class_a, count_a, count_a + count_b));
     end
     reg_write(12'h100 + 12'(4 * class_a), 7);
     reg_write(12'h100 + 12'(4 * class_b), 1);
     change_cycle = cycle;
-    step(40);
+    step(80);
     count_a = 0;
     count_b = 0;
     foreach (fetch_log[i]) begin
@@ -1741,18 +1791,21 @@ module acrux_rsb_tb;
         end
       end
     end
-    while (count_a + count_b < 32 && cycle - change_cycle < 400) begin
-      step(1);
-      if (fetch_log.size() > 0 && fetch_log[fetch_log.size() - 1].cycle == cycle) begin
-        if (fetch_log[fetch_log.size() - 1].data[FETCH_CLASS_LSB +: CLASS_BITS] == class_a) begin
-          count_a++;
-        end else begin
-          count_b++;
-        end
-      end
-    end
-    if (count_a * 8 < (count_a + count_b) * 5) begin
+    model.note($sformatf("weights changed to 7 and 1: %0d and %0d picks", count_a, count_b));
+    if (count_a + count_b < 32 || count_a * 8 < (count_a + count_b) * 5) begin
       fail($sformatf("weights changed to 7 and 1: class %0d got %0d of %0d picks", class_a, count_a, count_a + count_b));
+    end
+    fetch_logging = 0;
+    drain(64);
+
+    // a weight of 0 counts as 1
+    reg_write(12'h100 + 12'(4 * class_a), 0);
+    reg_write(12'h100 + 12'(4 * class_b), 1);
+    backlog_two_queues(conns, class_a, class_b, 100);
+    count_share(8, 88, class_a, count_a, count_b);
+    model.note($sformatf("weights 0 and 1: %0d and %0d picks", count_a, count_b));
+    if (count_a * 100 < (count_a + count_b) * 35 || count_a * 100 > (count_a + count_b) * 65) begin
+      fail($sformatf("weights 0 and 1: class %0d got %0d of %0d picks", class_a, count_a, count_a + count_b));
     end
     fetch_logging = 0;
     drain(64);
@@ -1809,7 +1862,7 @@ module acrux_rsb_tb;
       endcase
     end
     wait_lanes_empty(2000);
-    step(ORDER_GAP + 4);
+    step(64);
     for (int i = 0; i < conns.size(); i++) begin
       for (int p = 1000; p < 1256; p += 16) begin
         push_nack(i % 3, conns[i], p + (i % 16), key_for(i));
@@ -1854,6 +1907,7 @@ module acrux_rsb_tb;
     ahb_result_t result;
     repeat (count) begin
       ahb_access(0, 12'h100 + 12'(4 * class_index), 0, 3'd2, value, error, result);
+      ahb_access(0, 12'h004, 0, 3'd2, value, error, result);
       hstep(1);
     end
   endtask
@@ -2301,6 +2355,7 @@ module acrux_rsb_tb;
       fetch_since[port] = 0;
       fetch_percent[port] = 100;
       last_nack_accept[port] = 0;
+      port_fetches[port] = 0;
     end
     for (int slice = 0; slice < SLICES; slice++) begin
       accepted_per_slice[slice] = 0;

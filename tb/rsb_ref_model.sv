@@ -328,6 +328,12 @@ package rsb_ref_model;
     endfunction
 
     function void doom(int id, longint cycle);
+      doom_node(id, cycle);
+      release_bit(id);
+    endfunction
+
+    // a node outside the window after a SENT moved nxt back is discarded, and its bit stays set
+    function void doom_node(int id, longint cycle);
       int ahead;
       if (nodes[id].certain && cycle - nodes[id].accepted >= ORDER_GAP) begin
         if (nodes[id].doomed_at < 0) begin
@@ -344,7 +350,6 @@ package rsb_ref_model;
         end
       end
       nodes[id].live = 0;
-      release_bit(id);
     endfunction
 
     // unfetched nodes of the same slice and queue accepted earlier on the same lane, so surely queued earlier
@@ -407,6 +412,7 @@ package rsb_ref_model;
       int slice;
       int bit_index;
       bit certain_duplicate;
+      bit certain_stuck;
       int id;
       conn = item.data[NACK_CONN_LSB +: CONN_BITS];
       psn = item.data[NACK_PSN_LSB +: PSN_BITS];
@@ -450,7 +456,14 @@ package rsb_ref_model;
           end
         end
       end
-      if (certain_duplicate) begin
+      // a bit whose nodes are all sure to be discarded stays set
+      certain_stuck = 1;
+      for (int i = 0; i < holders[bit_index].size(); i++) begin
+        if (!nodes[holders[bit_index][i]].strict) begin
+          certain_stuck = 0;
+        end
+      end
+      if (certain_duplicate || certain_stuck) begin
         duplicate_low[slice]++;
         duplicate_high[slice]++;
         return;
@@ -490,6 +503,11 @@ package rsb_ref_model;
         end
         WUPD_SENT: begin
           nxt[conn] = value;
+          foreach (ids[i]) begin
+            if (!in_window(open[conn], una[conn], nxt[conn], nodes[ids[i]].psn)) begin
+              doom_node(ids[i], item.cycle);
+            end
+          end
         end
         WUPD_ACK: begin
           distance = (value - una[conn]) & PSN_MASK;
