@@ -61,15 +61,17 @@ make top-early from a clean build      178 s (synthesis, placement, early sign-o
 
 The worst path is the bus reset's way into its core-domain synchronizer, bounded to 1.25 ns from
 ``hresetn`` with its 1.0 ns input delay counted, so 250 ps remain for the wire from the north edge to the
-register block. The worst ``core_clk`` ends are scan inputs of the ingress, reached from the scan ports over
-the spine in the functional mode, and then the fetch merge's round-robin state.
+register block. The worst ``core_clk`` ends are scan inputs of the ingress, timed in the functional mode from
+the previous flops of their chains (+110.6 ps), then scan outputs (+125.4 ps) and the fetch merge's
+round-robin state (+159.6 ps).
 
 The units' registers are held in placement regions along the data flow: the ingress at the west end, each
 slice port in a 10.8 um band along its slice's pin edge, the fetch merge at the east end and the register
 block in the central channel. Before the timing repair that ends the placement step, the spine wires from the
 ingress to the eastern slice ports missed by up to 199 ps (``u_ingress.nack_steer_data_q`` to
-``u_port7.u_nack_queue.store_q``, 30.6 ns of negative slack in all), with the port queues' write select
-behind them. The repair took 8 s and closed them, resizing 14,630 cells (5,888 of them to another threshold) and adding 33 buffers.
+``u_port7.u_nack_queue.store_q``, 30.6 ns of negative slack in all), with the port queues' write select behind
+them. The repair took 8 s and closed them, resizing 14,630 cells (5,888 of them to another threshold) and
+adding 33 buffers.
 
 Checks seen failing
 -------------------
