@@ -61,9 +61,9 @@ make top-early from a clean build      178 s (synthesis, placement, early sign-o
 
 The worst path is the bus reset's way into its core-domain synchronizer, bounded to 1.25 ns from
 ``hresetn`` with its 1.0 ns input delay counted, so 250 ps remain for the wire from the north edge to the
-register block. The worst ``core_clk`` ends are scan inputs of the ingress, timed in the functional mode from
-the previous flops of their chains (+110.6 ps), then scan outputs (+125.4 ps) and the fetch merge's
-round-robin state (+159.6 ps).
+register block. The worst ``core_clk`` ends are the first flops of western chains, in the ingress, whose scan
+inputs are timed in the functional mode from the scan ports on the north edge, about 300 um away (+110.6 ps).
+Scan outputs (+125.4 ps) and the fetch merge's round-robin state (+159.6 ps) follow.
 
 The units' registers are held in placement regions along the data flow: the ingress at the west end, each
 slice port in a 10.8 um band along its slice's pin edge, the fetch merge at the east end and the register
