@@ -187,8 +187,8 @@ Both models check the same four properties.
 
 Both models assume that no node waits while its connection advances a whole
 PSN space. The slice cannot tell such a node from a new one (its PSN is back in
-the window), so the specification must bound how long a node may wait: less
-than 2^24 - 256 PSNs of its own connection's progress.
+the window), so the specification must bound how long a node may wait, to
+less than 2^24 - 256 PSNs of its own connection's progress.
 
 What the models leave out
 -------------------------
@@ -210,7 +210,7 @@ are covered by the testbench.
 Runs
 ----
 
-.. list-table:: Last runs (4 threads, machine load about 14)
+.. list-table:: Last runs (4 threads, machine load about 15)
    :header-rows: 1
 
    * - model
@@ -221,12 +221,12 @@ Runs
    * - rsb_messages
      - 4,056,931
      - 18,464,902
-     - 45 s
+     - 47 s
      - no error
    * - rsb_pipeline
      - 8,410,374
      - 45,972,210
-     - 189 s
+     - 196 s
      - no error
 
 ``make model-faults`` runs each model once per rule switch with that switch
@@ -267,7 +267,7 @@ RTL and the specification must agree with them:
   state write of its own cycle. The check then sees every window update applied
   before its fetch is issued. Without this, a CLOSE or an ACK past the PSN in
   those two cycles lets the node be fetched (see the counterexamples).
-- ``nack_ready`` is computed from flops only: the free nodes at the start of
+- ``nack_ready`` is computed from flops only. The free nodes at the start of
   the cycle, less the reserved ones, less one while ``nack_ready`` is high,
   must leave at least one. Nodes that come back in the cycle are not counted.
 - A reservation is a count, and the node itself is taken from the free flags
@@ -289,8 +289,10 @@ Counterexamples and tests
 
 Each row is a rule switch set to false in ``make model-faults``, the first
 error that the run reports, its trace in short, and the testbench run that
-repeats the case on the RTL. PSNs are counted from the trace's start, before
-the model turns them.
+repeats the case on the RTL. The fault runs use one thread, so each finds the
+shortest trace and the same one every time (the longest, ``RESERVE_AT_S0``,
+took 221 s). PSNs are counted from the trace's start, before the model
+turns them.
 
 .. list-table::
    :header-rows: 1
@@ -325,30 +327,29 @@ the model turns them.
      - ``reopen``
    * - ``RESERVE_AT_S0`` (pipeline)
      - NACK reaches S3 without a node
-     - With the fetch port held not ready and one node free, ``nack_ready``
-       (free nodes only) admits two NACKs on consecutive cycles. The first
-       takes the last node at S3 and the second reaches S3 with none
-       (24 cycles).
+     - With the fetch port held not ready, ``nack_ready`` (free nodes only)
+       admits NACKs on consecutive cycles. One takes the last free node at
+       S3 and the next reaches S3 with none (19 cycles).
      - ``exhaust``
    * - ``CLEAR_AFTER_SET`` (pipeline)
      - ownership
      - PSN 0 is queued, picked and fetched at D3 while a duplicate NACK of
        PSN 0 is in S1. The clear reads the same word and writes it in the
        NACK's S2 cycle. With the set applied last, bit 0 stays set and no node
-       owns it (14 cycles).
+       owns it (13 cycles).
      - ``dup_stale``
    * - ``MASKED_FORWARDING`` (pipeline)
      - no bit outside the window
      - Two ACKs follow each other. The second reads the bitmap words in S1
        while the first writes its clear in S2. Without the first ACK's write
        forwarded, the second writes back the old word and sets the bit of an
-       acknowledged PSN again (12 cycles).
+       acknowledged PSN again (9 cycles).
      - ``reopen``, ``dup_stale``
    * - ``DEQUEUE_STATE_FORWARDING`` (pipeline)
      - fetch for a PSN outside the window or acknowledged
      - PSN 0 is queued and picked. D2 reads the state word while CLOSE is in
        S1, CLOSE writes in S2 in D3's cycle, and D3 fetches PSN 0 of a closed
-       connection from the old read (12 cycles).
+       connection from the old read (11 cycles).
      - ``reopen``, ``random``
 
 The one-cycle rule for clears (``CLEAR_WAIT_RULE``) is a switch of the
