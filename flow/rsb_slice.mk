@@ -38,7 +38,10 @@ $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth/rsb_slice.tcl $(SLICE_SO
 # placed layout as DEF and netlist, held to the constraints, the macros' legality and the supplies
 slice-place: $(SLICE_PLACED)/rsb_slice.def
 
-$(SLICE_PLACED)/rsb_slice.def: $(SLICE_NETLIST) flow/rsb_slice/config.mk flow/rsb_slice/*.tcl
+# the layout's hooks, not the scripts that only read the result
+SLICE_HOOKS = $(filter-out flow/rsb_slice/views.tcl flow/rsb_slice/views_sdc.tcl flow/rsb_slice/image.tcl,$(wildcard flow/rsb_slice/*.tcl))
+
+$(SLICE_PLACED)/rsb_slice.def: $(SLICE_NETLIST) flow/rsb_slice/config.mk $(SLICE_HOOKS)
 	rm -rf $(SLICE_WORK)
 	$(SLICE_FLOW) place > $(SLICE_BUILD)/flow.log 2>&1 || (tail -30 $(SLICE_BUILD)/flow.log; exit 1)
 	mkdir -p $(SLICE_PLACED)
@@ -70,6 +73,8 @@ $(SLICE_FINAL)/rsb_slice.def: $(SLICE_PLACED)/rsb_slice.def
 	mkdir -p $(SLICE_FINAL)
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/rsb_slice.gds
 	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/rsb_slice.def
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/rsb_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/rsb_slice.spef
 	QT_QPA_PLATFORM=offscreen $(SLICE_ENV) SLICE_IMAGE_DEF=$(abspath $(SLICE_FINAL)/rsb_slice.def) \
 		SLICE_IMAGE=$(abspath doc/images/rsb_slice_routed.png) openroad -exit flow/rsb_slice/image.tcl > $(SLICE_FINAL)/image.log 2>&1
 
@@ -83,7 +88,7 @@ SLICE_VIEW_SPEFS = $(foreach corner,slow typical fast,$(SLICE_VIEWS)/rsb_slice_$
 SLICE_VIEW_SDCS = $(SLICE_VIEWS)/rsb_slice.func.sdc $(SLICE_VIEWS)/rsb_slice.shift.sdc
 SLICE_VIEW_ENV = $(SLICE_ENV) SLICE_VIEWS_DIR=$(abspath $(SLICE_VIEWS))
 
-slice-views: $(SLICE_VIEW_LEF) $(SLICE_VIEW_GDS) $(SLICE_VIEW_LIBS) $(SLICE_VIEW_SDCS)
+slice-views: $(SLICE_VIEW_LEF) $(SLICE_VIEW_GDS) $(SLICE_VIEW_NETLIST) $(SLICE_VIEW_LIBS) $(SLICE_VIEW_SPEFS) $(SLICE_VIEW_SDCS)
 
 $(SLICE_VIEW_GDS): $(SLICE_FINAL)/rsb_slice.def
 	mkdir -p $(SLICE_VIEWS)

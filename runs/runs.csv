@@ -9,3 +9,6 @@ slice_route_09,rsb_slice,caf6b07,route,0.064,0.0,0.010,0,0,11528,scan inputs buf
 slice_place_03,rsb_slice,08ea4c6,place,0.051,0.0,,,,12516,QUEUES = 32: 21077 synthesized cells and 4622 flops; outline 135.54 x 92.34 um at 53.9% (58.4% placed); 22647 placed cells; slice-ci passes
 slice_route_10,rsb_slice,08ea4c6,route,0.088,0.0,0.002,0,0,12516,QUEUES = 32 to GDS in 3 minutes: 24409 cells (taps and fill aside) and 12 register files at 59.9%; 1100 hold buffers at the tree; 186 mm of wire; flow's own figures at SS and FF
 top_place_01,acrux_rsb,09edf5a,place,0.048,0.0,0.031,,,5609,first top placement on the slice's hand-off views: outline 602.64 x 229.5 um with a 40.5 um spine; 24409 cells and 7071 flops synthesized; 32448 placed (2.5% SLVT); 17 chains stitched; slack at SS with ideal clocks after the placement repair; early sign-off PARTIAL without failure; make top-early in 178 s
+slice_signoff_01,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off of slice_route_10 (8 min): FAIL; parasitics missing on 32 nets of the scan port buffers (bracketed names); bench mutants gatesim power ir fail on the bench's build; record had no row
+slice_route_11,rsb_slice,08ea4c6,route,0.088,0.0,0.002,0,0,12516,scan port buffers and nets named without brackets; otherwise as slice_route_10
+slice_signoff_02,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off of slice_route_11 with --record: FAIL on bench mutants gatesim power ir only (the bench's build); parasitics pass; 22 checks pass

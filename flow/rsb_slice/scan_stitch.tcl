@@ -32,6 +32,10 @@ proc port_net {block name} {
   return [$bterm getNet]
 }
 
+# names of added buffers and nets carry no brackets: a bracket outside a bus name is escaped in one view and
+# read as a bus bit in another, and the extracted parasitics then miss every net on the buffer
+proc plain_name {name} { string map {[ _ ] {}} $name }
+
 # the net that the scan input's port buffer drives; an input without a buffer of its own (the RTL reads it
 # nowhere, so port buffering passed it over) gets one, or its first flop would meet the port bare
 proc scan_input_net {block name} {
@@ -43,8 +47,8 @@ proc scan_input_net {block name} {
       if {![llength [$output getBTerms]]} { return $output }
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
-  set output [odb::dbNet_create $block "${name}_net"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[plain_name $name]_buffer"]
+  set output [odb::dbNet_create $block "[plain_name $name]_net"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
@@ -72,8 +76,8 @@ proc drive_scan_output {block name net} {
   set bterm [$block findBTerm $name]
   $bterm disconnect
   remove_if_dangling $port
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
-  set output [odb::dbNet_create $block "${name}_net"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[plain_name $name]_buffer"]
+  set output [odb::dbNet_create $block "[plain_name $name]_net"]
   $bterm connect $output
   [$buffer findITerm Y] connect $output
   [$buffer findITerm A] connect $net
