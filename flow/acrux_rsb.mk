@@ -1,6 +1,6 @@
 # top: synthesis with the slices as black boxes, the stock flow through global placement on the slice's abstract,
 # early sign-off and the layout picture
-.PHONY: top-synth top-place top-early top-image
+.PHONY: top-synth top-place top-early top-image top-bumps
 
 TOP_BUILD ?= $(BUILD)/acrux_rsb
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/acrux_rsb.json"))["files"]))')
@@ -68,3 +68,7 @@ top-image: $(TOP_PLACED)/acrux_rsb.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_PLACED)/acrux_rsb.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
 		IMAGE=$(abspath doc/images/acrux_rsb_placed.png) openroad -exit flow/acrux_rsb/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
 		|| (tail -20 $(TOP_BUILD)/image.log; exit 1)
+
+# bump source points for the drop analysis, from the power grid of the placed top
+top-bumps: $(TOP_PLACED)/acrux_rsb.def
+	cp $(TOP_WORK)/bumps.toml signoff/acrux_rsb.bumps.toml

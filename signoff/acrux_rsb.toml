@@ -1,4 +1,4 @@
-include = "signoff/acrux_rsb.limits.toml"
+include = ["signoff/acrux_rsb.limits.toml", "signoff/acrux_rsb.bumps.toml"]
 design = "designs/acrux_rsb.json"
 
 [vars]
@@ -26,6 +26,15 @@ name = "rsb_slice"
 lef = "$slice/rsb_slice.lef"
 gds = "$slice/rsb_slice.gds"
 lib = { slow = "$slice/rsb_slice_slow.lib", typical = "$slice/rsb_slice_typical.lib", fast = "$slice/rsb_slice_fast.lib" }
+
+# power and drop on the power virus; each slice counts with its own run's power, and the bumps feed the M9
+# straps under their pads
+[power]
+workload = "test=virus"
+
+[[rebuilt]]
+committed = "signoff/acrux_rsb.bumps.toml"
+built = "build/acrux_rsb/flow/bumps.toml"
 
 # register crossing between hclk and core_clk, a four-phase handshake
 [[crossing]]
