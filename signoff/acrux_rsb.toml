@@ -67,14 +67,15 @@ reason = "asynchronous core reset pin, synchronized in the core domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["hresetn"]
+to = ["u_reset.u_bus_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the bus reset, released on an hclk edge, reaches the core domain through its own synchronizer"
+reason = "the core domain takes its own copy of the bus reset through a synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test mode takes both reset pins past their synchronizers, and the tester holds them during shift"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the bus reset is released on an hclk edge, as AHB-Lite requires, so the hclk domain takes it as a synchronous reset, timed by its input delay against hclk"
 
 [[inserted]]
 hold = { scan_en = 0 }
