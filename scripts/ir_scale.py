@@ -76,6 +76,7 @@ def main():
     sram_mw = float(scaled_mw) / args.scale
     totals = {}
     rows = []
+    sram_levels = []
     for entry in args.level:
         config_path, report_path = entry.split("=", 1)
         config = configuration(config_path)
@@ -86,16 +87,19 @@ def main():
         workload = str(power.get("workload", ""))
         if args.workload not in workload:
             raise CheckError("%s takes its power from '%s', not the %s run" % (config_path, workload, args.workload))
-        macros = {m.get("name") for m in config.get("macro", [])}
-        if macro in macros or macro in power.get("macro_mw", {}):
-            given = power.get("macro_mw", {}).get(macro)
-            if given is None or abs(float(given) - sram_mw) > 1e-6:
+        given = power.get("macro_mw", {}).get(macro)
+        if given is not None:
+            if abs(float(given) - sram_mw) > 1e-6:
                 raise CheckError("%s counts %s at %s mW, not %.3f mW (%.2f mW at %.2f times)" %
                                  (config_path, macro, given, sram_mw, float(scaled_mw), args.scale))
+            sram_levels.append(name)
 
         for net, percent in sorted(drops(report_path, name).items()):
             rows.append((name, net, percent))
             totals[net] = totals.get(net, 0.0) + percent
+
+    if not sram_levels:
+        raise CheckError("no level counts %s at %.3f mW" % (macro, sram_mw))
 
     print("%-12s %-6s %10s %10s" % ("level", "net", "1x %", "%.2fx %%" % args.scale))
     for name, net, percent in rows:
