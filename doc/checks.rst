@@ -115,10 +115,11 @@ the run. Standard-cell power is the sum of the sequential, combinational and
 clock groups, so the clock tree and its gates count and the register files do
 not. Idle must be at most 15% of full load.
 
-Parasitics are the layouts' SPEF when both levels are routed. Before that, the
-script estimates the wires of each level from its placed DEF with OpenROAD and
-the kit's wire resistance and capacitance. Such figures carry ``_estimate`` in
-their keys and leave out the clock tree that is not built yet.
+Each level's parasitics are its extracted SPEF once the level is routed. Before
+that, the script estimates the level's wires from its placed DEF with OpenROAD
+and the kit's wire resistance and capacitance. Figures that rest on such an
+estimate carry ``_estimate`` in their keys, and they leave out the clock tree of
+a level that has none yet.
 
 On a copy of the slice netlist whose root clock gate was held open, the slices'
 clocks ran through the idle window, the idle share rose from 16.3% to 23.3% of

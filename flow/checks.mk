@@ -79,7 +79,12 @@ check-power: check-simulator
 		--work $(CHECK_BUILD)/power
 
 # IR drop of both levels at 1.25 times the power virus, from each level's whole sign-off run
+CHECK_SLICE_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/rsb_slice/report.json $(BUILD)/rsb_slice/signoff/report.json) \
+	$(BUILD)/signoff/rsb_slice/report.json)
+CHECK_TOP_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/acrux_rsb/report.json $(BUILD)/acrux_rsb/signoff/report.json) \
+	$(BUILD)/signoff/acrux_rsb/report.json)
+
 check-ir:
-	python3 scripts/ir_scale.py --level signoff/rsb_slice.toml=$(BUILD)/signoff/rsb_slice/report.json \
-		--level signoff/acrux_rsb.toml=$(BUILD)/signoff/acrux_rsb/report.json --scale 1.25 --limit-pct 3.0 \
+	python3 scripts/ir_scale.py --level signoff/rsb_slice.toml=$(CHECK_SLICE_SIGNOFF) \
+		--level signoff/acrux_rsb.toml=$(CHECK_TOP_SIGNOFF) --scale 1.25 --limit-pct 3.0 \
 		--sram fakeregfile_128x64=1.5

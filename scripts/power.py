@@ -172,8 +172,7 @@ def main():
     parser.add_argument("--slice-netlist", required=True)
     parser.add_argument("--top-spef", help="extracted parasitics of the top, when the layout is routed")
     parser.add_argument("--slice-spef", help="extracted parasitics of the slice, when the layout is routed")
-    parser.add_argument("--top-def", help="placed top, for estimated wires when there is no SPEF; without it the "
-                                          "top's own wires are left out")
+    parser.add_argument("--top-def", help="placed top, for estimated wires when there is no SPEF")
     parser.add_argument("--slice-def", help="placed slice, for estimated wires when there is no SPEF")
     parser.add_argument("--lef", nargs="+", default=[], help="LEFs that the DEFs need")
     parser.add_argument("--rc", help="wire RC settings of the kit, for estimated wires")
@@ -201,30 +200,32 @@ def main():
             raise CheckError("missing input %s" % path)
     os.makedirs(args.work, exist_ok=True)
 
-    # parasitics: extracted when both levels are routed, else estimated from the placement
-    estimated = not (args.top_spef and args.slice_spef and os.path.isfile(args.top_spef)
-                     and os.path.isfile(args.slice_spef))
-    if estimated:
-        for path in [args.slice_def, args.rc] + args.lef + ([args.top_def] if args.top_def else []):
-            if not path or not os.path.isfile(path):
-                raise CheckError("no SPEF of both levels, and the placed layout is incomplete: missing %s" % path)
-        spefs = {}
-        levels = [("slice", args.slice_def)] + ([("top", args.top_def)] if args.top_def else [])
-        for level, def_path in levels:
-            spef = os.path.join(args.work, level + ".estimated.spef")
-            env = dict(os.environ, POWER_STEP="estimate", POWER_DEF=def_path, POWER_LEFS=" ".join(args.lef),
-                       POWER_RC=args.rc, POWER_LIBERTY=" ".join(args.liberty), POWER_SPEF=spef)
-            status, log, seconds = run([args.layout_tool, "-no_init", "-exit", args.tcl],
-                                       os.path.join(args.work, level + ".estimate.log"), args.timeout, env)
-            if status != 0 or not os.path.isfile(spef):
-                raise CheckError("wire estimate of the %s failed (exit %d):\n%s" %
-                                 (level, status, "\n".join(log.splitlines()[-10:])))
+    # parasitics: each level's extracted SPEF where it is routed, else wires estimated from its placed DEF
+    spefs = {}
+    estimated_levels = []
+    for level, spef, def_path in (("slice", args.slice_spef, args.slice_def), ("top", args.top_spef, args.top_def)):
+        if spef and os.path.isfile(spef):
             spefs[level] = spef
-        if not args.top_def:
-            print("note: no placed top was given, so the top's own wires are left out")
-            spefs["top"] = ""
-    else:
-        spefs = {"top": args.top_spef, "slice": args.slice_spef}
+            continue
+        if not def_path:
+            print("note: neither SPEF nor placed DEF of the %s was given, so its own wires are left out" % level)
+            spefs[level] = ""
+            estimated_levels.append(level)
+            continue
+        for path in [def_path, args.rc] + args.lef:
+            if not path or not os.path.isfile(path):
+                raise CheckError("the %s has no SPEF, and its placed layout is incomplete: missing %s" % (level, path))
+        estimate = os.path.join(args.work, level + ".estimated.spef")
+        env = dict(os.environ, POWER_STEP="estimate", POWER_DEF=def_path, POWER_LEFS=" ".join(args.lef),
+                   POWER_RC=args.rc, POWER_LIBERTY=" ".join(args.liberty), POWER_SPEF=estimate)
+        status, log, seconds = run([args.layout_tool, "-no_init", "-exit", args.tcl],
+                                   os.path.join(args.work, level + ".estimate.log"), args.timeout, env)
+        if status != 0 or not os.path.isfile(estimate):
+            raise CheckError("wire estimate of the %s failed (exit %d):\n%s" %
+                             (level, status, "\n".join(log.splitlines()[-10:])))
+        spefs[level] = estimate
+        estimated_levels.append(level)
+    estimated = bool(estimated_levels)
 
     # testbench runs on the netlist, then each run's window alone
     files = model_copies(args.models, os.path.join(args.work, "models"), "0.01")
@@ -267,8 +268,9 @@ def main():
 
     # standard cells: every group but macros and pads; the clock group holds the tree and its gates
     idle_name, full_name = args.runs
-    print("power at the typical corner, %s" % ("wires estimated from the placement: an estimate" if estimated
-                                               else "parasitics extracted from the layouts"))
+    print("power at the typical corner, %s" % (
+        "an estimate: wires of the %s estimated from the placement or left out" % " and ".join(estimated_levels)
+        if estimated else "parasitics extracted from both layouts"))
     print("%-10s %10s %10s %10s %10s %10s %10s %9s" % ("run", "sequential", "combinat.", "clock", "cells", "macros",
                                                        "total", "annotated"))
     cells = {}
