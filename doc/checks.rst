@@ -59,9 +59,12 @@ cell models are the kit's, copied under ``build/checks/`` with 10 ps from clock
 to output on flops and latches, because in a zero-delay run a flop whose clock
 passes one more gate takes its neighbour's new value.
 
-It was seen to fail on a copy of the placed slice netlist in which one flop's
-``SE`` was tied low. Chain 5 then ended in unknown values, and the script
-exited with 1. It leaves out shift timing (the sign-off command times the
+A broken chain counts as failing, and the others are still shifted. The script
+was seen to fail on a copy of the placed slice netlist in which one flop's
+``SE`` was tied low, where chain 5 ended in unknown values. It also failed on a
+copy of the placed top in which two of one slice's scan inputs were swapped,
+where the trace found chains 4 and 5 ending at each other's outputs and the
+shift gave neither chain its length. Both times it exited with 1. It leaves out shift timing (the sign-off command times the
 shift mode) and capture.
 
 Reset

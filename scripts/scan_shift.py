@@ -22,6 +22,10 @@ class NetlistError(Exception):
     pass
 
 
+class ChainError(Exception):
+    pass
+
+
 def tokens(text):
     result = []
     for match in TOKEN.finditer(text):
@@ -328,20 +332,20 @@ class Level:
             found = self.hops(net)
             if len(found) != 1:
                 what = ", ".join("%s %s" % (kind, self.describe(kind, where)) for kind, where, _ in found) or "nothing"
-                raise NetlistError("chain from %s: after %d flops the net %s reaches %s" %
+                raise ChainError("chain from %s: after %d flops the net %s reaches %s" %
                                    (scan_input, length, net, what))
             kind, where, hop_inversions = found[0]
             inversions += hop_inversions
             if kind == "port":
                 if where != scan_output:
-                    raise NetlistError("chain from %s ends at %s, not %s" % (scan_input, where, scan_output))
+                    raise ChainError("chain from %s ends at %s, not %s" % (scan_input, where, scan_output))
                 return length, inversions, flops
             if kind == "flop":
                 cell, name, pins = self.module.instances[where]
                 library = self.cells[cell]
                 output = library["outputs"][0]
                 if not pins.get(output):
-                    raise NetlistError("%s drives nothing from %s" % (name, output))
+                    raise ChainError("%s drives nothing from %s" % (name, output))
                 flops.append(name)
                 length += 1
                 inversions += output.endswith("N")
@@ -351,6 +355,8 @@ class Level:
             cell, name, pins = self.module.instances[index]
             block = self.blocks[cell]
             chain = int(re.match(r"scan_in\[(\d+)\]", pin).group(1))
+            if block.chains[chain] is None:
+                raise ChainError("block chain %s/chain%d is broken" % (name, chain))
             block_length, block_inversions = block.chains[chain]
             length += block_length
             inversions += block_inversions
@@ -359,9 +365,9 @@ class Level:
             out_bit = [bit for bit, (driver_index, driver_pin) in self.driver.items()
                        if driver_index == index and driver_pin == out_pin]
             if len(out_bit) != 1:
-                raise NetlistError("%s.%s drives %d nets" % (name, out_pin, len(out_bit)))
+                raise ChainError("%s.%s drives %d nets" % (name, out_pin, len(out_bit)))
             net = out_bit[0]
-        raise NetlistError("chain from %s does not end" % scan_input)
+        raise ChainError("chain from %s does not end" % scan_input)
 
     def describe(self, kind, where):
         if kind == "port":
@@ -376,19 +382,26 @@ class Level:
 
 
 def trace_level(module, cells, blocks, count):
+    """Each chain's length and polarity, or None for a broken chain, and the faults found."""
     level = Level(module, cells, blocks)
     level.chains = []
+    level.faults = []
     members = []
     for chain in range(count):
-        length, inversions, flops = level.trace("scan_in[%d]" % chain, "scan_out[%d]" % chain)
+        try:
+            length, inversions, flops = level.trace("scan_in[%d]" % chain, "scan_out[%d]" % chain)
+        except ChainError as error:
+            level.chains.append(None)
+            level.faults.append("%s chain %d: %s" % (module.name, chain, error))
+            continue
         level.chains.append((length, inversions % 2))
         members += flops
     own = [name for name in members if "/chain" not in name]
     repeated = len(own) - len(set(own))
     missing = set(level.scan_flops()) - set(own)
-    if repeated or missing:
-        raise NetlistError("%d scan flops on no chain (%s), %d on two" %
-                           (len(missing), ", ".join(sorted(missing)[:5]), repeated))
+    if repeated or (missing and None not in level.chains):
+        level.faults.append("%s: %d scan flops on no chain (%s), %d on two" %
+                            (module.name, len(missing), ", ".join(sorted(missing)[:5]), repeated))
     return level
 
 
@@ -453,7 +466,8 @@ def main():
             raise NetlistError("%s has no module %s" % (path, name))
         blocks[name] = trace_level(modules[name], cells, {}, int(count))
         netlists.append(path)
-        print("block %s: chains %s" % (name, " ".join("%d%s" % (n, "~" if p else "") for n, p in blocks[name].chains)))
+        print("block %s: chains %s" % (name, " ".join("broken" if c is None else "%d%s" % (c[0], "~" if c[1] else "")
+                                                      for c in blocks[name].chains)))
     modules = read_modules(args.netlist)
     if args.top not in modules:
         raise NetlistError("%s has no module %s" % (args.netlist, args.top))
@@ -461,13 +475,18 @@ def main():
     expected = level.chains
     flops = len(level.scan_flops())
     print("%s: %d scan flops of its own, %d chains" % (args.top, flops, len(expected)))
+    faults = [fault for block in blocks.values() for fault in block.faults] + level.faults
+    for fault in faults:
+        print("trace: %s" % fault)
     if args.trace_only:
-        for chain, (length, inverted) in enumerate(expected):
-            print("chain %2d  length %5d  inverted %d" % (chain, length, inverted))
-        return 0
+        for chain, traced in enumerate(expected):
+            print("chain %2d  %s" % (chain, "broken" if traced is None else "length %5d  inverted %d" % traced))
+        return 1 if faults else 0
 
-    # simulation
-    longest = max(length for length, _ in expected)
+    # simulation, sized by the longest traced chain
+    longest = max([traced[0] for traced in expected if traced] + [1])
+    if None in expected:
+        longest += longest // 4
     files = model_copies(args.models, os.path.join(args.work, "models"), "0.01")
     files += args.source + netlists + [args.harness]
     file_list = os.path.join(args.work, "files.f")
@@ -495,8 +514,14 @@ def main():
     # comparison
     failing = 0
     print("chain  traced  inverted  shifted  inverted  mismatches  result")
-    for chain, (length, inverted) in enumerate(expected):
+    for chain, traced in enumerate(expected):
         words = measured.get(chain)
+        if traced is None:
+            print("%5d  %6s  %8s  %7s  %8s  %10s  broken in the netlist, %s" % (
+                chain, "-", "-", "-", "-", "-", " ".join(words or ["no report"])))
+            failing += 1
+            continue
+        length, inverted = traced
         if not words:
             print("%5d  %6d  %8d  %7s  %8s  %10s  no report" % (chain, length, inverted, "-", "-", "-"))
             failing += 1
@@ -511,8 +536,9 @@ def main():
         failing += not good
         print("%5d  %6d  %8d  %7d  %8d  %10d  %s" % (chain, length, inverted, shifted, shifted_inverted, mismatches,
                                                        "pass" if good else "FAIL"))
-    print("FIGURE %s %d" % (args.key, failing))
-    return 1 if failing else 0
+    off_chain = [fault for fault in level.faults if "on no chain" in fault]
+    print("FIGURE %s %d" % (args.key, failing + len(off_chain)))
+    return 1 if failing or off_chain else 0
 
 
 if __name__ == "__main__":
