@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-
 import argparse
 import os
 import re
@@ -418,7 +417,10 @@ def model_copies(stock, work, flop_delay):
             continue
         with open(os.path.join(stock, name)) as handle:
             text = handle.read()
-        text = re.sub(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #(%s) (\2, \3);" % flop_delay, text, flags=re.M)
+        text, delayed = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #(%s) (\2, \3);" % flop_delay,
+                                text, flags=re.M)
+        if "_SEQ_" in name and not delayed:
+            raise NetlistError("no flop output found to delay in %s" % name)
         for vt in ("R", "L", "SL"):
             path = os.path.join(work, "%s.%s.v" % (name[:-2], vt))
             copy = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + vt, text)
