@@ -34,9 +34,12 @@ build, which adds sign-off's probe module bound into ``rsb_slice``, gives C++ th
 
 The fork in task ``power_up`` of the top testbench is declared in one generated function and joined in
 another. The same sources, built by the ``coverage`` check without the probe, compile and pass all
-twelve runs with BENCH PASS, and ``coverage`` passes with 100% of lines and branches. The fault lies in
-the simulator's code generation under the sign-off build, so the five checks stand in signoff/pending
-as faults of the command. No power or IR drop figure exists for the slice until the bench builds.
+twelve runs with BENCH PASS, and ``coverage`` passes with 100% of lines and branches. Built by hand with the
+same command, sources and probe, but without the option ``--output-split-cfuncs 1000`` that sign-off
+adds, the bench compiles and the virus run ends with BENCH PASS (5,523 cycles). The fault lies in the
+simulator's code generation under the sign-off build, so the five checks stand in signoff/pending as
+faults of the command. A rerun of ``bench`` and ``parasitics`` alone, with the pending list in place,
+gave ``OPEN bench`` and ``PASS parasitics 3 of 3``. No power or IR drop figure exists for the slice until the bench builds.
 
 Record of figures
 -----------------
