@@ -1,5 +1,5 @@
-# the slice's constraints of one mode as the routed layout resolves them, with the clock tree's reference
-# register in place of the mean arrival
+# the constraints of one mode as sign-off reads them on the routed layout, where each port budget counts
+# from the register nearest the mean clock arrival
 source $::env(SLICE_FLOW_DIR)/libraries.tcl
 read_db $::env(SLICE_RESULTS)/6_final.odb
 set ::clock_tree_built 1
