@@ -132,7 +132,7 @@ modes = ["func"]
 reason = "the bus reset is released on an hclk edge, as AHB-Lite requires, so the hclk domain takes it as a synchronous reset, timed by its input delay against hclk"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "rsb_slice/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan, the seventeen chains through the slices and the top's flops are stitched by location after global placement, and the leaf clock gates take scan_en on their test enable"
+reason = "flops become scan flops after the floorplan, the seventeen chains through the slices and the top's flops are stitched by location after global placement, and the leaf clock gates take scan_en on their test enable; the slices' scan inputs, tied low in the RTL, then carry the chains and are read only while scan_en is high"

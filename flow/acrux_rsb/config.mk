@@ -19,7 +19,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # the platform sets this list after the design, so it is overridden; DFFHQx4 has no scan twin
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* DFFASRHQN*
 
-# floorplan
+# floorplan: outline, pins, slices and the units' placement regions, then the scan flops
 # columns start on a common multiple of the site width (0.054 um) and the M5 track pitch (0.048 um), where the
 # slices' pins are
 export ACRUX_CHANNEL_UM = 10
@@ -28,15 +28,20 @@ export ACRUX_EDGE_UM = 2.16
 export ACRUX_COLUMN_GRID_UM = 0.432
 export ACRUX_SPINE_MIN_UM = 40
 export ACRUX_SPINE_UTILIZATION = 0.5
+export ACRUX_END_UNIT_UM = 20
+export ACRUX_PORT_BAND_UM = 10.8
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slices.tcl
-export ACRUX_END_UNIT_UM = 20
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+
 # the slice ports' registers sit right at the slices' pin edges, so the macro step keeps only the row halo
 export MACRO_PLACE_HALO = 1.08 1.08
-export ACRUX_PORT_BAND_UM = 10.8
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# signal routing up to M7; M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
 
 # taps and power grid
 export ACRUX_TAP_DISTANCE_UM = 25
