@@ -45,7 +45,7 @@ $(TOP_PLACED)/acrux_rsb.def: $(TOP_NETLIST) $(ACRUX_SLICE_LEF) flow/acrux_rsb/co
 	mkdir -p $(TOP_PLACED)
 	TOP_RESULTS=$(TOP_RESULTS) TOP_PLACED=$(abspath $(TOP_PLACED)) TOP_SDC=$(abspath $(TOP_SDC)) \
 		TOP_LIBS="$(TOP_LIBS)" FLOW_DIR=$(abspath flow/acrux_rsb) \
-		$(PNR) -exit flow/acrux_rsb/export_placed.tcl > $(TOP_PLACED)/export.log 2>&1 \
+		$(PNR) -threads $(THREADS) -exit flow/acrux_rsb/export_placed.tcl > $(TOP_PLACED)/export.log 2>&1 \
 		|| (tail -30 $(TOP_PLACED)/export.log; exit 1)
 	tail -14 $(TOP_PLACED)/export.log
 
