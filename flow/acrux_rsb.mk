@@ -21,7 +21,7 @@ TOP_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_*_$(v
 # the stock flow, on the router, from the synthesized netlist
 TOP_FLOW = $(MAKE) -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/acrux_rsb/config.mk) WORK_HOME=$(TOP_WORK) \
-	OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(THREADS) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	ACRUX_NETLIST=$(abspath $(TOP_NETLIST)) \
 	ACRUX_SLICE_LEF=$(ACRUX_SLICE_LEF) ACRUX_SLICE_LIB=$(ACRUX_SLICE_LIB)
 
