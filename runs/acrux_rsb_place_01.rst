@@ -38,7 +38,7 @@ Results
 ====================================== ===================================================
 Figure                                 acrux_rsb_place_01
 ====================================== ===================================================
-RTL commit                             6c81f0a (top), 402d816 (slice views)
+RTL commit                             ed15e9b (top), 402d816 (slice views)
 flow commit                            09edf5a
 synthesized cells, slices aside        24,409
 flops                                  7,071
