@@ -335,16 +335,16 @@ Size and timing
 ---------------
 
 The first synthesis of the top, with the slices as black boxes, gives about
-25,500 cells, 7,071 of them registers, against the 16,000 cells of the plan. The
+25,600 cells, 7,071 of them registers, against the 16,000 cells of the plan. The
 registers are mostly FIFO entries: 3,280 in the slice NACK FIFOs, 1,088 in the
 slice window FIFOs and 576 in the landing buffers. Each extra NACK credit costs
 328 registers. By the synthesis estimate of the layout the clock is met with
-about 5 ps to spare. Without buffering of the high-fanout selects and with ideal
-clocks the worst slack is about -240 ps. The failing paths are the writes of the
-shared window FIFO from the window lane pins, the writes of the slice ports'
-FIFOs from the steering registers, and the pick in the fetch merge. Neither
-figure counts the spine wire from the steering registers to the eastern slice
-ports, which the placement has to close.
+about 4 ps to spare. Without buffering of the high-fanout selects and with ideal
+clocks the worst slack is about -210 ps, on the shared window FIFO, its clock
+gates and its ``ready`` flops from the window lane pins. The writes of the slice
+ports' FIFOs from the steering registers miss by up to 50 ps there, and the pick
+in the fetch merge by up to 27 ps. Neither figure counts the spine wire from the
+steering registers to the eastern slice ports, which the placement has to close.
 
 Checks
 ------

@@ -60,18 +60,29 @@ module rsb_shift_queue #(
   end
 
   // For each possible pop count the entries move down and the writes fill the first free
-  // places. The pop count comes late from the steering, so it only picks among the results.
+  // places. The places come from the fill flags alone, and the write valids only pick the
+  // word and the load. The pop count comes late from the steering, so it only picks among the
+  // results.
   always_comb begin
+    logic [WRITES-1:0] place;
     for (int r = 0; r <= READS; r++) begin
       for (int i = 0; i < DEPTH; i++) begin
+        for (int m = 0; m < WRITES; m++) begin
+          place[m] = i + r >= m && first_free[(i + r - m) % EXTENDED];
+        end
         shifted_entry[r][i] = entry_extended[i + r];
         shifted_load[r][i] = r != 0;
         shifted_filled[r][i] = filled_extended[i + r];
-        for (int m = 0; m < WRITES; m++) begin
-          if (i + r >= m && first_free[(i + r - m) % EXTENDED] && at_least[m]) begin
-            shifted_entry[r][i] = compact[m];
-            shifted_load[r][i] = 1'b1;
-            shifted_filled[r][i] = 1'b1;
+        if (place != '0) begin
+          shifted_entry[r][i] = '0;
+          shifted_load[r][i] = 1'b0;
+          shifted_filled[r][i] = 1'b0;
+          for (int m = 0; m < WRITES; m++) begin
+            if (place[m]) begin
+              shifted_entry[r][i] = compact[m];
+              shifted_load[r][i] = at_least[m];
+              shifted_filled[r][i] = at_least[m];
+            end
           end
         end
       end
