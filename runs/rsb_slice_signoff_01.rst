@@ -72,6 +72,17 @@ bitmap loop of the plan::
 
 The worst hold path at FF is a scan link, ``reloads[70]`` QN to ``reloads[30]`` SI, with 11.3 ps.
 
+Runs with the pending list
+--------------------------
+
+A third whole run, on the working tree, failed ``coverage`` on the idle run of the top testbench
+(``BENCH FAIL idle cycle 3654 ... test setup``), which was being edited there and was not committed.
+Coverage alone on an export of the committed tree (commit 0c87254) passed 3 of 3, and so did a fourth
+whole run on that export, which ended::
+
+    PASS  record       13 of 13 items passed, 0 s
+    SIGNOFF OPEN rsb_slice (not signed off): 23 passed; open: bench, mutants, gatesim, power, ir
+
 Results
 -------
 

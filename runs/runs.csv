@@ -12,3 +12,5 @@ top_place_01,acrux_rsb,09edf5a,place,0.048,0.0,0.031,,,5609,first top placement 
 slice_signoff_01,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off of slice_route_10 (8 min): FAIL; parasitics missing on 32 nets of the scan port buffers (bracketed names); bench mutants gatesim power ir fail on the bench's build; record had no row
 slice_route_11,rsb_slice,08ea4c6,route,0.088,0.0,0.002,0,0,12516,scan port buffers and nets named without brackets; otherwise as slice_route_10
 slice_signoff_02,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off of slice_route_11 with --record: FAIL on bench mutants gatesim power ir only (the bench's build); parasitics pass; 22 checks pass
+slice_signoff_03,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off on the working tree: FAIL on coverage from an uncommitted edit of the bench's idle run; bench mutants gatesim power ir open
+slice_signoff_04,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off on an export of commit 0c87254: SIGNOFF OPEN with 23 passed; open bench mutants gatesim power ir (the bench's build); no power or IR figure
