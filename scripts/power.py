@@ -192,7 +192,7 @@ def main():
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=5400)
-    parser.add_argument("--keep-dumps", action="store_true")
+    parser.add_argument("--keep-dumps", action="store_true", help="keep the whole dumps and their windows")
     args = parser.parse_args()
 
     for path in [args.top_netlist, args.slice_netlist, args.sdc, args.tcl] + args.liberty + args.bench:
@@ -255,6 +255,9 @@ def main():
         raise CheckError("power report failed (exit %d):\n%s" % (status, "\n".join(log.splitlines()[-10:])))
     with open(report) as handle:
         text = handle.read()
+    if not args.keep_dumps:
+        for clipped in windows:
+            os.remove(clipped)
     sections = re.split(r"^RUN (\S+)$", text, flags=re.M)
     results = {}
     for name, body in zip(sections[1::2], sections[2::2]):
