@@ -16,8 +16,8 @@ flag) and a 256-bit retransmit bitmap indexed by ``psn[7:0]``. This document
 states everything that can be seen at the ports and registers of ``acrux_rsb``.
 The pipeline, floorplan and clocking are in the Acrux-RSB design specification.
 
-The package parameter ``QUEUES`` (16) sets the number of class queues per slice,
-and ``CLASS_BITS`` is its base-2 logarithm (4). Because every value of the folded
+The package parameter ``QUEUES`` (32) sets the number of class queues per slice,
+and ``CLASS_BITS`` is its base-2 logarithm (5). Because every value of the folded
 class can occur, ``QUEUES`` is a power of two (8, 16 or 32).
 
 
@@ -118,9 +118,11 @@ On a fetch port, once ``fetchN_valid`` is high it stays high, with
 ``fetchN_data`` unchanged, until the edge at which ``fetchN_ready`` is high. The
 only exception is a core reset, which drops ``fetchN_valid`` without a transfer.
 
-A lane's ``ready`` depends only on the occupancy of that lane's own input FIFO.
-It falls when NACKs or window updates arrive faster than their slices take them
-or when a slice runs short of queue nodes.
+A NACK lane's ``ready`` depends only on the occupancy of that lane's own input
+FIFO. Both window lanes write one shared FIFO, and their ``ready`` outputs depend
+only on its occupancy. Lane 0 is ready while one entry will be free, lane 1 while
+two will be. A ``ready`` falls when NACKs or window updates arrive faster than
+their slices take them or when a slice runs short of queue nodes.
 
 
 Word formats
@@ -164,7 +166,7 @@ bits                         field   meaning
 [63:35+CLASS_BITS]                   zero
 ============================ ======= ======================================
 
-With 16 queues the class is ``[38:35]`` and bits ``[63:39]`` are zero.
+With 32 queues the class is ``[39:35]`` and bits ``[63:40]`` are zero.
 
 
 Class rule
@@ -172,15 +174,17 @@ Class rule
 
 The class of a NACK is computed from a 9-bit key, ``key = {urgency[1:0],
 reason[2:0], path[3:0]}``. Bit ``i`` of the class is the XOR of every key bit
-``j`` for which ``j mod CLASS_BITS = i``. With 16 queues this gives:
+``j`` for which ``j mod CLASS_BITS = i``, where key bit 0 is ``path[0]`` and key
+bit 8 is ``urgency[1]``. With 32 queues the 9-bit key folds into 5 bits:
 
 ========= ===========================================
 class bit value
 ========= ===========================================
-0         path[0] ^ reason[0] ^ urgency[1]
-1         path[1] ^ reason[1]
-2         path[2] ^ reason[2]
-3         path[3] ^ urgency[0]
+0         path[0] ^ reason[1]
+1         path[1] ^ reason[2]
+2         path[2] ^ urgency[0]
+3         path[3] ^ urgency[1]
+4         reason[0]
 ========= ===========================================
 
 The function ``class_of`` in the package ``rsb_pkg`` is the reference for every
@@ -216,6 +220,12 @@ behind it, for example after a SENT that moves ``nxt`` back. Such a bit makes
 every NACK of its PSN a duplicate until an ACK passes the PSN or an OPEN clears
 the bitmap.
 
+A queued node must not wait while its connection advances by ``2^24 - 256`` PSNs
+or more without an OPEN. A node whose PSN an ACK has passed is discarded at its
+dequeue because its PSN is outside the window, but after that much progress the
+PSN is inside the window again and the node is fetched as if it were new. The
+block cannot tell the two apart, so the rules of this document assume the bound.
+
 
 NACK outcome
 ------------
@@ -245,8 +255,8 @@ Dequeue outcome
 ---------------
 
 Each slice dequeues at most one node per cycle, chosen by the weighted round
-robin below. The node is checked against its connection's state as it stands at
-the dequeue.
+robin below. The node is checked once against its connection's state, in a
+cycle between its pick and its fetch at a port.
 
 =========== ========================================================= =================================
 outcome     condition                                                 effect
@@ -258,9 +268,22 @@ discard     node stale, or connection closed, or PSN outside window   no fetch, 
 
 A node is stale when an OPEN of its connection was applied after its NACK. The
 OPEN marks nodes in the NACK pipeline, in the queues and in the dequeue pipeline
-up to the check. The bit clear of a fetched node never clears a bit that a NACK
-applied after a later OPEN has set, because the clear of a node that becomes
-stale after its check is dropped.
+up to the check, and an OPEN applied in the cycle of the check itself makes the
+node stale as well.
+
+The check takes the connection's state as it was written up to the cycle before
+the check. A CLOSE, SENT or ACK applied in the cycle of the check is concurrent
+with it and is not seen, so whether a CLOSE or an ACK applied then discards the
+node is free. Seen at the pins, this lies inside the free interval of the case
+"A window update and the dequeue check of a node of the connection" under Order
+where requests meet. A fetch can therefore leave for a PSN that an ACK passed in
+the cycle of its check, or for a connection closed in that cycle.
+
+The bit of a fetched node is cleared two cycles after its check. Another NACK
+can take that bit before then only behind an ACK or OPEN that passes or clears
+it and a SENT that opens the window again, and each of the three takes a cycle of
+the slice's pipeline. So the clear never removes the bit of a NACK queued after
+the check.
 
 Within one queue, nodes leave in the order in which they were queued.
 
@@ -301,9 +324,9 @@ address                           name         domain access reset       content
 0x200 + 16s + 4e, s < 8, e < 3    COUNT[s][e]  core   RO     0x00000000  bits [15:0] event counter of slice s
 ================================= ============ ====== ====== =========== ===============================================
 
-The counter events are 0 duplicate, 1 outside and 2 discard. Each counter is 16
-bits wide, counts one per event and wraps. Unused bits of every register read 0
-and ignore writes. STATUS reads bit 0 high from a core reset until the slices
+With 32 queues the weights lie at 0x100 to 0x17C. The counter events are 0
+duplicate, 1 outside and 2 discard. Each counter is 16 bits wide, counts one per
+event and wraps. Unused bits of every register read 0 and ignore writes. STATUS reads bit 0 high from a core reset until the slices
 have finished initializing, and bit 1 high while a crossing handshake is open.
 
 A slice whose ``SLICE_ENABLE`` bit is 0 discards every NACK and window update
@@ -347,17 +370,22 @@ Crossing and wait states
 A core register access is carried by a four-phase request and acknowledge
 handshake. The ``hclk`` side registers the address, write data and direction,
 raises the request and keeps them stable until the acknowledge arrives. The core
-side applies the write, or takes the read snapshot, in one ``core_clk`` cycle
-and raises the acknowledge. The ``hclk`` side then completes the data phase with
-``ahb_hreadyout`` high, drops the request and starts no new request until the
-acknowledge has fallen again. Both directions pass a two-flop synchronizer.
+side takes three ``core_clk`` cycles from the synchronized request to its
+acknowledge. It copies the address and data in the first, applies the write in
+the second, and takes the read snapshot and raises the acknowledge in the
+third. The ``hclk`` side then completes the data phase with ``ahb_hreadyout``
+high, drops the request and starts no new request until the acknowledge has
+fallen again. Both directions pass a two-flop synchronizer.
 
 The access inserts wait states while the handshake runs. With the core domain
 running, a core register access completes after at most 16 wait states,
 including the wait for the return to zero of the handshake before it. The bound
-allows three cycles of the receiving clock for each synchronizer and one cycle
-on each side for the request, the acknowledge and the response, both for the
-access and for the handshake before it.
+allows three cycles of the receiving clock for each synchronizer, three
+``core_clk`` cycles on the core side and one ``hclk`` cycle each for the request
+and the response, both for the access and for the handshake before it. That
+count gives at most 8 wait states from an idle handshake and 12 directly after
+another core access, as the Acrux-RSB top design description, section Register
+block and crossing, derives.
 
 A write has taken effect in the core domain when its data phase completes, so a
 later read returns the new value. A new weight reaches every slice a few cycles
@@ -421,9 +449,12 @@ free, and a testbench must accept either outcome.
        it.
    * - A window update and the dequeue check of a node of the connection
      - Without backlog, the check sees every update accepted 12 or more
-       cycles before the node's pick, and none accepted after it. The pick
-       comes at least 5 cycles before the fetch is first valid at a port,
-       exactly 5 when the fetch path is free.
+       cycles before the node's pick, and none accepted after it. In between
+       the outcome is free. This interval holds the update applied in the
+       cycle of the check itself, which the check does not see (CLOSE, SENT,
+       ACK) or sees (OPEN), as Dequeue outcome states. The pick comes at least
+       5 cycles before the fetch is first valid at a port, exactly 5 when the
+       fetch path is free.
    * - A NACK of a PSN whose node is being dequeued
      - Without backlog, a NACK accepted 12 or more cycles before the node's
        pick is a duplicate. A NACK accepted at or after the edge at which the
@@ -434,11 +465,14 @@ free, and a testbench must accept either outcome.
        A duplicate meeting the clear of its own PSN is dropped and leaves the
        bit clear.
    * - A NACK and a dequeue clear of different words in one bank
-     - The NACK goes first. A clear that has waited one cycle takes the bank
-       and the NACK waits one cycle. No clear is lost. Only latency is seen.
+     - The clear never waits. It is a masked write at a fixed cycle, two
+       cycles after its check, and the NACK waits one cycle before its bitmap
+       read instead, at most three cycles in a row. No clear is lost. Only
+       latency is seen.
    * - An OPEN or ACK clear and a bitmap update in flight for the same word
-     - The masked clear is forwarded into the update, so no update restores a
-       cleared bit.
+     - Every bitmap write is masked to the bits it changes, and the OPEN or
+       ACK clear is forwarded into the duplicate test of every NACK in
+       flight, so no update restores a cleared bit.
    * - An AHB write to a weight while the scheduler uses it
      - Takes effect at a later round. The exact cycle is free.
    * - A counter read while the counter counts
@@ -558,7 +592,8 @@ So for a NACK into an idle block, with empty queues, no other traffic and the
 fetch ports ready, the fetch port's output flop loads the fetch at edge 13 at
 the latest. A testbench that samples at rising edges therefore sees
 ``fetchN_valid`` high first at edge 14 at the latest, and counts the latency as
-that edge less one. The limit is 13.
+that edge less one. The limit is 13. The testbench's ``idle`` run measures 13
+cycles on the RTL for every lane and slice.
 
 
 Throughput
@@ -568,14 +603,18 @@ The pins take up to three NACKs and two window updates per cycle and issue up to
 three fetches per cycle. Each slice takes one NACK or window update per cycle in
 total and issues one fetch per cycle. Traffic spread evenly over the slices
 therefore runs at the full pin rate, and traffic aimed at one slice runs at one
-operation per cycle. Each slice holds 256 queue nodes, of which ``256 - QUEUES``
-(240) can be queued at once. With the fetch ports held not ready, a slice stops
-taking NACKs when its free nodes run out, and the lanes that carry NACKs for it
-then stall. Window updates keep flowing. Every NACK accepted before the stall
-still gets exactly one outcome, and the queued ones are fetched once the ports
-are ready again.
+operation per cycle at most. A slice that also dequeues in every cycle sustains
+less, about 0.69 NACKs per cycle in a unit run of the slice, because its NACKs
+and dequeues share the read ports of the state memories (Acrux-RSB slice
+microarchitecture, section Known limits). Each slice holds 256 queue nodes, of
+which ``256 - QUEUES`` (224) can be queued at once. With the fetch ports held
+not ready, a slice stops taking NACKs when its free nodes run out, and the
+lanes that carry NACKs for it then stall. Window updates keep flowing. Every NACK
+accepted before the stall still gets exactly one outcome, and the queued ones are
+fetched once the ports are ready again.
 
 The sustained workload (a NACK on every lane in every cycle over all slices,
 window updates on both lanes, fetch ports always ready) must show an accepted
 NACK rate of at least 2.38 G NACKs per second, which is the rate of minimum
-84-byte frames from two 800G ports.
+84-byte frames from two 800G ports. The testbench's ``workload`` run measures
+2.400 G NACKs per second on the RTL.
