@@ -1555,6 +1555,8 @@ module acrux_rsb_tb;
 
   task automatic test_idle();
     int conns [$];
+    int blockers [$];
+    int psn;
     int latency;
     int worst;
     int samples;
@@ -1601,10 +1603,35 @@ module acrux_rsb_tb;
     $display("FIGURE nack_latency_cycles %0d", worst);
     check_counters("idle latency");
 
-    // a single duplicate into the idle block, then a long idle with the register port quiet
+    // a single outside NACK into the idle block
+    push_nack(0, conn_of(5, 200), 77, key_for(3));
+    step(300);
+    check_counters("idle outside");
+
+    // a bit left set with no node, by a SENT that moved nxt back while its node waited behind 60 others
     conn = conns[3];
-    push_nack(0, conn, model.pin_una[conn] + 100, key_for(1));
-    push_nack(1, conn, model.pin_una[conn] + 100, key_for(2));
+    psn = (model.pin_una[conn] + 100) & PSN_MASK;
+    for (int i = 0; i < 3; i++) begin
+      blockers.push_back(conn_of(3, 20 + i));
+    end
+    open_connections(blockers, 0, 256, 256);
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 60; i++) begin
+      push_nack(0, blockers[i % 3], i, key_for(4));
+    end
+    push_nack(0, conn, psn, key_for(4));
+    wait_lanes_empty(1000);
+    step(40);
+    model.set_strict_updates(conn);
+    fetch_mode = FETCH_ALWAYS;
+    step(ORDER_GAP + 1);
+    wupd_push(0, make_wupd(conn, WUPD_SENT, (psn - 10) & PSN_MASK));
+    step(150);
+    wupd_push(0, make_wupd(conn, WUPD_SENT, (model.pin_una[conn] + 256) & PSN_MASK));
+    step(100);
+
+    // a single duplicate into the idle block, then a long idle with the register port quiet
+    push_nack(1, conn, psn, key_for(2));
     step(60);
     $display("FIGURE idle_begin_ns %0.1f", $realtime);
     step(2400);
