@@ -9,9 +9,14 @@ with the steering, the fetch merge and the register block. The behaviour seen at
 the ports and registers is given in the Acrux-RSB interface specification, and
 this document does not repeat its rules.
 
-The block is about 24,000 cells per slice and 16,000 at the top, so 40,000
-unique and about 208,000 placed, with 96 SRAM macros of 128 x 64 bits, twelve
-per slice.
+The block was planned at about 24,000 cells per slice and 16,000 at the top, so
+40,000 unique and about 208,000 placed, with 96 SRAM macros of 128 x 64 bits,
+twelve per slice. ``QUEUES`` moves the slice's size most. Trial synthesis gave
+15,845 slice cells at 16 queues (run slice_place_02) and 21,077 at 32 (run
+slice_place_03), so ``QUEUES`` is 32, the value nearest the planned 24,000. The
+routed slice has 24,409 cells (run slice_route_10) and the placed top 32,448
+cells of its own (run top_place_01), so eight such slices and that top hold
+about 228,000 cells.
 
 ============================== ==========================================================
 item                           name
@@ -21,7 +26,7 @@ slice instances                ``u_slice0`` to ``u_slice7``
 clocks                         ``core_clk`` (1.25 ns), ``hclk`` (2.5 ns), both 10 ns in shift
 resets                         ``core_rst_n`` and ``hresetn`` at the top, ``rst_n`` at the slice
 modes                          ``func``, ``shift``
-sizing parameter               ``QUEUES`` in ``rsb_pkg``, 16, allowed 8, 16 or 32
+sizing parameter               ``QUEUES`` in ``rsb_pkg``, 32, allowed 8, 16 or 32
 SRAM wrapper                   ``rsb_sram_128x64`` around the kit macro ``fakeregfile_128x64``
 clock gate and synchronizer    ``rsb_clock_gate`` (ICG with test enable), ``rsb_sync`` (two flops)
 ============================== ==========================================================
@@ -87,8 +92,8 @@ stage work
 S0    input flops, decode of local index, PSN, class and operation, node reserved for a NACK
 S1    read of the state word (macro ``local[0]``, row ``local[7:1]``) and of the bitmap word
       (bank ``{psn[7:6], local[0]}``, row ``local[7:1]``)
-S2    forwarding of last cycle's state and bitmap writes, window check, merge of the NACK bit,
-      duplicate test, write of the bitmap word and of the state word
+S2    forwarding of last cycle's state and bitmap writes, window check, duplicate test,
+      masked write of the bitmap bits and of the state word
 S3    enqueue, one entry macro write into the tail node of the class queue
 S4    node visible, queue counter counts it, eligible for dequeue
 ===== ==========================================================================================
@@ -105,33 +110,53 @@ or when the window wraps (``nxt < una``) and one of the first two holds. The
 result gates the bitmap write in the same cycle. A check by subtraction and then
 comparison takes about 1,210 ps from the state macro's read data to the bitmap
 write enable, against about 1,160 ps available, and the parallel form takes about
-900 ps (estimates, since they rest on the SRAM's typical-only timing model).
+900 ps (estimates, since they rest on the SRAM's typical-only timing model). On
+the routed slice this path, from the state macro's read data to a bank's write
+pins, is the worst at SS with +97.5 ps of setup slack (run slice_signoff_02, an
+estimate for the same reason).
 
-State forwarding is field by field, from the state write of the previous cycle
-into the operation now in S2.
+A state read sampled at the same edge as a state write returns the old word, so
+the write is kept in a forward record for one cycle. The record is applied
+field by field to the operation in S2 and to the dequeue check in D3.
 
 Bitmap and its loop
 ~~~~~~~~~~~~~~~~~~~
 
 The bank index ``{psn[7:6], local[0]}`` puts the four words of a connection in
-four different banks, in one row. Only the words written in the previous cycle
-can be hit by a read. These are the words of one operation (one NACK word, or
-the four words of an OPEN or ACK in one row) and one dequeue clear word, so the
-slice keeps two forward entries in the logic band and none per bank. Each entry holds the banks and row it wrote, the value and a write mask. A
-masked clear of an OPEN or ACK is forwarded in the same way, so no
-read-modify-write in flight can restore a bit that it cleared.
+four different banks, in one row. Every bitmap write uses the macro's bit write
+mask, so no write needs the old word. A NACK in the window writes its one bit as
+a set, also when it is a duplicate, where the write changes nothing. OPEN clears
+the connection's four words with a full mask, ACK clears them with its clear
+mask, and a dequeue clear writes one bit. The only read of the bitmap is the
+NACK's duplicate test.
 
-The bitmap loop is the bank's read data, the forward mux selected by a
-registered address compare, the OR of the NACK bit, the AND of the inverted
-clear bit and the bank's write data pins, all in one cycle. It takes about 420 ps
-(estimate). The clear is applied after the set, so a duplicate that meets the
-clear of its own PSN leaves the bit clear.
+A NACK's read misses the writes sampled at the same edge, which are those of the
+operation then in S2 and of the dequeue clear. Two forward records in the logic
+band describe them, and none are kept per bank. One holds the operation
+(connection, ``psn[7:0]``, set, OPEN, or ACK with its old ``una[7:0]`` and range
+results) and the other the clear (connection and ``psn[7:0]``). In S2 the NACK's
+bit is the bank's bit with the operation's set or clear applied and then the
+dequeue clear, so a NACK to a word written one cycle earlier sees that write,
+and a masked OPEN or ACK clear reaches every NACK in flight. The compares against
+the records use registered values only.
 
-A dequeue clear is a read-modify-write through the same path. An operation in
-S2 holds its banks first. A clear that has already waited one cycle takes its
-bank, and the operation behind it waits in S1, so no clear waits more than one
-cycle and none is lost. The clear of a node that became stale after its check is
-dropped, because the OPEN has cleared the word already.
+Because the writes are masked, the bank's read data no longer loops back to the
+bank's write pins. It passes the bit select, the forwarding and three gates to
+the flops of S3 and of the event pulses, and the bank's write enable does not
+depend on the bit. The clear is applied after the set, so a duplicate that meets
+the clear of its own PSN leaves the bit clear.
+
+The dequeue clear of a node is loaded into the clear register at the edge after
+its check and written at the next edge, two edges after the check, and it never
+waits. To keep the bank free for it, S1 is held for one cycle whenever D3 holds
+a node whose bank is one of the S1 operation's banks and whose row differs, so
+the operation that would have written that bank at the same edge comes one cycle
+later. A clear and an operation on the same word at the same edge are merged
+into one write. While S1 is held for a clear no new node is picked, so the
+clears of the nodes already in flight hold a NACK for at most three cycles in a
+row. A clear needs no stale test. A NACK can set its bit again only behind a
+window update that the check did not see and a SENT after it, so that NACK
+reaches the bitmap after the clear.
 
 Queues, nodes and stale flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,17 +169,22 @@ capacity is ``256 - QUEUES`` nodes. A free list in flops supplies one node per
 enqueue and takes one back per dequeue.
 
 A node is reserved when S0 accepts a NACK and returned at S2 when the NACK is
-dropped, so no NACK reaches S3 without a node. ``nack_ready`` is a flop, and it
-is low while fewer than five unreserved nodes are free. Five covers the NACKs
-that S0 to S3 can still hold while their reservations settle, plus the one NACK
-that the registered ready can still admit. Window updates need no node.
+dropped, so no NACK reaches S3 without a node. A counter holds the free nodes
+that no NACK has reserved. ``nack_ready`` is a flop set from the exact count.
+With ``A`` the count after this cycle's reservations and returns, ``nack_ready``
+is high in the next cycle only if ``A`` is at least 1 plus its current value.
+A high ``nack_ready`` can still admit one NACK at the next edge, and a high
+``nack_ready`` in the next cycle can admit one more at the edge after, which
+needs a node of its own. Every NACK in S0 to S3 has its node already, so all
+``256 - QUEUES`` nodes can be queued at once. Window updates need no node.
 
 Each node keeps its connection's local index in flops, with a stale flag, from
 its reservation until its dequeue check. An OPEN compares its local index with
 every node in one cycle and sets the stale flag of every match, in the NACK
 pipeline, in the queues and in the dequeue pipeline alike. The flags are exact
-and need no bound on how long a node stays queued. They cost about 2,300 flops
-and 256 eight-bit comparators per slice, which the first synthesis measures.
+and need no bound on how long a node stays queued. They cost 2,304 flops (an
+eight-bit index and a flag per node) and 256 eight-bit comparators per slice.
+Synthesis of the slice gives 4,622 flops in all (run slice_place_03).
 
 Dequeue pipeline and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,7 +195,7 @@ stage work
 D0    pick, the entry macro samples the head address of the chosen queue
 D1    node data, node returned to the free list, head advanced
 D2    state read of the node's connection
-D3    check of stale flag, open flag and window, then fetch buffer and bitmap clear, or discard
+D3    check of stale flag, open flag and window, then fetch buffer and clear register, or discard
 ===== ==========================================================================================
 
 The pick is a weighted round robin over the non-empty queues with an 8-bit
@@ -174,9 +204,22 @@ is picked in consecutive cycles, the head address comes from the entry macro's
 read data through a two-way mux. This is the slice's second one-cycle macro loop
 and takes about 840 ps (estimate). The D2 state read shares the state macros'
 read port with S1. S1 goes first, and a dequeue read that has waited one cycle
-goes before it. The slice picks only when its two-entry fetch buffer has room
-for everything that can still be in flight after the pick, so a discarded node
-and a fetched node cost the same.
+goes before it. D2 has two wait slots for this.
+
+D3 checks the node with the state word that D2 read, with the state write
+sampled at the same edge as that read forwarded field by field. A CLOSE, SENT or
+ACK written at the edge at which the check decides is concurrent with it and is
+not seen, while an OPEN in S2 in the check's cycle marks the node stale in time.
+The interface specification, section Dequeue outcome, states the outcome as
+free for that case.
+
+Behind the ``fetch_valid`` and ``fetch_data`` flops is a four-entry fetch
+buffer. A new pick is made only if the output flops, the buffer, D1, the wait
+slots and D3 together hold at most four nodes, so every node in flight finds a
+place even if ``fetch_ready`` stays low from then on, and a discarded node and a
+fetched node cost the same. Four entries are the least that let the slice pick
+in every cycle while ``fetch_ready`` is high, when D1, one wait slot, D3 and the
+output flops hold one node each.
 
 Events and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,13 +252,14 @@ unit                 place          function
 ``rsb_fetch_merge``  east end       landing buffer per slice with credits, round robin onto three
                                     ports, output flops
 ``rsb_regs``         spine centre   AHB-Lite slave on ``hclk``, register map, crossing
+``rsb_reset``        west end       synchronizers of ``core_rst_n`` and of the core's copy of ``hresetn``
 ==================== ============== ==================================================================
 
 Each NACK lane has a small FIFO at the pins, and the lane's ``ready`` is a flop
 driven by that FIFO's own occupancy. The steering takes NACKs from the lane
 FIFOs in lane order, at most three per cycle, and moves each one only with a
-credit of its slice's NACK FIFO. A NACK of one lane never passes a NACK of a
-lower lane accepted in the same cycle. Both window lanes write one shared window
+credit of its slice's NACK FIFO. A NACK never passes a NACK of the same
+connection accepted on a lower lane in the same cycle. Both window lanes write one shared window
 FIFO in order of acceptance, lane 0 first within a cycle, and the steering moves
 window updates out of it strictly in order, at most two per cycle, stopping at
 the first one without a credit. NACKs and window updates for a disabled slice
@@ -224,11 +268,38 @@ are taken and dropped here.
 A registered lane ``ready`` cannot know where the next NACK goes. If it
 depended on the slice FIFOs, each slice would have to keep six entries free,
 and with eight entries the ready would fall in about a fifth of the cycles,
-about 1.85 G NACKs/s. The lane FIFOs remove that dependence. The depths are set
-by the credit loop, which is the spine crossing there and back plus the slice
-FIFO's read, and by the stall probability accepted for the sustained workload.
-The lane FIFO, slice FIFO and landing buffer depths, with the credit loop and
-stall probability they rest on, are given in the top design description.
+about 1.85 G NACKs/s. The lane FIFOs remove that dependence.
+
+The slice FIFO depths are set by the credit loop and by the stall probability
+accepted for the sustained workload. A credit is away for at least four cycles:
+the steering takes it at edge ``k``, the slice port writes the entry at ``k + 1``,
+the slice takes it and the return flop loads at ``k + 2`` at the earliest, the
+ingress counts it back at ``k + 3``, and it can be taken again at ``k + 4``. A
+slice fed at one operation per cycle therefore needs four credits for the loop
+alone, and further credits hold the backlog when three lanes hit one slice in
+one cycle. The sustained workload must keep 2.38 G NACKs/s, which is 2.975 of the
+3 NACKs offered per cycle, so a lane head may wait for a credit in at most 0.83%
+of the cycles. With the connections of the NACKs drawn at random, ten NACK
+credits are the least for which no seed of the workload run lost more than
+about 0.2% of the offered NACKs. The runs for each credit count are in the
+Acrux-RSB top design description, section Credits and FIFO depths.
+
+================== ===== ======================= ===============================================
+FIFO               depth flow control            basis
+================== ===== ======================= ===============================================
+NACK lane FIFO     2     lane ``ready`` flop     the flop sees the occupancy one cycle late, so
+                                                 two entries take one NACK per cycle
+window FIFO        4     lane ``ready`` flops    two writes and two reads per cycle through
+                                                 registered ``ready``, lanes not ready in 0.14%
+                                                 of the cycles of the loop model (25% with 3)
+slice NACK FIFO    10    10 credits              loop of four cycles and the stall probability
+slice window FIFO  4     4 credits               loop of four cycles, window updates go first
+                                                 at S0 (lanes not ready in 1.7% with 3 credits)
+landing buffer     2     ``fetch_ready`` flop    a slot freed at one edge is filled at the next,
+                                                 so two carry one fetch per cycle from a slice
+port register      2     room flop               output and skid register, the pick never waits
+                                                 on the port's ``ready`` pin
+================== ===== ======================= ===============================================
 
 The fetch merge keeps a landing buffer per slice, with the slice's
 ``fetch_ready`` from a flop on the buffer's credits. A work-conserving round
@@ -261,9 +332,11 @@ edge unit             step
 13   fetch merge      fetch port output flop
 ==== ================ ===================================================================
 
-The top may bypass its FIFOs when they are empty where timing allows, which makes
-the path shorter. A stall at S0 or S1 makes it longer, which the ordering margins
-of the interface specification allow for.
+Each slice port FIFO and landing buffer is written straight into its output
+register when it is empty, which is how the path reaches the slice pin at edge
+2 and the port flop at edge 13. The testbench's ``idle`` run measures 13 cycles
+on the RTL. A stall at S0 or S1 makes the path longer, which the ordering
+margins of the interface specification allow for.
 
 
 Register block and crossing
@@ -282,7 +355,9 @@ flight. Only the request and acknowledge control is reset. The ``hclk`` side
 starts no request until the synchronized acknowledge is low. The core side
 serves a request only while the core domain is out of reset and every slice has
 raised ``init_done``, so that no weight write reaches a slice that is still in
-reset.
+reset. It takes three ``core_clk`` cycles from the synchronized request to the
+acknowledge. It copies the address and data in the first, applies the write in
+the second, and takes the read snapshot and raises the acknowledge in the third.
 
 
 Resets
@@ -307,7 +382,8 @@ The minimum length of each reset is 20 ns, 16 ``core_clk`` or 8 ``hclk``
 cycles. It must cover the longest of these:
 
 * the core reset synchronizer, which resets the top's flops at most four edges
-  after the pin falls, and the slice port's reset flop, one edge more,
+  after the pin falls, then the slice port's reset flop and the slice's own
+  reset flop, one edge each,
 * the pipelines, which clear in one edge of synchronous reset once the reset
   reaches them,
 * for ``hresetn``, the core side's synchronized copy, which must reset the
@@ -344,11 +420,16 @@ at the slice clock pin, it would lose the slice's insertion delay, between about
 does lose the insertion delay, which its few levels of OR logic can afford.
 
 Leaf gates are inferred by synthesis. The SRAM clock pins are kept off the tree
-builder and are connected to the register tree after it is built, at the leaf
-nearest each macro. Every flop-driven macro input then needs about one to five
-hold buffers at FF, which sit in the macro channels. Where the constraints limit
-the slew on clock paths, it is measured on the final layout at every clock pin,
-at each corner and mode, and the tree is built to meet it at the slow corner.
+builder while the tree is built. Each SRAM then gets a clock buffer of its own
+beside its clock pins, driven from the net one level above the leaf nearest to
+it, so that it is clocked about as the flops are. Hung straight on the leaf
+nets, the SRAMs were clocked up to 800 ps late and hold repair stopped at its
+limit of 3,933 buffers (run slice_route_01). The flop-driven macro inputs need
+hold buffers at FF, which sit in the macro channels, 1,100 of them at the tree
+on the routed slice (run slice_route_10). The slice's tree has a latency of
+216 ps and a skew of 26.6 ps at SS (run slice_signoff_02). The constraints set
+no slew limit on clock paths, so no slew measurement of the project's own is
+needed.
 
 Idle power
 ~~~~~~~~~~
@@ -359,18 +440,36 @@ the slice clock pins, the top's own flops behind their leaf gates, leakage and
 the ``hclk`` domain. The limit is 15% of the full-load standard-cell power of the
 sustained workload, with the clock tree counted. The design estimate is about 6%.
 Both figures come from the project's power script on the final netlist, with the
-activity of the ``idle`` and ``workload`` runs.
+activity of the ``idle`` and ``workload`` runs. Neither has been measured on the
+final netlists of both levels yet.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Slices have M1 and M2 rails and M5 and M6 straps. The M5 straps cross the macros
 to reach their M4 supply pins, and the slice's supply pins are on M6. The top
-has M7 straps, which drop onto the slices' M6 pins, and M8 and M9. VDD and VSS
-bumps stand in a checkerboard on a 50 um pitch over the whole outline, about 48
-of them on 600 x 215 um. Each bump is given to sign-off as source points on the
-M9 straps under its pad rather than as one point, and M9 is widened at the bumps.
-Bumps of one rail are about 71 um apart.
+has M7 straps, which drop onto the slices' M6 pins, and M8 and M9 over the whole
+die, with its own M1, M2, M5 and M6 in the spine and the channels.
+
+===== ================ ========================= ==========================================
+level layer            width, spacing            pitch
+===== ================ ========================= ==========================================
+slice M1, M2 rails     0.018 um                  every row
+slice M5 strap pairs   0.12 um, 0.072 um         one fifth of a macro pair, clear of the
+                                                 macro pin edges
+slice M6 strap pairs   0.288 um, 0.096 um        5.4 um
+top   M5 strap pairs   0.12 um, 0.072 um         4.32 um
+top   M6 strap pairs   0.288 um, 0.096 um        8.64 um
+top   M7               0.544 um                  10.8 um
+top   M8               1.6 um                    10 um
+top   M9               1.6 um                    8 um
+===== ================ ========================= ==========================================
+
+VDD and VSS bumps stand in a checkerboard on a 50 um pitch, centred on the die,
+12 x 5 of them on 602.64 x 229.5 um, 30 for each rail (run top_place_01). Bumps
+of one rail are about 71 um apart. Each bump is given to sign-off as six source
+points rather than one, three along each of the two M9 straps of its rail under
+its 16 um pad. M9 is not widened at the bumps as built.
 
 The limit is 3% per rail at 1.25 times the power virus. Static drop is linear in
 current, so this is 2.4% at the virus's own power, which is the run that
@@ -389,8 +488,10 @@ Each SRAM is counted at 1.2 mW in that run, which is 1.5 mW at 1.25 times, so
 the 96 macros give about 115 mW. These SRAM figures rest on the kit's
 typical-only model and are estimates. Hot spots are expected over the macro rows
 and under clustered clock buffers. They are cleared by added straps and vias and
-by spreading clock buffers, and the IR maps from before and after are kept. The
-strap widths and pitches are given in the run record of the first IR run.
+by spreading clock buffers, and the IR maps from before and after are kept. No
+IR drop has been computed at either level yet, because sign-off's power run on
+the virus does not build (the sign-off pending list), so the shares above are
+not yet checked.
 
 
 Floorplan
@@ -402,41 +503,53 @@ Slice outline
 The slice's pins are on its south edge, which faces the spine. The ten loop
 macros (two state, eight bitmap) stand in one row along the north edge, far from
 the pins, in five facing pairs whose pins face each other across a channel. The
-two entry macros form a further facing pair in the logic band beside the
-scheduler. Logic fills the band between the macro row and the pin edge.
+two entry macros form a further facing pair, flush with the east edge midway up
+the logic band, beside the scheduler and the fetch pins. Logic fills the band
+between the macro row and the pin edge.
 
 The row sets the width. A macro is 8.36 x 33.6 um with all its pins on one long
-edge in M4, so a pair with a 9.72 um channel is 26.44 um wide, and five pairs
-with their backs abutting are 132.2 um. With a margin of four rows (1.08 um) on
-each side the slice is about 134.4 um wide.
+edge in M4, and it takes 8.37 um in whole sites. A pair with a 9.72 um channel is
+26.46 um wide, and five pairs with 0.27 um between their backs, which keeps the
+macros' wide obstructions apart, are 133.38 um. With a margin of four rows
+(1.08 um) on each side the slice is 135.54 um wide.
 
-The utilization sets the height. The twelve macros cover 3,371 um2. At 54%
-starting utilization, (cells + macros) / core, and with 24,000 cells of about
-0.11 um2 on average, the core is about 11,000 um2, so about 83 um high, and the
-slice is about 135 x 85 um. The first synthesis gives the cell area, and the
-outline follows from it by the same rule.
+The utilization sets the height. The floorplan script takes the cell area of the
+synthesized netlist and the macros' area from their LEF, and sets the core
+height in whole rows so that they fill 54% of the core. With 32 queues synthesis
+gives 3,108 um2 of cells (run slice_place_03) and the twelve macros cover
+3,371 um2, so the core needs about 11,998 um2. Over 133.38 um that is 89.95 um,
+which rounds up to 334 rows (90.18 um), and with the margins the slice is
+135.54 x 92.34 um at 53.9%. Scan insertion and placement buffering bring it to
+58.4% (run slice_place_03), and the routed slice has 24,409 cells, taps and fill
+aside, at 59.9% (run slice_route_10). The plan's estimate had been about
+135 x 85 um, for 24,000 cells of about 0.11 um2 each.
 
 ============================= ===============================================
 item                          size
 ============================= ===============================================
-macro                         8.36 x 33.6 um, pins on one long edge, M4
+macro                         8.36 x 33.6 um (8.37 um in whole sites), pins on
+                              one long edge, M4
 channel in a facing pair      9.72 um
+gap between pair backs        0.27 um
 halo around macros            1.08 um
-macro row                     five pairs, 132.2 um wide, 33.6 um high
-logic band                    about 48 um high, entry pair inside
-outline                       about 135 x 85 um at 54%
+macro row                     five pairs, 133.38 um wide, 33.6 um high
+logic band                    about 55 um high, entry pair inside
+core                          133.38 x 90.18 um
+outline                       135.54 x 92.34 um at 53.9% (run slice_place_03)
 ============================= ===============================================
 
 The state pair stands in the middle of the row, with two bank pairs on each
 side, to keep the path from the state read to the bitmap write enable short.
-The forward entries and merge logic lie in the band just below the row.
+The forward records lie in the band below the row.
 
-The channels give pin access and hold the hold buffers, and little else. A pair
-has about 160 flop-fed macro inputs. At one to five buffers per pin and about
-0.06 um2 per buffer, they take between 10 and 50 um2 of the channel's 327 um2,
-at most about 15%. A merge unit per bank would have added about 56 um2 per bank
-and filled a 6 um channel to between 62 and 85% before routing, which is why the
-forward entries stay in the band.
+The channels give pin access and hold the hold buffers, and little else. A soft
+blockage keeps placed logic out of each channel and lets repair put buffers
+there. A pair has about 160 flop-fed macro inputs. At one to five buffers per pin
+and about 0.06 um2 per buffer, they take between 10 and 50 um2 of the channel's
+327 um2, at most about 15%. The routed slice has 1,100 hold buffers from the
+clock tree step in all (run slice_route_10). A merge unit per bank would have
+added about 56 um2 per bank and filled a 6 um channel to between 62 and 85%
+before routing, which is why the forward records stay in the band.
 
 Top outline
 ~~~~~~~~~~~
@@ -446,21 +559,33 @@ The top is a rectangle with the slices in two rows of four, ``u_slice0`` to
 The north row is placed as drawn and the south row mirrored about the x axis, so
 that every slice's pin edge faces the spine.
 
+The top's floorplan hooks derive the outline from the slice's LEF and the top's
+cell area, as the run record of the first top placement (run top_place_01)
+shows. Each slice column starts on the next multiple of 0.432 um (eight sites
+and nine M5 tracks) after a 15 um margin or a 10 um channel, so the slices keep
+their M5 pins on the top's tracks. The spine is the larger of 40 um, set by its
+wiring, and the top's cell area at 50%, in whole pairs of rows. The wiring
+binds, since the top's 5,609 um2 of placed cells fill 23% of the spine. The die
+is symmetric about the spine.
+
 ======================= ==============================================================
 item                    size
 ======================= ==============================================================
-channel between slices  10 um, at most 12 um
-spine                   40 um high, full width
-width                   15 + 4 x 135 + 3 x 10 + 15 = 600 um
-height                  2.5 + 85 + 40 + 85 + 2.5 = 215 um
+slice                   135.54 x 92.34 um
+slice columns           x = 15.12, 160.704, 306.288, 451.872 um
+channel between slices  10.044 um, at most 12 um
+spine                   40.5 um (150 rows) high, full width
+width                   15.12 + 4 x 135.54 + 3 x 10.044 + 15.228 = 602.64 um
+height                  2.16 + 92.34 + 40.5 + 92.34 + 2.16 = 229.5 um
+bumps                   12 x 5 on a 50 um pitch, 30 VDD and 30 VSS
 ======================= ==============================================================
 
 The spine is sized by its wiring. At its busiest point it carries three NACK
 words and two window words with their per-slice valids (about 230 signals), the
 credit returns and configuration bus (about 30), the counter read path (about
 20) and the fetch buses of the four western slices on their way east (about 150),
-about 430 signals in all. They take about half of the 833 M4 tracks of a 40 um
-spine, which leaves M2 and M6 for the spine's own cells and the repeaters.
+about 430 signals in all. They take about half of the 843 M4 tracks of the
+40.5 um spine, which leaves M2 and M6 for the spine's own cells and the repeaters.
 The longest spine wires, about 500 um, take about 350 ps with repeaters and fit
 in one cycle between flops.
 
@@ -468,8 +593,7 @@ NACK and window pins are on the west edge and the fetch pins on the east edge,
 centred on the spine. The AHB-Lite pins, ``hclk``, ``hresetn`` and the test pins
 are on the north edge above the central channel, whose wiring runs down to the
 register block. Signals route on M1 to M7 at the top and M1 to M6 in the slices.
-M8 and M9 carry power only. The outline is fixed from the slice outline at RTL
-freeze.
+M8 and M9 carry power only.
 
 
 Test
@@ -481,14 +605,15 @@ Both levels are fully scanned, and every flop is a scan flop. Clock gates take
 ========= ====== ========================================================================
 level     chains content
 ========= ====== ========================================================================
-slice     8      the slice's flops, balanced
-top       17     chains 0 to 15 each link four slice chains and a share of the top's
-                 ``core_clk`` flops, chain 16 holds the ``hclk`` flops
+slice     8      the slice's flops, balanced, 577 or 578 flops each (run slice_place_03)
+top       17     chains 0 to 15 each link four slice chains, wrapped in 437 or 438 of the
+                 top's ``core_clk`` flops, chain 16 holds the 72 ``hclk`` flops (run
+                 top_place_01)
 ========= ====== ========================================================================
 
 No chain changes clock, and no chain ends on the first stage of a synchronizer.
-The chain lengths are given in the scan records of the first placement of each
-level.
+The chains are stitched by location after global placement, and no scan port
+reaches a slice pin directly.
 
 
 Constraints
@@ -554,37 +679,49 @@ tested where it stands, inside the top.
 Testbench runs
 ~~~~~~~~~~~~~~
 
-Each run is selected by ``+test=NAME``.
+Each run is selected by ``+test=NAME``, and the testbench has these twelve.
 
 =============== ===========================================================================================
 run             what it does and checks
 =============== ===========================================================================================
-random          random NACKs, window updates and register accesses on every lane and port, random
-                backpressure on each fetch port, per-port order, window updates of one connection on
-                both lanes
-dup_stale       duplicates and NACKs outside the window, PSNs acknowledged with their nodes queued and
-                then NACKed again 256 PSNs on
-reopen          close and reopen with nodes queued behind a fetch stall, opens timed against bitmap
-                updates in flight, repeated reopens of one connection while old nodes stay queued
-exhaust         fetch ports held not ready until every slice's nodes run out, then released, with each
-                accepted NACK checked to give exactly one outcome
-bank_stream     a NACK stream to one bank with dequeues of other rows of that bank
-dup_clear       a duplicate NACK timed to reach S2 in the cycle of its node's dequeue clear
-idle_events     single NACKs into the idle block (latency limit of 13), and a single duplicate followed
-                by a long idle, then every counter read
-ahb             register map, reset values, sizes, errors, wait states, snapshots of counting counters,
-                weight and enable writes in traffic
+random          random NACKs with duplicates and PSNs below and beyond the window, window updates on
+                other connections, random weights, random backpressure on each fetch port and ports
+                held not ready, per-port order, a port held not ready never stopping the others
+dup_stale       one PSN on three lanes in one cycle and twice on one lane, again after its fetch,
+                across the 24-bit wrap and at the window's edges, closed and never opened connections,
+                an ACK that clears the bit of a queued PSN so that the PSN 256 on is queued, and a
+                SENT that moves ``nxt`` back
+reopen          close and reopen with nodes queued behind a fetch stall, five opens while older nodes
+                of the connection stay queued, opens timed against NACKs and dequeue clears in flight
+exhaust         fetch ports held not ready until every slice's nodes run out, window updates still
+                flowing, then released, with each accepted NACK checked to give exactly one outcome
+bank_stream     a NACK stream to one bank against dequeue clears of other rows of that bank, then a
+                new NACK for every cleared bit, and a duplicate at every distance from 1 to 24 cycles
+                from its first NACK, so that duplicates meet the clear of their own PSN
+idle            single NACKs into the idle block on every lane for every slice (``FIGURE
+                nack_latency_cycles``, limit 13), a single duplicate, then a long idle with a quiet
+                register port, the activity for idle power
+ahb             register map, reset values, sizes, errors, wait states, pipelined transfers, weights
+                (0 included) while queues are backed up, a disabled slice, two window updates of one
+                connection on both lanes with the window FIFO backed up, counters read while counting
 reset_core      core reset alone at its minimum length, in mid-traffic, with every slice idle and with
-                one slice idle, from a random start state, and an access in the first cycle after
-reset_ahb       AHB reset alone at its minimum length, in each cycle of a crossing handshake, and an
-                access in the first cycle after
-reset_both      both resets together at their minimum length, from a random start state, in each cycle
-                of a transfer between the clocks
+                one slice idle, in each cycle of a register write crossing, and words offered in the
+                first cycle after
+reset_ahb       AHB reset alone at its minimum length, in mid-traffic, in each cycle of a register
+                write and read crossing, and accesses in each cycle around the release
+reset_both      both resets together at their minimum length from the power-up state with traffic,
+                overlapping in both orders, and in each cycle of a register write crossing
 workload        the sustained workload, which prints ``FIGURE nack_gfps`` (at least 2.38) and gives the
                 activity for full-load power
-virus           every macro, queue and fetch port busy in all eight slices, the activity for IR drop
-idle            no traffic and a quiet register port, the activity for idle power
+virus           every macro, queue and fetch port busy in all eight slices, with counter reads, the
+                activity for IR drop
 =============== ===========================================================================================
+
+All twelve runs pass on the RTL. The ``workload`` run measures 2.400 G NACKs/s and
+the ``idle`` run a latency of 13 cycles. On the netlists the runs have not been
+made by sign-off yet, because its build of the testbench fails in the simulator's
+code generation, which the sign-off pending list records as a fault of the
+command.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -597,7 +734,21 @@ its state, bitmap and queue tables and only the forwarding and stalls stated
 here. They check that a pending PSN has exactly one queued node, that no fetch
 leaves for a PSN outside the window at its check, that order is kept and that
 nothing deadlocks. Each counterexample becomes a testbench case. What each model
-leaves out to stay within five minutes is stated with its results.
+leaves out to stay within five minutes is stated with its results in the
+document Protocol models.
+
+Both models pass with the rules as decided, and each fault of the plan that a
+rule fixes is found again when that rule is switched off, with one exception.
+The lost clear of DR-3 is not reachable at the pipeline model's size, since no
+state with two pending clears arises there, so it is covered by the
+``bank_stream`` run and by the rule of the RTL that a clear never waits. The
+models also found that the dequeue check needs the state writes forwarded into
+it (DR-20 of the Acrux-RSB design review). The pipeline model forwards the
+writes of D2's cycle and of the check's own cycle. The RTL forwards only the
+write sampled at D3's read edge, so an update written at the edge of the check
+is concurrent with it, and the interface specification leaves that outcome
+free. The models assume that no node waits while its connection advances by
+``2^24 - 256`` PSNs, and the interface specification states that bound.
 
 Own scripts
 ~~~~~~~~~~~
@@ -609,12 +760,17 @@ cover the rest:
 * a scan shift simulation through every chain of both levels,
 * a short four-state reset simulation in which no control output is unknown
   after reset,
-* flat timing across the hierarchy at SS, including the root gates' enable paths,
+* the SLVT share of each level and of the whole block,
 * idle and full-load power from the runs' activity on the final netlist,
-* the clock slew measurement, where the constraints limit it,
+* the IR drop of both levels added and scaled to 1.25 times the power virus,
 * a check in continuous integration that holds the placed design to the
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers).
+
+They are described, with the bad inputs each was seen to fail on, in the
+Acrux-RSB own checks. Flat timing across the hierarchy at SS, including the root
+gates' enable paths, has no script yet. No clock slew measurement is needed,
+since the constraints set no slew limit on clock paths.
 
 
 Changes since the first review
@@ -638,3 +794,33 @@ DR-15 to DR-19 in the Acrux-RSB design review.
   can neither apply it twice nor mix its address and data.
 * Bitmap forwarding carries a write mask, so an OPEN or ACK clear reaches every
   read-modify-write in flight.
+
+
+Changes made with the RTL
+-------------------------
+
+These changes came with the RTL and its runs. None of them changes what is seen
+at the ports beyond latency, except the number of queues, which sets the class
+field and the weight registers. They have had no review of their own yet. The
+finding of the protocol models is DR-20 in the Acrux-RSB design review.
+
+* ``QUEUES`` is 32, the value whose trial synthesis came nearest the planned
+  24,000 slice cells (21,077 against 15,845 at 16).
+* Bitmap writes use the macro's bit write mask, so a dequeue clear is a masked
+  write with no read, and the bank's read data no longer loops back to its
+  write pins.
+* A dequeue clear is written at a fixed edge two edges after its check and never
+  waits. S1 is held for one cycle instead when its bank is needed for another
+  row, in place of a clear that waits one cycle behind a NACK.
+* The dequeue check takes the state write sampled at its read edge, forwarded
+  field by field (DR-20).
+* ``nack_ready`` follows an exact count of unreserved free nodes instead of a
+  threshold of five, so all ``256 - QUEUES`` nodes can be queued.
+* The fetch buffer has four entries behind the output flops instead of two, the
+  least that lets the slice pick in every cycle with room for every node in
+  flight.
+* The top's FIFO depths are set from the credit loop and the workload runs: 2
+  per NACK lane, 4 in the shared window FIFO, 10 credits for each slice NACK
+  FIFO, 4 for each slice window FIFO and 2 per landing buffer.
+* Each SRAM hangs on the slice's register tree through a clock buffer of its own
+  instead of on the nearest leaf net.
