@@ -11,8 +11,12 @@ budgets found to hold were the slice outline at 54% (within 7%), the pin edges,
 the spine's wiring (about half of its M4 tracks), the bitmap loop (about 420 ps),
 the head-pointer loop (about 840 ps), 500 um spine wires (about 350 ps), the NACK
 input and fetch output budgets, the minimum reset lengths and an idle power of
-about 6% of full load. Runs are named by their testbench name (``+test=NAME``)
-or by the flow step or script that covers them.
+about 6% of full load. DR-20 was found by the protocol models (document
+Protocol models, section Findings and decisions), and the slice RTL has its
+fix. The changes listed in the design specification, section Changes made with
+the RTL, have had no review of their own yet. Runs are named by their testbench name (``+test=NAME``), by the run name of
+the run table, or by the own check or model that covers them. A cover marked as
+not run has no result yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,24 +36,28 @@ or by the flow step or script that covers them.
      - ``wake`` is held high from reset until ``init_done``, and initializing
        is the reset state of the slice's control.
      - ``reset_core`` (every slice idle, one slice idle), four-state reset
-       simulation
+       check on RTL and netlists
    * - DR-2
      - With the fetch ports stalled, NACKs already in S0 to S2 follow the one
        that takes the last free node, because the registered ``nack_ready``
        falls too late. They set bits with no node, are never fetched, and
        every later NACK of their PSNs is a duplicate.
      - serious
-     - A node is reserved at S0 and returned at S2 for a dropped NACK, and
-       ``nack_ready`` falls while fewer than five unreserved nodes are free.
-     - ``exhaust``, protocol models
+     - A node is reserved at S0 and returned at S2 for a dropped NACK, and the
+       registered ``nack_ready`` follows an exact count of unreserved free
+       nodes, keeping one node for each NACK that it can still admit.
+     - ``exhaust``, pipeline model (reservation switched off fails), slice
+       assertion that every enqueue finds a node
    * - DR-3
      - NACKs to one bank in consecutive cycles hold off a dequeue clear, a
        second clear arrives behind it, and one is dropped, leaving a set bit
        with no node.
      - serious
-     - A clear that has waited one cycle takes the bank, and the NACK behind
-       it waits in S1.
-     - ``bank_stream``, protocol models, ``workload``
+     - A dequeue clear is a masked write at a fixed edge, two edges after its
+       check, and never waits. S1 is held for one cycle instead when its
+       operation needs that bank for another row.
+     - ``bank_stream``, ``workload``, slice assertion of one row per bank and
+       edge. The pipeline model cannot reach two pending clears at its size.
    * - DR-4
      - A connection closed and reopened keeps its old bits and nodes. A new
        NACK of the same ``psn[7:0]`` is dropped as a duplicate, and an old
@@ -58,7 +66,7 @@ or by the flow step or script that covers them.
      - An OPEN clears the connection's bitmap and makes its old nodes stale,
        and stale nodes are discarded without fetch or clear (stale flags
        since DR-18).
-     - ``reopen``, protocol models
+     - ``reopen``, message model (stale flags switched off fails)
    * - DR-5
      - With ``hresetn`` through a two-flop synchronizer, the address phases
        at the two edges after its release are answered OKAY and lost.
@@ -66,14 +74,14 @@ or by the flow step or script that covers them.
      - The ``hclk`` domain uses ``hresetn`` directly as a timed input, with
        ``ahb_hreadyout`` high in reset. The core domain takes its own
        synchronized copy.
-     - ``reset_ahb`` (access in the first cycle after the release)
+     - ``reset_ahb`` (accesses in each cycle around the release)
    * - DR-6
      - A duplicate dropped as the pipeline empties leaves its event flop high
        when ``busy`` falls, and the counter gains one in every cycle until the
        slice wakes again.
      - serious
      - Event flops count in ``busy``.
-     - ``idle_events``
+     - ``idle`` (a single duplicate, a long idle, then every counter read)
    * - DR-7
      - A work-conserving merge puts one fetch on a port held not ready and a
        later fetch of the same connection on another port, so the later one
@@ -81,44 +89,52 @@ or by the flow step or script that covers them.
      - serious
      - Each port keeps each slice's dequeue order, and the order between
        ports is free and stated as such.
-     - ``random`` (per-port order with random backpressure)
+     - ``random`` (per-port order with random backpressure and ports held not
+       ready)
    * - DR-8
      - A duplicate that read its bit as set meets the clear of its own PSN in
        one write, and the set applied last leaves the bit set with no node.
      - serious
      - The clear is applied after the set.
-     - ``dup_clear``, protocol models
+     - ``bank_stream`` (a duplicate at every distance from 1 to 24 cycles
+       after its first NACK), ``dup_stale``, pipeline model (set applied last
+       fails)
    * - DR-9
      - A registered lane ``ready`` that depends on the slice FIFOs must keep
        six entries free per slice, and with depth eight it falls in about a
        fifth of the cycles, about 1.85 G NACKs/s against 2.38.
      - serious
      - A FIFO per lane decouples lane ``ready`` from the steering, which moves
-       a NACK only with its slice's credit.
-     - ``workload`` (``FIGURE nack_gfps`` of at least 2.38)
+       a NACK only with its slice's credit. Ten credits per slice NACK FIFO
+       come from the credit loop and the workload runs.
+     - ``workload``, 2.400 G NACKs/s on the RTL
    * - DR-10
      - A merge unit per bank (about 56 um2) and the hold buffers of its 80
        flop-fed macro inputs fill a 6 um channel to between 62 and 85% before
        routing.
      - serious
-     - Two forward entries in the logic band serve all banks, channels are 9
-       to 10 um, and the slice is about 135 x 85 um.
-     - first slice placement (channel density), hold buffer count after the
-       clock tree at FF
+     - Two forward records in the logic band serve all banks, channels are
+       9.72 um, and the slice is 135.54 x 92.34 um.
+     - slice_place_03 (floorplan check), slice_route_10 (1,100 hold buffers
+       at the tree, no router violation)
    * - DR-11
      - At about 1.6 W/mm2 at 1.25 times the virus, with each bump a single
        source point and same-rail bumps 71 um apart, the top drops about 2.7%
        against its share.
      - serious
-     - Bumps are source points on the M9 straps under each pad, M9 is widened
-       at the bumps, and the split is 2.1% at the top and 0.3% in the slice.
-     - signoff ir at both levels, IR maps before and after the hot-spot fixes
+     - Each bump is six source points on the M9 straps under its pad, and the
+       split is 2.1% at the top and 0.3% in the slice. M9 is not widened at
+       the bumps as built.
+     - sign-off's ir at both levels and the own IR check at 1.25 times, with
+       the IR maps before and after the hot-spot fixes, not run (the virus
+       run does not build under sign-off)
    * - DR-12
      - Sixteen top chains of four slice chains each use all 64 slice chains,
        so the ``hclk`` flops have no chain of their own.
      - minor
      - Seventeen top chains, chain 16 for the ``hclk`` flops.
-     - scan shift simulation
+     - own scan shift check of the top, top_place_01 (72 ``hclk`` flops on
+       chain 16)
    * - DR-13
      - The root gate's enable, launched at the top's leaf level against a gate
        at the slice's clock pin, loses the slice's insertion delay and keeps
@@ -126,13 +142,15 @@ or by the flow step or script that covers them.
      - minor
      - The gate sits beside the ``wake`` pin, and the ``wake`` flop is clocked
        from the slice's own clock tap.
-     - flat timing at SS (gating check)
+     - flat timing at SS (gating check), not run, since its script is not
+       written yet
    * - DR-14
      - A window check by subtraction and comparison takes about 1,210 ps from
        the state read to the bitmap write enable, against about 1,160 ps.
      - minor
      - Three parallel comparisons, about 900 ps.
-     - first slice placement (timing at SS), flat timing at SS
+     - slice_signoff_02 (this path is the worst at SS, +97.5 ps, an estimate
+       on the SRAM's typical-only model)
    * - DR-15
      - A node of PSN P stays queued while an ACK passes P. The NACK of P + 256
        finds bit ``P mod 256`` still set and is dropped as a duplicate, and the
@@ -140,22 +158,26 @@ or by the flow step or script that covers them.
      - serious
      - ACK clears the bits of the PSNs it passes, and the dequeue checks the
        window. A node outside it is discarded without fetch or clear.
-     - ``dup_stale``, protocol models
+     - ``dup_stale``, message model (ACK clear or dequeue window check
+       switched off fails)
    * - DR-16
      - Two window updates of one connection on different lanes, with the
        first held behind a full slice FIFO, are applied out of order, for
        example an ACK before the OPEN it follows.
      - serious
      - Both window lanes share one ingress FIFO, emptied strictly in order.
-     - ``random`` (updates of one connection on both lanes), protocol models
+     - ``ahb`` (updates of one connection on both lanes with the window FIFO
+       backed up), ``random``, message model (a FIFO per lane fails)
    * - DR-17
      - A NACK or dequeue clear already past its bitmap read when an OPEN
        clears the word writes back its old word and restores the old bits.
      - serious
-     - Bitmap forwarding carries a write mask, so the OPEN or ACK clear reaches
-       every read-modify-write in flight, and the clear of a node that became
-       stale is dropped.
-     - ``reopen`` (opens timed against updates in flight), protocol models
+     - Every bitmap write is masked to its own bits, so no update writes old
+       bits back, and the OPEN or ACK clear is forwarded into every NACK in
+       flight. A dequeue clear is written two edges after its check, before a
+       NACK behind a later update can set its bit again.
+     - ``reopen`` (opens timed against NACKs and dequeue clears in flight),
+       pipeline model (unmasked forwarding fails)
    * - DR-18
      - The two-bit incarnation number wraps after four opens while an old
        node is still queued, which nothing bounds, so the old node passes as
@@ -163,7 +185,8 @@ or by the flow step or script that covers them.
      - serious
      - A stale flag per node, set by an OPEN that matches the node's local
        index, in the queues and in both pipelines.
-     - ``reopen`` (repeated reopens with old nodes queued)
+     - ``reopen`` (five opens with old nodes queued), message model (a
+       two-bit number fails)
    * - DR-19
      - ``hresetn`` asserted during a register write resets the crossing's
        address and data registers while the core side still reads them, so
@@ -173,4 +196,17 @@ or by the flow step or script that covers them.
        load only while the handshake is idle. Only the request and
        acknowledge are reset, and no request starts before the synchronized
        acknowledge is low.
-     - ``reset_ahb`` and ``reset_both`` (reset in each cycle of a handshake)
+     - ``reset_ahb``, ``reset_core`` and ``reset_both`` (a reset in each cycle
+       of a register crossing)
+   * - DR-20
+     - A node's state word is read in D2 at the edge at which a CLOSE, or an
+       ACK past its PSN, writes the state. The read returns the old word, so
+       D3 fetches a node of a closed connection, or a PSN already
+       acknowledged, found as a counterexample of the pipeline model in 11
+       cycles.
+     - serious
+     - The state write sampled at D3's read edge is kept in a forward record
+       and applied field by field to the check. An update written at the edge
+       of the check itself is concurrent with it, and the interface
+       specification leaves that outcome free.
+     - pipeline model (dequeue forwarding switched off fails), ``reopen``
