@@ -699,8 +699,9 @@ bank_stream     a NACK stream to one bank against dequeue clears of other rows o
                 new NACK for every cleared bit, and a duplicate at every distance from 1 to 24 cycles
                 from its first NACK, so that duplicates meet the clear of their own PSN
 idle            single NACKs into the idle block on every lane for every slice (``FIGURE
-                nack_latency_cycles``, limit 13), a single duplicate, then a long idle with a quiet
-                register port, the activity for idle power
+                nack_latency_cycles``, limit 13), a lone outside NACK, a lone duplicate of a bit left
+                set with no node, then a long idle with a quiet register port, the activity for idle
+                power
 ahb             register map, reset values, sizes, errors, wait states, pipelined transfers, weights
                 (0 included) while queues are backed up, a disabled slice, two window updates of one
                 connection on both lanes with the window FIFO backed up, counters read while counting
