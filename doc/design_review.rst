@@ -81,7 +81,8 @@ not run has no result yet.
        slice wakes again.
      - serious
      - Event flops count in ``busy``.
-     - ``idle`` (a single duplicate, a long idle, then every counter read)
+     - ``idle`` (a lone outside NACK and a lone duplicate into the idle
+       block, a long idle, then every counter read)
    * - DR-7
      - A work-conserving merge puts one fetch on a port held not ready and a
        later fetch of the same connection on another port, so the later one
