@@ -47,7 +47,11 @@ Slice ports
 
 Every slice port is flop to pin on both sides. Outputs are driven by flops and
 inputs are captured by flops before any logic, so each side of the boundary
-gets half the period. The connection's slice bits are stripped by the top, and
+gets half the period. The exceptions are ``wake``, ``test_mode`` and
+``scan_en``, which go straight to the root clock gate, and ``fetch_ready``, which
+the slice uses directly to load its output flops within the half period of its
+side, because a sampled copy would learn of a transfer one cycle late and offer
+the same fetch again. The connection's slice bits are stripped by the top, and
 the words below carry only the local index ``local = conn[10:3]``.
 
 =============== ========= ============= =======================================================
@@ -64,7 +68,7 @@ wupd_ready      output    1             window update taken
 wupd_data       input     34            [7:0] local, [9:8] op, [33:10] value
 fetch_valid     output    1             fetch offered
 fetch_ready     input     1             fetch taken by the top's landing buffer
-fetch_data      output    32+CLASS_BITS [7:0] local, [31:8] psn, class above
+fetch_data      output    32+CLASS_BITS [7:0] local, [31:8] psn, [36:32] class with 32 queues
 cfg_valid       input     1             weight write
 cfg_addr        input     5             class
 cfg_data        input     8             weight
@@ -259,11 +263,11 @@ Each NACK lane has a small FIFO at the pins, and the lane's ``ready`` is a flop
 driven by that FIFO's own occupancy. The steering takes NACKs from the lane
 FIFOs in lane order, at most three per cycle, and moves each one only with a
 credit of its slice's NACK FIFO. A NACK never passes a NACK of the same
-connection accepted on a lower lane in the same cycle. Both window lanes write one shared window
-FIFO in order of acceptance, lane 0 first within a cycle, and the steering moves
-window updates out of it strictly in order, at most two per cycle, stopping at
-the first one without a credit. NACKs and window updates for a disabled slice
-are taken and dropped here.
+connection accepted on a lower lane in the same cycle. Both window lanes write
+one shared window FIFO in order of acceptance, lane 0 first within a cycle, and
+the steering moves window updates out of it strictly in order, at most two per
+cycle, stopping at the first one without a credit. NACKs and window updates for
+a disabled slice are taken and dropped here.
 
 A registered lane ``ready`` cannot know where the next NACK goes. If it
 depended on the slice FIFOs, each slice would have to keep six entries free,
