@@ -1,6 +1,6 @@
 # top: synthesis with the slices as black boxes, the stock flow through global placement on the slice's abstract,
 # early sign-off and the layout picture
-.PHONY: top-synth top-place top-early top-image top-bumps
+.PHONY: top-synth top-place top-early top-image top-bumps top-final
 
 TOP_BUILD ?= $(BUILD)/acrux_rsb
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/acrux_rsb.json"))["files"]))')
@@ -13,6 +13,8 @@ TOP_PLACED = $(TOP_BUILD)/placed
 # the slice's abstract from the slice flow; a run may point these at other views
 ACRUX_SLICE_LEF ?= $(abspath $(BUILD)/rsb_slice/views/rsb_slice.lef)
 ACRUX_SLICE_LIB ?= $(abspath $(BUILD)/rsb_slice/views/rsb_slice_slow.lib)
+ACRUX_SLICE_FAST_LIB ?= $(abspath $(BUILD)/rsb_slice/views/rsb_slice_fast.lib)
+ACRUX_SLICE_GDS ?= $(abspath $(BUILD)/rsb_slice/views/rsb_slice.gds)
 
 TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
@@ -23,7 +25,8 @@ TOP_FLOW = $(MAKE) -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/acrux_rsb/config.mk) WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	ACRUX_NETLIST=$(abspath $(TOP_NETLIST)) \
-	ACRUX_SLICE_LEF=$(ACRUX_SLICE_LEF) ACRUX_SLICE_LIB=$(ACRUX_SLICE_LIB)
+	ACRUX_SLICE_LEF=$(ACRUX_SLICE_LEF) ACRUX_SLICE_LIB=$(ACRUX_SLICE_LIB) \
+	ACRUX_SLICE_FAST_LIB=$(ACRUX_SLICE_FAST_LIB) ACRUX_SLICE_GDS=$(ACRUX_SLICE_GDS)
 
 top-synth: $(TOP_NETLIST)
 
@@ -38,7 +41,11 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth/acrux_rsb.tcl $(wildcard $(ACR
 # supplies
 top-place: $(TOP_PLACED)/acrux_rsb.def
 
-$(TOP_PLACED)/acrux_rsb.def: $(TOP_NETLIST) $(ACRUX_SLICE_LEF) flow/acrux_rsb/config.mk flow/acrux_rsb/*.tcl
+# the scripts of the later stages and of the pictures do not move the placement
+TOP_PLACE_HOOKS = $(filter-out flow/acrux_rsb/cts_pre.tcl flow/acrux_rsb/cts_post.tcl flow/acrux_rsb/final_rc.tcl \
+	flow/acrux_rsb/image.tcl,$(wildcard flow/acrux_rsb/*.tcl))
+
+$(TOP_PLACED)/acrux_rsb.def: $(TOP_NETLIST) $(ACRUX_SLICE_LEF) flow/acrux_rsb/config.mk $(TOP_PLACE_HOOKS)
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_WORK)
 	$(TOP_FLOW) place place_repair_timing > $(TOP_BUILD)/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/flow.log; exit 1)
@@ -66,9 +73,28 @@ top-early:
 top-image: $(TOP_PLACED)/acrux_rsb.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_PLACED)/acrux_rsb.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
+		HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 		IMAGE=$(abspath doc/images/acrux_rsb_placed.png) openroad -exit flow/acrux_rsb/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
 		|| (tail -20 $(TOP_BUILD)/image.log; exit 1)
 
 # bump source points for the drop analysis, from the power grid of the placed top
 top-bumps: $(TOP_PLACED)/acrux_rsb.def
 	cp $(TOP_WORK)/bumps.toml signoff/acrux_rsb.bumps.toml
+
+# clock tree, routing, fill and the GDS with the slices merged, from the placement of top-place; the picture
+# shows the signal wires without the M8 and M9 straps
+TOP_FINAL = $(TOP_BUILD)/final
+TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+top-final: $(TOP_FINAL)/acrux_rsb.def
+
+$(TOP_FINAL)/acrux_rsb.def: $(TOP_PLACED)/acrux_rsb.def flow/acrux_rsb/cts_pre.tcl flow/acrux_rsb/cts_post.tcl \
+		flow/acrux_rsb/final_rc.tcl $(ACRUX_SLICE_GDS)
+	$(TOP_FLOW) $(TOP_KEEP) finish > $(TOP_BUILD)/final.log 2>&1 || (tail -30 $(TOP_BUILD)/final.log; exit 1)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/acrux_rsb.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/acrux_rsb.v
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/acrux_rsb.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_FINAL)/acrux_rsb.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
+		HIDDEN_LAYERS="M8 M9 V7 V8" IMAGE=$(abspath doc/images/acrux_rsb_routed.png) \
+		openroad -exit flow/acrux_rsb/image.tcl > $(TOP_FINAL)/image.log 2>&1 || (tail -20 $(TOP_FINAL)/image.log; exit 1)

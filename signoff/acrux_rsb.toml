@@ -85,6 +85,7 @@ reason = "the fetch word is zero above its class field, 40 bits with 32 queues (
 # straps under their pads
 [power]
 workload = "test=virus"
+macro_mw.fakeregfile_128x64 = 1.2
 
 [[rebuilt]]
 committed = "signoff/acrux_rsb.bumps.toml"

@@ -12,9 +12,12 @@ export SDC_FILE = $(REPOSITORY)/constraints/acrux_rsb.func.sdc
 export ADDITIONAL_LEFS = $(ACRUX_SLICE_LEF)
 export ADDITIONAL_LIBS = $(ACRUX_SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# libraries: the slow corner, LVT first as in synthesis
+# libraries: LVT first as in synthesis; the flow times the slow and the fast corner, each with its own slice view
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ACRUX_SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ACRUX_SLICE_FAST_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # the platform sets this list after the design, so it is overridden; DFFHQx4 has no scan twin
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* DFFASRHQN*
@@ -41,6 +44,7 @@ export MACRO_PLACE_HALO = 1.08 1.08
 
 # signal routing up to M7; M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # taps and power grid
@@ -59,3 +63,18 @@ export ACRUX_BUMP_PITCH_UM = 50
 export ACRUX_BUMP_PAD_UM = 16
 export ACRUX_BUMPS_TOML ?= $(abspath $(WORK_HOME))/bumps.toml
 export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
+
+# clock tree: the register trees by the tree builder, then the trunk and its slice taps; the constraints are
+# read again once the tree is built, and timing is repaired at both corners
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ACRUX_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
+# final layout: the slice's GDS is merged, and its register files stay empty cells, as the kit has no layout
+# for them
+export ADDITIONAL_GDS = $(ACRUX_SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+export SKIP_REPORT_METRICS = 1

@@ -6,9 +6,9 @@ foreach vt {L R SL} {
 read_lef $::env(SLICE_LEF)
 read_def $::env(PLACED_DEF)
 
-# slices and cells only; the supply straps would hide the cells
+# layers left out of the picture; the supply straps would hide the cells
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $::env(HIDDEN_LAYERS) {
   lappend options -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.25 {*}$options $::env(IMAGE)
