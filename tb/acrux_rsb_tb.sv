@@ -1080,6 +1080,34 @@ module acrux_rsb_tb;
   endtask
 
   // power-up with both resets at the minimum length
+  // power-up releases, as processes of their own: a fork inside the long initial block is split by the
+  // simulator's code generation in the sign-off build and does not compile
+  bit power_up_request;
+  bit power_up_core_done;
+  bit power_up_ahb_done;
+
+  always begin
+    wait (power_up_request);
+    #(RESET_NS + 0.3);
+    core_rst_n = 1'b1;
+    core_reset_active = 0;
+    core_release_cycle = cycle;
+    core_rise_ns = $realtime;
+    awaiting_ready = 1;
+    lane_rose = '0;
+    power_up_core_done = 1;
+    wait (!power_up_request);
+  end
+
+  always begin
+    wait (power_up_request);
+    repeat (8) @(negedge hclk);
+    hresetn = 1'b1;
+    ahb_release_hcycle = hcycle + 1;
+    power_up_ahb_done = 1;
+    wait (!power_up_request);
+  end
+
   task automatic power_up(bit junk);
     core_rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1087,33 +1115,20 @@ module acrux_rsb_tb;
     core_reset_cycle = 0;
     core_fall_ns = 0.0;
     core_ready_ns = -1.0;
-    fork
-      begin
-        #(RESET_NS + 0.3);
-        core_rst_n = 1'b1;
-        core_reset_active = 0;
-        core_release_cycle = cycle;
-        core_rise_ns = $realtime;
-        awaiting_ready = 1;
-        lane_rose = '0;
-      end
-      begin
-        repeat (8) @(negedge hclk);
-        hresetn = 1'b1;
-        ahb_release_hcycle = hcycle + 1;
-      end
-      begin
-        if (junk) begin
-          repeat (12) begin
-            step(1);
-            for (int lane = 0; lane < 3; lane++) begin
-              nack_push(lane, {$urandom(), $urandom()});
-            end
-            wupd_push(0, 48'({$urandom(), $urandom()}));
-          end
+    power_up_core_done = 0;
+    power_up_ahb_done = 0;
+    power_up_request = 1;
+    if (junk) begin
+      repeat (12) begin
+        step(1);
+        for (int lane = 0; lane < 3; lane++) begin
+          nack_push(lane, {$urandom(), $urandom()});
         end
+        wupd_push(0, 48'({$urandom(), $urandom()}));
       end
-    join
+    end
+    wait (power_up_core_done && power_up_ahb_done);
+    power_up_request = 0;
     bench_started = 1;
     wait_core_ready();
   endtask
