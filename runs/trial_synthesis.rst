@@ -14,8 +14,8 @@ QUEUES  RTL commit    cells      registers      cell area (um2, register files i
 
 The planned slice is about 24,000 cells, and 32 queues come nearest, so the package was set to 32 in
 commit 08ea4c6. The per-queue head, tail and count registers and the wider round robin account for
-the difference. Throughput does not depend on the number of queues, and every run of the testbench
-passed at both values.
+the difference. Throughput does not depend on the number of queues. The testbench was run at 32
+queues only.
 
 At 32 queues the slice placed with 22,647 cells and routed with 24,409 (run ``slice_route_10``), and
 the top's own logic synthesized with the slices as black boxes to about 24,400 cells, against 16,000
