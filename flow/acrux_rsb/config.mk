@@ -39,6 +39,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/slices.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 
+# Only the register block and the reset synchronizers are held in a region. Held at the ends of the spine, the
+# ingress and the fetch merge were pressed against their regions' inner edges, and global routing overflowed there
+# by 10,000 tracks.
+export ACRUX_REGION_UNITS = u_regs u_reset
+
 # the slice ports' registers sit right at the slices' pin edges, so the macro step keeps only the row halo
 export MACRO_PLACE_HALO = 1.08 1.08
 

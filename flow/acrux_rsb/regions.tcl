@@ -1,9 +1,9 @@
 source $::env(FLOW_DIR)/geometry.tcl
 
-# The units' registers are held to their places on the spine along the data flow: the ingress at the west end by
-# the lane pins, each slice port in a band along its slice's pin edge, the fetch merge at the east end by the
-# fetch pins, and the register block in the central channel below the bus pins. Regions keep out all other cells,
-# so the logic between registers takes the spine's middle band and the space the regions leave.
+# The units' places on the spine follow the data flow: the ingress at the west end by the lane pins, each slice port
+# in a band along its slice's pin edge, the fetch merge at the east end by the fetch pins, and the register block in
+# the central channel below the bus pins. The units named in ACRUX_REGION_UNITS have their registers held there by
+# regions, and the ends of the spine bound the slice ports' bands.
 set block [ord::get_db_block]
 set die_width [um [[$block getDieArea] dx]]
 set width [um [[slice_master] getWidth]]
@@ -31,6 +31,7 @@ for {set slice 0} {$slice < 8} {incr slice} {
 # one region for each unit, shared by the reset synchronizers and the register block
 set regions {}
 dict for {unit area} $areas {
+  if {$unit ni $::env(ACRUX_REGION_UNITS)} continue
   set key [join $area ,]
   if {![dict exists $regions $key]} {
     set region [odb::dbRegion_create $block region_$unit]
