@@ -90,6 +90,7 @@ top-final: $(TOP_FINAL)/acrux_rsb.def
 
 $(TOP_FINAL)/acrux_rsb.def: $(TOP_PLACED)/acrux_rsb.def flow/acrux_rsb/cts_pre.tcl flow/acrux_rsb/cts_post.tcl \
 		flow/acrux_rsb/final_rc.tcl $(ACRUX_SLICE_GDS)
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) $(TOP_KEEP) finish > $(TOP_BUILD)/final.log 2>&1 || (tail -30 $(TOP_BUILD)/final.log; exit 1)
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/acrux_rsb.gds

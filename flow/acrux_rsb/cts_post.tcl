@@ -6,10 +6,11 @@ set trunk_cell BUFx12f_ASAP7_75t_L
 set tap_cell BUFx6f_ASAP7_75t_L
 set delay_cell BUFx4f_ASAP7_75t_L
 
+# a net never takes its cell's name, which a netlist reader would take as declared twice
 proc place_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -88,7 +89,7 @@ while {[tcl::mathfunc::min {*}[lmap index [dict keys $taps] { slice_offset $inde
   set root_inst [$tree_root getInst]
   set box [$root_inst getBBox]
   insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$root_inst getName]/[[$tree_root getMTerm] getName]] \
-    -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clock_tree_delay_$step -net_name clock_tree_delay_$step
+    -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clock_tree_delay_$step -net_name clock_tree_delay_${step}_net
   set tree_root [[[$tree_root getNet] getFirstOutput] getInst]
   set tree_root [$tree_root findITerm A]
   incr step
@@ -104,7 +105,7 @@ dict for {index tap} $taps {
     set box [$head getBBox]
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$head getName]/A] \
       -location [list [um [$box xMin]] [um [$box yMin]]] \
-      -buffer_name clock_tap_${index}_delay_$count -net_name clock_tap_${index}_delay_$count
+      -buffer_name clock_tap_${index}_delay_$count -net_name clock_tap_${index}_delay_${count}_net
     set head [[[[$head findITerm A] getNet] getFirstOutput] getInst]
     incr count
     estimate_parasitics -placement
