@@ -55,8 +55,10 @@ set_output_delay {*}$core_ports -min 0 $core_outputs
 
 # clock crossings
 # No chain changes clock, but the handshake between the asynchronous clocks is still wired to the data pins of its
-# synchronizers and held registers. It keeps the functional mode's bound, and hold is not checked.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# synchronizers and held registers. It keeps the functional mode's bound, and hold is not checked. The bound starts
+# at the hclk registers, because the test mode takes hresetn past its core synchronizer straight to the core
+# registers' resets, and that path is timed as an input at the shift period like core_rst_n.
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -36,6 +36,10 @@ for {set column 0} {$column < 4} {incr column} {
     foreach iterm [dict get $::trunk_sinks $index] {
       $iterm connect $tap
     }
+
+    # the wake flop stands beside its tap and the slice's wake pin, so that its clock and its output stay short
+    set wake [[lindex [dict get $::trunk_sinks $index] 1] getInst]
+    $wake setLocation [dbu_at [expr {$pin_x - 3.0}]] [dbu_at $y]
     dict set taps $index clock_tap_$index
   }
 }

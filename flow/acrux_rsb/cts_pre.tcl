@@ -29,3 +29,12 @@ utl::info FLW 52 "[dict size $::trunk_sinks] slices and their wake flops kept fo
 
 # clock wires are priced as M5, where the trunks run
 set_wire_rc -clock -layer M5
+
+# the register block's region has held its registers through placement; the buffers of the tree and of the
+# repairs join no group, and would break the region where they land in it, so the region goes before the tree
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}

@@ -58,15 +58,17 @@ proc connect_input {iterm net} {
   $iterm connect $net
 }
 
-# the scan output port takes the chain's last net, through a buffer of its own
+# the scan output port takes the chain's last net, through a buffer of its own; buffer and net are named without
+# brackets, which the parasitics of the nets around them would lose
 proc drive_scan_output {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   $bterm disconnect
   remove_if_dangling $old
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
-  set output [odb::dbNet_create $block "${name}_net"]
+  set plain [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${plain}_buffer"]
+  set output [odb::dbNet_create $block "${plain}_net"]
   $bterm connect $output
   [$buffer findITerm Y] connect $output
   [$buffer findITerm A] connect $net
