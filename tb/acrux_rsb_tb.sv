@@ -1703,9 +1703,13 @@ module acrux_rsb_tb;
     logic [31:0] last_count;
     longint change_cycle;
 
-    // reset values and the map
+    // reset values and the map; no crossing handshake is open after a quiet time
     reg_read(12'h000, value);
+    hstep(40);
     reg_read(12'h004, value);
+    if (value[1] !== 1'b0) begin
+      fail($sformatf("STATUS reads %08h with no crossing handshake open", value));
+    end
     reg_read(12'h010, value);
     for (int c = 0; c < QUEUES; c++) begin
       reg_read(12'h100 + 12'(4 * c), value);
