@@ -478,7 +478,10 @@ module acrux_rsb_tb;
       end
     end
     for (int port = 0; port < 3; port++) begin
-      if (sampled_fetch_valid[port] === 1'b1) begin
+      // the fetch ports hold their start state until the power-up reset has acted
+      if (!bench_started) begin
+        fetch_pending[port] = 0;
+      end else if (sampled_fetch_valid[port] === 1'b1) begin
         if (!fetch_pending[port]) begin
           fetch_since[port] = cycle - 1;
         end else if (sampled_fetch_data[port] !== fetch_held[port]) begin
