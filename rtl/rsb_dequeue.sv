@@ -153,7 +153,7 @@ module rsb_dequeue
   end
 
   // no node beyond the two wait slots
-  assert property (@(posedge clk) disable iff (!rst_n) !((wait_count == 2'd2) && d1_valid && !pop));
+  assert property (@(posedge clk) (rst_n === 1'b1) |-> !((wait_count == 2'd2) && d1_valid && !pop));
 
   // pick only when the wait slots and the fetch buffer hold everything in flight after the pick
   assign in_flight = fetch_occupancy + {2'b00, d3_valid} + {2'b00, d1_valid} + {1'b0, wait_count};

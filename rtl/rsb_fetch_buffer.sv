@@ -71,6 +71,6 @@ module rsb_fetch_buffer
   assign occupancy = count + {2'b00, fetch_valid};
 
   // no fetch beyond the four entries
-  assert property (@(posedge clk) disable iff (!rst_n) !((count == 3'(DEPTH)) && store && !pop));
+  assert property (@(posedge clk) (rst_n === 1'b1) |-> !((count == 3'(DEPTH)) && store && !pop));
 
 endmodule

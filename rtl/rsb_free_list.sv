@@ -125,8 +125,8 @@ module rsb_free_list
   end
 
   // an enqueue always finds a node, and the count never runs below zero
-  assert property (@(posedge clk) disable iff (!rst_n) !(allocate && (candidate_group == '0)));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) (rst_n === 1'b1) |-> !(allocate && (candidate_group == '0)));
+  assert property (@(posedge clk) (rst_n === 1'b1) |->
     !((available == '0) && reserve && !unreserve && !release_pending));
 
   // a registered ready can still admit one nack, so keep one node beyond it

@@ -338,7 +338,7 @@ module rsb_nack_pipe
                              {PSN_BITS{s2_open | s2_ack}}};
 
   // one row per bitmap bank and edge, which the s1 hold keeps
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) (rst_n === 1'b1) |->
     !(clear_valid & (clear_local[0] == s2_local[0]) & (clear_local[7:1] != s2_local[7:1])
       & ((bitmap_nack & (clear_psn[7:6] == s2_value[7:6])) | bitmap_clear)));
 

@@ -75,7 +75,7 @@ module rsb_op_lane #(
   end
 
   // no word beyond the two hold slots
-  assert property (@(posedge clk) disable iff (!rst_n) !((hold_count == 2'd2) && accepted && !taken));
+  assert property (@(posedge clk) (rst_n === 1'b1) |-> !((hold_count == 2'd2) && accepted && !taken));
 
   // ready is registered, so it must leave room for the word that the current ready still admits
   always_ff @(posedge clk) begin

@@ -49,13 +49,9 @@ module rsb_slice_port
   logic [EVENTS-1:0]                 slice_event;
   logic [EVENTS-1:0][15:0]           event_count_q;
 
-  // reset stage for the slice
+  // reset stage for the slice, a plain copy so that an unknown reset stays unknown in simulation
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      slice_rst_q <= 1'b0;
-    end else begin
-      slice_rst_q <= 1'b1;
-    end
+    slice_rst_q <= rst_n;
   end
 
   assign slice_rst_n = slice_rst_q;
