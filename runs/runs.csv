@@ -14,3 +14,5 @@ slice_route_11,rsb_slice,08ea4c6,route,0.088,0.0,0.002,0,0,12516,scan port buffe
 slice_signoff_02,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off of slice_route_11 with --record: FAIL on bench mutants gatesim power ir only (the bench's build); parasitics pass; 22 checks pass
 slice_signoff_03,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off on the working tree: FAIL on coverage from an uncommitted edit of the bench's idle run; bench mutants gatesim power ir open
 slice_signoff_04,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off on an export of commit 0c87254: SIGNOFF OPEN with 23 passed; open bench mutants gatesim power ir (the bench's build); no power or IR figure
+slice_signoff_05,rsb_slice,d7ae597,signoff,,,,,,12516,bench mutants gatesim power ir on slice_route_11 after the bench's power-up fork was removed: bench passes (15 items); mutants 19 of 30 (63%); gatesim fails on the bench judging fetch ports before reset; power 59.06 mW on the virus; IR drop 0.568% VDD and 0.582% VSS against 0.3
+slice_signoff_06,rsb_slice,f359b6d,signoff,,,,,,12516,gatesim alone after the bench judges fetch ports only once reset has acted: 24 of 24 pass on the synthesized and final netlists from three random starts and all ones
