@@ -1,13 +1,15 @@
 include = ["signoff/acrux_rsb.limits.toml", "signoff/acrux_rsb.bumps.toml"]
 design = "designs/acrux_rsb.json"
 
+# a trial layout built with TOP_BUILD elsewhere is judged with -D top=ITS_FOLDER
 [vars]
 slice = "build/rsb_slice/views"
+top = "build/acrux_rsb"
 
 [files]
-synth = "build/acrux_rsb/synth/acrux_rsb.v"
-def = "build/acrux_rsb/final/acrux_rsb.def"
-gds = "build/acrux_rsb/final/acrux_rsb.gds"
+synth = "$top/synth/acrux_rsb.v"
+def = "$top/final/acrux_rsb.def"
+gds = "$top/final/acrux_rsb.gds"
 
 [[mode]]
 name = "func"
@@ -81,11 +83,10 @@ names = [
 ]
 reason = "the fetch word is zero above its class field, 40 bits with 32 queues (Acrux-RSB interface specification, Word formats)"
 
-# power and drop on the power virus; each slice counts with its own run's power, and the bumps feed the M9
-# straps under their pads
+# power and drop on the power virus; each slice counts with its own run's power, which holds its register files
+# at 1.2 mW each, and the bumps feed the M9 straps under their pads
 [power]
 workload = "test=virus"
-macro_mw.fakeregfile_128x64 = 1.2
 
 [[rebuilt]]
 committed = "signoff/acrux_rsb.bumps.toml"

@@ -75,7 +75,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ACRUX_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+# hold is repaired to 25 ps, since the flow's hold slack at a scan input came out 20 ps above sign-off's
+export HOLD_SLACK_MARGIN = 25
 
 # final layout: the slice's GDS is merged, and its register files stay empty cells, as the kit has no layout
 # for them
