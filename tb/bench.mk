@@ -9,8 +9,6 @@ BENCH_RTL := rtl/rsb_pkg.sv $(filter-out rtl/rsb_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_FILES := $(BENCH_RTL) $(sort $(wildcard tb/models/*.sv)) tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv
 BENCH_BINARY := $(BENCH_DIR)/verilator/acrux_rsb_tb
 
-# the simulator's command line; it belongs with the other tool commands
-SIM_BENCH ?= $(SIM) sim -f $(BENCH_DIR)/files.f --top acrux_rsb_tb --timescale 1ns/1ps --seed $(BENCH_SEED)
 
 .PHONY: bench bench-build bench-$(SIM)
 
