@@ -9,7 +9,6 @@ BENCH_RTL := rtl/rsb_pkg.sv $(filter-out rtl/rsb_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_FILES := $(BENCH_RTL) $(sort $(wildcard tb/models/*.sv)) tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv
 BENCH_BINARY := $(BENCH_DIR)/verilator/acrux_rsb_tb
 
-
 .PHONY: bench bench-build bench-$(SIM)
 
 bench-build: $(BENCH_BINARY)
