@@ -79,7 +79,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/rsb_ref_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "rsb_slice"
   ],
   "platform": "asap7",
   "flow": {
