@@ -34,7 +34,8 @@ for {set offset 0.0} {$offset < $pitch} {set offset [expr {$offset + 0.048}]} {
 utl::info FLW 981 [format "M5 straps every %.3f um from %.3f um, %.2f um clear of the macro pin edges" $pitch $best_offset $best_clearance]
 
 # cell rails on M1 and M2, straps on M5 and M6 over the whole core, macros included; the M6 straps are the
-# block's supply pins, where the top drops its M7 straps
+# block's supply pins, where the top drops its M7 straps. M6 stays at 5.4 um: at 2.7 um the router left
+# spacing faults at the macros' pin edges, where pin wires climb to M6
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -44,7 +45,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the register files' M4 supply pins take vias from the M5 straps that cross them
+# register files: four pairs of M5 straps centred on each macro in place of the one core strap pair that
+# crossed it, each strap with a via on every M4 supply pin and on every M6 strap. The whole 4.5 mW of a macro
+# in the power virus otherwise runs through one strap and its 44 vias. The outer straps stay 1.5 um inside
+# both edges, clear of the pin edge in either orientation
+set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_pairs 4
+set macro_pitch 1.683
+set macro_offset [expr {($macro_width - ($macro_pairs - 1) * $macro_pitch - $pair_span) / 2}]
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid register_files -layer M5 -width $strap_width -spacing $strap_spacing -pitch $macro_pitch \
+  -offset $macro_offset -number_of_straps $macro_pairs
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
