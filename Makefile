@@ -25,5 +25,13 @@ ci-bench-slice:
 ci-bench-top:
 	signoff run signoff/acrux_rsb.toml --only lock,design,bench,mutants --out $(BUILD)/ci/acrux_rsb.bench
 
+# every level from a clean checkout to GDS, each level's whole sign-off, then the own checks
+signoff:
+	$(MAKE) slice-final slice-views
+	signoff run signoff/rsb_slice.toml -j 8 --out $(BUILD)/signoff/rsb_slice
+	$(MAKE) top-final
+	signoff run signoff/acrux_rsb.toml -j 8 --out $(BUILD)/signoff/acrux_rsb
+	$(MAKE) checks
+
 clean:
 	rm -rf $(BUILD)/*
