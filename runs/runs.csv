@@ -16,3 +16,7 @@ slice_signoff_03,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-
 slice_signoff_04,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off on an export of commit 0c87254: SIGNOFF OPEN with 23 passed; open bench mutants gatesim power ir (the bench's build); no power or IR figure
 slice_signoff_05,rsb_slice,d7ae597,signoff,,,,,,12516,bench mutants gatesim power ir on slice_route_11 after the bench's power-up fork was removed: bench passes (15 items); mutants 19 of 30 (63%); gatesim fails on the bench judging fetch ports before reset; power 59.06 mW on the virus; IR drop 0.568% VDD and 0.582% VSS against 0.3
 slice_signoff_06,rsb_slice,f359b6d,signoff,,,,,,12516,gatesim alone after the bench judges fetch ports only once reset has acted: 24 of 24 pass on the synthesized and final netlists from three random starts and all ones
+top_route_01,acrux_rsb,80e03a6,cts,-0.138,-0.138,0.015,10738,,,first clock tree with the spine trunk and slice taps; slack is the flow's estimate after the tree; global route stopped with horizontal overflow at the inner edges of the ingress and fetch merge regions
+top_route_02,acrux_rsb,2c28317,route,-1.967,-504.0,0.006,83,0,6105,ingress and fetch merge placed freely: routed with no router violation; sign-off without drc FAIL on region placement of hold buffers, bracketed scan buffer names (parasitics power ir), wake flop clock slew 89 ps, shift-mode bound at hresetn (-1.967 ns) and hresetn into its core synchronizer (-109 ps)
+top_route_03,acrux_rsb,66abb1d,route,-0.086,-0.086,-0.005,17,0,6174,region removed before the tree; plain scan buffer names; wake flops beside their taps; shift bound from the hclk registers: clocks parasitics placement pass; hold miss of 4.8 ps at FF at scan_in[6]
+top_route_04,acrux_rsb,ccb761b,route,-0.084,-0.084,0.009,23,0,6449,hold repaired to 25 ps (5821 hold buffers): only hresetn into its core synchronizer misses (-84.5 ps at SS); power 10.6 mW and IR 0.44% without the slices' own power; lvs wells open inside the slices
