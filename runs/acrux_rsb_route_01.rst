@@ -119,7 +119,13 @@ gatesim                  fetch ports valid from a random start before the core r
 mutants                  66.7% and 55% caught, against 85% and 70%
 levels                   the slice has no passing run of its own
 record                   no row of the top in the record yet
+drc                      not finished: 24 of 276 windows in six minutes on eight threads
 ======================== ====================================================================
+
+In the first 24 windows of route_04 the deck marked, besides the rules that the slice's own run shows as
+stock, 7,182 V7.M8.AUX.2 and 1,368 V6.M7.AUX.2 markers. These rules want each via cut as wide as the
+strap it joins, and the power grid's M6 to M8 via arrays have narrower cuts. They point at the grid's via
+definitions above M6, which were not changed here.
 
 Not run here: flat timing across the slices, and the drc deck on route_02 and route_03, whose runs were
 stopped once the layout changed.
