@@ -23,21 +23,26 @@ through the register files rest on their typical-only view and are estimates.
 
 | target | limit | measured | run (commit) | state |
 |---|---|---|---|---|
-| slice setup at SS, 1.25 ns | >= 0 | +97.5 ps | slice_signoff_04 (08ea4c6) | met |
-| slice hold at FF | >= 0 | +11.3 ps | slice_signoff_04 (08ea4c6) | met |
-| slice DRC, LVS, routing | clean | 0, pass, 0 | slice_signoff_04 (08ea4c6) | met |
+| slice setup at SS, 1.25 ns | >= 0 | +76.1 ps | slice_ir_01 (02ebf4b) | met |
+| slice hold, every corner | >= 0 | +10.3 ps | slice_ir_01 (02ebf4b) | met |
+| slice routing | no violation | 0 | slice_ir_01 (02ebf4b) | met |
+| slice DRC and LVS | clean | pass | slice_signoff_04 (08ea4c6), not rerun on the new grid | open |
 | slice utilization at start | 54% | 53.9% (135.54 x 92.34 um) | slice_place_03 (08ea4c6) | met |
-| slice IR drop at 1x virus (its share) | 0.3% | 0.568% VDD, 0.582% VSS | slice_signoff_05 (d7ae597) | open |
-| slice power on the virus | | 59.06 mW | slice_signoff_05 (d7ae597) | recorded |
-| top setup at SS | >= 0 | -85.6 ps (hresetn into its synchronizer) | top sign-off in progress | open |
-| top hold at TT and FF | >= 0 | -4.8 ps (one scan input) | top sign-off in progress | open |
+| slice IR drop at 1x virus (its share) | 0.3% | 0.185% VDD, 0.184% VSS | slice_ir_01 (02ebf4b) | met |
+| slice power on the virus | | 59.06 mW | slice_ir_01 (02ebf4b) | recorded |
+| top setup at SS | >= 0 | -84.5 ps at one endpoint (hresetn into its synchronizer) | top_route_04 (ccb761b) | open |
+| top hold at FF | >= 0 | +8.8 ps | top_route_04 (ccb761b) | met |
+| top routing | no violation, M1 to M7 | 0 | top_route_04 (ccb761b) | met |
+| top DRC | no class beyond a stock block's | not judged (run not finished) | | open |
+| top LVS | clean | 1,976 untapped wells inside the slices | top_route_04 (ccb761b) | open |
+| top IR drop at 1x virus (its share) | 2.1% | 0.44%, top cells only | top_route_04 (ccb761b) | estimate |
 | NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run | met |
 | NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run | met |
-| SLVT share of cells | <= 32% | 1.3% | own check, routed slice and placed top | met |
-| idle standard-cell power | <= 15% of full load | 2.1% (estimate) | own check, routed slice, placed top | estimate |
-| IR drop at 1.25x virus | <= 3% per rail | not measured at the top | | open |
-| mutants caught (slice, top) | 85% and 70% | 63%, 67% and 55% | slice_signoff_05, first top run | open |
-| coverage of lines and branches | 90% | 100% at the slice | slice_signoff_04 | met |
+| SLVT share of cells | <= 32% | 1.3% | own check, routed slice and trial top placement | met |
+| idle standard-cell power | <= 15% of full load | 2.1% | own check, routed slice and trial top placement | estimate |
+| IR drop at 1.25x virus, both levels | <= 3% per rail | not measured with the slices' power | | open |
+| mutants caught (all, control) | 85%, 70% | slice 63%, pass; top 67%, 55% | slice_signoff_05, top_route_02 | open |
+| coverage of lines and branches | 90% | 100% at the slice | slice_signoff_04 (08ea4c6) | met |
 
 ## Use
 
