@@ -1231,6 +1231,151 @@ module acrux_rsb_tb;
     check_counters("random");
   endtask
 
+  // an ACK at a boundary of the bitmap words and nibbles, with queued NACKs on both sides of the old
+  // una and of the value in every slice: bits below the value take a NACK of PSN + 256 again, and
+  // NACKs of the bits at or above it are duplicates of nodes still queued
+  task automatic ack_boundary(int case_index, int una, int distance);
+    int targets [SLICES];
+    int below [$];
+    int above [$];
+    int index;
+    int key;
+    key = key_for(9);
+    for (int offset = 0; offset < 256; offset++) begin
+      if (offset < 16 || (offset >= distance - 16 && offset < distance + 16) || offset >= 240) begin
+        if (offset < distance) begin
+          below.push_back(offset);
+        end else begin
+          above.push_back(offset);
+        end
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      targets[slice] = conn_of(slice, 148 + case_index % 2);
+      open_connection(targets[slice], una, 256, slice % 2);
+    end
+    wait_lanes_empty(2000);
+    step(ORDER_GAP + 4);
+    fetch_mode = FETCH_NONE;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int i = 0; i < 120; i++) begin
+        push_nack(slice % 3, conn_of(slice, 151 + i % 3), (i / 3 + 40 * case_index) % 256, key);
+      end
+      foreach (below[i]) begin
+        push_nack(slice % 3, targets[slice], (una + below[i]) & PSN_MASK, key);
+      end
+      foreach (above[i]) begin
+        push_nack(slice % 3, targets[slice], (una + above[i]) & PSN_MASK, key);
+      end
+    end
+    wait_lanes_empty(5000);
+    step(40);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      model.set_strict_updates(targets[slice]);
+    end
+    fetch_mode = FETCH_ALWAYS;
+    step(ORDER_GAP + 1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      wupd_push(slice % 2, make_wupd(targets[slice], WUPD_ACK, (una + distance) & PSN_MASK));
+    end
+    wait_lanes_empty(100);
+    step(ORDER_GAP + 1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      wupd_push(slice % 2, make_wupd(targets[slice], WUPD_SENT, (una + distance + 256) & PSN_MASK));
+    end
+    wait_lanes_empty(100);
+    step(ORDER_GAP + 1);
+    index = 0;
+    foreach (above[i]) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_nack(index % 3, targets[slice], (una + above[i]) & PSN_MASK, key_for(i));
+        index++;
+      end
+    end
+    foreach (below[i]) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_nack(index % 3, targets[slice], (una + below[i] + 256) & PSN_MASK, key_for(i));
+        index++;
+      end
+    end
+    wait_lanes_empty(5000);
+    drain(64);
+    step(CHECK_DELAY + 2);
+    void'(model.settle());
+  endtask
+
+  // a stream of NACKs of one PSN with a queued node meets an ACK that does not pass the PSN, so the
+  // forwarded ACK clear reaches the NACK right behind it; every NACK of the stream is a duplicate
+  task automatic ack_meets_nack();
+    int plain [SLICES];
+    int wrapped [SLICES];
+    int conns [$];
+    int key;
+    int conn;
+    int psn;
+    int count;
+    key = key_for(11);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      plain[slice] = conn_of(slice, 160);
+      wrapped[slice] = conn_of(slice, 161);
+      for (int i = 0; i < 3; i++) begin
+        conns.push_back(conn_of(slice, 162 + i));
+      end
+    end
+    open_connections(conns, 0, 256, 256);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      open_connection(plain[slice], 24'h009000, 256, 0);
+      open_connection(wrapped[slice], 24'h00A0F0, 256, 1);
+    end
+    wait_lanes_empty(2000);
+    step(ORDER_GAP + 4);
+    fetch_mode = FETCH_NONE;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int i = 0; i < 40; i++) begin
+        push_nack(slice % 3, conn_of(slice, 162 + i % 3), 100 + i / 3, key);
+      end
+      push_nack(slice % 3, plain[slice], 24'h00900B, key);
+      push_nack(slice % 3, wrapped[slice], 24'h00A115, key);
+    end
+    wait_lanes_empty(2000);
+    step(40);
+    fetch_log.delete();
+    fetch_logging = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        conn = (variant == 0) ? plain[slice] : wrapped[slice];
+        psn = (variant == 0) ? 24'h00900B : 24'h00A115;
+        for (int i = 0; i < 10; i++) begin
+          push_nack(slice % 3, conn, psn, key_for(i));
+          if (i == 4) begin
+            wupd_push(0, make_wupd(conn, WUPD_ACK, (variant == 0) ? 24'h00900B : 24'h00A110));
+          end
+          step(1);
+        end
+        wait_lanes_empty(200);
+        step(4);
+      end
+    end
+    drain(64);
+    fetch_logging = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        conn = (variant == 0) ? plain[slice] : wrapped[slice];
+        psn = (variant == 0) ? 24'h00900B : 24'h00A115;
+        count = 0;
+        foreach (fetch_log[i]) begin
+          if (fetch_log[i].data[FETCH_CONN_LSB +: CONN_BITS] == conn && fetch_log[i].data[FETCH_PSN_LSB +: PSN_BITS] == psn) begin
+            count++;
+          end
+        end
+        if (count != 1) begin
+          fail($sformatf("connection %0d psn %06h with its node queued was fetched %0d times after a stream of duplicates around an ACK",
+                         conn, psn, count));
+        end
+      end
+    end
+  endtask
+
   task automatic test_dup_stale();
     int conn_a;
     int conn_b;
@@ -1238,6 +1383,8 @@ module acrux_rsb_tb;
     int conn_d;
     int conn_e;
     int conn_f;
+    int conn_z;
+    int conns [$];
     int blockers [$];
     int una_a;
     int key;
@@ -1358,6 +1505,47 @@ module acrux_rsb_tb;
     step(ORDER_GAP + 4);
     push_nack(0, conn_f, 2200 + 256, key_for(2));
     step(60);
+
+    // a CLOSE with nodes queued: every node behind it is discarded and later NACKs are outside
+    conn_z = conn_of(6, 170);
+    blockers.delete();
+    for (int i = 0; i < 3; i++) begin
+      blockers.push_back(conn_of(6, 171 + i));
+    end
+    open_connections(blockers, 0, 256, 256);
+    open_connections('{conn_z}, 0, 256, 256);
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 64; i++) begin
+      push_nack(0, blockers[i % 3], i, key);
+    end
+    for (int i = 0; i < 20; i++) begin
+      push_nack(0, conn_z, 100 + i, key);
+    end
+    wait_lanes_empty(1000);
+    step(40);
+    model.set_strict_updates(conn_z);
+    fetch_mode = FETCH_ALWAYS;
+    step(ORDER_GAP + 1);
+    wupd_push(0, make_wupd(conn_z, WUPD_CLOSE, 0));
+    step(150);
+    push_nack(1, conn_z, 102, key_for(4));
+    step(60);
+
+    // ACK values on every kind of boundary: nibble, bitmap word, byte wrap, 2^24 wrap, a full window
+    conns.delete();
+    for (int i = 0; i < 3 * SLICES; i++) begin
+      conns.push_back(conn_of(i % SLICES, 151 + i / SLICES));
+    end
+    open_connections(conns, 0, 256, 256);
+    ack_boundary(0, 24'h001000, 24'h2F);
+    ack_boundary(1, 24'h002005, 24'h3B);
+    ack_boundary(2, 24'h0030E7, 24'h32);
+    ack_boundary(3, 24'hFFFFC3, 24'h48);
+    ack_boundary(4, 24'h004080, 256);
+    ack_boundary(5, 24'h0050C1, 24'h3E);
+    ack_boundary(6, 24'h00600F, 24'h61);
+    ack_boundary(7, 24'h0080C3, 24'h12);
+    ack_meets_nack();
     check_counters("dup_stale");
   endtask
 
@@ -1368,6 +1556,8 @@ module acrux_rsb_tb;
     int blockers [$];
     int key;
     int sweep_conns [$];
+    int fillers [$];
+    int conn_s;
     longint start;
     model.quiet_rules = 1;
     conn_x = conn_of(2, 40);
@@ -1383,6 +1573,37 @@ module acrux_rsb_tb;
     open_connections(blockers, 0, 256, 256);
     open_connections('{conn_x, conn_y}, 0, 256, 256);
     open_connections(sweep_conns, 0, 256, 256);
+
+    // stale nodes of an OPEN wait among seven other busy queues of a fresh slice, while new NACKs
+    // take the nodes freed before them
+    fillers.delete();
+    for (int c = 0; c < 7; c++) begin
+      fillers.push_back(conn_of(7, 31 + c));
+    end
+    conn_s = conn_of(7, 30);
+    open_connections(fillers, 0, 256, 256);
+    open_connections('{conn_s}, 0, 256, 256);
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 60; i++) begin
+      push_nack(0, conn_s, i, key);
+    end
+    for (int i = 0; i < 20; i++) begin
+      for (int c = 0; c < 7; c++) begin
+        push_nack(0, fillers[c], i, key_for(10 + c));
+      end
+    end
+    wait_lanes_empty(1000);
+    step(40);
+    fetch_mode = FETCH_ALWAYS;
+    step(ORDER_GAP + 1);
+    wupd_push(0, make_wupd(conn_s, WUPD_OPEN, 0));
+    step(ORDER_GAP + 1);
+    wupd_push(0, make_wupd(conn_s, WUPD_SENT, 256));
+    step(ORDER_GAP + 1);
+    for (int i = 0; i < 30; i++) begin
+      push_nack(0, conn_s, 100 + i, key);
+    end
+    step(400);
 
     // close and reopen with old nodes queued behind 48 blockers
     fetch_mode = FETCH_NONE;
@@ -1463,6 +1684,7 @@ module acrux_rsb_tb;
     int index;
     longint stalled_at;
     longint accepted_before;
+    longint round_start;
     int presented;
     per_slice = 300;
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -1470,51 +1692,56 @@ module acrux_rsb_tb;
       conns.push_back(conn_of(slice, 12));
     end
     open_connections(conns, 0, 256, 256);
-    for (int slice = 0; slice < SLICES; slice++) begin
-      accepted_per_slice[slice] = 0;
-    end
-    fetch_mode = FETCH_NONE;
-    index = 0;
-    for (int i = 0; i < per_slice; i++) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        push_nack(index % 3, conns[2 * slice + (i % 2)], i / 2, key_for(index));
-        index++;
-      end
-    end
-    presented = index;
-    accepted_before = -1;
-    stalled_at = cycle;
-    while (cycle - stalled_at < 300) begin
-      step(10);
-      if (nack_accept_count != accepted_before) begin
-        accepted_before = nack_accept_count;
-        stalled_at = cycle;
-      end
-    end
 
-    // window updates keep flowing while the NACK lanes stall
-    for (int slice = 0; slice < SLICES; slice++) begin
-      wupd_push(slice % 2, make_wupd(conn_of(slice, 13), WUPD_OPEN, 0));
-    end
-    step(40);
-    if (wupd_busy[0] || wupd_busy[1] || wupd_queued(0) > 0 || wupd_queued(1) > 0) begin
-      fail("window updates stopped while NACK lanes stalled");
-    end
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (accepted_per_slice[slice] < 256 - QUEUES) begin
-        fail($sformatf("slice %0d stalled after %0d NACKs, before its %0d nodes ran out", slice,
-                       accepted_per_slice[slice], 256 - QUEUES));
+    // the second round finds the free nodes in the order that the first one left them
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        accepted_per_slice[slice] = 0;
       end
+      fetch_mode = FETCH_NONE;
+      index = 0;
+      for (int i = 0; i < per_slice; i++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push_nack(index % 3, conns[2 * slice + (i % 2)], i / 2, key_for(index + 7 * round));
+          index++;
+        end
+      end
+      presented = index;
+      round_start = nack_accept_count;
+      accepted_before = -1;
+      stalled_at = cycle;
+      while (cycle - stalled_at < 300) begin
+        step(10);
+        if (nack_accept_count != accepted_before) begin
+          accepted_before = nack_accept_count;
+          stalled_at = cycle;
+        end
+      end
+
+      // window updates keep flowing while the NACK lanes stall
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wupd_push(slice % 2, make_wupd(conn_of(slice, 13), WUPD_OPEN, 0));
+      end
+      step(40);
+      if (wupd_busy[0] || wupd_busy[1] || wupd_queued(0) > 0 || wupd_queued(1) > 0) begin
+        fail("window updates stopped while NACK lanes stalled");
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (accepted_per_slice[slice] < 256 - QUEUES) begin
+          fail($sformatf("slice %0d stalled after %0d NACKs, before its %0d nodes ran out", slice,
+                         accepted_per_slice[slice], 256 - QUEUES));
+        end
+      end
+      if (lanes_empty()) begin
+        fail($sformatf("all %0d NACKs were accepted with the fetch ports held, so no slice ran out of nodes", presented));
+      end
+      model.note($sformatf("stalled with %0d of %0d NACKs accepted", nack_accept_count - round_start, presented));
+      fetch_mode = FETCH_RANDOM;
+      fetch_percent = '{100, 50, 20};
+      step(400);
+      fetch_mode = FETCH_ALWAYS;
+      drain(64);
     end
-    if (lanes_empty()) begin
-      fail($sformatf("all %0d NACKs were accepted with the fetch ports held, so no slice ran out of nodes", presented));
-    end
-    model.note($sformatf("stalled with %0d of %0d NACKs accepted", nack_accept_count, presented));
-    fetch_mode = FETCH_RANDOM;
-    fetch_percent = '{100, 50, 20};
-    step(400);
-    fetch_mode = FETCH_ALWAYS;
-    drain(64);
     check_counters("exhaust");
   endtask
 
@@ -1523,6 +1750,7 @@ module acrux_rsb_tb;
     int conns [$];
     int conn_w;
     int psn;
+    longint flood_start;
     for (int k = 1; k <= 60; k++) begin
       conns.push_back(conn_of(0, 2 * k));
     end
@@ -1568,6 +1796,32 @@ module acrux_rsb_tb;
       push_nack(0, conn_w, psn, key_for(d + 1));
       step(30);
     end
+
+    // a window update every cycle into one slice never stops its NACKs
+    conns.delete();
+    for (int i = 0; i < 4; i++) begin
+      conns.push_back(conn_of(2, 180 + i));
+    end
+    open_connections(conns, 0, 256, 256);
+    open_connections('{conn_of(2, 184)}, 0, 256, 256);
+    for (int i = 0; i < 400; i++) begin
+      wupd_push(i % 2, make_wupd(conns[i % 4], WUPD_SENT, 256));
+    end
+    for (int i = 0; i < 150; i++) begin
+      push_nack(0, conn_of(2, 184), i, key_for(i));
+    end
+    flood_start = accepted_per_slice[2];
+    step(200);
+    model.note($sformatf("%0d NACKs taken in 200 cycles of window updates", accepted_per_slice[2] - flood_start));
+    if (wupd_queued(0) + wupd_queued(1) == 0) begin
+      fail("window update flood ended early, so it shows nothing about NACK progress");
+    end
+    if (accepted_per_slice[2] - flood_start < 40) begin
+      fail($sformatf("slice 2 took only %0d NACKs in 200 cycles while window updates arrived every cycle",
+                     accepted_per_slice[2] - flood_start));
+    end
+    wait_lanes_empty(2000);
+    drain(64);
     check_counters("bank_stream");
   endtask
 
@@ -1686,6 +1940,105 @@ module acrux_rsb_tb;
     end
   endtask
 
+  // checks the runs of one slice's picks against the weights: every visit after the first gives
+  // exactly the weight's picks while other queues wait, or fewer only when its queue empties
+  function automatic void check_runs(string label, int slice, int classes [$]);
+    int remaining [QUEUES];
+    int weight_now;
+    int index;
+    int first;
+    int length;
+    int others;
+    foreach (remaining[c]) begin
+      remaining[c] = 0;
+    end
+    foreach (classes[i]) begin
+      remaining[classes[i]]++;
+    end
+    index = 0;
+    while (index < classes.size() && classes[index] == classes[0]) begin
+      remaining[classes[index]]--;
+      index++;
+    end
+    while (index < classes.size()) begin
+      first = index;
+      length = 0;
+      while (index < classes.size() && classes[index] == classes[first]) begin
+        length++;
+        index++;
+      end
+      remaining[classes[first]] -= length;
+      others = classes.size() - first - length - remaining[classes[first]];
+      if (others == 0) begin
+        break;
+      end
+      weight_now = (model.weight[classes[first]] == 0) ? 1 : int'(model.weight[classes[first]]);
+      if ((remaining[classes[first]] > 0 && length != weight_now) || length > weight_now) begin
+        fail($sformatf("%s: slice %0d gave class %0d (weight %0d) a visit of %0d picks at pick %0d with %0d left in its queue",
+                       label, slice, classes[first], weight_now, length, first, remaining[classes[first]]));
+      end
+    end
+  endfunction
+
+  // queues the given counts per class in every slice with the fetch ports held, a filler class first
+  // so that the fetch path is full before the others arrive, then releases the ports and checks
+  task automatic weighted_picks(string label, int filler, int counts [QUEUES], ref int next_psn [SLICES]);
+    int classes [$];
+    int total;
+    int index;
+    int slice;
+    int conn;
+    longint release_cycle;
+    total = 0;
+    foreach (counts[c]) begin
+      total += counts[c];
+    end
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 20; i++) begin
+      for (slice = 0; slice < SLICES; slice++) begin
+        conn = conn_of(slice, 140 + next_psn[slice] % 4);
+        push_nack(slice % 3, conn, (next_psn[slice] / 4) % 256, key_for(filler));
+        next_psn[slice]++;
+      end
+    end
+    index = 0;
+    for (int round = 0; index < total; round++) begin
+      for (int c = 0; c < QUEUES; c++) begin
+        if (counts[c] > round) begin
+          for (slice = 0; slice < SLICES; slice++) begin
+            conn = conn_of(slice, 140 + next_psn[slice] % 4);
+            push_nack(slice % 3, conn, (next_psn[slice] / 4) % 256, key_for(c));
+            next_psn[slice]++;
+          end
+          index++;
+        end
+      end
+    end
+    wait_lanes_empty(8000);
+    step(40);
+    fetch_log.delete();
+    fetch_logging = 1;
+    fetch_mode = FETCH_ALWAYS;
+    release_cycle = cycle;
+    while (fetch_log.size() < (total + 20) * SLICES && cycle - ((last_fetch_cycle > release_cycle) ? last_fetch_cycle : release_cycle) < 200) begin
+      step(1);
+    end
+    fetch_logging = 0;
+    if (fetch_log.size() != (total + 20) * SLICES) begin
+      fail($sformatf("%s: %0d fetches after the release, %0d queued", label, fetch_log.size(), (total + 20) * SLICES));
+    end
+    for (slice = 0; slice < SLICES; slice++) begin
+      classes.delete();
+      foreach (fetch_log[i]) begin
+        if (fetch_log[i].data[FETCH_CONN_LSB +: CONN_BITS] % SLICES == slice) begin
+          classes.push_back(int'(fetch_log[i].data[FETCH_CLASS_LSB +: CLASS_BITS]));
+        end
+      end
+      check_runs(label, slice, classes);
+    end
+    drain(64);
+  endtask
+
   task automatic test_ahb();
     logic [31:0] value;
     logic [31:0] previous_value;
@@ -1705,6 +2058,8 @@ module acrux_rsb_tb;
     int unmapped [$];
     logic [31:0] last_count;
     longint change_cycle;
+    int counts [QUEUES];
+    int next_psn [SLICES];
 
     // reset values and the map; no crossing handshake is open after a quiet time
     reg_read(12'h000, value);
@@ -1858,6 +2213,43 @@ module acrux_rsb_tb;
     end
     fetch_logging = 0;
     drain(64);
+
+    // exact visits in every slice: large weights with high bits, then every class at once
+    conns.delete();
+    for (int i = 0; i < 4 * SLICES; i++) begin
+      conns.push_back(conn_of(i % SLICES, 140 + i / SLICES));
+    end
+    open_connections(conns, 0, 256, 256);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      next_psn[slice] = 0;
+    end
+    for (int c = 0; c < QUEUES; c++) begin
+      reg_write(12'h100 + 12'(4 * c), 1);
+      counts[c] = 0;
+    end
+    reg_write(12'h100 + 12'(4 * 5), 104);
+    reg_write(12'h100 + 12'(4 * 17), 3);
+    reg_write(12'h100 + 12'(4 * 30), 6);
+    reg_write(12'h100 + 12'(4 * 8), 200);
+    counts[5] = 120;
+    counts[17] = 30;
+    counts[30] = 30;
+    weighted_picks("weights 104, 3 and 6", 31, counts, next_psn);
+    reg_write(12'h100 + 12'(4 * 5), 1);
+    reg_write(12'h100 + 12'(4 * 17), 1);
+    reg_write(12'h100 + 12'(4 * 30), 1);
+    reg_write(12'h100 + 12'(4 * 12), 130);
+    reg_write(12'h100 + 12'(4 * 21), 33);
+    counts = '{default: 0};
+    counts[12] = 150;
+    counts[21] = 40;
+    weighted_picks("weights 130 and 33", 31, counts, next_psn);
+    for (int c = 0; c < QUEUES; c++) begin
+      reg_write(12'h100 + 12'(4 * c), (c % 4 == 3) ? 0 : ((c % 4 == 0) ? 2 : 3));
+      counts[c] = 6;
+    end
+    weighted_picks("every class", 31, counts, next_psn);
+
     for (int c = 0; c < QUEUES; c++) begin
       reg_write(12'h100 + 12'(4 * c), $urandom_range(3, 0));
     end
@@ -1972,6 +2364,33 @@ module acrux_rsb_tb;
     for (int i = 0; i < 32; i++) begin
       conns.push_back(conn_of(i % SLICES, 20 + i));
     end
+
+    // bits set when a core reset hits are cleared by the initialization, in every bank of every slice
+    for (int i = 0; i < 2 * SLICES; i++) begin
+      idle_conns.push_back(conn_of(i % SLICES, 200 + i / SLICES));
+    end
+    open_connections(idle_conns, 0, 256, 256);
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 110; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_nack(slice % 3, idle_conns[slice], 100 + i, key_for(i));
+        push_nack(slice % 3, idle_conns[SLICES + slice], (210 + i) % 256, key_for(i + 1));
+      end
+    end
+    wait_lanes_empty(5000);
+    step(20);
+    core_reset_pulse(RESET_NS, 0.4);
+    wait_core_ready();
+    fetch_mode = FETCH_ALWAYS;
+    open_connections(idle_conns, 0, 256, 256);
+    for (int psn = 0; psn < 256; psn++) begin
+      foreach (idle_conns[i]) begin
+        push_nack((psn + i) % 3, idle_conns[i], psn, key_for(psn + i));
+      end
+    end
+    wait_lanes_empty(8000);
+    drain(64);
+    idle_conns.delete();
 
     // core reset alone in mid-traffic, with the register port polling a core register
     open_connections(conns, 1, 32, 256);
