@@ -1288,7 +1288,7 @@ module acrux_rsb_tb;
     index = 0;
     foreach (above[i]) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        push_nack(index % 3, targets[slice], (una + above[i]) & PSN_MASK, key_for(i));
+        push_nack(index % 3, targets[slice], (una + above[i]) & PSN_MASK, key);
         index++;
       end
     end
@@ -1545,6 +1545,7 @@ module acrux_rsb_tb;
     ack_boundary(5, 24'h0050C1, 24'h3E);
     ack_boundary(6, 24'h00600F, 24'h61);
     ack_boundary(7, 24'h0080C3, 24'h12);
+    ack_boundary(8, 24'h0090B4, 24'h1B);
     ack_meets_nack();
     check_counters("dup_stale");
   endtask
@@ -2227,13 +2228,13 @@ module acrux_rsb_tb;
       reg_write(12'h100 + 12'(4 * c), 1);
       counts[c] = 0;
     end
-    reg_write(12'h100 + 12'(4 * 5), 104);
+    reg_write(12'h100 + 12'(4 * 30), 104);
     reg_write(12'h100 + 12'(4 * 17), 3);
-    reg_write(12'h100 + 12'(4 * 30), 6);
+    reg_write(12'h100 + 12'(4 * 5), 6);
     reg_write(12'h100 + 12'(4 * 8), 200);
-    counts[5] = 120;
+    counts[30] = 120;
     counts[17] = 30;
-    counts[30] = 30;
+    counts[5] = 30;
     weighted_picks("weights 104, 3 and 6", 31, counts, next_psn);
     reg_write(12'h100 + 12'(4 * 5), 1);
     reg_write(12'h100 + 12'(4 * 17), 1);
