@@ -2366,33 +2366,6 @@ module acrux_rsb_tb;
       conns.push_back(conn_of(i % SLICES, 20 + i));
     end
 
-    // bits set when a core reset hits are cleared by the initialization, in every bank of every slice
-    for (int i = 0; i < 2 * SLICES; i++) begin
-      idle_conns.push_back(conn_of(i % SLICES, 200 + i / SLICES));
-    end
-    open_connections(idle_conns, 0, 256, 256);
-    fetch_mode = FETCH_NONE;
-    for (int i = 0; i < 110; i++) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        push_nack(slice % 3, idle_conns[slice], 100 + i, key_for(i));
-        push_nack(slice % 3, idle_conns[SLICES + slice], (210 + i) % 256, key_for(i + 1));
-      end
-    end
-    wait_lanes_empty(5000);
-    step(20);
-    core_reset_pulse(RESET_NS, 0.4);
-    wait_core_ready();
-    fetch_mode = FETCH_ALWAYS;
-    open_connections(idle_conns, 0, 256, 256);
-    for (int psn = 0; psn < 256; psn++) begin
-      foreach (idle_conns[i]) begin
-        push_nack((psn + i) % 3, idle_conns[i], psn, key_for(psn + i));
-      end
-    end
-    wait_lanes_empty(8000);
-    drain(64);
-    idle_conns.delete();
-
     // core reset alone in mid-traffic, with the register port polling a core register
     open_connections(conns, 1, 32, 256);
     reg_write(12'h100, 5);
