@@ -1558,7 +1558,7 @@ module acrux_rsb_tb;
     int key;
     int sweep_conns [$];
     int fillers [$];
-    int conn_s;
+    int stale_conns [$];
     longint start;
     model.quiet_rules = 1;
     conn_x = conn_of(2, 40);
@@ -1575,36 +1575,48 @@ module acrux_rsb_tb;
     open_connections('{conn_x, conn_y}, 0, 256, 256);
     open_connections(sweep_conns, 0, 256, 256);
 
-    // stale nodes of an OPEN wait among seven other busy queues of a fresh slice, while new NACKs
-    // take the nodes freed before them
+    // stale nodes of an OPEN wait among seven other busy queues of every fresh slice, while new
+    // NACKs take the nodes freed before them
     fillers.delete();
-    for (int c = 0; c < 7; c++) begin
-      fillers.push_back(conn_of(7, 31 + c));
-    end
-    conn_s = conn_of(7, 30);
-    open_connections(fillers, 0, 256, 256);
-    open_connections('{conn_s}, 0, 256, 256);
-    fetch_mode = FETCH_NONE;
-    for (int i = 0; i < 60; i++) begin
-      push_nack(0, conn_s, i, key);
-    end
-    for (int i = 0; i < 20; i++) begin
-      for (int c = 0; c < 7; c++) begin
-        push_nack(0, fillers[c], i, key_for(10 + c));
+    stale_conns.delete();
+    for (int i = 0; i < 8 * SLICES; i++) begin
+      if (i < SLICES) begin
+        stale_conns.push_back(conn_of(i, 30));
+      end else begin
+        fillers.push_back(conn_of(i % SLICES, 30 + i / SLICES));
       end
     end
-    wait_lanes_empty(1000);
+    open_connections(fillers, 0, 256, 256);
+    open_connections(stale_conns, 0, 256, 256);
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 60; i++) begin
+      foreach (stale_conns[slice]) begin
+        push_nack(slice % 3, stale_conns[slice], i, key);
+      end
+    end
+    for (int i = 0; i < 20; i++) begin
+      foreach (fillers[f]) begin
+        push_nack((f % SLICES) % 3, fillers[f], i, key_for(10 + f / SLICES));
+      end
+    end
+    wait_lanes_empty(2000);
     step(40);
     fetch_mode = FETCH_ALWAYS;
     step(ORDER_GAP + 1);
-    wupd_push(0, make_wupd(conn_s, WUPD_OPEN, 0));
-    step(ORDER_GAP + 1);
-    wupd_push(0, make_wupd(conn_s, WUPD_SENT, 256));
-    step(ORDER_GAP + 1);
-    for (int i = 0; i < 30; i++) begin
-      push_nack(0, conn_s, 100 + i, key);
+    foreach (stale_conns[slice]) begin
+      wupd_push(slice % 2, make_wupd(stale_conns[slice], WUPD_OPEN, 0));
     end
-    step(400);
+    step(ORDER_GAP + 1);
+    foreach (stale_conns[slice]) begin
+      wupd_push(slice % 2, make_wupd(stale_conns[slice], WUPD_SENT, 256));
+    end
+    step(ORDER_GAP + 4);
+    for (int i = 0; i < 30; i++) begin
+      foreach (stale_conns[slice]) begin
+        push_nack(slice % 3, stale_conns[slice], 100 + i, key);
+      end
+    end
+    step(600);
 
     // close and reopen with old nodes queued behind 48 blockers
     fetch_mode = FETCH_NONE;
