@@ -81,7 +81,7 @@ Results
 ======================== ============= ============= ============= =============
 Figure                   route_01      route_02      route_03      route_04
 ======================== ============= ============= ============= =============
-flow commit              80e03a6       2c28317       66abb1d       ccb761b
+flow commit              80e03a6       2c28317       66abb1d       9010eb1
 stage reached            global route  GDS           GDS           GDS
 overflow (tracks)        10,738        83            17            23
 router violations        not routed    0             0             0

@@ -19,8 +19,8 @@ slice_signoff_06,rsb_slice,f359b6d,signoff,,,,,,12516,gatesim alone after the be
 top_route_01,acrux_rsb,80e03a6,cts,-0.138,-0.138,0.015,10738,,,first clock tree with the spine trunk and slice taps; slack is the flow's estimate after the tree; global route stopped with horizontal overflow at the inner edges of the ingress and fetch merge regions
 top_route_02,acrux_rsb,2c28317,route,-1.967,-504.0,0.006,83,0,6105,ingress and fetch merge placed freely: routed with no router violation; sign-off without drc FAIL on region placement of hold buffers, bracketed scan buffer names (parasitics power ir), wake flop clock slew 89 ps, shift-mode bound at hresetn (-1.967 ns) and hresetn into its core synchronizer (-109 ps)
 top_route_03,acrux_rsb,66abb1d,route,-0.086,-0.086,-0.005,17,0,6174,region removed before the tree; plain scan buffer names; wake flops beside their taps; shift bound from the hclk registers: clocks parasitics placement pass; hold miss of 4.8 ps at FF at scan_in[6]
-top_route_04,acrux_rsb,ccb761b,route,-0.084,-0.084,0.009,23,0,6449,hold repaired to 25 ps (5821 hold buffers): only hresetn into its core synchronizer misses (-84.5 ps at SS); power 10.6 mW and IR 0.44% without the slices' own power; lvs wells open inside the slices
+top_route_04,acrux_rsb,9010eb1,route,-0.084,-0.084,0.009,23,0,6449,hold repaired to 25 ps (5821 hold buffers): only hresetn into its core synchronizer misses (-84.5 ps at SS); power 10.6 mW and IR 0.44% without the slices' own power; lvs wells open inside the slices
 slice_ir_trial_01,rsb_slice,4c47a09,route,0.097,0.0,,,3,12516,grid trial on the working tree: four M5 strap pairs over each register file and M6 straps at 2.7 um (34 pin shapes a net); 3 router violations at the pin edge of u_bitmap.u_bank4; not signed off
-slice_ir_trial_02,rsb_slice,a0c9f03,route,0.051,0.0,,,28,12516,grid trial: as slice_ir_trial_01 with M6 straps 0.16 um wide; 28 router violations at macro pin edges; not signed off
-slice_ir_01,rsb_slice,02ebf4b,signoff,0.076,0.0,0.010,,0,12516,four M5 strap pairs over each register file with M6 kept at 5.4 um: IR drop 0.185% VDD and 0.184% VSS (1.29 mV) against 0.568% and 0.582% before; power 59.06 mW; slack routing grid power ir pass
+slice_ir_trial_02,rsb_slice,33cb66a,route,0.051,0.0,,,28,12516,grid trial: as slice_ir_trial_01 with M6 straps 0.16 um wide; 28 router violations at macro pin edges; not signed off
+slice_ir_01,rsb_slice,2921ad2,signoff,0.076,0.0,0.010,,0,12516,four M5 strap pairs over each register file with M6 kept at 5.4 um: IR drop 0.185% VDD and 0.184% VSS (1.29 mV) against 0.568% and 0.582% before; power 59.06 mW; slack routing grid power ir pass
 top_gatesim_01,acrux_rsb,f359b6d,signoff,,,,,,6449,gatesim alone on top_route_04 after the bench judges fetch ports only once reset has acted: 24 of 24 pass on the synthesized and final netlists from three random starts and all ones

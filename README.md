@@ -23,19 +23,19 @@ through the register files rest on their typical-only view and are estimates.
 
 | target | limit | measured | run (commit) | state |
 |---|---|---|---|---|
-| slice setup at SS, 1.25 ns | >= 0 | +76.1 ps | slice_ir_01 (02ebf4b) | met |
-| slice hold, every corner | >= 0 | +10.3 ps | slice_ir_01 (02ebf4b) | met |
-| slice routing | no violation | 0 | slice_ir_01 (02ebf4b) | met |
+| slice setup at SS, 1.25 ns | >= 0 | +76.1 ps | slice_ir_01 (2921ad2) | met |
+| slice hold, every corner | >= 0 | +10.3 ps | slice_ir_01 (2921ad2) | met |
+| slice routing | no violation | 0 | slice_ir_01 (2921ad2) | met |
 | slice DRC and LVS | clean | pass | slice_signoff_04 (08ea4c6), not rerun on the new grid | open |
 | slice utilization at start | 54% | 53.9% (135.54 x 92.34 um) | slice_place_03 (08ea4c6) | met |
-| slice IR drop at 1x virus (its share) | 0.3% | 0.185% VDD, 0.184% VSS | slice_ir_01 (02ebf4b) | met |
-| slice power on the virus | | 59.06 mW | slice_ir_01 (02ebf4b) | recorded |
-| top setup at SS | >= 0 | -84.5 ps at one endpoint (hresetn into its synchronizer) | top_route_04 (ccb761b) | open |
-| top hold at FF | >= 0 | +8.8 ps | top_route_04 (ccb761b) | met |
-| top routing | no violation, M1 to M7 | 0 | top_route_04 (ccb761b) | met |
+| slice IR drop at 1x virus (its share) | 0.3% | 0.185% VDD, 0.184% VSS | slice_ir_01 (2921ad2) | met |
+| slice power on the virus | | 59.06 mW | slice_ir_01 (2921ad2) | recorded |
+| top setup at SS | >= 0 | -84.5 ps at one endpoint (hresetn into its synchronizer) | top_route_04 (9010eb1) | open |
+| top hold at FF | >= 0 | +8.8 ps | top_route_04 (9010eb1) | met |
+| top routing | no violation, M1 to M7 | 0 | top_route_04 (9010eb1) | met |
 | top DRC | no class beyond a stock block's | not judged (run not finished) | | open |
-| top LVS | clean | 1,976 untapped wells inside the slices | top_route_04 (ccb761b) | open |
-| top IR drop at 1x virus (its share) | 2.1% | 0.44%, top cells only | top_route_04 (ccb761b) | estimate |
+| top LVS | clean | 1,976 untapped wells inside the slices | top_route_04 (9010eb1) | open |
+| top IR drop at 1x virus (its share) | 2.1% | 0.44%, top cells only | top_route_04 (9010eb1) | estimate |
 | NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run | met |
 | NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run | met |
 | SLVT share of cells | <= 32% | 1.3% | own check, routed slice and trial top placement | met |
