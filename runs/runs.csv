@@ -24,3 +24,4 @@ slice_ir_trial_01,rsb_slice,4c47a09,route,0.097,0.0,,,3,12516,grid trial on the 
 slice_ir_trial_02,rsb_slice,33cb66a,route,0.051,0.0,,,28,12516,grid trial: as slice_ir_trial_01 with M6 straps 0.16 um wide; 28 router violations at macro pin edges; not signed off
 slice_ir_01,rsb_slice,2921ad2,signoff,0.076,0.0,0.010,,0,12516,four M5 strap pairs over each register file with M6 kept at 5.4 um: IR drop 0.185% VDD and 0.184% VSS (1.29 mV) against 0.568% and 0.582% before; power 59.06 mW; slack routing grid power ir pass
 top_gatesim_01,acrux_rsb,f359b6d,signoff,,,,,,6449,gatesim alone on top_route_04 after the bench judges fetch ports only once reset has acted: 24 of 24 pass on the synthesized and final netlists from three random starts and all ones
+mutants_01,both,86a8e6f,signoff,,,,,,,mutants after sharper bench checks: slice 27 of 30 (90%) and 19 of 20 in control; top 26 of 30 (86.7%) and 14 of 20 (70%) on the bench of 3f3477b; survivors left are power-only enables and cases whose outcome the interface specification leaves free

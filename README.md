@@ -41,7 +41,7 @@ through the register files rest on their typical-only view and are estimates.
 | SLVT share of cells | <= 32% | 1.3% | own check, routed slice and trial top placement | met |
 | idle standard-cell power | <= 15% of full load | 2.1% | own check, routed slice and trial top placement | estimate |
 | IR drop at 1.25x virus, both levels | <= 3% per rail | not measured with the slices' power | | open |
-| mutants caught (all, control) | 85%, 70% | slice 63%, pass; top 67%, 55% | slice_signoff_05, top_route_02 | open |
+| mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 86.7%, 70% | sign-off mutants runs on the bench of 86a8e6f (slice) and 3f3477b (top) | met |
 | coverage of lines and branches | 90% | 100% at the slice | slice_signoff_04 (08ea4c6) | met |
 
 ## Use
