@@ -50,7 +50,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks at both levels, the slice through global
+It takes about 25 minutes on this machine (measured from a clean clone). It runs sign-off's lock, design, bench and mutant checks at both levels, the slice through global
 placement with its equivalence proof, early sign-off and floorplan check, and the top through synthesis,
 placement and early sign-off. Other targets:
 
