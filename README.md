@@ -36,13 +36,13 @@ through the register files rest on their typical-only view and are estimates.
 | top DRC | no class beyond a stock block's | not judged (run not finished) | | open |
 | top LVS | clean | 1,976 untapped wells inside the slices | top_route_04 (9010eb1) | open |
 | top IR drop at 1x virus (its share) | 2.1% | 0.44%, top cells only | top_route_04 (9010eb1) | estimate |
-| NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run | met |
-| NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run | met |
-| SLVT share of cells | <= 32% | 1.3% | own check, routed slice and trial top placement | met |
-| idle standard-cell power | <= 15% of full load | 2.1% | own check, routed slice and trial top placement | estimate |
+| NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run (86a8e6f) | met |
+| NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run (86a8e6f) | met |
+| SLVT share of cells | <= 32% | 1.3% | own check check-vt (846a667), routed slice and trial top placement | met |
+| idle standard-cell power | <= 15% of full load | 2.1% | own check check-power (846a667), routed slice and trial top placement | estimate |
 | IR drop at 1.25x virus, both levels | <= 3% per rail | not measured with the slices' power | | open |
 | mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 86.7%, 70% | sign-off mutants runs on the bench of 86a8e6f (slice) and 3f3477b (top) | met |
-| coverage of lines and branches | 90% | 100% at the slice | slice_signoff_04 (08ea4c6) | met |
+| coverage of lines and branches | 90% | 100% at the slice, not yet run at the top after the last bench changes | slice_signoff_04 (08ea4c6) | open at the top |
 
 ## Use
 
