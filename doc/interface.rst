@@ -532,8 +532,8 @@ it is high. While it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
 OKAY, and no transfer is taken. A transfer whose address phase falls on the
 first ``hclk`` edge after the release is taken and completes as usual.
 
-The core domain takes its own synchronized copy of ``hresetn``, which resets
-only the core side of the crossing. Configuration, counters and traffic are not
+The core domain takes its own copy of ``hresetn``, registered at an ``hclk``
+edge and then synchronized, which resets only the core side of the crossing. Configuration, counters and traffic are not
 affected, and the lanes and fetch ports keep working through an AHB reset.
 
 Port states during and after reset

@@ -379,8 +379,11 @@ which keeps the reset fanout local.
 ``hclk`` domain uses it directly as a timed input and ``ahb_hreadyout`` is high
 during it. Through a two-flop synchronizer, the port would answer the two address
 phases after the release with OKAY while the logic behind it was still in reset.
-The core domain takes its own copy of ``hresetn`` through ``rsb_sync``, which
-resets the core side of the crossing.
+The core domain takes its own copy of ``hresetn`` from an ``hclk`` register
+through ``rsb_sync``, which resets the core side of the crossing. The register
+is there for timing. The pin's 1.0 ns bus budget leaves the wire from the pin
+to a core synchronizer no time, while a crossing from a register has the whole
+core cycle.
 
 The minimum length of each reset is 20 ns, 16 ``core_clk`` or 8 ``hclk``
 cycles. It must cover the longest of these:
@@ -390,9 +393,9 @@ cycles. It must cover the longest of these:
   reset flop, one edge each,
 * the pipelines, which clear in one edge of synchronous reset once the reset
   reaches them,
-* for ``hresetn``, the core side's synchronized copy, which must reset the
-  acknowledge (four ``core_clk`` edges, 5 ns) before the ``hclk`` side leaves
-  reset, so that no stale acknowledge meets a new request,
+* for ``hresetn``, the core side's copy, which must reset the acknowledge (one
+  ``hclk`` edge and four ``core_clk`` edges, 7.5 ns) before the ``hclk`` side
+  leaves reset, so that no stale acknowledge meets a new request,
 * the root clock gates, which ``wake`` opens no later than the slice's
   ``rst_n`` falls.
 
@@ -829,3 +832,7 @@ finding of the protocol models is DR-20 in the Acrux-RSB design review.
   FIFO, 4 for each slice window FIFO and 2 per landing buffer.
 * Each SRAM hangs on the slice's register tree through a clock buffer of its own
   instead of on the nearest leaf net.
+* The core's copy of ``hresetn`` is registered on ``hclk`` before its
+  synchronizer. From the pin, the routed top missed setup by 84.5 ps at SS in
+  run ``top_route_04``, because the 1.0 ns bus budget left the wire to the core
+  synchronizer 14 ps.

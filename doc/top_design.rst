@@ -52,7 +52,8 @@ Units
        broadcast, read snapshot
    * - ``rsb_reset``
      - west end
-     - synchronizers of ``core_rst_n`` and of the core's copy of ``hresetn``
+     - synchronizers of ``core_rst_n`` and of the core's copy of ``hresetn``, and the ``hclk``
+       register ahead of the latter
 
 The FIFOs of the slice ports and the landing buffers are ``rsb_port_queue``
 instances. Their output register drives the slice pins or the merge directly,
@@ -297,7 +298,7 @@ request only while every slice has raised ``init_done``.
 reset                what happens to an access in the handshake
 ==================== ========================================================================
 ``hresetn`` alone    The ``hclk`` side drops the request at once. The core side's copy of the
-                     reset follows two flops later. A write already copied by the core side
+                     reset follows one hclk flop and two core flops later. A write already copied by the core side
                      is applied, otherwise it is lost. The next request starts only after
                      the acknowledge has fallen.
 ``core_rst_n`` alone The ``hclk`` side sees STATUS bit 0 rise, answers ERROR and drops the
@@ -317,9 +318,10 @@ Resets and wake
 ``core_rst_n`` passes two flops in both directions in ``rsb_reset``, with
 ``test_mode`` taking the pin directly. The top's flops are reset from that
 output, and each slice port adds one flop stage for its slice's ``rst_n``. The
-core copy of ``hresetn`` passes its own two flops and, with the core reset,
-resets the core side of the crossing. The synchronizer flops of these two resets
-have no reset of their own, since they make it.
+core copy of ``hresetn`` is first registered on ``hclk``, so that the crossing
+starts at a register and not at the pin, then passes its own two flops and, with
+the core reset, resets the core side of the crossing. These flops have no reset
+of their own, since they make the resets.
 
 ``wake`` is a flop in each slice port. It is set by the reset and stays high
 until the slice raises ``init_done``. After that it is high in every cycle in

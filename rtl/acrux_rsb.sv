@@ -100,6 +100,7 @@ module acrux_rsb
 
   // resets
   rsb_reset u_reset (
+    .hclk             (hclk),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .hresetn          (hresetn),

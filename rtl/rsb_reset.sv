@@ -1,4 +1,5 @@
 module rsb_reset (
+  input  logic hclk,
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic hresetn,
@@ -8,7 +9,14 @@ module rsb_reset (
 );
 
   logic core_reset_sync;
+  logic bus_reset_held;
   logic bus_reset_sync;
+
+  // The bus reset crosses from a register of its own domain. From the pin, its 1.0 ns bus budget would
+  // leave the wire to the core synchronizer no time.
+  always_ff @(posedge hclk) begin
+    bus_reset_held <= hresetn;
+  end
 
   // Both reset pins are asynchronous to core_clk and pass two flops in both directions. These
   // flops make the reset, so they have none themselves.
@@ -22,7 +30,7 @@ module rsb_reset (
   rsb_sync u_bus_reset_sync (
     .clk      (core_clk),
     .rst_n    (1'b1),
-    .async_in (hresetn),
+    .async_in (bus_reset_held),
     .sync_out (bus_reset_sync)
   );
 

@@ -122,10 +122,10 @@ reason = "asynchronous core reset pin, synchronized in the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn"]
+from = ["u_reset.bus_reset_held"]
 to = ["u_reset.u_bus_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the core domain takes its own copy of the bus reset through a synchronizer"
+reason = "the core domain takes its own copy of the bus reset, registered on hclk, through a synchronizer"
 
 [[crossing]]
 scheme = "other"
