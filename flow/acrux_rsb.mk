@@ -96,6 +96,7 @@ $(TOP_FINAL)/acrux_rsb.def: $(TOP_PLACED)/acrux_rsb.def flow/acrux_rsb/cts_pre.t
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/acrux_rsb.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/acrux_rsb.v
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/acrux_rsb.def
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/acrux_rsb.spef
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_FINAL)/acrux_rsb.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
 		HIDDEN_LAYERS="M8 M9 V7 V8" IMAGE=$(abspath doc/images/acrux_rsb_routed.png) \
 		openroad -exit flow/acrux_rsb/image.tcl > $(TOP_FINAL)/image.log 2>&1 || (tail -20 $(TOP_FINAL)/image.log; exit 1)

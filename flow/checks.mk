@@ -1,6 +1,6 @@
-# the project's own checks beside sign-off: scan shift, unknown outputs after reset, SLVT share, idle and
-# full-load power, and IR drop at 1.25 times the power virus
-.PHONY: checks check-scan-slice check-scan-top check-reset check-vt check-power check-ir check-simulator
+# the project's own checks beside sign-off: scan shift, unknown outputs after reset, flat timing, SLVT share,
+# idle and full-load power, and IR drop at 1.25 times the power virus
+.PHONY: checks check-scan-slice check-scan-top check-reset check-flat-timing check-vt check-power check-ir check-simulator
 
 CHECK_BUILD = $(BUILD)/checks
 CHECK_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -15,7 +15,7 @@ CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/acrux_rsb.v
 CHECK_SLICE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsb_slice.json"))["files"]))')
 CHECK_TOP_RTL = rtl/rsb_pkg.sv $(filter-out rtl/rsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-checks: check-scan-slice check-scan-top check-reset check-vt check-power check-ir
+checks: check-scan-slice check-scan-top check-reset check-flat-timing check-vt check-power check-ir
 
 # the simulator's command lines are tool variables of tools/tools.mk
 check-simulator:
@@ -49,6 +49,27 @@ check-reset: check-simulator
 	$(call RESET_CHECK,top,rtl,acrux_rsb) --simulator "$(SIM_CHECK)" --design $(CHECK_TOP_RTL) || status=1; \
 	$(call RESET_CHECK,top,netlist,acrux_rsb) --simulator "$(SIM_CHECK) $(SIM_CHECK_NETLIST)" --package rtl/rsb_pkg.sv \
 		--design $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) || status=1; \
+	exit $$status
+
+# flat timing of the top with the slices' routed netlists and parasitics, one corner a session; both corners run,
+# then the target fails if one did
+CHECK_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(CHECK_NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+	$(CHECK_NLDM)/fakeregfile_128x64.lib
+FLAT_TIMING = FLAT_CORNER=$(1) FLAT_LIBS="$(call CHECK_CORNER_LIBS,$(1))" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+	FLAT_SDC=constraints/acrux_rsb.func.sdc FLAT_REPORT=$(CHECK_BUILD)/flat_timing/$(1).txt \
+	timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_BUILD)/flat_timing/$(1).log 2>&1
+
+check-flat-timing:
+	@mkdir -p $(CHECK_BUILD)/flat_timing
+	@status=0; \
+	for corner in SS FF; do rm -f $(CHECK_BUILD)/flat_timing/$$corner.txt; done; \
+	$(call FLAT_TIMING,SS) || status=1; \
+	$(call FLAT_TIMING,FF) || status=1; \
+	for corner in SS FF; do \
+		grep -h '^FLAT' $(CHECK_BUILD)/flat_timing/$$corner.log || echo "FLAT ERROR $$corner wrote no result"; \
+	done; \
 	exit $$status
 
 # SLVT share of each level's cells and of the whole design
