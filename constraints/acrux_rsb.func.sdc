@@ -17,8 +17,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # test pins
-# functional mode holds the scan enable and the test mode low, so that the resets come through their synchronizers
-set_case_analysis 0 [get_ports scan_en]
+# functional mode holds the test mode low, so that the resets come through their synchronizers. Sign-off holds the
+# scan enable low as well. The flow leaves it free, so that its net is buffered for slew and the shift paths get
+# hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
@@ -64,6 +68,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set_input_delay {*}$core_ports -max 625 [get_ports [concat $core_scan_in scan_en test_mode]]
 set_input_delay {*}$core_ports -min 0 [get_ports [concat $core_scan_in scan_en test_mode]]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # In the flow scan_en is timed as a functional input only so that its net is repaired. Shift holds it for a
+  # whole 10 ns cycle, so it gets the cycle without a budget here.
+  set_input_delay {*}$core_ports -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$core_ports -max 625 [get_ports $core_scan_out]
 set_output_delay {*}$core_ports -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$bus_ports -max 1000 [get_ports {scan_in[16]}]
@@ -72,15 +81,18 @@ set_output_delay {*}$bus_ports -max 1000 [get_ports {scan_out[16]}]
 set_output_delay {*}$bus_ports -min 0 [get_ports {scan_out[16]}]
 
 # asynchronous reset
-# core_rst_n reaches only its synchronizer in this mode; the bound keeps the wire within one core cycle, and the
-# synchronizer makes a hold check meaningless
+# core_rst_n reaches only its synchronizer in this mode, and the bound keeps its wire within one core cycle
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
+# the synchronizer makes a hold check on the reset pin meaningless
 set_false_path -hold -from [get_ports core_rst_n]
 
 # clock crossings
 # hclk and core_clk are asynchronous. Every path between them ends at a synchronizer or at a register that loads
 # only after a synchronized handshake, so setup is bounded to one core cycle and hold is not checked.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# no hold check from hclk into core_clk, for the reason above
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# setup bound of one core cycle from core_clk into hclk
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# no hold check from core_clk into hclk, for the reason above
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

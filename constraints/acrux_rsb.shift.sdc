@@ -59,6 +59,9 @@ set_output_delay {*}$core_ports -min 0 $core_outputs
 # at the hclk registers, because the test mode takes hresetn past its core synchronizer straight to the core
 # registers' resets, and that path is timed as an input at the shift period like core_rst_n.
 set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks core_clk]
+# no hold check from hclk into core_clk, for the reason above
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# setup bound of one core cycle from core_clk into hclk
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# no hold check from core_clk into hclk, for the reason above
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
