@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/geometry.tcl
 
 # VDD and VSS bumps alternate on a square grid centred on the die, with every pad inside it; each bump feeds the
-# M9 straps of its net that run under its pad, at three points along each
+# M9 straps of its net that run under its pad, at points 2 um apart along each
 set die [[ord::get_db_block] getDieArea]
 set pitch $::env(ACRUX_BUMP_PITCH_UM)
 set pad $::env(ACRUX_BUMP_PAD_UM)
@@ -31,7 +31,7 @@ for {set column 0} {$column < $columns} {incr column} {
     set found 0
     foreach strap [lsort -real -unique $straps($net)] {
       if {abs($strap - $x) > $pad / 2} continue
-      foreach offset [list [expr {-$pad / 4}] 0 [expr {$pad / 4}]] {
+      for {set offset [expr {-$pad / 2 + 2}]} {$offset <= $pad / 2 - 2} {set offset [expr {$offset + 2}]} {
         lappend points($net) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
       }
       incr found

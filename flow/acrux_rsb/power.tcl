@@ -12,8 +12,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offs
 
 # straps over the whole die; M7 drops onto the slices' M6 pins, and M8 and M9 carry the bumps' current
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 2.0
+# M8 and M9 are as wide as the kit allows with the least spacing at that width, a third of each layer for each net
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 # vias; V6 and V8 get wider cut pitches, since the default arrays break the kit's via spacing there
 add_pdn_connect -grid top -layers {M1 M2}
@@ -24,5 +25,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices
+# Over each slice M7 is dense, with a VSS and a VDD strap 0.54 um either side of its vertical centre line. The drop
+# analysis takes a slice's current at the middle of each of its M6 supply pins, and with the die's 10.8 um pitch
+# that current ran 5 um along the slice's narrow M6 to the nearest strap.
+set slice_width [expr {[[[ord::get_db] findMaster rsb_slice] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set centre_offset [expr {round(fmod($slice_width / 2 - 0.54, 2.16) * 1000) / 1000.0}]
 define_pdn_grid -macro -name slices -cells {rsb_slice} -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset $centre_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
