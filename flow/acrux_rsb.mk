@@ -1,6 +1,6 @@
 # top: synthesis with the slices as black boxes, the stock flow through global placement on the slice's abstract,
 # early sign-off and the layout picture
-.PHONY: top-synth top-place top-early top-image top-bumps top-final
+.PHONY: top-synth top-place top-early top-image top-bumps top-final top-views
 
 TOP_BUILD ?= $(BUILD)/acrux_rsb
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/acrux_rsb.json"))["files"]))')
@@ -43,7 +43,7 @@ top-place: $(TOP_PLACED)/acrux_rsb.def
 
 # the scripts of the later stages and of the pictures do not move the placement
 TOP_PLACE_HOOKS = $(filter-out flow/acrux_rsb/cts_pre.tcl flow/acrux_rsb/cts_post.tcl flow/acrux_rsb/final_rc.tcl \
-	flow/acrux_rsb/image.tcl,$(wildcard flow/acrux_rsb/*.tcl))
+	flow/acrux_rsb/image.tcl flow/acrux_rsb/views.tcl,$(wildcard flow/acrux_rsb/*.tcl))
 
 $(TOP_PLACED)/acrux_rsb.def: $(TOP_NETLIST) $(ACRUX_SLICE_LEF) flow/acrux_rsb/config.mk $(TOP_PLACE_HOOKS)
 	rm -rf $(TOP_WORK)
@@ -100,3 +100,27 @@ $(TOP_FINAL)/acrux_rsb.def: $(TOP_PLACED)/acrux_rsb.def flow/acrux_rsb/cts_pre.t
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_FINAL)/acrux_rsb.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
 		HIDDEN_LAYERS="M8 M9 V7 V8" IMAGE=$(abspath doc/images/acrux_rsb_routed.png) \
 		openroad -exit flow/acrux_rsb/image.tcl > $(TOP_FINAL)/image.log 2>&1 || (tail -20 $(TOP_FINAL)/image.log; exit 1)
+
+# hand-off views of the top for the chip: abstract, a timing model for each corner written in a session with its
+# corner alone, netlist, SPEF and the functional constraints without the boundary's driving cell
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_SLICE_VIEWS ?= $(patsubst %/,%,$(dir $(ACRUX_SLICE_LEF)))
+TOP_CORNER_slow = SS
+TOP_CORNER_typical = TT
+TOP_CORNER_fast = FF
+
+top-views: $(foreach corner,slow typical fast,$(TOP_VIEWS)/acrux_rsb_$(corner).lib) $(TOP_VIEWS)/acrux_rsb.spef
+
+$(TOP_VIEWS)/acrux_rsb.model.sdc: $(TOP_SDC) $(TOP_FINAL)/acrux_rsb.def
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_SDC) > $@
+
+$(TOP_VIEWS)/acrux_rsb_%.lib: $(TOP_VIEWS)/acrux_rsb.model.sdc flow/acrux_rsb/views.tcl
+	TOP_RESULTS=$(TOP_RESULTS) TOP_VIEWS_DIR=$(abspath $(TOP_VIEWS)) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+		TOP_VIEW_NAME=$* TOP_CORNER=$(TOP_CORNER_$*) FLOW_HOME=$(FLOW_HOME) \
+		$(PNR) -threads $(THREADS) -exit flow/acrux_rsb/views.tcl > $(TOP_VIEWS)/$*.log 2>&1 \
+		|| (tail -20 $(TOP_VIEWS)/$*.log; exit 1)
+
+$(TOP_VIEWS)/acrux_rsb.spef: $(TOP_FINAL)/acrux_rsb.def
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_RESULTS)/6_final.spef $@
