@@ -773,12 +773,13 @@ cover the rest:
 * the IR drop of both levels added and scaled to 1.25 times the power virus,
 * a check in continuous integration that holds the placed design to the
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
-  orientation, chains, routing layers).
+  orientation, chains, routing layers),
+* flat timing of the top with every slice's routed netlist and SPEF at SS and
+  FF, the root gates' enable paths included.
 
 They are described, with the bad inputs each was seen to fail on, in the
-Acrux-RSB own checks. Flat timing across the hierarchy at SS, including the root
-gates' enable paths, has no script yet. No clock slew measurement is needed,
-since the constraints set no slew limit on clock paths.
+Acrux-RSB own checks. No clock slew measurement is needed, since the
+constraints set no slew limit on clock paths.
 
 
 Changes since the first review

@@ -64,8 +64,8 @@ set failed 0
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 say "FLAT corner $corner"
-say [format "FLAT setup_slack_ps %.1f" [expr {$setup}]]
-say [format "FLAT hold_slack_ps %.1f" [expr {$hold}]]
+say [format "FIGURE flat_setup_slack_ps_%s %.1f" $corner $setup]
+say [format "FIGURE flat_hold_slack_ps_%s %.1f" $corner $hold]
 if {$setup < 0} {
   set failed 1
 }
@@ -74,6 +74,7 @@ if {$hold < 0} {
 }
 
 # root clock gate enables, from the wake flops clocked at each slice's tap (DR-13)
+set gate_worst {}
 foreach slice $slices {
   set name [get_full_name $slice]
   set enable [get_pins -quiet "$name/u_root_gate.u_icg/ENA"]
@@ -96,11 +97,15 @@ foreach slice $slices {
     set slack [expr {[get_property $path slack]}]
     say [format "FLAT root_gate %s %s_slack_ps %.1f from %s" $name $kind $slack \
       [get_full_name [get_property $path startpoint]]]
+    if {$gate_worst eq "" || $slack < $gate_worst} {
+      set gate_worst $slack
+    }
     if {$slack < 0} {
       set failed 1
     }
   }
 }
+say [format "FIGURE flat_root_gate_slack_ps_%s %.1f" $corner $gate_worst]
 
 # worst endpoints and paths
 set paths $report.paths
