@@ -20,10 +20,10 @@ ci:
 	scripts/ci.sh $(CI_STEPS)
 
 ci-bench-slice:
-	signoff run signoff/rsb_slice.toml --only lock,design,bench,mutants --out $(BUILD)/ci/rsb_slice.bench
+	signoff run signoff/rsb_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/rsb_slice.bench
 
 ci-bench-top:
-	signoff run signoff/acrux_rsb.toml --only lock,design,bench,mutants --out $(BUILD)/ci/acrux_rsb.bench
+	signoff run signoff/acrux_rsb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/acrux_rsb.bench
 
 # every level from a clean checkout to GDS, each level's whole sign-off, then the own checks
 signoff:

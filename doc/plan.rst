@@ -31,6 +31,16 @@ SRAM wrapper                   ``rsb_sram_128x64`` around the kit macro ``fakere
 clock gate and synchronizer    ``rsb_clock_gate`` (ICG with test enable), ``rsb_sync`` (two flops)
 ============================== ==========================================================
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4468ef9, whose last change registers the core's
+copy of ``hresetn`` on ``hclk`` (section Changes made with the RTL). The
+outlines that the 54% starting utilization gave are 135.54 x 92.34 um for the
+slice and 602.64 x 229.5 um for the top. From here an RTL change needs a reason
+from a report, a review or a failing test, and coverage of lines and branches
+runs in continuous integration.
+
 
 Slice
 -----
