@@ -148,8 +148,34 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
+# A wake flop is clocked at its slice's tap, well ahead of the top's registers, so it never stands at a chain's
+# end, where its port would see that skew. Each goes in after the first flop that is no synchronizer's first stage.
+proc wake_inside {flops followers} {
+  set wakes {}
+  set others {}
+  foreach inst $flops {
+    if {[string match *wake_q* [$inst getName]]} {
+      lappend wakes $inst
+    } else {
+      lappend others $inst
+    }
+  }
+  if {$wakes eq {}} {
+    return $flops
+  }
+  set at 1
+  while {$at < [llength $others] && [dict exists $followers [[lindex $others [expr {$at - 1}]] getName]]} {
+    incr at
+  }
+  if {$at >= [llength $others]} {
+    utl::error FLW 59 "no place inside a chain for [llength $wakes] wake flops"
+  }
+  linsert $others $at {*}$wakes
+}
+
 set lengths {}
 for {set chain 0} {$chain < 16} {incr chain} {
+  set top_part($chain) [wake_inside $top_part($chain) $followers]
   set slice [$block findInst u_slice[expr {$chain / 2}]]
   set flops $top_part($chain)
   set half [expr {[llength $flops] / 2}]
