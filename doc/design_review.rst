@@ -123,12 +123,13 @@ not run has no result yet.
        source point and same-rail bumps 71 um apart, the top drops about 2.7%
        against its share.
      - serious
-     - Each bump is six source points on the M9 straps under its pad, and the
-       split is 2.1% at the top and 0.3% in the slice. M9 is not widened at
-       the bumps as built.
-     - sign-off's ir at both levels and the own IR check at 1.25 times, with
-       the IR maps before and after the hot-spot fixes, not run (the virus
-       run does not build under sign-off)
+     - Each bump is source points every 2 um along the M9 straps under its
+       pad, and the split is 2.1% at the top and 0.3% in the slice. M8 and M9
+       are 2.0 um straps with 1.0 um spacing over the whole die in place of a
+       widening at the bumps, and M7 is dense over each slice.
+     - sign-off's ir at both levels (slice_ir_01, top_signoff_01) and the own
+       IR check at 1.25 times, with the IR maps before and after the hot-spot
+       fixes
    * - DR-12
      - Sixteen top chains of four slice chains each use all 64 slice chains,
        so the ``hclk`` flops have no chain of their own.
@@ -143,8 +144,8 @@ not run has no result yet.
      - minor
      - The gate sits beside the ``wake`` pin, and the ``wake`` flop is clocked
        from the slice's own clock tap.
-     - flat timing at SS (gating check), not run, since its script is not
-       written yet
+     - flat timing at SS and FF (``make check-flat-timing``), with the
+       enable of each slice's root gate and the path from its ``wake`` flop
    * - DR-14
      - A window check by subtraction and comparison takes about 1,210 ps from
        the state read to the bitmap write enable, against about 1,160 ps.

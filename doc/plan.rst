@@ -477,16 +477,26 @@ slice M5 strap pairs   0.12 um, 0.072 um         one fifth of a macro pair, clea
 slice M6 strap pairs   0.288 um, 0.096 um        5.4 um
 top   M5 strap pairs   0.12 um, 0.072 um         4.32 um
 top   M6 strap pairs   0.288 um, 0.096 um        8.64 um
-top   M7               0.544 um                  10.8 um
-top   M8               1.6 um                    10 um
-top   M9               1.6 um                    8 um
+top   M7, outside slices 0.544 um                  10.8 um
+top   M7, over slices  0.544 um, 0.536 um        2.16 um, a VSS and a VDD strap
+                                                 0.54 um either side of the
+                                                 slice's centre line
+top   M8 strap pairs   2.0 um, 1.0 um            6 um
+top   M9 strap pairs   2.0 um, 1.0 um            6 um
 ===== ================ ========================= ==========================================
 
 VDD and VSS bumps stand in a checkerboard on a 50 um pitch, centred on the die,
 12 x 5 of them on 602.64 x 229.5 um, 30 for each rail (run top_place_01). Bumps
-of one rail are about 71 um apart. Each bump is given to sign-off as six source
-points rather than one, three along each of the two M9 straps of its rail under
-its 16 um pad. M9 is not widened at the bumps as built.
+of one rail are about 71 um apart. Each bump is given to sign-off as source
+points every 2 um along each M9 strap of its rail under its 16 um pad, 42 for a
+bump, rather than one point.
+
+M8 and M9 are as wide as the kit's M8.W.5 and M9.W.5 allow, with the 1.0 um
+spacing that the kit gives wide metal, in place of a widening at the bumps. The
+dense M7 over the slices follows from how the drop analysis takes a hardened
+block's current, at the middle of each of its supply pins. With straps every
+10.8 um, that current ran up to 6 um along the slice's 0.288 um M6 pins, and
+the top dropped 5.86% (run acrux_rsb_signoff_01 records the steps).
 
 The limit is 3% per rail at 1.25 times the power virus. Static drop is linear in
 current, so this is 2.4% at the virus's own power, which is the run that
@@ -505,10 +515,11 @@ Each SRAM is counted at 1.2 mW in that run, which is 1.5 mW at 1.25 times, so
 the 96 macros give about 115 mW. These SRAM figures rest on the kit's
 typical-only model and are estimates. Hot spots are expected over the macro rows
 and under clustered clock buffers. They are cleared by added straps and vias and
-by spreading clock buffers, and the IR maps from before and after are kept. No
-IR drop has been computed at either level yet, because sign-off's power run on
-the virus does not build (the sign-off pending list), so the shares above are
-not yet checked.
+by spreading clock buffers, and the IR maps from before and after are kept. The
+slice drops 0.185% (run slice_ir_01) and the top 1.75% on its worse rail,
+which the own check scales to 2.42% at 1.25 times for both levels together
+(run top_signoff_01). These figures rest on the SRAMs' typical-only model and
+are estimates.
 
 
 Floorplan
