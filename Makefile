@@ -29,7 +29,7 @@ ci-bench-top:
 signoff:
 	$(MAKE) slice-final slice-views
 	signoff run signoff/rsb_slice.toml -j 8 --out $(BUILD)/signoff/rsb_slice
-	$(MAKE) top-final
+	$(MAKE) top-final top-views
 	signoff run signoff/acrux_rsb.toml -j 8 --out $(BUILD)/signoff/acrux_rsb
 	$(MAKE) checks
 
