@@ -1304,6 +1304,72 @@ module acrux_rsb_tb;
     void'(model.settle());
   endtask
 
+  // an ACK from the first PSN of each nibble group of the bitmap word to 16 PSNs later, eight groups
+  // at a time in every slice; every bit of the group is set by a queued node and must be cleared, so
+  // the NACK of each PSN + 256 is queued again
+  task automatic ack_every_group(int half);
+    int targets [SLICES][8];
+    int una [8];
+    int conns [$];
+    int key;
+    key = key_for(17);
+    for (int k = 0; k < 8; k++) begin
+      una[k] = 24'h030000 + 24'h1000 * k + 16 * (8 * half + k);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < 8; k++) begin
+        targets[slice][k] = conn_of(slice, 180 + k);
+        open_connection(targets[slice][k], una[k], 256, k % 2);
+      end
+      for (int i = 0; i < 4; i++) begin
+        conns.push_back(conn_of(slice, 188 + i));
+      end
+    end
+    open_connections(conns, 0, 256, 256);
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 80; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_nack(slice % 3, conn_of(slice, 188 + i % 4), 100 * half + i / 4, key);
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 16; j++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push_nack(slice % 3, targets[slice][k], una[k] + j, key);
+        end
+      end
+    end
+    wait_lanes_empty(4000);
+    step(40);
+    fetch_mode = FETCH_ALWAYS;
+    step(ORDER_GAP + 1);
+    for (int k = 0; k < 8; k++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wupd_push(slice % 2, make_wupd(targets[slice][k], WUPD_ACK, una[k] + 16));
+      end
+    end
+    wait_lanes_empty(200);
+    step(ORDER_GAP + 1);
+    for (int k = 0; k < 8; k++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wupd_push(slice % 2, make_wupd(targets[slice][k], WUPD_SENT, una[k] + 16 + 256));
+      end
+    end
+    wait_lanes_empty(200);
+    step(ORDER_GAP + 1);
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 16; j++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push_nack((slice + j) % 3, targets[slice][k], una[k] + j + 256, key_for(j));
+        end
+      end
+    end
+    wait_lanes_empty(5000);
+    drain(64);
+    step(CHECK_DELAY + 2);
+    void'(model.settle());
+  endtask
+
   // a stream of NACKs of one PSN with a queued node meets an ACK that does not pass the PSN, so the
   // forwarded ACK clear reaches the NACK right behind it; every NACK of the stream is a duplicate
   task automatic ack_meets_nack();
@@ -1546,6 +1612,8 @@ module acrux_rsb_tb;
     ack_boundary(6, 24'h00600F, 24'h61);
     ack_boundary(7, 24'h0080C3, 24'h12);
     ack_boundary(8, 24'h0090B4, 24'h1B);
+    ack_every_group(0);
+    ack_every_group(1);
     ack_meets_nack();
     check_counters("dup_stale");
   endtask
@@ -1687,7 +1755,84 @@ module acrux_rsb_tb;
       end
       step(40);
     end
+    open_meets_nack();
     check_counters("reopen");
+  endtask
+
+  // an OPEN and a NACK inside the old window, offered up to two cycles apart so that they meet in
+  // adjacent cycles of the slice: before the OPEN its node is stale and after it the window is empty,
+  // so it is never fetched, not even once a SENT has taken the PSN back into the window while a node
+  // of it would still wait behind 180 others
+  task automatic open_meets_nack();
+    int targets [SLICES][4];
+    int conns [$];
+    int blockers [$];
+    int key;
+    int count;
+    int slot;
+    int side;
+    int pair;
+    int offset;
+    key = key_for(13);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int d = 0; d < 4; d++) begin
+        targets[slice][d] = conn_of(slice, 210 + d);
+        conns.push_back(targets[slice][d]);
+        blockers.push_back(conn_of(slice, 214 + d));
+      end
+    end
+    open_connections(conns, 0, 256, 256);
+    open_connections(blockers, 0, 256, 256);
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 180; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_nack(slice % 3, conn_of(slice, 214 + i % 4), i / 4, key);
+      end
+    end
+    wait_lanes_empty(4000);
+    step(40);
+    fetch_log.delete();
+    fetch_logging = 1;
+    fetch_mode = FETCH_ALWAYS;
+    step(ORDER_GAP + 1);
+
+    // slots of six cycles, two slices each on lanes 0 and 1; a slot's SENT goes out three slots later
+    for (slot = 0; slot < 19; slot++) begin
+      for (int t = 0; t < 6; t++) begin
+        for (side = 0; side < 2; side++) begin
+          if (slot < 16) begin
+            offset = slot / 4;
+            pair = slot % 4;
+            if (t == 1) begin
+              wupd_push(side, make_wupd(targets[2 * pair + side][offset], WUPD_OPEN, 100));
+            end
+            if (t == offset) begin
+              push_nack(side, targets[2 * pair + side][offset], 150, key);
+            end
+          end
+          if (slot >= 3 && t == 5) begin
+            offset = (slot - 3) / 4;
+            pair = (slot - 3) % 4;
+            wupd_push(side, make_wupd(targets[2 * pair + side][offset], WUPD_SENT, 356));
+          end
+        end
+        step(1);
+      end
+    end
+    wait_lanes_empty(1000);
+    drain(64);
+    fetch_logging = 0;
+    foreach (conns[i]) begin
+      count = 0;
+      foreach (fetch_log[f]) begin
+        if (fetch_log[f].data[FETCH_CONN_LSB +: CONN_BITS] == conns[i] && fetch_log[f].data[FETCH_PSN_LSB +: PSN_BITS] == 150) begin
+          count++;
+        end
+      end
+      if (count != 0) begin
+        fail($sformatf("connection %0d psn 000096 met an OPEN within a few cycles and was fetched %0d times", conns[i], count));
+      end
+    end
   endtask
 
   // fetch ports held until every slice runs out of nodes, then released
@@ -1756,9 +1901,186 @@ module acrux_rsb_tb;
       drain(64);
     end
     check_counters("exhaust");
+    exact_fill(0);
+    exact_fill(1);
+    check_counters("exhaust after a core reset");
+  endtask
+
+  // every slice fills its 256 - QUEUES free nodes with one queue behind held fetch ports, while more
+  // NACKs of that queue and then one of every queue wait at the lanes; the first round starts from a
+  // core reset, so the other queues' tails are still their reset nodes, and the second first moves
+  // every tail
+  task automatic exact_fill(int round);
+    int conns [$];
+    int fill_class;
+    longint accepted_before;
+    longint stalled_at;
+    fill_class = 3 + 11 * round;
+    if (round == 0) begin
+      core_reset_pulse(RESET_NS, 0.3);
+      wait_core_ready();
+    end
+    for (int i = 0; i < 4 * SLICES; i++) begin
+      conns.push_back(conn_of(i % SLICES, 20 + i / SLICES));
+    end
+    open_connections(conns, 0, 256, 256);
+    if (round != 0) begin
+      for (int c = 0; c < QUEUES; c++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push_nack(slice % 3, conn_of(slice, 20 + c % 2), 100 + c, key_for(c));
+        end
+      end
+      wait_lanes_empty(2000);
+      drain(64);
+    end
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 240; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_nack(slice % 3, conn_of(slice, 22 + i % 2), i / 2, key_for(fill_class));
+      end
+    end
+    for (int i = 0; i < QUEUES; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_nack(slice % 3, conn_of(slice, 20 + i % 2), 200 + i, key_for(i));
+      end
+    end
+    accepted_before = -1;
+    stalled_at = cycle;
+    while (cycle - stalled_at < 100) begin
+      step(10);
+      if (nack_accept_count != accepted_before) begin
+        accepted_before = nack_accept_count;
+        stalled_at = cycle;
+      end
+    end
+    fetch_mode = FETCH_ALWAYS;
+    wait_lanes_empty(4000);
+    drain(64);
+    step(CHECK_DELAY + 2);
+    void'(model.settle());
   endtask
 
   // a NACK stream to one bank against dequeue clears of other rows of that bank, and duplicates meeting their clear
+  // a dequeue clear writes only its own bank: the clear of bit x in one word of a row leaves bit x of
+  // the row's other seven words set while their nodes wait, so a second NACK of their PSNs is a duplicate
+  task automatic clear_one_bank(int round);
+    int pair_conn [SLICES][2];
+    int blockers [$];
+    int conns [$];
+    int key;
+    int x;
+    int clearer;
+    int count;
+    int conn;
+    int psn;
+    key = key_for(21 + round);
+    x = (round == 0) ? 24'h15 : 24'h2A;
+    clearer = round;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pair_conn[slice][0] = conn_of(slice, 230);
+      pair_conn[slice][1] = conn_of(slice, 231);
+      conns.push_back(pair_conn[slice][0]);
+      conns.push_back(pair_conn[slice][1]);
+      for (int i = 0; i < 4; i++) begin
+        blockers.push_back(conn_of(slice, 232 + i));
+      end
+    end
+    open_connections(conns, 0, 256, 256);
+    open_connections(blockers, 0, 256, 256);
+
+    // the clearer's node behind 12 blockers, so that it is checked after the release, then 80 more
+    // blockers, then the seven other words of the row
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 92; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (i == 12) begin
+          push_nack(slice % 3, pair_conn[slice][clearer], x, key);
+        end
+        push_nack(slice % 3, conn_of(slice, 232 + i % 4), 64 * round + i / 4, key);
+      end
+    end
+    for (int word = 0; word < 8; word++) begin
+      if (word != clearer) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push_nack(slice % 3, pair_conn[slice][word % 2], x + 64 * (word / 2), key);
+        end
+      end
+    end
+    wait_lanes_empty(4000);
+    step(40);
+    fetch_log.delete();
+    fetch_logging = 1;
+    fetch_mode = FETCH_ALWAYS;
+    step(ORDER_GAP + 16);
+    for (int word = 0; word < 8; word++) begin
+      if (word != clearer) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push_nack(slice % 3, pair_conn[slice][word % 2], x + 64 * (word / 2), key);
+        end
+      end
+    end
+    wait_lanes_empty(1000);
+    drain(64);
+    fetch_logging = 0;
+    step(CHECK_DELAY + 2);
+    void'(model.settle());
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int word = 0; word < 8; word++) begin
+        conn = pair_conn[slice][word % 2];
+        psn = x + 64 * (word / 2);
+        count = 0;
+        foreach (fetch_log[f]) begin
+          if (fetch_log[f].data[FETCH_CONN_LSB +: CONN_BITS] == conn && fetch_log[f].data[FETCH_PSN_LSB +: PSN_BITS] == psn) begin
+            count++;
+          end
+        end
+        if (count != 1) begin
+          fail($sformatf("connection %0d psn %06h was fetched %0d times after a clear of bit %0d in another word of its row",
+                         conn, psn, count, x));
+        end
+      end
+    end
+  endtask
+
+  // a NACK every cycle into one slice never stops its fetches, since NACKs and dequeues share the
+  // state memory's read port; nodes wait behind held fetch ports while NACKs of a closed connection
+  // in the same state memory stream in, and the ports are released in mid-stream
+  task automatic nack_stream_fetches(int slice);
+    int conns [$];
+    int closed;
+    longint fetched_before;
+    longint fetched;
+    for (int i = 0; i < 4; i++) begin
+      conns.push_back(conn_of(slice, 242 + 2 * i));
+    end
+    closed = conn_of(slice, 240);
+    open_connections(conns, 0, 256, 256);
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 100; i++) begin
+      push_nack(i % 3, conns[i % 4], i / 4, key_for(i));
+    end
+    wait_lanes_empty(2000);
+    step(40);
+    for (int i = 0; i < 300; i++) begin
+      push_nack(i % 3, closed, i, key_for(i));
+    end
+    step(40);
+    fetch_mode = FETCH_ALWAYS;
+    step(10);
+    fetched_before = port_fetches[0] + port_fetches[1] + port_fetches[2];
+    step(120);
+    fetched = port_fetches[0] + port_fetches[1] + port_fetches[2] - fetched_before;
+    model.note($sformatf("slice %0d: %0d fetches in 120 cycles of a NACK stream", slice, fetched));
+    if (lanes_empty()) begin
+      fail($sformatf("NACK stream into slice %0d ended early, so it shows nothing about fetch progress", slice));
+    end
+    if (fetched < 30) begin
+      fail($sformatf("slice %0d gave only %0d fetches in 120 cycles while a NACK arrived every cycle", slice, fetched));
+    end
+    wait_lanes_empty(2000);
+    drain(64);
+  endtask
+
   task automatic test_bank_stream();
     int conns [$];
     int conn_w;
@@ -1808,6 +2130,11 @@ module acrux_rsb_tb;
       void'(model.settle());
       push_nack(0, conn_w, psn, key_for(d + 1));
       step(30);
+    end
+    clear_one_bank(0);
+    clear_one_bank(1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      nack_stream_fetches(slice);
     end
 
     // a window update every cycle into one slice never stops its NACKs
@@ -2457,7 +2784,42 @@ module acrux_rsb_tb;
       reg_write(12'h108, 32'h1);
       reg_read(12'h108, value);
     end
+    queues_after_reset(0);
+    queues_after_reset(1);
     check_counters("reset_core");
+  endtask
+
+  // a core reset that meets a NACK in every queue of every slice leaves every queue empty, so a
+  // NACK in each queue afterwards is fetched once; the rounds leave the tails at different nodes
+  task automatic queues_after_reset(int round);
+    int conns [$];
+    for (int i = 0; i < 2 * SLICES; i++) begin
+      conns.push_back(conn_of(i % SLICES, 100 + i / SLICES));
+    end
+    open_connections(conns, 0, 256, 256);
+    fetch_mode = FETCH_NONE;
+    for (int n = 0; n <= round; n++) begin
+      for (int c = 0; c < QUEUES; c++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push_nack(slice % 3, conn_of(slice, 100 + c % 2), 40 * n + c, key_for(c + n));
+        end
+      end
+    end
+    wait_lanes_empty(4000);
+    step(20);
+    core_reset_pulse(RESET_NS, 0.4);
+    fetch_mode = FETCH_ALWAYS;
+    wait_core_ready();
+    open_connections(conns, 0, 256, 256);
+    for (int c = 0; c < QUEUES; c++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_nack(slice % 3, conn_of(slice, 100 + c % 2), 200 + c, key_for(c));
+      end
+    end
+    wait_lanes_empty(4000);
+    drain(64);
+    step(CHECK_DELAY + 2);
+    void'(model.settle());
   endtask
 
   task automatic test_reset_ahb();
