@@ -25,3 +25,10 @@ slice_ir_trial_02,rsb_slice,33cb66a,route,0.051,0.0,,,28,12516,grid trial: as sl
 slice_ir_01,rsb_slice,2921ad2,signoff,0.076,0.0,0.010,,0,12516,four M5 strap pairs over each register file with M6 kept at 5.4 um: IR drop 0.185% VDD and 0.184% VSS (1.29 mV) against 0.568% and 0.582% before; power 59.06 mW; slack routing grid power ir pass
 top_gatesim_01,acrux_rsb,f359b6d,signoff,,,,,,6449,gatesim alone on top_route_04 after the bench judges fetch ports only once reset has acted: 24 of 24 pass on the synthesized and final netlists from three random starts and all ones
 mutants_01,both,86a8e6f,signoff,,,,,,,mutants after sharper bench checks: slice 27 of 30 (90%) and 19 of 20 in control; top 26 of 30 (86.7%) and 14 of 20 (70%) on the bench of 3f3477b; survivors left are power-only enables and cases whose outcome the interface specification leaves free
+slice_signoff_05,rsb_slice,4468ef9,signoff,0.076,0.0,0.010,,0,12516,whole sign-off PASS on the layout of slice_ir_01 with DRC and LVS on the new grid; figures recorded in c95e65a
+top_signoff_00,acrux_rsb,c95e65a,signoff,0.079,0.0,0.010,,0,138310,first whole run with hresetn registered on hclk: setup met and DRC passes; electrical (45 SE pins at 334 ps) exceptions (3 without their own reason) ir (5.86% VDD 5.12% VSS) mutants (83.3%) and lvs wells fail
+top_grid_01,acrux_rsb,c95e65a,signoff,,,,,,138310,grid trial on the working tree with M8 and M9 at 2.0 um and 1.0 um spacing: ir 3.78% VDD 3.96% VSS; power and ir only
+top_grid_02,acrux_rsb,4407630,signoff,0.114,0.0,0.019,,0,138310,dense M7 over each slice beside its centre line: ir 1.44% VDD 1.75% VSS; electrical slack routing exceptions pass
+top_signoff_01,acrux_rsb,2057dd9,signoff,0.114,0.0,0.019,,0,138310,whole run on the grid of top_grid_02: 27 checks pass; clocks fails on the wake flop of slice 2 at the end of chain 4 (port skew 219 ps); mutants and lvs wells open
+top_signoff_02,acrux_rsb,00586e2,signoff,0.118,0.0,0.016,,0,138310,whole run: 28 checks pass with ir 1.44% VDD 1.75% VSS and 483.2 mW; lvs wells open as a fault of the command; mutants ran on a bench being sharpened
+mutants_02,both,22e5a74,signoff,,,,,,,lock design bench coverage and mutants on the sharpened bench: top 28 of 30 (93.3%) and 17 of 20 (85%); slice 27 of 30 (90%) and 19 of 20 (95%); coverage top 99.3% lines 99.1% branches and slice 100%

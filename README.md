@@ -15,34 +15,41 @@ the steering, the fetch merge and the register block.
 
 ## Status
 
-Both levels are implemented at full size and routed. The design is **not signed off**: the open items
-stand in `signoff/pending` and in the table below. The RTL is not frozen yet.
+Both levels are implemented at full size, routed and taken through their whole sign-off. The RTL is
+frozen at commit 4468ef9 (Acrux-RSB design specification, section RTL freeze), with outlines of
+135.54 x 92.34 um for the slice and 602.64 x 229.5 um for the top. The slice is signed off (SIGNOFF PASS).
+The top is **not signed off**: its open items stand in `signoff/pending` and in the table below.
 
-Figures name the run that made them (`runs/runs.csv`, records in `runs/`). Timing, power and drop
-through the register files rest on their typical-only view and are estimates.
+Figures name the run that made them (`runs/runs.csv`, records in `runs/`) and the commit it ran on.
+Timing, power and drop through the register files rest on their typical-only view and are estimates.
 
 | target | limit | measured | run (commit) | state |
 |---|---|---|---|---|
-| slice setup at SS, 1.25 ns | >= 0 | +76.1 ps | slice_ir_01 (2921ad2) | met |
-| slice hold, every corner | >= 0 | +10.3 ps | slice_ir_01 (2921ad2) | met |
-| slice routing | no violation | 0 | slice_ir_01 (2921ad2) | met |
-| slice DRC and LVS | clean | pass | slice_signoff_04 (08ea4c6), not rerun on the new grid | open |
+| slice whole sign-off | SIGNOFF PASS | PASS, 27 checks | slice_signoff_05 (4468ef9, recorded in c95e65a) | met |
+| slice setup at SS, 1.25 ns | >= 0 | +76.1 ps | slice_signoff_05 (4468ef9) | met |
+| slice hold, every corner | >= 0 | +10.3 ps | slice_signoff_05 (4468ef9) | met |
+| slice DRC and LVS | clean | pass | slice_signoff_05 (4468ef9) | met |
 | slice utilization at start | 54% | 53.9% (135.54 x 92.34 um) | slice_place_03 (08ea4c6) | met |
-| slice IR drop at 1x virus (its share) | 0.3% | 0.185% VDD, 0.184% VSS | slice_ir_01 (2921ad2) | met |
-| slice power on the virus | | 59.06 mW | slice_ir_01 (2921ad2) | recorded |
-| top setup at SS | >= 0 | -84.5 ps at one endpoint (hresetn into its synchronizer) | top_route_04 (9010eb1) | open |
-| top hold at FF | >= 0 | +8.8 ps | top_route_04 (9010eb1) | met |
-| top routing | no violation, M1 to M7 | 0 | top_route_04 (9010eb1) | met |
-| top DRC | no class beyond a stock block's | not judged (run not finished) | | open |
-| top LVS | clean | 1,976 untapped wells inside the slices | top_route_04 (9010eb1) | open |
-| top IR drop at 1x virus (its share) | 2.1% | 0.44%, top cells only | top_route_04 (9010eb1) | estimate |
-| NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run (86a8e6f) | met |
-| NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run (86a8e6f) | met |
-| SLVT share of cells | <= 32% | 1.3% | own check check-vt (846a667), routed slice and trial top placement | met |
-| idle standard-cell power | <= 15% of full load | 2.1% | own check check-power (846a667), routed slice and trial top placement | estimate |
-| IR drop at 1.25x virus, both levels | <= 3% per rail | not measured with the slices' power | | open |
-| mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 86.7%, 70% | sign-off mutants runs on the bench of 86a8e6f (slice) and 3f3477b (top) | met |
-| coverage of lines and branches | 90% | pass at both levels, before the last bench changes | slice_signoff_04 (08ea4c6), top_route_02 (2c28317) | met |
+| slice IR drop at 1x virus (its share) | 0.3% | 0.185% VDD, 0.184% VSS | slice_signoff_05 (4468ef9) | met |
+| slice power on the virus | | 59.06 mW | slice_signoff_05 (4468ef9) | estimate |
+| top whole sign-off | SIGNOFF PASS | 28 checks pass; lvs wells open as a fault of the command (mutants then passed in mutants_02) | top_signoff_02 (00586e2) | open |
+| top setup at SS | >= 0 | +117.6 ps | top_signoff_02 (00586e2) | met |
+| top hold, every corner | >= 0 | +15.5 ps (FF) | top_signoff_02 (00586e2) | met |
+| top routing, M1 to M7 | no violation | 0 | top_signoff_02 (00586e2) | met |
+| top DRC | no class beyond a stock block's | pass | top_signoff_02 (00586e2) | met |
+| top LVS | clean | opens, shorts, ports pass; 1,920 wells inside the slices reported untapped (fault of the command, own check finds none) | top_signoff_02 (00586e2) | open |
+| top IR drop at 1x virus (its share) | 2.1% | 1.44% VDD, 1.75% VSS (5.86% and 5.12% before the grid fix, top_signoff_00) | top_signoff_02 (00586e2) | met (estimate) |
+| top power on the virus, slices counted | | 483.2 mW | top_signoff_02 (00586e2) | estimate |
+| IR drop at 1.25x virus, both levels | <= 3% per rail | 2.03% VDD, 2.42% VSS | own check check-ir on top_signoff_02 (00586e2) and slice_signoff_05 | met (estimate) |
+| flat timing with the slices' netlists | >= 0 | setup +73.1 ps SS, hold +16.9 ps SS and +10.6 ps FF, root gates >= +69.9 ps | own check check-flat-timing (00586e2) | met |
+| scan shift, every chain | no failing chain | 0 of 8 (slice), 0 of 17 (top) | own check check-scan-* (00586e2) | met |
+| no unknown control output after reset | 0 | 0 at both levels, RTL and netlist | own check check-reset (00586e2) | met |
+| SLVT share of cells | <= 32% | 5.26% top, 0.21% slice, 1.18% all | own check check-vt (00586e2) | met |
+| idle standard-cell power | <= 15% of full load | 5.08% (3.64 of 71.7 mW, extracted parasitics of both levels) | own check check-power (00586e2) | met (estimate) |
+| NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run, top_signoff_02 (00586e2) | met |
+| NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run, top_signoff_02 (00586e2) | met |
+| mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 93.3%, 85% | sign-off lock, design, bench, coverage and mutants runs mutants_02 on the bench of 22e5a74 | met |
+| coverage of lines and branches | 90% | slice 100% and 100%; top 99.3% and 99.1% | slice_signoff_05, top_signoff_02 (00586e2) | met |
 
 ## Use
 
@@ -50,7 +57,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It takes about 25 minutes on this machine (measured from a clean clone). It runs sign-off's lock, design, bench and mutant checks at both levels, the slice through global
+It takes about 25 minutes on this machine (measured from a clean clone). It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global
 placement with its equivalence proof, early sign-off and floorplan check, and the top through synthesis,
 placement and early sign-off. Other targets:
 
@@ -59,9 +66,9 @@ placement and early sign-off. Other targets:
 | `make bench` | the twelve testbench runs on the RTL |
 | `make model` | the two protocol models (needs the Debian package rumur), outside CI |
 | `make slice-final`, `make slice-views` | the slice to GDS, and its LEF, Liberty, netlist, SPEF and SDC |
-| `make top-final` | the top to GDS on the slice's views |
+| `make top-final`, `make top-views` | the top to GDS on the slice's views, and its LEF, Liberty for each corner, netlist and SPEF |
 | `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off, the own checks |
-| `make checks` | the own checks: scan shift, four-state reset, SLVT share, idle power, IR at 1.25x |
+| `make checks` | the own checks: scan shift, four-state reset, flat timing, well taps, SLVT share, idle power, IR at 1.25x |
 
 `build/` holds every result and is rebuilt from committed files.
 
