@@ -2,6 +2,11 @@
 BUILD ?= build
 THREADS ?= 4
 
+# installed flow and the Python that has the layout module, unless the environment names others
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
+
 .PHONY: all lint bench model signoff clean ci ci-bench-slice ci-bench-top
 
 all: bench
