@@ -634,14 +634,20 @@ Both levels are fully scanned, and every flop is a scan flop. Clock gates take
 level     chains content
 ========= ====== ========================================================================
 slice     8      the slice's flops, balanced, 577 or 578 flops each (run slice_place_03)
-top       17     chains 0 to 15 each link four slice chains, wrapped in 437 or 438 of the
-                 top's ``core_clk`` flops, chain 16 holds the 72 ``hclk`` flops (run
-                 top_place_01)
+top       17     chains 0 to 15 each link four slice chains, wrapped in 437 to 440 of the
+                 top's ``core_clk`` flops, chain 16 holds the 73 ``hclk`` flops (run
+                 top_signoff_02)
 ========= ====== ========================================================================
 
 No chain changes clock, and no chain ends on the first stage of a synchronizer.
-The chains are stitched by location after global placement, and no scan port
-reaches a slice pin directly.
+No chain starts or ends on a ``wake`` flop either, since those are clocked at
+their slice's tap, about 220 ps ahead of the top's registers at SS, and a scan
+port's register must keep the top's clock skew. The chains are stitched by
+location after global placement, and no scan port reaches a slice pin directly.
+
+In the functional constraints sign-off holds ``scan_en`` low. The flow leaves
+it free with the whole cycle as its budget, so that its nets are buffered for
+slew and the shift paths get hold repair.
 
 
 Constraints
