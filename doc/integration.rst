@@ -10,7 +10,7 @@ Views
 -----
 
 Each level's views are built from the repository by make. The slice's views are written by
-``make slice-views`` and the top's layout by ``make top-final``. The timing views are written in a
+``make slice-views``, the top's layout by ``make top-final`` and its views by ``make top-views``. The timing views are written in a
 session with only their own corner loaded, from constraints without driving cells, because a session
 with several corners gives the fast view the slow clock-to-output and hides hold misses at the next
 level.
@@ -19,10 +19,10 @@ level.
 view                      slice                                            top
 ========================= ================================================ ==========================
 GDS                       ``build/rsb_slice/views/rsb_slice.gds``          ``build/acrux_rsb/final``
-LEF                       ``build/rsb_slice/views/rsb_slice.lef``          not built yet
-Liberty (SS, TT, FF)      ``build/rsb_slice/views/rsb_slice_*.lib``        not built yet
-netlist                   ``build/rsb_slice/views/rsb_slice.v``            ``build/acrux_rsb/final``
-SPEF (SS, TT, FF)         ``build/rsb_slice/views/rsb_slice_*.spef``       ``build/acrux_rsb/final``
+LEF                       ``build/rsb_slice/views/rsb_slice.lef``          ``build/acrux_rsb/views``
+Liberty (SS, TT, FF)      ``build/rsb_slice/views/rsb_slice_*.lib``        ``build/acrux_rsb/views``
+netlist                   ``build/rsb_slice/views/rsb_slice.v``            ``build/acrux_rsb/views``
+SPEF                      ``build/rsb_slice/views/rsb_slice_*.spef``       ``build/acrux_rsb/views``
 SDC (func, shift)         ``build/rsb_slice/views/rsb_slice.*.sdc``        ``constraints/``
 ========================= ================================================ ==========================
 
@@ -35,8 +35,8 @@ Clocks and resets
 
 ``core_clk`` (1.25 ns) enters on the west edge at the spine and ``hclk`` (2.5 ns) on the north edge.
 The two clocks are asynchronous. In scan shift both run at 10 ns. The top's ``core_clk`` tree is a
-trunk along the spine with one tap per slice, balanced against the slice's insertion delay (about
-216 ps at SS in run ``slice_signoff_04``).
+trunk along the spine with one tap per slice, balanced against the slice's insertion delay (232.1 ps at SS
+in the slow view of run slice_signoff_05, the mean of its shortest and longest clock paths).
 
 ``core_rst_n`` and ``hresetn`` are active low and asynchronous to ``core_clk``. ``hresetn`` must be
 released on an ``hclk`` edge, as AHB-Lite requires, because the ``hclk`` domain uses it directly. Each
