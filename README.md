@@ -30,6 +30,7 @@ Timing, power and drop through the register files rest on their typical-only vie
 | slice hold, every corner | >= 0 | +10.3 ps | slice_signoff_05 (4468ef9) | met |
 | slice DRC and LVS | clean | pass | slice_signoff_05 (4468ef9) | met |
 | slice utilization at start | 54% | 53.9% (135.54 x 92.34 um) | slice_place_03 (08ea4c6) | met |
+| slice layout: utilization, clock insertion and skew at SS | | 60.0% routed; 210 ps; 27.9 ps | slice_signoff_05 (4468ef9) | recorded |
 | slice IR drop at 1x virus (its share) | 0.3% | 0.185% VDD, 0.184% VSS | slice_signoff_05 (4468ef9) | met |
 | slice power on the virus | | 59.06 mW | slice_signoff_05 (4468ef9) | estimate |
 | top whole sign-off | SIGNOFF PASS | 28 checks pass; lvs wells open as a fault of the command (mutants then passed in mutants_02) | top_signoff_02 (00586e2) | open |
@@ -38,6 +39,8 @@ Timing, power and drop through the register files rest on their typical-only vie
 | top routing, M1 to M7 | no violation | 0 | top_signoff_02 (00586e2) | met |
 | top DRC | no class beyond a stock block's | pass | top_signoff_02 (00586e2) | met |
 | top LVS | clean | opens, shorts, ports pass; 1,920 wells inside the slices reported untapped (fault of the command, own check finds none) | top_signoff_02 (00586e2) | open |
+| top channels between slices | 10 um, at most 12 | 10.044 um | top_signoff_02 (00586e2) | met |
+| top layout: spine utilization, core_clk insertion and skew at SS | | 26.8% of the spine's rows; 474 ps; 235 ps, the wake flops at the slice taps included | top_signoff_02 (00586e2) | recorded |
 | top IR drop at 1x virus (its share) | 2.1% | 1.44% VDD, 1.75% VSS (5.86% and 5.12% before the grid fix, top_signoff_00) | top_signoff_02 (00586e2) | met (estimate) |
 | top power on the virus, slices counted | | 483.2 mW | top_signoff_02 (00586e2) | estimate |
 | IR drop at 1.25x virus, both levels | <= 3% per rail | 2.03% VDD, 2.42% VSS | own check check-ir on top_signoff_02 (00586e2) and slice_signoff_05 | met (estimate) |
