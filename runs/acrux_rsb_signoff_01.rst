@@ -119,6 +119,28 @@ These survive and are left as they are:
 The fetch progress check asks for at least 30 fetches in 120 cycles of NACKs to one state memory, a loose
 bound that the interface specification does not state as a number (the RTL gives 60).
 
+Verdicts
+--------
+
+The slice's whole run on its current layout (slice_signoff_05)::
+
+    SIGNOFF PASS rsb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's whole run top_signoff_02, which ran its mutants on the bench while it was being sharpened::
+
+    OPEN  lvs          6 of 7 items passed, 609 s
+    FAIL  mutants      2 of 3 items passed, 1611 s
+            fail pending/all: nothing fails under the pending row acrux_rsb:mutants:all: remove the row
+    SIGNOFF FAIL acrux_rsb (not signed off): 28 passed; failed: mutants; open: lvs
+
+Its two mutant draws passed (93.3% and 85%), and only the stale pending row failed. The runs of mutants_02
+on the committed bench, at both levels::
+
+    acrux_rsb  all 93.333 % (at least 85), 28 of 30 caught; control 85 % (at least 70), 17 of 20 caught
+    rsb_slice  all 90 % (at least 85), 27 of 30 caught; control 95 % (at least 70), 19 of 20 caught
+
+The row was then removed.
+
 Left open
 ---------
 

@@ -43,16 +43,17 @@ Timing, power and drop through the register files rest on their typical-only vie
 | top layout: spine utilization, core_clk insertion and skew at SS | | 26.8% of the spine's rows; 474 ps; 235 ps, the wake flops at the slice taps included | top_signoff_02 (00586e2) | recorded |
 | top IR drop at 1x virus (its share) | 2.1% | 1.44% VDD, 1.75% VSS (5.86% and 5.12% before the grid fix, top_signoff_00) | top_signoff_02 (00586e2) | met (estimate) |
 | top power on the virus, slices counted | | 483.2 mW | top_signoff_02 (00586e2) | estimate |
-| IR drop at 1.25x virus, both levels | <= 3% per rail | 2.03% VDD, 2.42% VSS | own check check-ir on top_signoff_02 (00586e2) and slice_signoff_05 | met (estimate) |
+| IR drop at 1.25x virus, both levels | <= 3% per rail | 2.03% VDD, 2.42% VSS | own check check-ir on top_signoff_02 (00586e2) and slice_signoff_05 (4468ef9) | met (estimate) |
 | flat timing with the slices' netlists | >= 0 | setup +73.1 ps SS, hold +16.9 ps SS and +10.6 ps FF, root gates >= +69.9 ps | own check check-flat-timing (00586e2) | met |
 | scan shift, every chain | no failing chain | 0 of 8 (slice), 0 of 17 (top) | own check check-scan-* (00586e2) | met |
 | no unknown control output after reset | 0 | 0 at both levels, RTL and netlist | own check check-reset (00586e2) | met |
+| every n-well reaches a tap (stands in for the top's lvs wells item) | 0 untapped | 0 of 489 (slice), 0 of 4,003 (top) | own check check-wells (00586e2) | met |
 | SLVT share of cells | <= 32% | 5.26% top, 0.21% slice, 1.18% all | own check check-vt (00586e2) | met |
 | idle standard-cell power | <= 15% of full load | 5.08% (3.64 of 71.7 mW, extracted parasitics of both levels) | own check check-power (00586e2) | met (estimate) |
 | NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run, top_signoff_02 (00586e2) | met |
 | NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run, top_signoff_02 (00586e2) | met |
-| mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 93.3%, 85% | sign-off lock, design, bench, coverage and mutants runs mutants_02 on the bench of 22e5a74 | met |
-| coverage of lines and branches | 90% | slice 100% and 100%; top 99.3% and 99.1% | slice_signoff_05, top_signoff_02 (00586e2) | met |
+| mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 93.3%, 85% | mutants_02 (22e5a74), sign-off lock, design, bench, coverage and mutants at both levels | met |
+| coverage of lines and branches | 90% | slice 100% and 100%; top 99.3% and 99.1% | slice_signoff_05 (4468ef9), top_signoff_02 (00586e2), both again in mutants_02 (22e5a74) | met |
 
 ## Use
 
