@@ -139,10 +139,15 @@ on the committed bench, at both levels::
     acrux_rsb  all 93.333 % (at least 85), 28 of 30 caught; control 85 % (at least 70), 17 of 20 caught
     rsb_slice  all 90 % (at least 85), 27 of 30 caught; control 95 % (at least 70), 19 of 20 caught
 
-The row was then removed.
+The row was then removed, and the whole run top_signoff_03 on commit 1ed8b16 gave::
+
+    OPEN  lvs          6 of 7 items passed, 593 s
+    PASS  mutants      2 of 2 items passed, 1318 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF OPEN acrux_rsb (not signed off): 30 passed; open: lvs; not applicable: frozen, antenna, faults
 
 Left open
 ---------
 
-The top's lvs wells item stays open as a fault of the command, with the own check beside it. Everything
-else of run top_signoff_02 passes, and the mutants passed in mutants_02 on the sharpened bench.
+The top's lvs wells item stays open as a fault of the command, with the own check beside it. Every other
+check of run top_signoff_03 passes.

@@ -32,3 +32,4 @@ top_grid_02,acrux_rsb,4407630,signoff,0.114,0.0,0.019,,0,138310,dense M7 over ea
 top_signoff_01,acrux_rsb,2057dd9,signoff,0.114,0.0,0.019,,0,138310,whole run on the grid of top_grid_02: 27 checks pass; clocks fails on the wake flop of slice 2 at the end of chain 4 (port skew 219 ps); mutants and lvs wells open
 top_signoff_02,acrux_rsb,00586e2,signoff,0.118,0.0,0.016,,0,138310,whole run: 28 checks pass with ir 1.44% VDD 1.75% VSS and 483.2 mW; lvs wells open as a fault of the command; mutants ran on a bench being sharpened
 mutants_02,both,22e5a74,signoff,,,,,,,lock design bench coverage and mutants on the sharpened bench: top 28 of 30 (93.3%) and 17 of 20 (85%); slice 27 of 30 (90%) and 19 of 20 (95%); coverage top 99.3% lines 99.1% branches and slice 100%
+top_signoff_03,acrux_rsb,1ed8b16,signoff,0.118,0.0,0.016,,0,138310,whole run on the final commit: SIGNOFF OPEN with 30 checks passed; only lvs wells open under its tool row; mutants 93.3% and 85%; record within 2%

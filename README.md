@@ -33,7 +33,7 @@ Timing, power and drop through the register files rest on their typical-only vie
 | slice layout: utilization, clock insertion and skew at SS | | 60.0% routed; 210 ps; 27.9 ps | slice_signoff_05 (4468ef9) | recorded |
 | slice IR drop at 1x virus (its share) | 0.3% | 0.185% VDD, 0.184% VSS | slice_signoff_05 (4468ef9) | met |
 | slice power on the virus | | 59.06 mW | slice_signoff_05 (4468ef9) | estimate |
-| top whole sign-off | SIGNOFF PASS | 28 checks pass; lvs wells open as a fault of the command (mutants then passed in mutants_02) | top_signoff_02 (00586e2) | open |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, lvs wells open as a fault of the command | top_signoff_03 (1ed8b16) | open |
 | top setup at SS | >= 0 | +117.6 ps | top_signoff_02 (00586e2) | met |
 | top hold, every corner | >= 0 | +15.5 ps (FF) | top_signoff_02 (00586e2) | met |
 | top routing, M1 to M7 | no violation | 0 | top_signoff_02 (00586e2) | met |
