@@ -96,6 +96,9 @@ slice's own run passes wells on the same GDS. The own check ``make check-wells``
 and finds every n-well touching a tap cell (489 wells in the slice, 4,003 at the top). The item stays
 open as a fault of the command.
 
+Later the item was run again alone (top_lvs_retry, on 3f8745d with sign-off 1.6d, 281 s)
+and reported the same 1,920 wells, the five that it names at the same places, so the row stays.
+
 Mutants
 -------
 
@@ -114,7 +117,12 @@ These survive and are left as they are:
   (control 100). Both only decide whether a register write cut by ``hresetn`` is applied, and the
   interface specification, section AHB reset, leaves that free.
 * the reset of slice 4's queue tails in the scheduler (control 108). The new check after a core reset
-  caught a hand-made form of it, but not the command's form; the cause is not found.
+  caught a hand-made form of it, but not the command's form. The mutated netlist shows why: the mutant
+  only lets an enqueue into queue 24 write that queue's tail while the slice is in reset. The enqueue
+  valid is cleared in the first reset cycle, so from the second the tail takes its reset value again,
+  and a core reset of the specified 20 ns keeps the slice in reset for at least 16 cycles. All twelve
+  runs with this mutant on were repeated by hand and pass. Only a core reset shorter than the interface
+  specification allows could show it, so it is left as a survivor (reasoned, not proved).
 
 The fetch progress check asks for at least 30 fetches in 120 cycles of NACKs to one state memory, a loose
 bound that the interface specification does not state as a number (the RTL gives 60).

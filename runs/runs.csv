@@ -33,3 +33,4 @@ top_signoff_01,acrux_rsb,2057dd9,signoff,0.114,0.0,0.019,,0,138310,whole run on 
 top_signoff_02,acrux_rsb,00586e2,signoff,0.118,0.0,0.016,,0,138310,whole run: 28 checks pass with ir 1.44% VDD 1.75% VSS and 483.2 mW; lvs wells open as a fault of the command; mutants ran on a bench being sharpened
 mutants_02,both,22e5a74,signoff,,,,,,,lock design bench coverage and mutants on the sharpened bench: top 28 of 30 (93.3%) and 17 of 20 (85%); slice 27 of 30 (90%) and 19 of 20 (95%); coverage top 99.3% lines 99.1% branches and slice 100%
 top_signoff_03,acrux_rsb,1ed8b16,signoff,0.118,0.0,0.016,,0,138310,whole run on the final commit: SIGNOFF OPEN with 30 checks passed; only lvs wells open under its tool row; mutants 93.3% and 85%; record within 2%
+top_lvs_retry,acrux_rsb,3f8745d,signoff,,,,,,,lvs alone again on sign-off 1.6d: the same 1920 wells inside the slices reported untapped; the tool row stays

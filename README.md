@@ -55,6 +55,42 @@ Timing, power and drop through the register files rest on their typical-only vie
 | mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 93.3%, 85% | mutants_02 (22e5a74), sign-off lock, design, bench, coverage and mutants at both levels | met |
 | coverage of lines and branches | 90% | slice 100% and 100%; top 99.3% and 99.1% | slice_signoff_05 (4468ef9), top_signoff_02 (00586e2), both again in mutants_02 (22e5a74) | met |
 
+## Open items and known weaknesses
+
+- **Top lvs wells** (`signoff/pending`, reason starting with `tool:`). Every whole run of the top reports
+  1,920 n-wells inside the slices as untapped, while the slice's own run passes wells on the same slice
+  GDS. The run top_lvs_retry (3f8745d, sign-off 1.6d) gave the same count. The own check `make
+  check-wells` stands in for it; it finds each n-well of both GDS files touching a tap cell, which is a
+  weaker test than a trace through the well to the tap's diffusion.
+- **Mutant survivors.** Both bars are met (table above); these mutants survive every bench run and are
+  listed, not removed. The reasons below come from reading the RTL and the mutated netlist, not from a
+  proof.
+  - top 1 and 105, slice 100 and 12: `busy` or the root clock gate's test enable held active. They only
+    keep a clock gate open, which costs power and changes no port; the bench does not measure power.
+  - top 20 and 100: `bus_reset_held` and `crossing_rst_n` in the apply step. Both only decide whether a
+    register write cut by `hresetn` is applied, which the interface specification (section AHB reset)
+    leaves free.
+  - top 108: slice 4's tail pointer of queue 24 takes an enqueue during reset. The enqueue valid is
+    cleared in the first cycle of the slice's reset and the tail is written with its reset value in the
+    second, and a core reset of the specified minimum length (20 ns) holds the slice's reset for at
+    least 16 cycles. Only a core reset shorter than the specification allows could show it, so no bench
+    run does.
+  - slice 0: the weight table's sampled valid keeps its input during reset. The top drives no
+    configuration write in the slice's reset or in the two cycles after the top's own reset ends (a write
+    crosses the register block's handshake first), so no port shows it.
+  - slice 9: one bit of the bitmap's initial clear mask. The only read of the bitmap is a NACK's
+    duplicate test on an open connection, and OPEN clears the connection's four words first, so the
+    initial clear changes no output.
+- **Bench bound.** The check `nack_stream_fetches` asks for at least 30 fetches in 120 cycles of NACKs to
+  one state memory. The interface specification states no such figure; the RTL gives 60.
+- **Estimates.** Timing, power and IR drop through the register files rest on their typical-only view.
+  The IR fix of the top's grid is shaped to sign-off's model of a macro's current (drawn at the centre of
+  each M6 pin).
+- **Top views.** The top's own timing report from the views session (slow corner, model constraints with
+  no input delay or driving cell) shows -3.0 ps of hold from `scan_in[2]` to the first flop of chain 2.
+  It is a port budget of the model constraints, not a sign-off figure; the Liberty view carries it as that
+  pin's hold arc. It was not investigated further.
+
 ## Use
 
 The test command, which CI runs from a clean checkout, is
