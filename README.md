@@ -97,7 +97,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It takes about 15 minutes on this machine (14.6 minutes from a clean clone of 3255aff with a bare environment). It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global
+It takes about 15 minutes on this machine (17.1 minutes from a clean clone of 10b37aa with a bare environment). It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global
 placement with its equivalence proof, early sign-off and floorplan check, and the top through synthesis,
 placement and early sign-off. Other targets:
 
