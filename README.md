@@ -38,7 +38,7 @@ Timing, power and drop through the register files rest on their typical-only vie
 | top hold, every corner | >= 0 | +15.5 ps (FF) | top_signoff_02 (00586e2) | met |
 | top routing, M1 to M7 | no violation | 0 | top_signoff_02 (00586e2) | met |
 | top DRC | no class beyond a stock block's | pass | top_signoff_02 (00586e2) | met |
-| top LVS | clean | opens, shorts, ports pass; 1,920 wells inside the slices reported untapped (fault of the command, own check finds none) | top_signoff_02 (00586e2) | open |
+| top LVS | clean | opens, shorts, ports pass; 1,920 wells inside the slices reported untapped (fault of the command, own check finds none) | top_signoff_02 (00586e2), again alone in top_lvs_retry (3f8745d) | open |
 | top channels between slices | 10 um, at most 12 | 10.044 um | top_signoff_02 (00586e2) | met |
 | top layout: spine utilization, core_clk insertion and skew at SS | | 26.8% of the spine's rows; 474 ps; 235 ps, the wake flops at the slice taps included | top_signoff_02 (00586e2) | recorded |
 | top IR drop at 1x virus (its share) | 2.1% | 1.44% VDD, 1.75% VSS (5.86% and 5.12% before the grid fix, top_signoff_00) | top_signoff_02 (00586e2) | met (estimate) |
