@@ -73,3 +73,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_nack_gfps"     # accepted NACK rate of the sustained workload, from its FIGURE nack_gfps line
 min = 2.38
+
+[[goal]]
+figure = "die_area_um2"        # the frozen outline, 602.64 x 229.5 um: two rows of four slices, 10 um channels, the spine
+max = 138306

@@ -20,3 +20,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.037]
+
+[[goal]]
+figure = "die_area_um2"        # the frozen outline, 135.54 x 92.34 um, at 54% starting utilization
+max = 12516
