@@ -34,28 +34,35 @@ source /opt/signoff/sdc.tcl
 set core_ports [at_mean_arrival core_clk]
 set bus_ports [at_mean_arrival hclk]
 
+# The flow pads the inputs' hold by ACRUX_INPUT_HOLD_PAD_PS, which its settings give with the reason. Sign-off,
+# flat timing and the views take the budgets as they stand.
+set earliest_input 0
+if {[info exists ::env(ACRUX_INPUT_HOLD_PAD_PS)] && ![info exists ::env(SIGNOFF_MODE)]} {
+  set earliest_input [expr {-$::env(ACRUX_INPUT_HOLD_PAD_PS)}]
+}
+
 # nack lanes
 set_input_delay {*}$core_ports -max 625 [get_ports {nack*_valid nack*_data*}]
-set_input_delay {*}$core_ports -min 0 [get_ports {nack*_valid nack*_data*}]
+set_input_delay {*}$core_ports -min $earliest_input [get_ports {nack*_valid nack*_data*}]
 set_output_delay {*}$core_ports -max 625 [get_ports nack*_ready]
 set_output_delay {*}$core_ports -min 0 [get_ports nack*_ready]
 
 # window update lanes
 set_input_delay {*}$core_ports -max 500 [get_ports {wupd*_valid wupd*_data*}]
-set_input_delay {*}$core_ports -min 0 [get_ports {wupd*_valid wupd*_data*}]
+set_input_delay {*}$core_ports -min $earliest_input [get_ports {wupd*_valid wupd*_data*}]
 set_output_delay {*}$core_ports -max 500 [get_ports wupd*_ready]
 set_output_delay {*}$core_ports -min 0 [get_ports wupd*_ready]
 
 # fetch ports
 set_input_delay {*}$core_ports -max 560 [get_ports fetch*_ready]
-set_input_delay {*}$core_ports -min 0 [get_ports fetch*_ready]
+set_input_delay {*}$core_ports -min $earliest_input [get_ports fetch*_ready]
 set_output_delay {*}$core_ports -max 560 [get_ports {fetch*_valid fetch*_data*}]
 set_output_delay {*}$core_ports -min 0 [get_ports {fetch*_valid fetch*_data*}]
 
 # ahb-lite and its reset, which is released on an hclk edge
 set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready hresetn}]
 set_input_delay {*}$bus_ports -max 1000 $bus_inputs
-set_input_delay {*}$bus_ports -min 0 $bus_inputs
+set_input_delay {*}$bus_ports -min $earliest_input $bus_inputs
 set_output_delay {*}$bus_ports -max 1000 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$bus_ports -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
@@ -67,7 +74,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_ports -max 625 [get_ports [concat $core_scan_in scan_en test_mode]]
-set_input_delay {*}$core_ports -min 0 [get_ports [concat $core_scan_in scan_en test_mode]]
+set_input_delay {*}$core_ports -min $earliest_input [get_ports [concat $core_scan_in scan_en test_mode]]
 if {![info exists ::env(SIGNOFF_MODE)]} {
   # In the flow scan_en is timed as a functional input only so that its net is repaired. Shift holds it for a
   # whole 10 ns cycle, so it gets the cycle without a budget here.
@@ -76,7 +83,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 set_output_delay {*}$core_ports -max 625 [get_ports $core_scan_out]
 set_output_delay {*}$core_ports -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$bus_ports -max 1000 [get_ports {scan_in[16]}]
-set_input_delay {*}$bus_ports -min 0 [get_ports {scan_in[16]}]
+set_input_delay {*}$bus_ports -min $earliest_input [get_ports {scan_in[16]}]
 set_output_delay {*}$bus_ports -max 1000 [get_ports {scan_out[16]}]
 set_output_delay {*}$bus_ports -min 0 [get_ports {scan_out[16]}]
 

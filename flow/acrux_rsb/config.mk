@@ -4,6 +4,7 @@ export PLATFORM = asap7
 
 export FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 REPOSITORY := $(abspath $(FLOW_DIR)/../..)
+include $(REPOSITORY)/flow/common.mk
 
 # synthesis runs before the flow, which takes its netlist and the slice's abstract from flow/acrux_rsb.mk
 export VERILOG_FILES = $(ACRUX_NETLIST)
@@ -75,8 +76,13 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ACRUX_SDC_FILE = $(SDC_FILE)
-# hold is repaired to 25 ps, since the flow's hold slack at a scan input came out 20 ps above sign-off's
-export HOLD_SLACK_MARGIN = 25
+# The inputs' hold is padded by 40 ps. The flow takes the port budgets from the register that carries the mean
+# clock arrival before routing, and sign-off, on the routed and extracted tree, saw scan_in[6] miss hold by
+# 4.8 ps at FF where the flow had +15 ps.
+export ACRUX_INPUT_HOLD_PAD_PS = 40
+# Elsewhere hold is repaired to 15 ps. At 10 ps one register-to-register path missed hold by 0.25 ps at FF in
+# sign-off, and at 15 ps the worst was +9.2 ps (runs top_hold_10 and top_hold_15).
+export HOLD_SLACK_MARGIN = 15
 
 # final layout: the slice's GDS is merged, and its register files stay empty cells, as the kit has no layout
 # for them

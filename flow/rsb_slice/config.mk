@@ -4,6 +4,7 @@ PROJECT_DIR := $(abspath $(SLICE_FLOW_DIR)/../..)
 export DESIGN_NAME = rsb_slice
 export DESIGN_NICKNAME = rsb_slice
 export PLATFORM = asap7
+include $(PROJECT_DIR)/flow/common.mk
 
 # netlist from synthesis, given by the make target
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/rsb_slice/synth/rsb_slice.v

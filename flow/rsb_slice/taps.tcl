@@ -1,5 +1,5 @@
 # taps and end caps every 25 um, alternating between rows; the macros' halos cut the rows first
-set tap_master TAPCELL_ASAP7_75t_R
+set tap_master $::env(TAP_CELL_NAME)
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
