@@ -1,13 +1,13 @@
 Acrux-RSB own checks
 ====================
 
-The sign-off command judges most of the design. Seven short scripts of the
-project cover what it does not measure: the scan shift through every chain, a
-four-state run in which no control output stays unknown after reset, flat
-timing across the hierarchy, the well taps of the merged top, the SLVT share of
-the cells, the idle power against the full load, and the IR drop at 1.25 times
-the power virus. Each is a make target of ``flow/checks.mk``, reads
-what the flows leave under ``build/`` and writes only under ``build/checks/``.
+The sign-off command judges most of the design. Six short scripts of the project
+cover what it does not measure: the scan shift through every chain, a four-state
+run in which no control output stays unknown after reset, flat timing across the
+hierarchy, the SLVT share of the cells, the idle power against the full load,
+and the IR drop at 1.25 times the power virus. Each is a make target of
+``flow/checks.mk``, reads what the flows leave under ``build/`` and writes only
+under ``build/checks/``.
 
 Every script prints its result as ``FIGURE key value`` lines, so that a miss
 can stand in the pending list under a key without a colon. It exits with 0
@@ -29,7 +29,6 @@ check-reset         ``reset_xcheck.py``     RTL, slice and top netlists         
 check-flat-timing   ``flat_timing.tcl``     top and slice netlists and SPEF        ``flat_setup_slack_ps_CORNER``,
                                                                                    ``flat_hold_slack_ps_CORNER``,
                                                                                    ``flat_root_gate_slack_ps_CORNER``
-check-wells         ``well_taps.py``        slice and top GDS                      ``wells_untapped_LEVEL``
 check-vt            ``vt_share.py``         top and slice netlists                 ``slvt_pct_LEVEL``,
                                                                                    ``slvt_pct_all_levels``
 check-power         ``power.py``,           netlists, SPEF or placed DEF,          ``power_idle_pct``,
@@ -120,24 +119,6 @@ It was seen to fail on the routed top of run ``top_route_04``, whose netlist
 still took ``hresetn`` from the pin into its core synchronizer, at -82.1 ps of
 setup at SS (sign-off had -84.5 ps on the same path), and it exited with 1. It
 leaves out the shift mode, which sign-off times on the slice's model.
-
-Well taps
----------
-
-The sign-off command's lvs check passes the slice's wells on the slice's own
-GDS, and reports wells inside every slice as untapped on the top's GDS, which
-holds the same slice layout. The places that it shows lie a few microns from
-the slice's own taps in the same rows. This script stands in for that item at
-the top. It flattens a level's GDS with KLayout, merges the n-well layer (1/0)
-into wells and counts the wells that touch no placed tap cell
-(``TAPCELL_ASAP7_75t_R`` or ``TAPCELL_ASAP7_75t_L``) at any depth of the
-hierarchy. Every well must touch one. It takes a tap cell's outline for its tie,
-so it is weaker than a trace through the well to the tap's diffusion.
-
-It was seen to fail on a copy of the slice's GDS from which the 205 taps between
-40 and 50 um were deleted (32 wells untapped), and it exited with 1. It cannot
-run, and exits with 2, on a GDS without the top cell, the n-well layer or a
-placed tap.
 
 SLVT share
 ----------

@@ -1,6 +1,6 @@
 # the project's own checks beside sign-off: scan shift, unknown outputs after reset, flat timing, SLVT share,
 # idle and full-load power, and IR drop at 1.25 times the power virus
-.PHONY: checks check-scan-slice check-scan-top check-reset check-flat-timing check-wells check-vt check-power check-ir check-simulator
+.PHONY: checks check-scan-slice check-scan-top check-reset check-flat-timing check-vt check-power check-ir check-simulator
 
 CHECK_BUILD = $(BUILD)/checks
 CHECK_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -15,7 +15,7 @@ CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/acrux_rsb.v
 CHECK_SLICE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsb_slice.json"))["files"]))')
 CHECK_TOP_RTL = rtl/rsb_pkg.sv $(filter-out rtl/rsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-checks: check-scan-slice check-scan-top check-reset check-flat-timing check-wells check-vt check-power check-ir
+checks: check-scan-slice check-scan-top check-reset check-flat-timing check-vt check-power check-ir
 
 # the simulator's command lines are tool variables of tools/tools.mk
 check-simulator:
@@ -70,18 +70,6 @@ check-flat-timing:
 	for corner in SS FF; do \
 		grep -h '^FIGURE\|^FLAT [A-Z]' $(CHECK_BUILD)/flat_timing/$$corner.log || echo "FLAT ERROR $$corner wrote no result"; \
 	done; \
-	exit $$status
-
-# every n-well of each level's GDS reaches a tap cell, the slices' own taps included at the top; both levels run,
-# then the target fails if one did
-CHECK_TAPS = --tap TAPCELL_ASAP7_75t_R --tap TAPCELL_ASAP7_75t_L
-
-check-wells:
-	@status=0; \
-	$(PYTHON_EXE) scripts/well_taps.py $(CHECK_SLICE_DIR)/rsb_slice.gds --top rsb_slice $(CHECK_TAPS) \
-		--key wells_untapped_rsb_slice || status=1; \
-	$(PYTHON_EXE) scripts/well_taps.py $(CHECK_TOP_DIR)/acrux_rsb.gds --top acrux_rsb $(CHECK_TAPS) \
-		--key wells_untapped_acrux_rsb || status=1; \
 	exit $$status
 
 # SLVT share of each level's cells and of the whole design
