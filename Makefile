@@ -30,7 +30,8 @@ ci-bench-slice:
 ci-bench-top:
 	signoff run signoff/acrux_rsb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/acrux_rsb.bench
 
-# every level from a clean checkout to GDS, each level's whole sign-off, then the own checks
+# every level from a clean checkout to GDS and its hand-off views read back, each level's whole sign-off, then
+# the own checks
 signoff:
 	$(MAKE) slice-final slice-views
 	signoff run signoff/rsb_slice.toml -j 8 --out $(BUILD)/signoff/rsb_slice

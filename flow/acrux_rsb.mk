@@ -43,9 +43,9 @@ top-place: $(TOP_PLACED)/acrux_rsb.def
 
 # the scripts of the later stages and of the pictures do not move the placement
 TOP_PLACE_HOOKS = $(filter-out flow/acrux_rsb/cts_pre.tcl flow/acrux_rsb/cts_post.tcl flow/acrux_rsb/final_rc.tcl \
-	flow/acrux_rsb/image.tcl flow/acrux_rsb/views.tcl,$(wildcard flow/acrux_rsb/*.tcl))
+	flow/acrux_rsb/image.tcl flow/acrux_rsb/views.tcl flow/acrux_rsb/views_sdc.tcl,$(wildcard flow/acrux_rsb/*.tcl))
 
-$(TOP_PLACED)/acrux_rsb.def: $(TOP_NETLIST) $(ACRUX_SLICE_LEF) flow/acrux_rsb/config.mk $(TOP_PLACE_HOOKS)
+$(TOP_PLACED)/acrux_rsb.def: $(TOP_NETLIST) $(ACRUX_SLICE_LEF) flow/common.mk flow/acrux_rsb/config.mk $(TOP_PLACE_HOOKS)
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_WORK)
 	$(TOP_FLOW) place place_repair_timing > $(TOP_BUILD)/flow.log 2>&1 || (tail -30 $(TOP_BUILD)/flow.log; exit 1)
@@ -101,26 +101,63 @@ $(TOP_FINAL)/acrux_rsb.def: $(TOP_PLACED)/acrux_rsb.def flow/acrux_rsb/cts_pre.t
 		HIDDEN_LAYERS="M8 M9 V7 V8" IMAGE=$(abspath doc/images/acrux_rsb_routed.png) \
 		openroad -exit flow/acrux_rsb/image.tcl > $(TOP_FINAL)/image.log 2>&1 || (tail -20 $(TOP_FINAL)/image.log; exit 1)
 
-# hand-off views of the top for the chip: abstract, a timing model for each corner written in a session with its
-# corner alone, netlist, SPEF and the functional constraints without the boundary's driving cell
+# hand-off views of the top for the chip: GDS with the slices merged, abstract, a timing model of each corner
+# written in a session with its corner alone, netlist, SPEF and the constraints of both modes, each read back by
+# the tool that consumes it; the functional constraints of the models leave out the boundary's driving cell
+.PHONY: views
 TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEW_WORK = $(TOP_VIEWS)/work
 TOP_SLICE_VIEWS ?= $(patsubst %/,%,$(dir $(ACRUX_SLICE_LEF)))
+TOP_VIEW_SPEF = $(TOP_VIEWS)/acrux_rsb.spef
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/acrux_rsb,.gds .lef .v .spef _slow.lib _typical.lib _fast.lib .func.sdc .shift.sdc)
+TOP_VIEW_ENV = TOP_RESULTS=$(TOP_RESULTS) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_VIEW_SPEF=$(abspath $(TOP_VIEW_SPEF)) \
+	FLOW_HOME=$(FLOW_HOME)
 TOP_CORNER_slow = SS
 TOP_CORNER_typical = TT
 TOP_CORNER_fast = FF
+TOP_SESSION_VIEWS_slow = acrux_rsb_slow.lib acrux_rsb.lef acrux_rsb.v
+TOP_SESSION_VIEWS_typical = acrux_rsb_typical.lib
+TOP_SESSION_VIEWS_fast = acrux_rsb_fast.lib
 
-top-views: $(foreach corner,slow typical fast,$(TOP_VIEWS)/acrux_rsb_$(corner).lib) $(TOP_VIEWS)/acrux_rsb.spef
+views: slice-views top-views
 
-$(TOP_VIEWS)/acrux_rsb.model.sdc: $(TOP_SDC) $(TOP_FINAL)/acrux_rsb.def
+top-views: $(TOP_VIEW_WORK)/read_back.log
+
+$(TOP_VIEWS)/acrux_rsb.gds $(TOP_VIEW_SPEF): $(TOP_FINAL)/acrux_rsb.def
 	mkdir -p $(TOP_VIEWS)
+	$(call VIEW_UPDATE,$(TOP_FINAL),$@)
+
+$(TOP_VIEW_WORK)/acrux_rsb.model.sdc: $(TOP_SDC) $(TOP_FINAL)/acrux_rsb.def
+	mkdir -p $(TOP_VIEW_WORK)
 	grep -v set_driving_cell $(TOP_SDC) > $@
 
-$(TOP_VIEWS)/acrux_rsb_%.lib: $(TOP_VIEWS)/acrux_rsb.model.sdc flow/acrux_rsb/views.tcl
-	TOP_RESULTS=$(TOP_RESULTS) TOP_VIEWS_DIR=$(abspath $(TOP_VIEWS)) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
-		TOP_VIEW_NAME=$* TOP_CORNER=$(TOP_CORNER_$*) FLOW_HOME=$(FLOW_HOME) \
-		$(PNR) -threads $(THREADS) -exit flow/acrux_rsb/views.tcl > $(TOP_VIEWS)/$*.log 2>&1 \
-		|| (tail -20 $(TOP_VIEWS)/$*.log; exit 1)
+$(foreach corner,slow typical fast,$(TOP_VIEW_WORK)/$(corner).log): $(TOP_VIEW_WORK)/%.log: \
+		$(TOP_VIEW_WORK)/acrux_rsb.model.sdc $(TOP_VIEW_SPEF) $(TOP_SLICE_VIEWS)/rsb_slice_%.lib flow/acrux_rsb/views.tcl
+	rm -rf $(TOP_VIEW_WORK)/$* && mkdir -p $(TOP_VIEW_WORK)/$*
+	$(TOP_VIEW_ENV) TOP_VIEW_NAME=$* TOP_CORNER=$(TOP_CORNER_$*) TOP_VIEW_OUT=$(abspath $(TOP_VIEW_WORK)/$*) \
+		TOP_VIEW_MODEL_SDC=$(abspath $<) $(PNR) -threads $(THREADS) -exit flow/acrux_rsb/views.tcl > $@.new 2>&1 \
+		|| (tail -20 $@.new; exit 1)
+	$(call VIEW_UPDATE,$(TOP_VIEW_WORK)/$*,$(addprefix $(TOP_VIEWS)/,$(TOP_SESSION_VIEWS_$*)))
+	mv $@.new $@
 
-$(TOP_VIEWS)/acrux_rsb.spef: $(TOP_FINAL)/acrux_rsb.def
-	mkdir -p $(TOP_VIEWS)
-	cp $(TOP_RESULTS)/6_final.spef $@
+$(TOP_VIEWS)/acrux_rsb_typical.lib: $(TOP_VIEW_WORK)/typical.log ;
+$(TOP_VIEWS)/acrux_rsb_fast.lib: $(TOP_VIEW_WORK)/fast.log ;
+$(TOP_VIEWS)/acrux_rsb_slow.lib $(TOP_VIEWS)/acrux_rsb.lef $(TOP_VIEWS)/acrux_rsb.v: $(TOP_VIEW_WORK)/slow.log ;
+
+# constraints of each mode with the port budgets against the routed tree, as the slice's are written
+$(foreach mode,func shift,$(TOP_VIEW_WORK)/sdc_$(mode).log): $(TOP_VIEW_WORK)/sdc_%.log: constraints/acrux_rsb.%.sdc \
+		$(TOP_FINAL)/acrux_rsb.def $(TOP_VIEW_SPEF) $(TOP_SLICE_VIEWS)/rsb_slice_slow.lib flow/acrux_rsb/views_sdc.tcl
+	rm -rf $(TOP_VIEW_WORK)/$* && mkdir -p $(TOP_VIEW_WORK)/$*
+	$(TOP_VIEW_ENV) TOP_VIEW_MODE=$* TOP_VIEW_SDC=$(abspath $<) TOP_VIEW_OUT=$(abspath $(TOP_VIEW_WORK)/$*) \
+		$(PNR) -threads $(THREADS) -exit flow/acrux_rsb/views_sdc.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
+	$(call VIEW_UPDATE,$(TOP_VIEW_WORK)/$*,$(TOP_VIEWS)/acrux_rsb.$*.sdc)
+	mv $@.new $@
+
+$(TOP_VIEWS)/acrux_rsb.func.sdc: $(TOP_VIEW_WORK)/sdc_func.log ;
+$(TOP_VIEWS)/acrux_rsb.shift.sdc: $(TOP_VIEW_WORK)/sdc_shift.log ;
+
+# the top's timing reads each corner's slice view in place of the slices, and its GDS must hold their layout
+$(TOP_VIEW_WORK)/read_back.log: $(TOP_VIEW_FILES) $(foreach corner,slow typical fast,$(TOP_SLICE_VIEWS)/rsb_slice_$(corner).lib) \
+		$(VIEW_READ_BACK)
+	$(VIEW_READ) --level acrux_rsb --views $(TOP_VIEWS) --macro-views $(TOP_SLICE_VIEWS) --layout-cell rsb_slice \
+		--work $(TOP_VIEW_WORK)/read_back > $@.new 2>&1; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@

@@ -41,7 +41,7 @@ slice-place: $(SLICE_PLACED)/rsb_slice.def
 # the layout's hooks, not the scripts that only read the result
 SLICE_HOOKS = $(filter-out flow/rsb_slice/views.tcl flow/rsb_slice/views_sdc.tcl flow/rsb_slice/image.tcl,$(wildcard flow/rsb_slice/*.tcl))
 
-$(SLICE_PLACED)/rsb_slice.def: $(SLICE_NETLIST) flow/rsb_slice/config.mk $(SLICE_HOOKS)
+$(SLICE_PLACED)/rsb_slice.def: $(SLICE_NETLIST) flow/common.mk flow/rsb_slice/config.mk $(SLICE_HOOKS)
 	rm -rf $(SLICE_WORK)
 	$(SLICE_FLOW) place > $(SLICE_BUILD)/flow.log 2>&1 || (tail -30 $(SLICE_BUILD)/flow.log; exit 1)
 	mkdir -p $(SLICE_PLACED)
@@ -78,42 +78,76 @@ $(SLICE_FINAL)/rsb_slice.def: $(SLICE_PLACED)/rsb_slice.def
 	QT_QPA_PLATFORM=offscreen $(SLICE_ENV) SLICE_IMAGE_DEF=$(abspath $(SLICE_FINAL)/rsb_slice.def) \
 		SLICE_IMAGE=$(abspath doc/images/rsb_slice_routed.png) openroad -exit flow/rsb_slice/image.tcl > $(SLICE_FINAL)/image.log 2>&1
 
-# hand-off views for the top, each timing view written in a session with its corner alone
+# hand-off views for the top and the chip: GDS, abstract, a timing model of each corner written in a session
+# with its corner alone, netlist, SPEF and the constraints of both modes, each read back by the tool that
+# consumes it
 SLICE_VIEWS = $(SLICE_BUILD)/views
+SLICE_VIEW_WORK = $(SLICE_VIEWS)/work
 SLICE_VIEW_LEF = $(SLICE_VIEWS)/rsb_slice.lef
 SLICE_VIEW_GDS = $(SLICE_VIEWS)/rsb_slice.gds
 SLICE_VIEW_NETLIST = $(SLICE_VIEWS)/rsb_slice.v
+SLICE_VIEW_SPEF = $(SLICE_VIEWS)/rsb_slice.spef
 SLICE_VIEW_LIBS = $(foreach corner,slow typical fast,$(SLICE_VIEWS)/rsb_slice_$(corner).lib)
-SLICE_VIEW_SPEFS = $(foreach corner,slow typical fast,$(SLICE_VIEWS)/rsb_slice_$(corner).spef)
 SLICE_VIEW_SDCS = $(SLICE_VIEWS)/rsb_slice.func.sdc $(SLICE_VIEWS)/rsb_slice.shift.sdc
-SLICE_VIEW_ENV = $(SLICE_ENV) SLICE_VIEWS_DIR=$(abspath $(SLICE_VIEWS))
+SLICE_VIEW_FILES = $(SLICE_VIEW_GDS) $(SLICE_VIEW_LEF) $(SLICE_VIEW_NETLIST) $(SLICE_VIEW_SPEF) $(SLICE_VIEW_LIBS) \
+	$(SLICE_VIEW_SDCS)
+SLICE_VIEW_ENV = $(SLICE_ENV) SLICE_VIEW_SPEF=$(abspath $(SLICE_VIEW_SPEF))
 
-slice-views: $(SLICE_VIEW_LEF) $(SLICE_VIEW_GDS) $(SLICE_VIEW_NETLIST) $(SLICE_VIEW_LIBS) $(SLICE_VIEW_SPEFS) $(SLICE_VIEW_SDCS)
+# A view is replaced only when its content changes, so that a slice whose views stay the same does not lay out
+# the top again. Each session writes into its own folder, and its log marks the stage as done.
+VIEW_UPDATE = for view in $(notdir $(2)); do cmp -s $(1)/$$view $(dir $(firstword $(2)))$$view \
+	|| cp $(1)/$$view $(dir $(firstword $(2)))$$view || exit 1; done
 
-$(SLICE_VIEW_GDS): $(SLICE_FINAL)/rsb_slice.def
+slice-views: $(SLICE_VIEW_WORK)/read_back.log
+
+$(SLICE_VIEW_GDS) $(SLICE_VIEW_SPEF): $(SLICE_FINAL)/rsb_slice.def
 	mkdir -p $(SLICE_VIEWS)
-	cp $(SLICE_FINAL)/rsb_slice.gds $@
+	$(call VIEW_UPDATE,$(SLICE_FINAL),$@)
 
 # the timing models are written from the functional constraints without the boundary's driving cell
-$(SLICE_VIEWS)/rsb_slice.model.sdc: $(SLICE_SDC) $(SLICE_FINAL)/rsb_slice.def
-	mkdir -p $(SLICE_VIEWS)
+$(SLICE_VIEW_WORK)/rsb_slice.model.sdc: $(SLICE_SDC) $(SLICE_FINAL)/rsb_slice.def
+	mkdir -p $(SLICE_VIEW_WORK)
 	grep -v set_driving_cell $(SLICE_SDC) > $@
-
-$(SLICE_VIEWS)/rsb_slice_%.lib: $(SLICE_VIEWS)/rsb_slice.model.sdc flow/rsb_slice/views.tcl
-	$(SLICE_VIEW_ENV) SLICE_VIEW_NAME=$* SLICE_CORNER=$(SLICE_CORNER_$*) $(PNR) -exit flow/rsb_slice/views.tcl \
-		> $(SLICE_VIEWS)/$*.log 2>&1 || (tail -20 $(SLICE_VIEWS)/$*.log; exit 1)
 
 SLICE_CORNER_slow = SS
 SLICE_CORNER_typical = TT
 SLICE_CORNER_fast = FF
-$(SLICE_VIEW_LEF) $(SLICE_VIEW_NETLIST) $(SLICE_VIEWS)/rsb_slice_slow.spef: $(SLICE_VIEWS)/rsb_slice_slow.lib
-$(SLICE_VIEWS)/rsb_slice_typical.spef: $(SLICE_VIEWS)/rsb_slice_typical.lib
-$(SLICE_VIEWS)/rsb_slice_fast.spef: $(SLICE_VIEWS)/rsb_slice_fast.lib
+SLICE_SESSION_VIEWS_slow = rsb_slice_slow.lib rsb_slice.lef rsb_slice.v
+SLICE_SESSION_VIEWS_typical = rsb_slice_typical.lib
+SLICE_SESSION_VIEWS_fast = rsb_slice_fast.lib
 
-$(SLICE_VIEWS)/rsb_slice.%.sdc: constraints/rsb_slice.%.sdc $(SLICE_FINAL)/rsb_slice.def flow/rsb_slice/views_sdc.tcl
-	mkdir -p $(SLICE_VIEWS)
-	$(SLICE_VIEW_ENV) SLICE_VIEW_MODE=$* SLICE_VIEW_SDC=$(abspath $<) $(PNR) -exit flow/rsb_slice/views_sdc.tcl \
-		> $(SLICE_VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(SLICE_VIEWS)/sdc_$*.log; exit 1)
+$(foreach corner,slow typical fast,$(SLICE_VIEW_WORK)/$(corner).log): $(SLICE_VIEW_WORK)/%.log: \
+		$(SLICE_VIEW_WORK)/rsb_slice.model.sdc $(SLICE_VIEW_SPEF) flow/rsb_slice/views.tcl
+	rm -rf $(SLICE_VIEW_WORK)/$* && mkdir -p $(SLICE_VIEW_WORK)/$*
+	$(SLICE_VIEW_ENV) SLICE_VIEW_NAME=$* SLICE_CORNER=$(SLICE_CORNER_$*) SLICE_VIEW_OUT=$(abspath $(SLICE_VIEW_WORK)/$*) \
+		SLICE_VIEW_MODEL_SDC=$(abspath $<) $(PNR) -exit flow/rsb_slice/views.tcl > $@.new 2>&1 \
+		|| (tail -20 $@.new; exit 1)
+	$(call VIEW_UPDATE,$(SLICE_VIEW_WORK)/$*,$(addprefix $(SLICE_VIEWS)/,$(SLICE_SESSION_VIEWS_$*)))
+	mv $@.new $@
+
+$(SLICE_VIEWS)/rsb_slice_typical.lib: $(SLICE_VIEW_WORK)/typical.log ;
+$(SLICE_VIEWS)/rsb_slice_fast.lib: $(SLICE_VIEW_WORK)/fast.log ;
+$(SLICE_VIEWS)/rsb_slice_slow.lib $(SLICE_VIEW_LEF) $(SLICE_VIEW_NETLIST): $(SLICE_VIEW_WORK)/slow.log ;
+
+$(foreach mode,func shift,$(SLICE_VIEW_WORK)/sdc_$(mode).log): $(SLICE_VIEW_WORK)/sdc_%.log: constraints/rsb_slice.%.sdc \
+		$(SLICE_FINAL)/rsb_slice.def $(SLICE_VIEW_SPEF) flow/rsb_slice/views_sdc.tcl
+	rm -rf $(SLICE_VIEW_WORK)/$* && mkdir -p $(SLICE_VIEW_WORK)/$*
+	$(SLICE_VIEW_ENV) SLICE_VIEW_MODE=$* SLICE_VIEW_SDC=$(abspath $<) SLICE_VIEW_OUT=$(abspath $(SLICE_VIEW_WORK)/$*) \
+		$(PNR) -exit flow/rsb_slice/views_sdc.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
+	$(call VIEW_UPDATE,$(SLICE_VIEW_WORK)/$*,$(SLICE_VIEWS)/rsb_slice.$*.sdc)
+	mv $@.new $@
+
+$(SLICE_VIEWS)/rsb_slice.func.sdc: $(SLICE_VIEW_WORK)/sdc_func.log ;
+$(SLICE_VIEWS)/rsb_slice.shift.sdc: $(SLICE_VIEW_WORK)/sdc_shift.log ;
+
+# every view read back: the abstract by the placer, the timing models, netlist, SPEF and constraints by static
+# timing at each corner and mode, the GDS by the layout reader; every read runs, then the target fails if one did
+VIEW_READ_BACK = scripts/read_views.py scripts/read_views.tcl
+VIEW_READ = $(PYTHON_EXE) scripts/read_views.py --router "$(PNR)" --kit $(FLOW_HOME)/platforms/asap7 --threads $(THREADS)
+
+$(SLICE_VIEW_WORK)/read_back.log: $(SLICE_VIEW_FILES) $(VIEW_READ_BACK)
+	$(VIEW_READ) --level rsb_slice --views $(SLICE_VIEWS) --work $(SLICE_VIEW_WORK)/read_back > $@.new 2>&1; \
+		status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 # what CI runs for the slice, each step timed; a step that fails fails the target
 slice-ci:
