@@ -38,6 +38,7 @@ signoff:
 	$(MAKE) top-final top-views
 	signoff run signoff/acrux_rsb.toml -j 8 --out $(BUILD)/signoff/acrux_rsb
 	$(MAKE) checks
+	$(MAKE) figures
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,88 +1,275 @@
 Acrux-RSB integration notes
 ===========================
 
-Acrux-RSB is delivered as the hardened top ``acrux_rsb``, which contains eight placed copies of the
-hardened slice ``rsb_slice``. A chip integrates the top as one macro. The behaviour at its ports and
-registers is given in the Acrux-RSB interface specification, and the floorplan, clocking and power
-grid in the Acrux-RSB design specification.
+Acrux-RSB is delivered as the hardened top ``acrux_rsb``, a block of 602.64 x 229.5 um that contains
+eight placed copies of the hardened slice ``rsb_slice``. A chip integrates the top as one macro. The
+behaviour at its ports and registers is given in the Acrux-RSB interface specification, and its
+floorplan, clocking and power grid in the Acrux-RSB design specification. The figures in these notes
+come from the last routed layouts, run top_signoff_03 (commit 1ed8b16) for the top and run
+slice_signoff_05 (commit 4468ef9) for the slice, unless a row names another run. Which checks pass at
+which commit is kept in the repository's README.
+
+Pins
+----
+
+Signal pins sit on three edges of the block. The data lanes and ``core_clk`` are on the west edge and
+the fetch ports on the east edge, both on M4 at a pitch of 0.096 um and centred on the spine. The
+AHB-Lite port, ``hclk``, ``hresetn`` and the test pins are on the north edge on M5 at a pitch of
+0.048 um, above the channel between ``u_slice1`` and ``u_slice2``. Signals use M1 to M7 inside the
+block, and M8 and M9 carry power only.
+
+=============== ================================================ ===== ===== ======================= ========== =========
+interface       pins                                             side  layer place (um)              func       shift
+=============== ================================================ ===== ===== ======================= ========== =========
+NACK lanes      ``nackN_valid``, ``nackN_ready``,                west  M4    y = 108.3 to 127.4      625 ps     2.0 ns
+                ``nackN_data[63:0]``, N = 0 to 2
+window lanes    ``wupdN_valid``, ``wupdN_ready``,                west  M4    y = 98.7 to 108.2       500 ps     2.0 ns
+                ``wupdN_data[47:0]``, N = 0, 1
+core clock      ``core_clk``                                     west  M4    y = 114.73              clock      clock
+core reset      ``core_rst_n``                                   west  M4    y = 114.64              1.25 ns    2.0 ns
+                                                                                                     bound
+fetch ports     ``fetchN_valid``, ``fetchN_ready``,              east  M4    y = 105.2 to 124.1      560 ps     2.0 ns
+                ``fetchN_data[63:0]``, N = 0 to 2
+AHB-Lite        ``ahb_h*`` (13 ports, 94 pins)                   north M5    x = 298.1 to 302.6      1.0 ns     2.0 ns
+bus clock       ``hclk``                                         north M5    x = 302.60              clock      clock
+bus reset       ``hresetn``                                      north M5    x = 302.65              1.0 ns     2.0 ns
+test            ``scan_en``, ``test_mode``                       north M5    x = 302.70, 302.75      625 ps     2.0 ns
+scan chains     ``scan_in[16:0]``, ``scan_out[16:0]``            north M5    x = 302.8 to 304.4      625 ps,    2.0 ns
+                                                                                                     1.0 ns
+=============== ================================================ ===== ===== ======================= ========== =========
+
+A budget is the delay outside the block, each way, and counts from the mean clock arrival at the
+port registers. The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and load every output
+with 5 fF, and give every port a minimum delay of 0 in both directions. In the functional mode the
+NACK lanes, window lanes, fetch ports, ``scan_en``, ``test_mode`` and chains 0 to 15 are timed on
+``core_clk``, and the AHB-Lite port, ``hresetn`` and chain 16 on ``hclk``. The functional mode holds
+``scan_en`` and ``test_mode`` at 0. ``core_rst_n`` reaches only its synchronizer there, and its wire
+is bounded to 1.25 ns without clock latency and has no hold check. In the shift mode both clocks run at
+10 ns with ``scan_en`` and ``test_mode`` at 1, and every port has 2.0 ns each way on its clock.
+
+``ahb_hreadyout`` and ``ahb_hresp`` are also forced by ``hresetn`` directly, so the Liberty view has
+a combinational arc from ``hresetn`` to each. That path takes 1.0 ns in and 1.0 ns out of the 2.5 ns
+period.
+
+Clocks
+------
+
+``core_clk`` and ``hclk`` are asynchronous to each other, and the chip drives both. The top's
+``core_clk`` tree is a trunk along the spine with a tap beside each slice's clock pin, balanced against
+the slice's own insertion delay, so the registers of the top and of the slices are clocked together.
+The ``hclk`` tree is small and local to the register block. The constraints give a setup uncertainty
+of 37 ps and a hold uncertainty of 8 ps, and 5% on-chip variation on cells and wires.
+
+========== ========== ========== ==================================== ====================================
+clock      func       shift      insertion at SS, mean (skew)         insertion at FF, mean (skew)
+========== ========== ========== ==================================== ====================================
+core_clk   1.25 ns    10 ns      450.3 to 485.5 ps, 467.1 ps (35.3)   256.6 to 288.7 ps, 268.3 ps (32.1)
+hclk       2.5 ns     10 ns      189.2 to 196.1 ps, 191.0 ps (6.9)    90.8 to 95.2 ps, 92.3 ps (4.4)
+========== ========== ========== ==================================== ====================================
+
+The insertion is the arrival at the top's registers from the clock pin, midway between early and late
+arrival (``scripts/clock_figures.tcl`` on the routed netlist and the flow's parasitics). The slices'
+registers follow within 20 ps of the mean. The chip should balance its clock tree to these means.
+The eight ``wake`` flops are clocked at their slices' taps, 207 ps ahead of the mean at SS and 108 ps
+at FF, to give the slices' root clock gates a whole cycle. They drive no port, and sign-off's skew
+of 234.9 ps at SS for the top counts them with the rest of the registers.
+
+Resets
+------
+
+Both resets are active low, and either may be asserted alone or with the other, in any order and at
+any time. At power-up both are low for at least their minimum length with both clocks running.
+
+============== ============ ============================= ===============================================
+reset          minimum      timing at the pin             what it does alone
+============== ============ ============================= ===============================================
+``core_rst_n`` 20 ns, 16    asynchronous, synchronized    Resets the core domain at most four
+               ``core_clk`` by two ``core_clk`` flops     ``core_clk`` edges after the pin falls. Every
+               cycles       (``test_mode`` takes the pin  connection is closed, every bitmap bit cleared,
+                            directly)                     every queue, FIFO and counter emptied, and
+                                                          ``SLICE_ENABLE`` and the weights return to
+                                                          their reset values. Transfers in flight are
+                                                          lost. Lane ``ready`` and ``fetchN_valid`` stay
+                                                          low, the slices initialize for 128 cycles, and
+                                                          lane ``ready`` rises at most 144 ``core_clk``
+                                                          cycles after the pin rises. The ``hclk`` domain
+                                                          keeps running, and a core register access is
+                                                          answered with ERROR.
+``hresetn``    20 ns, 8     released on an ``hclk`` edge  Resets the ``hclk`` domain at the first
+               ``hclk``     as AHB-Lite requires, used    ``hclk`` edge at which it is low.
+               cycles       directly by the ``hclk``      ``ahb_hreadyout`` is high and ``ahb_hresp``
+                            domain                        OKAY, and no transfer is taken. The core side
+                                                          of the crossing is reset through its own
+                                                          registered and synchronized copy.
+                                                          Configuration, counters and traffic are not
+                                                          affected.
+============== ============ ============================= ===============================================
+
+A register write cut by either reset is applied once or not at all. The outcomes are listed in the
+Acrux-RSB interface specification, section Resets.
+
+Scan
+----
+
+Every flop of both levels is a scan flop. Chains 0 to 15 are clocked by ``core_clk``, and each links
+four slice chains of 577 or 578 flops with 437 to 440 of the top's flops. Chain 16 holds the 73
+``hclk`` flops. No chain changes clock. Shift runs at 10 ns on both clocks with ``scan_en`` and
+``test_mode`` high. ``test_mode`` takes ``core_rst_n`` around its synchronizer and holds every slice's
+root clock gate open, and ``scan_en`` drives every clock gate's test enable. The chains invert through
+the flops' ``QN`` outputs, and the last column says whether a chain's output is the complement of what
+was shifted in. The lengths come from the own check check-scan-top on the routed top.
+===== =============== ================ ======== ===== =========
+chain input           output           clock    flops inverting
+===== =============== ================ ======== ===== =========
+0     ``scan_in[0]``  ``scan_out[0]``  core_clk 2,748 no
+1     ``scan_in[1]``  ``scan_out[1]``  core_clk 2,748 no
+2     ``scan_in[2]``  ``scan_out[2]``  core_clk 2,751 yes
+3     ``scan_in[3]``  ``scan_out[3]``  core_clk 2,748 no
+4     ``scan_in[4]``  ``scan_out[4]``  core_clk 2,748 no
+5     ``scan_in[5]``  ``scan_out[5]``  core_clk 2,748 no
+6     ``scan_in[6]``  ``scan_out[6]``  core_clk 2,748 no
+7     ``scan_in[7]``  ``scan_out[7]``  core_clk 2,748 no
+8     ``scan_in[8]``  ``scan_out[8]``  core_clk 2,748 no
+9     ``scan_in[9]``  ``scan_out[9]``  core_clk 2,749 yes
+10    ``scan_in[10]`` ``scan_out[10]`` core_clk 2,748 no
+11    ``scan_in[11]`` ``scan_out[11]`` core_clk 2,749 yes
+12    ``scan_in[12]`` ``scan_out[12]`` core_clk 2,748 no
+13    ``scan_in[13]`` ``scan_out[13]`` core_clk 2,749 yes
+14    ``scan_in[14]`` ``scan_out[14]`` core_clk 2,748 no
+15    ``scan_in[15]`` ``scan_out[15]`` core_clk 2,749 yes
+16    ``scan_in[16]`` ``scan_out[16]`` hclk        73 yes
+===== =============== ================ ======== ===== =========
+
+Hold at the scan inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The short paths from the scan inputs to the first flops of the chains make the largest hold
+requirements at the block's pins. The Liberty view gives each scan input a hold arc against the rising
+edge at its clock pin. The table gives the arc's value with sharp edges, and 40 ps slews at the clock
+and the data pin add 7 to 11 ps.
+
+=================== ======== ======== ========
+pin                 SS       TT       FF
+=================== ======== ======== ========
+``scan_in[0]``      301.1 ps 216.9 ps 169.7 ps
+``scan_in[1]``      258.3 ps 183.0 ps 141.9 ps
+``scan_in[2]``      408.6 ps 295.1 ps 231.3 ps
+``scan_in[3]``      339.2 ps 244.4 ps 193.1 ps
+``scan_in[4]``      324.2 ps 239.9 ps 195.1 ps
+``scan_in[5]``      352.5 ps 266.9 ps 217.1 ps
+``scan_in[6]``      340.6 ps 254.6 ps 206.0 ps
+``scan_in[7]``      343.7 ps 255.1 ps 205.5 ps
+``scan_in[8]``      277.2 ps 196.6 ps 151.6 ps
+``scan_in[9]``      279.8 ps 201.3 ps 156.8 ps
+``scan_in[10]``     319.4 ps 233.3 ps 186.1 ps
+``scan_in[11]``     336.0 ps 247.2 ps 198.4 ps
+``scan_in[12]``     342.7 ps 260.2 ps 211.7 ps
+``scan_in[13]``     313.1 ps 236.9 ps 193.3 ps
+``scan_in[14]``     365.4 ps 271.2 ps 219.1 ps
+``scan_in[15]``     330.9 ps 245.9 ps 200.0 ps
+``scan_in[16]``     82.9 ps  57.9 ps  44.6 ps
+=================== ======== ======== ========
+
+``scan_in[2]`` binds. Its path to the first flop of chain 2 passes two buffers, 76 ps at SS, to a flop
+clocked 477 ps after the pin. With the input delay counted from the mean register arrival and no
+driving cell, as in the model's own constraints, it misses hold by 3.1 ps at SS and passes by 0.3 ps at
+FF. The Liberty values leave out the 8 ps hold uncertainty, which the chip adds in its own constraints.
+
+The chip must therefore give ``scan_in[0]`` to ``scan_in[15]`` a minimum input delay of at least 25 ps,
+counted from the mean clock arrival at the port registers as the budgets are. Counted from the
+``core_clk`` edge at the block's pin, data at these pins must not change earlier than 440 ps after the
+edge at SS and 265 ps at FF. Both leave at least 20 ps above the ``scan_in[2]`` arc with its hold
+uncertainty, which covers the arc's growth with 40 ps slews. ``scan_in[16]`` meets its arc with the
+budget's minimum delay of 0.
+
+Supply and power grid
+---------------------
+
+The supply is VDD and VSS, with 0.7 V nominal, from bumps over the whole outline. The bumps stand in a
+checkerboard of 12 columns by 5 rows on a 50 um pitch, centred on the block, with 16 um pads. The
+first column is at x = 26.32 um and the first row at y = 14.75 um, and a bump is VDD when its column
+and row numbers add to an even number, so the south-west bump is VDD. There are 30 bumps of each rail.
+
+The chip connects to the top's M9 straps, on which the bumps land. Below them the M8 straps join the
+M9 straps to the M7 grid, which drops onto the slices' M6 supply pins.
+===== ========== ============== =================================== ===================================
+layer direction  width, spacing VDD at                              VSS at
+===== ========== ============== =================================== ===================================
+M9    vertical   2.0 um, 1.0 um x = 5 + 6k um, 5 to 599 um          x = 2 + 6k um, 2 to 596 um
+M8    horizontal 2.0 um, 1.0 um y = 227 - 6k um, 38 straps          y = 224 - 6k um, 38 straps
+M7    vertical   0.544 um       10.8 um pitch, 2.16 um over a slice 10.8 um pitch, 2.16 um over a slice
+===== ========== ============== =================================== ===================================
+
+Static IR drop is limited to 3% per rail at 1.25 times the power of the power virus, which is 2.4% at
+the virus's own power. The top uses 2.1% of it and the slice 0.3%, so the chip's own grid and bumps
+are outside this budget. The drop analysis feeds each bump as points every 2 um along the M9 straps
+of its rail under its pad, 14 or 21 points a bump.
+
+====================================== ====================== ==========================================
+figure at the virus's power            value                  run (commit)
+====================================== ====================== ==========================================
+slice drop, its share 0.3%             0.185% VDD, 0.184% VSS slice_signoff_05 (4468ef9)
+top drop, its share 2.1%               1.44% VDD, 1.75% VSS   top_signoff_03 (1ed8b16)
+both levels at 1.25 times, limit 3%    2.03% VDD, 2.42% VSS   own check check-ir on the two runs above
+power of the virus, whole block        483.2 mW               top_signoff_03 (1ed8b16)
+full load, sustained workload          497.7 mW (71.7 mW in   own check check-power on the two layouts
+                                       standard cells)
+idle                                   16.0 mW (3.64 mW in    own check check-power on the two layouts
+                                       standard cells)
+====================================== ====================== ==========================================
 
 Views
 -----
 
-Each level's views are built from the repository by make. The slice's views are written by
-``make slice-views``, the top's layout by ``make top-final`` and its views by ``make top-views``. The timing views are written in a
-session with only their own corner loaded, from constraints without driving cells, because a session
-with several corners gives the fast view the slow clock-to-output and hides hold misses at the next
-level.
+Each level's views are built by make from the repository and are read back by the tool that would
+consume each. The slice's views are in ``build/rsb_slice/views`` and the top's in
+``build/acrux_rsb/views``, named after the level.
 
-========================= ================================================ ==========================
-view                      slice                                            top
-========================= ================================================ ==========================
-GDS                       ``build/rsb_slice/views/rsb_slice.gds``          ``build/acrux_rsb/final``
-LEF                       ``build/rsb_slice/views/rsb_slice.lef``          ``build/acrux_rsb/views``
-Liberty (SS, TT, FF)      ``build/rsb_slice/views/rsb_slice_*.lib``        ``build/acrux_rsb/views``
-netlist                   ``build/rsb_slice/views/rsb_slice.v``            ``build/acrux_rsb/views``
-SPEF                      ``build/rsb_slice/views/rsb_slice_*.spef``       ``build/acrux_rsb/views``
-SDC (func, shift)         ``build/rsb_slice/views/rsb_slice.*.sdc``        ``constraints/``
-========================= ================================================ ==========================
+=========================== ================================ ======================================================
+view                        corners                          what it leaves out
+=========================== ================================ ======================================================
+GDS (``.gds``)              one                              The register files ``fakeregfile_128x64``, which have
+                                                             no layout in the kit and are left as empty cells for
+                                                             the integrator to replace. The top's GDS holds the
+                                                             slice's.
+abstract (``.lef``)         one                              Everything inside the outline but the pins. Every
+                                                             layer from M1 to M9 is covered by obstruction, and
+                                                             the supply pins are the ends of the spine's rails
+                                                             and straps on M1, M2, M6 and M8 at the west and east
+                                                             edges.
+Liberty (``_slow.lib``,     SS 0.63 V 100 C, TT 0.7 V 25 C,  Paths inside the block, which it gives as arcs at the
+``_typical.lib``,           FF 0.77 V 0 C, one file each     pins with the clock's insertion delay inside. It holds
+``_fast.lib``)                                               no clock uncertainty, no driving cell at the pins, no
+                                                             power data, and no path exception with ``-through``
+                                                             or ``-to``.
+netlist (``.v``)            one                              Tap, fill and decap cells. At the top the slices are
+                                                             instances of ``rsb_slice``, whose netlist is in the
+                                                             slice's views.
+parasitics (``.spef``)      see below                        The nets inside the slices, which are in the slice's
+                                                             SPEF.
+constraints (``.func.sdc``, one for each mode                The procedure that derives the port budgets from the
+``.shift.sdc``)                                              mean clock arrival, since each budget is written out
+                                                             against its reference register.
+=========================== ================================ ======================================================
 
-The register files ``fakeregfile_128x64`` have no layout in the kit. They are left empty in both GDS
-files and must be merged by the integrator. Their timing view is typical only, so every figure that
-runs through them is an estimate, and the constraints derate them by 10% at every corner.
+.. corners that share one parasitic extraction: paragraph to be confirmed against the views target
 
-Clocks and resets
------------------
+Both levels are extracted once, with the kit's one set of RC rules, and that extraction serves the
+slow, typical and fast corners. Sign-off finds the same wire capacitance at SS and FF (67.11 pF at the
+top), so wire delay differs between corners only through the cells that drive the wires.
 
-``core_clk`` (1.25 ns) enters on the west edge at the spine and ``hclk`` (2.5 ns) on the north edge.
-The two clocks are asynchronous. In scan shift both run at 10 ns. The top's ``core_clk`` tree is a
-trunk along the spine with one tap per slice, balanced against the slice's insertion delay (232.1 ps at SS
-in the slow view of run slice_signoff_05, the mean of its shortest and longest clock paths).
+Estimates
+---------
 
-``core_rst_n`` and ``hresetn`` are active low and asynchronous to ``core_clk``. ``hresetn`` must be
-released on an ``hclk`` edge, as AHB-Lite requires, because the ``hclk`` domain uses it directly. Each
-reset must stay low for at least 20 ns. After ``core_rst_n`` rises, the slices clear their state
-memories for 128 cycles, and lane ``ready`` stays low until they finish.
+The register files have a typical-only timing and power view. Their cells are derated by 10% at every
+corner in place of a corner of their own, and each is counted at its view's power plus 1.2 mW in the
+drop analysis. These figures therefore rest on that view and are estimates:
 
-Ports
------
+* timing through the register files inside the slices, and so the slices' internal margins behind
+  the Liberty views of both levels,
+* the power of the virus, the full-load and idle power with the register files, and the register
+  files' 426.0 mW of the full load,
+* the static IR drop of both levels and its sum at 1.25 times the virus.
 
-NACK and window lanes are on the west edge and fetch ports on the east edge, centred on the spine.
-AHB-Lite, ``hclk``, ``hresetn`` and the test pins are on the north edge above the central channel.
-Signal pins use M1 to M7. M8 and M9 carry power only.
-
-============== ================================================ =======================
-interface      budget, each way                                 clock
-============== ================================================ =======================
-NACK lanes     625 ps                                           ``core_clk``
-window lanes   500 ps                                           ``core_clk``
-fetch ports    560 ps                                           ``core_clk``
-AHB-Lite       1.0 ns                                           ``hclk``
-test pins      2.0 ns                                           both, in shift
-============== ================================================ =======================
-
-Budgets count from the mean clock arrival at the port registers, with a ``BUFx2_ASAP7_75t_R`` driver
-and a 5 fF load. ``ahb_hreadyout`` and ``ahb_hresp`` are also forced by ``hresetn`` directly, so that
-path takes 1.0 ns in and 1.0 ns out of the 2.5 ns period.
-
-Power
------
-
-The supply is VDD and VSS, fed from bumps in a checkerboard on a 50 um pitch over the whole outline,
-given to the drop analysis as points on the M9 straps under each pad. The drop limit of 3% per rail at
-1.25 times the power virus is shared as 2.1% at the top and 0.3% in the slice at the virus's power.
-Each register file is counted at 1.2 mW in that analysis.
-
-Test
-----
-
-The top has seventeen scan chains, ``scan_in[16:0]`` to ``scan_out[16:0]``. Chains 0 to 15 are
-clocked by ``core_clk`` and each links four slice chains with a share of the top's flops. Chain 16
-holds the ``hclk`` flops. Every flop is a scan flop, and the chains invert through the flops' ``QN``
-outputs. ``scan_en`` drives every clock gate's test enable, and ``test_mode`` takes ``core_rst_n``
-around its synchronizer and holds every slice's root clock gate open.
-
-Open items
-----------
-
-The design is not signed off. The items that are still open are listed in the repository's README
-and pending list, each with its figure and cause.
+The standard-cell power figures (71.7 mW full load, 3.64 mW idle and their ratio of 5.08%) count no
+register-file power and rest on the typical corner of the standard cells.

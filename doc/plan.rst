@@ -9,14 +9,13 @@ with the steering, the fetch merge and the register block. The behaviour seen at
 the ports and registers is given in the Acrux-RSB interface specification, and
 this document does not repeat its rules.
 
-The block was planned at about 24,000 cells per slice and 16,000 at the top, so
-40,000 unique and about 208,000 placed, with 96 SRAM macros of 128 x 64 bits,
-twelve per slice. ``QUEUES`` moves the slice's size most. Trial synthesis gave
-15,845 slice cells at 16 queues (run slice_place_02) and 21,077 at 32 (run
+The block was first planned at about 24,000 cells per slice and 16,000 at the
+top, so 40,000 unique and about 208,000 placed, with 96 SRAM macros of 128 x 64
+bits, twelve per slice. ``QUEUES`` moves the slice's size most. Trial synthesis
+gave 15,845 slice cells at 16 queues (run slice_place_02) and 21,077 at 32 (run
 slice_place_03), so ``QUEUES`` is 32, the value nearest the planned 24,000. The
-routed slice has 24,409 cells (run slice_route_10) and the placed top 32,448
-cells of its own (run top_place_01), so eight such slices and that top hold
-about 228,000 cells.
+top's FIFOs set its size, and its plan is now about 24,500 synthesized cells.
+Section Size derives it and gives the placed cells of both levels.
 
 ============================== ==========================================================
 item                           name
@@ -448,6 +447,38 @@ on the routed slice (run slice_route_10). The slice's tree has a latency of
 no slew limit on clock paths, so no slew measurement of the project's own is
 needed.
 
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+The top's ``core_clk`` registers form one tree, and the eight ``wake`` flops
+stand apart from it at their slices' taps. Sign-off counts the skew over every
+register of the level, the wake flops included, which gives 234.9 ps at SS in
+run top_signoff_03. That figure measures how early the wake flops are clocked,
+as planned, and not the tree's skew. The table gives both apart, from ``scripts/clock_figures.tcl`` on
+the routed netlist and the flow's parasitics of the same layout (run
+top_signoff_03, commit 1ed8b16), each register at the middle of its early and
+late arrival with 5% on-chip variation. Sign-off's own extraction puts the mean
+at 474.3 ps at SS, 7 ps later.
+
+============================================== ===================== =====================
+group                                          SS                    FF
+============================================== ===================== =====================
+``core_clk`` registers of the top (6,991)      450.3 to 485.5 ps     256.6 to 288.7 ps
+mean arrival                                   467.1 ps              268.3 ps
+skew                                           35.3 ps               32.1 ps
+``wake`` flops (8)                             254.5 to 265.2 ps     149.7 to 173.9 ps
+``wake`` flops against the mean                207.3 ps earlier      107.8 ps earlier
+                                               (201.9 to 212.6)      (94.4 to 118.5)
+skew of all 6,999 together                     231.0 ps              138.9 ps
+slice clock pins (8)                           254.5 to 265.1 ps     149.8 to 173.9 ps
+``hclk`` registers (73), skew                  189.2 to 196.1 ps,    90.8 to 95.2 ps,
+                                               6.9 ps                4.4 ps
+============================================== ===================== =====================
+
+A slice's own tree adds 209.8 ps at SS and 114.1 ps at FF to its clock pin (run
+slice_signoff_05), so the slices' registers are clocked within 20 ps of the
+top's mean at both corners.
+
 Idle power
 ~~~~~~~~~~
 
@@ -456,9 +487,30 @@ root gate is then closed, and idle standard-cell power is the top trunk up to
 the slice clock pins, the top's own flops behind their leaf gates, leakage and
 the ``hclk`` domain. The limit is 15% of the full-load standard-cell power of the
 sustained workload, with the clock tree counted. The design estimate is about 6%.
-Both figures come from the project's power script on the final netlist, with the
-activity of the ``idle`` and ``workload`` runs. Neither has been measured on the
-final netlists of both levels yet.
+Both figures come from the project's power script on the final netlists and the
+parasitics extracted from both levels, with the activity of the ``idle`` and
+``workload`` runs, at the typical corner. The power of the virus is sign-off's,
+which counts each slice with the power of its own run. Every figure below rests
+on the register file's typical-only view and is an estimate.
+
+=================================================== ========= =================================
+figure                                              value     run (commit)
+=================================================== ========= =================================
+full load, sustained workload, standard cells       71.7 mW   own check check-power on the
+                                                              layouts of top_signoff_03
+                                                              (1ed8b16) and slice_signoff_05
+                                                              (4468ef9)
+full load with the register files                   497.7 mW  as above
+idle, standard cells                                3.64 mW   as above
+idle with the register files                        16.0 mW   as above
+idle against full load, standard cells (limit 15%)  5.08%     as above
+power virus, whole block                            483.2 mW  top_signoff_03 (1ed8b16)
+power virus, one slice (register files 53.96 mW)    59.06 mW  slice_signoff_05 (4468ef9)
+=================================================== ========= =================================
+
+The virus figure of the whole block is the top's own cells (10.7 mW) and eight
+slices at 59.06 mW. Of the idle 3.64 mW, 2.47 mW is clock power, 1.09 mW is in
+the flops and 0.09 mW in the logic.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -468,28 +520,28 @@ to reach their M4 supply pins, and the slice's supply pins are on M6. The top
 has M7 straps, which drop onto the slices' M6 pins, and M8 and M9 over the whole
 die, with its own M1, M2, M5 and M6 in the spine and the channels.
 
-===== ================ ========================= ==========================================
-level layer            width, spacing            pitch
-===== ================ ========================= ==========================================
-slice M1, M2 rails     0.018 um                  every row
-slice M5 strap pairs   0.12 um, 0.072 um         one fifth of a macro pair, clear of the
-                                                 macro pin edges
-slice M6 strap pairs   0.288 um, 0.096 um        5.4 um
-top   M5 strap pairs   0.12 um, 0.072 um         4.32 um
-top   M6 strap pairs   0.288 um, 0.096 um        8.64 um
-top   M7, outside slices 0.544 um                  10.8 um
-top   M7, over slices  0.544 um, 0.536 um        2.16 um, a VSS and a VDD strap
-                                                 0.54 um either side of the
-                                                 slice's centre line
-top   M8 strap pairs   2.0 um, 1.0 um            6 um
-top   M9 strap pairs   2.0 um, 1.0 um            6 um
-===== ================ ========================= ==========================================
+===== ================== ================== ==========================================
+level layer              width, spacing     pitch
+===== ================== ================== ==========================================
+slice M1, M2 rails       0.018 um           every row
+slice M5 strap pairs     0.12 um, 0.072 um  one fifth of a macro pair, clear of the
+                                            macro pin edges
+slice M6 strap pairs     0.288 um, 0.096 um 5.4 um
+top   M5 strap pairs     0.12 um, 0.072 um  4.32 um
+top   M6 strap pairs     0.288 um, 0.096 um 8.64 um
+top   M7, outside slices 0.544 um           10.8 um
+top   M7, over slices    0.544 um, 0.536 um 2.16 um, a VSS and a VDD strap 0.54 um
+                                            either side of the slice's centre line
+top   M8 strap pairs     2.0 um, 1.0 um     6 um
+top   M9 strap pairs     2.0 um, 1.0 um     6 um
+===== ================== ================== ==========================================
 
 VDD and VSS bumps stand in a checkerboard on a 50 um pitch, centred on the die,
 12 x 5 of them on 602.64 x 229.5 um, 30 for each rail (run top_place_01). Bumps
 of one rail are about 71 um apart. Each bump is given to sign-off as source
-points every 2 um along each M9 strap of its rail under its 16 um pad, 42 for a
-bump, rather than one point.
+points every 2 um along each M9 strap of its rail under its 16 um pad, rather
+than one point. A pad covers two or three straps of its rail, so a bump has 14
+or 21 points and each rail 560.
 
 M8 and M9 are as wide as the kit's M8.W.5 and M9.W.5 allow, with the 1.0 um
 spacing that the kit gives wide metal, in place of a widening at the bumps. The
@@ -622,6 +674,96 @@ centred on the spine. The AHB-Lite pins, ``hclk``, ``hresetn`` and the test pins
 are on the north edge above the central channel, whose wiring runs down to the
 register block. Signals route on M1 to M7 at the top and M1 to M6 in the slices.
 M8 and M9 carry power only.
+
+
+Size
+----
+
+The figures here come from the last routed layouts, run top_signoff_03 (commit
+1ed8b16) for the top and run slice_signoff_05 (commit 4468ef9) for the slice,
+and will be counted again on the next routed layouts. ``python3
+scripts/cell_counts.py`` counts them from the two routed DEFs and names the
+files it read. Placed cells leave out the hard blocks (slices and register
+files), the tap cells and the fill. Registers carry their module path, and every
+other cell that synthesis made is counted with the unit of the nearest register
+that it feeds, or of the nearest one that feeds it.
+
+Cells of the top
+~~~~~~~~~~~~~~~~
+
+Synthesis of the frozen RTL gives the top 24,466 cells, 7,072 of them
+registers, against the 16,000 of the first plan. The FIFOs that the credit loop
+and the sustained workload need take three quarters of them.
+
+================= ================================================== ========= ===== ======
+unit              part                                               registers gates  cells
+================= ================================================== ========= ===== ======
+rsb_slice_port x8 NACK FIFOs, 10 entries of 41 bits, three writes        3,384   480 11,170
+rsb_slice_port x8 window FIFOs, 4 entries of 34 bits, two writes         1,152   160  3,987
+rsb_slice_port x8 event counters, three of 16 bits                         384     0  1,901
+rsb_slice_port x8 configuration register, credit return, wake, reset       144    15    361
+rsb_ingress       lane FIFOs, 2 entries of 44 bits each                    285    42    805
+rsb_ingress       shared window FIFO, 4 entries of 37 bits                 154    24    778
+rsb_ingress       credit counters                                           56     0    224
+rsb_ingress       steering registers and slice decode                      231    28    624
+rsb_fetch_merge   landing buffers, 2 entries of 37 bits per slice          632    96  1,509
+rsb_fetch_merge   round-robin pick, port and skid registers                254    36  1,405
+rsb_regs          class weights                                            256     0    904
+rsb_regs          AHB-Lite slave, crossing, read snapshot                  135    17    789
+rsb_reset         synchronizers, and one tie cell                            5     0      9
+total                                                                    7,072   898 24,466
+================= ================================================== ========= ===== ======
+
+The FIFOs store 5,372 bits (3,280 in the slice NACK FIFOs, 1,088 in the slice
+window FIFOs, 592 in the landing buffers, 264 in the lane FIFOs and 148 in the
+shared window FIFO) at about 3.4 cells a bit, for the register, the write
+select of up to three writers, the read multiplexer and a share of a leaf clock
+gate. That is 18,249 cells, and the counters, the register block, the pick, the
+steering and the slice ports' control add 6,217. The top is therefore planned
+at about 24,500 synthesized cells. Each further NACK credit a slice costs 328
+registers, about 1,100 cells.
+
+The routed top holds 46,474 placed cells, 1.9 times its synthesized count. The
+flow adds hold buffers, repair buffers, the clock tree, port buffers and ties.
+
+==================== ====== ==========================================
+kind                  cells note
+==================== ====== ==========================================
+registers             7,072
+leaf clock gates        898 inferred by synthesis
+logic from synthesis 16,339 after resizing and the repair's remapping
+hold buffers          7,378 6,111 of them on scan links (SI pins)
+repair buffers       13,314 9,448 for slew and load, 3,780 rebuffers
+clock tree            1,153 896 of them one buffer per gated clock net
+port buffers            239
+ties                     81
+placed cells         46,474
+tap cells             2,092
+fill and decap       81,114
+==================== ====== ==========================================
+
+Cells of the whole block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice synthesizes to 21,065 cells and places with 24,474 (run
+slice_signoff_05), within 2% of its planned 24,000. Its flow adds 1,565 hold
+buffers, 1,323 repair buffers, 251 clock buffers, 156 port buffers and 206 ties.
+
+============================= ======== ======== =========================================
+count                         slice    top      whole block (eight slices and the top)
+============================= ======== ======== =========================================
+synthesized cells             21,065   24,466   192,986
+placed cells                  24,474   46,474   242,266
+placed cells and taps         26,896   48,566   263,734
+placed cells, taps and fill   57,847   129,680  592,456
+register files                12                96
+============================= ======== ======== =========================================
+
+The whole block places 242,266 cells, 16.5% above the first estimate of about
+208,000. The slices are on their plan, and the difference is the top's, whose
+FIFOs double its synthesized size and whose flow nearly doubles it again. The
+top's placed count falls with its hold margin, since most of its hold buffers
+sit on scan links.
 
 
 Test
@@ -837,8 +979,10 @@ Changes made with the RTL
 
 These changes came with the RTL and its runs. None of them changes what is seen
 at the ports beyond latency, except the number of queues, which sets the class
-field and the weight registers. They have had no review of their own yet. The
-finding of the protocol models is DR-20 in the Acrux-RSB design review.
+field and the weight registers. The finding of the protocol models is DR-20 in
+the Acrux-RSB design review. This section has been reviewed by reading it
+against the requirements and the other documents, and the cases with their
+outcome are entered in the Acrux-RSB design review.
 
 * ``QUEUES`` is 32, the value whose trial synthesis came nearest the planned
   24,000 slice cells (21,077 against 15,845 at 16).

@@ -314,8 +314,35 @@ top-level testbench measures it.
 Size
 ----
 
-Synthesis of the slice at ``QUEUES = 16`` with the slow-corner libraries gives
-about 18,700 cells, of which about 4,000 are flops and 650 are leaf clock gates
-inferred by synthesis. The worst slack that synthesis estimates from fan-out,
-before any repair, is about zero. These figures rest on the register file's
-typical-only timing model and are estimates.
+Synthesis of the slice at ``QUEUES = 32`` with the slow-corner libraries gives
+21,065 cells, of which 4,622 are flops and 718 are leaf clock gates inferred by
+synthesis. The routed slice of run slice_signoff_05 (commit 4468ef9) has 24,474
+placed cells besides its twelve register files, 2,422 tap cells and 30,951 fill
+and decap cells. The table gives them by module, from ``scripts/cell_counts.py``
+on the routed DEF. Logic, gates and buffers are counted with the module of the
+nearest register or register file that they feed. The clock tree (251 cells),
+the port buffers (156) and the ties (206) are left out of it.
+
+======================== ========= ===== ===== ==== ====== =====
+module                   registers gates logic hold repair cells
+======================== ========= ===== ===== ==== ====== =====
+``rsb_node_table``           2,304   513 4,263  216    371 7,667
+``rsb_scheduler``              919    71 3,705   82    148 4,925
+``rsb_bitmap``                   0     0 3,624  132    378 4,134
+``rsb_free_list``              330     0 1,787   18    136 2,271
+``rsb_nack_pipe``              226     6   894   96    110 1,332
+``rsb_dequeue``                135    12   658    9     69   883
+``rsb_op_lane`` (NACK)         128    12   146  304      7   597
+``rsb_op_lane`` (window)       107    10   120  224     11   472
+``rsb_fetch_buffer``           193    30   221   43     25   512
+``rsb_queue_store``              0     0    56  227     15   298
+``rsb_state_store``              0     0    59   83     33   175
+``rsb_slice_init``               8     1    22    6      0    37
+``rsb_slice`` itself           272    64    77  125     20   558
+======================== ========= ===== ===== ==== ====== =====
+
+The node table's stale flags and the scheduler's per-queue head, tail and count
+registers make up half of the slice. The hold buffers of the two lanes sit at
+the input pins, and those of the register files on their flop-driven inputs.
+Timing figures through the register files rest on their typical-only timing
+model and are estimates.

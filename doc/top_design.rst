@@ -336,13 +336,17 @@ RTL, because the flow stitches the chains.
 Size and timing
 ---------------
 
-The first synthesis of the top, with the slices as black boxes, gives about
-25,600 cells, 7,071 of them registers, against the 16,000 cells of the plan. The
-registers are mostly FIFO entries: 3,280 in the slice NACK FIFOs, 1,088 in the
-slice window FIFOs and 576 in the landing buffers. Each extra NACK credit costs
-328 registers. By the synthesis estimate of the layout the clock is met with
-about 4 ps to spare. Without buffering of the high-fanout selects and with ideal
-clocks the worst slack is about -210 ps, on the shared window FIFO, its clock
+Synthesis of the frozen RTL, with the slices as black boxes, gives 24,466
+cells, 7,072 of them registers, against the 16,000 cells of the first plan. The
+registers are mostly FIFO entries: 3,280 in the slice NACK FIFOs (ten entries of
+41 bits in each of eight), 1,088 in the slice window FIFOs (four of 34 bits) and
+592 in the landing buffers (two entries of the 37-bit slice fetch word in each of
+eight, since 32 queues make the class field 5 bits). Each extra NACK credit
+costs 328 registers. The cells of each unit, and the cells that the flow adds,
+are in the Acrux-RSB design specification, section Size. By the synthesis
+estimate of the layout the clock is met with about 3 ps to spare. In the first
+synthesis of the top, without buffering of the high-fanout selects and with ideal
+clocks, the worst slack was about -210 ps, on the shared window FIFO, its clock
 gates and its ``ready`` flops from the window lane pins. The writes of the slice
 ports' FIFOs from the steering registers miss by up to 50 ps there, and the pick
 in the fetch merge by up to 27 ps. Neither figure counts the spine wire from the

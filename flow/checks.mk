@@ -109,3 +109,17 @@ check-ir:
 	python3 scripts/ir_scale.py --level signoff/rsb_slice.toml=$(CHECK_SLICE_SIGNOFF) \
 		--level signoff/acrux_rsb.toml=$(CHECK_TOP_SIGNOFF) --scale 1.25 --limit-pct 3.0 \
 		--sram fakeregfile_128x64=1.5
+
+# figures for the documents, not checks: placed cells of both levels and the whole block, and the top's clock
+# arrivals with the wake flops apart, at both corners
+.PHONY: figures
+figures:
+	@mkdir -p $(CHECK_BUILD)/figures
+	python3 scripts/cell_counts.py --slice $(CHECK_SLICE_DEF) --top $(CHECK_TOP_DEF) --netlist $(BUILD)/acrux_rsb/synth/acrux_rsb.v \
+		| tee $(CHECK_BUILD)/figures/cells.txt
+	@for corner in SS FF; do \
+		CLOCK_CORNER=$$corner CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CLOCK_TOP_SPEF=$(CHECK_TOP_SPEF) \
+		timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/clock_figures.tcl > $(CHECK_BUILD)/figures/clock_$$corner.txt 2>&1 \
+		|| { tail -5 $(CHECK_BUILD)/figures/clock_$$corner.txt; exit 1; }; \
+		grep -v '^CLOCK read' $(CHECK_BUILD)/figures/clock_$$corner.txt; \
+	done
