@@ -3,8 +3,9 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# spine rails and straps, which the slices' obstructions cut back to the spine and the channels
-define_pdn_grid -name top -voltage_domains CORE
+# spine rails and straps, which the slices' obstructions cut back to the spine and the channels; the M9 straps,
+# where the bumps land, are the block's supply pins, so that its abstract shows the chip where to connect
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
