@@ -110,8 +110,8 @@ check-ir:
 		--level signoff/acrux_rsb.toml=$(CHECK_TOP_SIGNOFF) --scale 1.25 --limit-pct 3.0 \
 		--sram fakeregfile_128x64=1.5
 
-# figures for the documents, not checks: placed cells of both levels and the whole block, and the top's clock
-# arrivals with the wake flops apart, at both corners
+# figures for the documents, not checks: placed cells of both levels and the whole block, the top's clock
+# arrivals with the wake flops apart, and the hold at its scan inputs, at both corners
 .PHONY: figures
 figures:
 	@mkdir -p $(CHECK_BUILD)/figures
@@ -122,4 +122,8 @@ figures:
 		timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/clock_figures.tcl > $(CHECK_BUILD)/figures/clock_$$corner.txt 2>&1 \
 		|| { tail -5 $(CHECK_BUILD)/figures/clock_$$corner.txt; exit 1; }; \
 		grep -v '^CLOCK read' $(CHECK_BUILD)/figures/clock_$$corner.txt; \
+		SCAN_CORNER=$$corner SCAN_TOP_NETLIST=$(CHECK_TOP_NETLIST) SCAN_TOP_SPEF=$(CHECK_TOP_SPEF) \
+		timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/scan_input_hold.tcl > $(CHECK_BUILD)/figures/scan_hold_$$corner.txt 2>&1 \
+		|| { tail -5 $(CHECK_BUILD)/figures/scan_hold_$$corner.txt; exit 1; }; \
+		grep '^SCAN\|^FIGURE' $(CHECK_BUILD)/figures/scan_hold_$$corner.txt; \
 	done
