@@ -3,7 +3,7 @@ Slice IR drop at the register file row
 
 The slice's share of the static drop limit is 0.3% of the 0.7 V supply (2.1 mV) on the power virus, as
 the plan's Clocks and power section derives. The first IR run of the routed slice (RTL commit d7ae597,
-the layout of slice_signoff_05) gave 0.568% on VDD and 0.582% on VSS, with the worst point on a register
+run slice_power_01) gave 0.568% on VDD and 0.582% on VSS, with the worst point on a register
 file of the loop row in each case. The grid now gives each register file four pairs of M5 straps instead
 of one, and the drop is 0.185% on both rails. Setup, hold and routing still pass.
 

@@ -39,7 +39,7 @@ Results
 -------
 
 =========== ==================================== ====================================
-check       slice_signoff_05 (d7ae597)           slice_signoff_06 (f359b6d)
+check       slice_power_01 (d7ae597)             slice_signoff_06 (f359b6d)
 =========== ==================================== ====================================
 bench       PASS, 15 of 15                       not run
 gatesim     FAIL, 0 of 24                        PASS, 24 of 24

@@ -14,7 +14,7 @@ slice_route_11,rsb_slice,08ea4c6,route,0.088,0.0,0.002,0,0,12516,scan port buffe
 slice_signoff_02,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off of slice_route_11 with --record: FAIL on bench mutants gatesim power ir only (the bench's build); parasitics pass; 22 checks pass
 slice_signoff_03,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off on the working tree: FAIL on coverage from an uncommitted edit of the bench's idle run; bench mutants gatesim power ir open
 slice_signoff_04,rsb_slice,08ea4c6,signoff,0.097,0.0,0.011,0,0,12516,whole sign-off on an export of commit 0c87254: SIGNOFF OPEN with 23 passed; open bench mutants gatesim power ir (the bench's build); no power or IR figure
-slice_signoff_05,rsb_slice,d7ae597,signoff,,,,,,12516,bench mutants gatesim power ir on slice_route_11 after the bench's power-up fork was removed: bench passes (15 items); mutants 19 of 30 (63%); gatesim fails on the bench judging fetch ports before reset; power 59.06 mW on the virus; IR drop 0.568% VDD and 0.582% VSS against 0.3
+slice_power_01,rsb_slice,d7ae597,signoff,,,,,,12516,bench mutants gatesim power ir on slice_route_11 after the bench's power-up fork was removed: bench passes (15 items); mutants 19 of 30 (63%); gatesim fails on the bench judging fetch ports before reset; power 59.06 mW on the virus; IR drop 0.568% VDD and 0.582% VSS against 0.3
 slice_signoff_06,rsb_slice,f359b6d,signoff,,,,,,12516,gatesim alone after the bench judges fetch ports only once reset has acted: 24 of 24 pass on the synthesized and final netlists from three random starts and all ones
 top_route_01,acrux_rsb,80e03a6,cts,-0.138,-0.138,0.015,10738,,,first clock tree with the spine trunk and slice taps; slack is the flow's estimate after the tree; global route stopped with horizontal overflow at the inner edges of the ingress and fetch merge regions
 top_route_02,acrux_rsb,2c28317,route,-1.967,-504.0,0.006,83,0,6105,ingress and fetch merge placed freely: routed with no router violation; sign-off without drc FAIL on region placement of hold buffers, bracketed scan buffer names (parasitics power ir), wake flop clock slew 89 ps, shift-mode bound at hresetn (-1.967 ns) and hresetn into its core synchronizer (-109 ps)
