@@ -398,8 +398,12 @@ between the address phase and the end of the data phase. A counter that counts
 meanwhile returns a value between the counts before and after, modulo 2^16.
 
 Counters count events a few cycles after the NACK or dequeue that causes them.
-Once no lane has accepted anything for 512 ``core_clk`` cycles, while every fetch
-port was ready, every counter includes every event.
+Once no lane has accepted anything for 736 ``core_clk`` cycles, while every fetch
+port was ready, every counter includes every event. The bound is 3 (272 -
+``QUEUES``) + 16 cycles. It allows for a slice that still holds all ``256 -
+QUEUES`` nodes and has 16 more NACKs waiting in the top (10 in its NACK FIFO and
+2 in each lane FIFO), whose fetches each wait up to three cycles at the fetch
+merge, and 16 cycles for the pipeline and the counter.
 
 
 Order where requests meet
@@ -433,20 +437,38 @@ free, and a testbench must accept either outcome.
        comes first.
    * - A NACK and a window update of one connection
      - The update is applied before every NACK of the connection accepted 12
-       or more cycles after it, and after every NACK accepted 12 or more
-       cycles before it. Closer than 12 cycles the order is free. The bound
-       holds while the connection's slice has no backlog, that is, while
-       every lane ``ready`` and every fetch port ``ready`` stays high and the
-       slice receives at most one NACK or window update per cycle, from 12
-       cycles before the first acceptance to 12 cycles after the second.
-       Under backlog the order is free.
+       or more cycles after it, and after every NACK accepted 44 or more
+       cycles before it. Closer than that the order is free. The bounds hold
+       while the connection's slice has no backlog, that is, while every lane
+       ``ready`` and every fetch port ``ready`` stays high and the slice
+       receives at most one NACK or window update per cycle, from 48 cycles
+       before the first acceptance to 12 cycles after the second. Under
+       backlog the order is free. The bound of 44 cycles also needs every NACK
+       for the slice in that time on the NACK's own lane and no window update
+       of another connection of the slice, because a NACK on a lower lane
+       takes the slice's NACK credit first and a window update goes ahead of a
+       NACK at S0 unless the NACK has waited two cycles.
+
+       A NACK reaches S2 at most 48 cycles after its acceptance. At most 14
+       operations are ahead of it: one in its lane queue, ten on the slice's
+       NACK credits, two in the slice's input slots and one in S1. S1 holds
+       an operation for at most four cycles in a row (a wait for the state
+       read port, then three dequeue clears), and such holds can follow each
+       other while the slice dequeues in the NACKs' bank, but S1 still passes
+       at least k operations in any 3 (k + 1) cycles. The fifteenth operation
+       therefore leaves S1 within 3 x 16 = 48 cycles. A window update reaches
+       S2 at least 5 cycles after its acceptance, which gives the bound of
+       48 - 5 + 1 = 44 cycles.
    * - An OPEN with nodes of the connection still queued
      - Every node of a NACK applied before the OPEN is discarded when
-       dequeued, unless it was checked before the OPEN was applied. The NACK
-       bound of 12 cycles above decides which NACKs come before the OPEN.
-       Without backlog, every fetch of the connection first valid 17 or more
+       dequeued, unless it was checked before the OPEN was applied. The
+       bounds above (12 cycles from the OPEN to a later NACK, 44 cycles from
+       a NACK to the OPEN) decide which NACKs come before the OPEN.
+       Without backlog, every fetch of the connection first valid 33 or more
        cycles after the OPEN's acceptance belongs to a NACK applied after
-       it.
+       it, because a node picked 12 or more cycles after the acceptance sees
+       the OPEN and a fetch is first valid at most 21 cycles after its
+       pick.
    * - A window update and the dequeue check of a node of the connection
      - Without backlog, the check sees every update accepted 12 or more
        cycles before the node's pick, and none accepted after it. In between
@@ -454,10 +476,14 @@ free, and a testbench must accept either outcome.
        cycle of the check itself, which the check does not see (CLOSE, SENT,
        ACK) or sees (OPEN), as Dequeue outcome states. The pick comes at least
        5 cycles before the fetch is first valid at a port, exactly 5 when the
-       fetch path is free.
+       fetch path is free. Without backlog it comes at most 21 cycles before,
+       also when every slice has fetches waiting at the merge. At the pick at
+       most four nodes of the slice are ahead of it inside the slice and two
+       in the top's landing buffer, and the merge serves the slice at least
+       once in every three cycles.
    * - A NACK of a PSN whose node is being dequeued
-     - Without backlog, a NACK accepted 12 or more cycles before the node's
-       pick is a duplicate. A NACK accepted at or after the edge at which the
+     - Without backlog, a NACK accepted 48 or more cycles before the node's
+       pick is a duplicate, because it has reached S2 by the pick. A NACK accepted at or after the edge at which the
        fetch is first valid at a port finds the bit clear. In between the
        outcome is free.
    * - A NACK and a dequeue clear of one bitmap word in one cycle
@@ -467,7 +493,9 @@ free, and a testbench must accept either outcome.
    * - A NACK and a dequeue clear of different words in one bank
      - The clear never waits. It is a masked write at a fixed cycle, two
        cycles after its check, and the NACK waits one cycle before its bitmap
-       read instead, at most three cycles in a row. No clear is lost. Only
+       read instead. Such waits come at most three cycles in a row, and
+       together with a wait for the state memory's read port just before
+       them a NACK waits at most four cycles in a row. No clear is lost. Only
        latency is seen.
    * - An OPEN or ACK clear and a bitmap update in flight for the same word
      - Every bitmap write is masked to the bits it changes, and the OPEN or
@@ -488,7 +516,9 @@ free, and a testbench must accept either outcome.
      - Order free. A port held not ready never stops the others.
    * - Fetches of several slices ready in one cycle
      - Up to three slices are served per cycle by a work-conserving round
-       robin. Which slices go first is free.
+       robin. Which slices go first is free. While every fetch port is
+       ready, a slice with a fetch waiting is served at least once in every
+       three cycles.
 
 The pick is the cycle in which a slice chooses a node for dequeue. It is not
 seen at the ports.
@@ -606,12 +636,24 @@ therefore runs at the full pin rate, and traffic aimed at one slice runs at one
 operation per cycle at most. A slice that also dequeues in every cycle sustains
 less, about 0.69 NACKs per cycle in a unit run of the slice, because its NACKs
 and dequeues share the read ports of the state memories (Acrux-RSB slice
-microarchitecture, section Known limits). Each slice holds 256 queue nodes, of
-which ``256 - QUEUES`` (224) can be queued at once. With the fetch ports held
-not ready, a slice stops taking NACKs when its free nodes run out, and the
-lanes that carry NACKs for it then stall. Window updates keep flowing. Every NACK
-accepted before the stall still gets exactly one outcome, and the queued ones are
-fetched once the ports are ready again.
+microarchitecture, section Known limits).
+
+The dequeues of a slice go on whatever NACKs and window updates it takes. While
+a slice has queued nodes and the fetch merge takes its fetches in every cycle
+(fetch ports ready and at most three slices with fetches waiting), it dequeues
+at least 3k - 1 nodes in any 7k consecutive cycles, and so issues at least as
+many fetches when its nodes are fetched. The least rate, 3 nodes in 7 cycles,
+comes with a NACK in every cycle to the state memory and bitmap bank of the
+queued nodes. A dequeue's state read then waits once behind a NACK's, and the
+next NACK is held for that read and then for the clears of three dequeued nodes
+in a row, while no node is picked. The testbench's ``bank_stream`` run measures
+51 fetches in 119 cycles of such a stream in every slice, against at least 50.
+
+Each slice holds 256 queue nodes, of which ``256 - QUEUES`` (224) can be queued
+at once. With the fetch ports held not ready, a slice stops taking NACKs when
+its free nodes run out, and the lanes that carry NACKs for it then stall. Window
+updates keep flowing. Every NACK accepted before the stall still gets exactly one
+outcome, and the queued ones are fetched once the ports are ready again.
 
 The sustained workload (a NACK on every lane in every cycle over all slices,
 window updates on both lanes, fetch ports always ready) must show an accepted

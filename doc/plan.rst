@@ -167,9 +167,10 @@ the operation that would have written that bank at the same edge comes one cycle
 later. A clear and an operation on the same word at the same edge are merged
 into one write. While S1 is held for a clear no new node is picked, so the
 clears of the nodes already in flight hold a NACK for at most three cycles in a
-row. A clear needs no stale test. A NACK can set its bit again only behind a
-window update that the check did not see and a SENT after it, so that NACK
-reaches the bitmap after the clear.
+row. A wait for the state read port can come just before them, so a NACK is held
+for at most four cycles in a row. A clear needs no stale test. A NACK can set its
+bit again only behind a window update that the check did not see and a SENT
+after it, so that NACK reaches the bitmap after the clear.
 
 Queues, nodes and stale flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

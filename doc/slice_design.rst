@@ -118,7 +118,9 @@ written that bank at the same edge is therefore behind by one cycle, and no
 clear ever waits. A clear and an operation on the same word at the same edge
 are merged into one write, with the clear applied after the set. While S1 is
 held for a clear no new node is picked, so the clears of the nodes already in
-flight hold a NACK for at most three cycles in a row.
+flight hold a NACK for at most three cycles in a row. A wait for the state read
+port can come just before them, so a NACK is held for at most four cycles in a
+row.
 
 A NACK's read at edge ``r`` misses the writes sampled at the same edge, which
 are the operation then in S2 and the clear register. Two forward records

@@ -11,7 +11,10 @@ module acrux_rsb_tb;
   localparam int INIT_CYCLES = 128;
   localparam int LATENCY_LIMIT = 13;
   localparam int CORE_WAIT_LIMIT = 16;
-  localparam int COUNTER_SETTLE = 512;
+  localparam int COUNTER_SETTLE = 736;
+  localparam int NACK_HOLD_LIMIT = 4;
+  localparam int STREAM_CYCLES = 119;
+  localparam int STREAM_FETCHES = 50;
   localparam real RESET_NS = 20.0;
   localparam real HCLK_NS = 2.5;
   localparam real NACK_RATE_LIMIT = 2.38;
@@ -1133,6 +1136,7 @@ module acrux_rsb_tb;
     wait (power_up_core_done && power_up_ahb_done);
     power_up_request = 0;
     bench_started = 1;
+    $asserton;
     wait_core_ready();
   endtask
 
@@ -1756,6 +1760,9 @@ module acrux_rsb_tb;
       step(40);
     end
     open_meets_nack();
+    for (int round = 0; round < 3; round++) begin
+      open_under_merge_backlog(round);
+    end
     check_counters("reopen");
   endtask
 
@@ -1835,6 +1842,71 @@ module acrux_rsb_tb;
     end
   endtask
 
+  // an OPEN of a queued connection in every slice while every slice has fetches waiting at the merge,
+  // which serves each slice about three cycles in eight: the nodes checked before the OPEN reach the
+  // ports behind up to six fetches of their slice, and every one of them must come before the bound
+  // of the reference model. From the second round on, nodes of another connection in the same state
+  // memory sit between them, whose dequeue clears hold the OPEN in S1 for up to three cycles.
+  task automatic open_under_merge_backlog(int round);
+    int targets [$];
+    int blockers [$];
+    int conn;
+    longint opened_at;
+    longint first_valid;
+    int late;
+    int worst;
+    int old_fetches;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      targets.push_back(conn_of(slice, 190 + 2 * round));
+      blockers.push_back(conn_of(slice, 200 + 2 * round));
+    end
+    open_connections(targets, 0, 256, 256);
+    open_connections(blockers, 0, 256, 256);
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 120; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        conn = (round == 0 || i % (round + 2) == round + 1) ? targets[slice] : blockers[slice];
+        push_nack(slice % 3, conn, i, key_for(7 + round));
+      end
+    end
+    wait_lanes_empty(2000);
+    step(40);
+    fetch_log.delete();
+    fetch_logging = 1;
+    fetch_mode = FETCH_ALWAYS;
+    step(ORDER_GAP + 4 + 3 * round);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      wupd_push(slice % 2, make_wupd(targets[slice], WUPD_OPEN, 1000));
+    end
+    wait_lanes_empty(100);
+    drain(64);
+    fetch_logging = 0;
+    worst = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      opened_at = model.pin_last_wupd[targets[slice]];
+      old_fetches = 0;
+      late = 0;
+      foreach (fetch_log[f]) begin
+        first_valid = fetch_log[f].first_valid;
+        if (fetch_log[f].data[FETCH_CONN_LSB +: CONN_BITS] == targets[slice] && first_valid > opened_at) begin
+          old_fetches++;
+          if (first_valid - opened_at > late) begin
+            late = int'(first_valid - opened_at);
+          end
+        end
+      end
+      model.note($sformatf("slice %0d: OPEN accepted at edge %0d, %0d older fetches after it, the last first valid %0d cycles after",
+                           slice, opened_at, old_fetches, late));
+      if (old_fetches == 0) begin
+        fail($sformatf("OPEN of connection %0d met no fetch in flight, so it shows nothing about the merge", targets[slice]));
+      end
+      if (late > worst) begin
+        worst = late;
+      end
+    end
+    model.note($sformatf("round %0d: latest older fetch %0d cycles after its OPEN, bound %0d", round, worst, OPEN_FETCH_GAP));
+  endtask
+
   // fetch ports held until every slice runs out of nodes, then released
   task automatic test_exhaust();
     int conns [$];
@@ -1901,9 +1973,99 @@ module acrux_rsb_tb;
       drain(64);
     end
     check_counters("exhaust");
+    counters_after_full_stall();
+    check_counters("exhaust after the counter bound case");
     exact_fill(0);
     exact_fill(1);
     check_counters("exhaust after a core reset");
+  endtask
+
+  // every slice stalls with all its nodes queued, the last 20 from a connection that a CLOSE at edge T
+  // then makes discard, and the fetch ports are released at T; with all eight slices sharing the
+  // ports, each slice drains at about three fetches in eight cycles, and every counter read once the
+  // lanes have been quiet for the counter bound must already hold its final value
+  task automatic counters_after_full_stall();
+    int blockers [$];
+    int closing [$];
+    int key;
+    longint accepted_before;
+    longint stalled_at;
+    longint quiet_from;
+    logic [31:0] early [SLICES][EVENTS];
+    logic [31:0] value;
+    key = key_for(17);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      blockers.push_back(conn_of(slice, 70));
+      closing.push_back(conn_of(slice, 71));
+    end
+    open_connections(blockers, 0, 256, 256);
+    open_connections(closing, 0, 256, 256);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      accepted_per_slice[slice] = 0;
+    end
+    fetch_mode = FETCH_NONE;
+    for (int i = 0; i < 250; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (i >= 256 - QUEUES - 20 && i < 256 - QUEUES) begin
+          push_nack(slice % 3, closing[slice], i, key);
+        end else begin
+          push_nack(slice % 3, blockers[slice], i, key);
+        end
+      end
+    end
+    accepted_before = -1;
+    stalled_at = cycle;
+    while (cycle - stalled_at < 100) begin
+      step(10);
+      if (nack_accept_count != accepted_before) begin
+        accepted_before = nack_accept_count;
+        stalled_at = cycle;
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (accepted_per_slice[slice] < 256 - QUEUES) begin
+        fail($sformatf("counter bound case: slice %0d stalled after %0d NACKs, before its %0d nodes ran out", slice,
+                       accepted_per_slice[slice], 256 - QUEUES));
+      end
+    end
+
+    // the words still offered are withdrawn, so the CLOSEs are the last transfers
+    nack_directed0.delete();
+    nack_directed1.delete();
+    nack_directed2.delete();
+    for (int lane = 0; lane < 3; lane++) begin
+      nack_busy[lane] = 0;
+    end
+    step(2);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      wupd_push(slice % 2, make_wupd(closing[slice], WUPD_CLOSE, 0));
+    end
+    fetch_mode = FETCH_ALWAYS;
+    wait_lanes_empty(100);
+    quiet_from = last_accept_cycle;
+    while (cycle < quiet_from + COUNTER_SETTLE) begin
+      step(1);
+    end
+    if (last_accept_cycle != quiet_from) begin
+      fail("counter bound case: a lane accepted a word during the quiet time");
+    end
+    // discard counters first, since the last discards come last
+    for (int event_index = EVENTS - 1; event_index >= 0; event_index--) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        reg_read(12'h200 + 12'(16 * slice + 4 * event_index), early[slice][event_index]);
+      end
+    end
+    model.note($sformatf("counters read from %0d cycles after the last CLOSE at edge %0d", COUNTER_SETTLE, quiet_from));
+    drain(64);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int event_index = 0; event_index < EVENTS; event_index++) begin
+        reg_read(12'h200 + 12'(16 * slice + 4 * event_index), value);
+        if (value !== early[slice][event_index]) begin
+          fail($sformatf("COUNT[%0d][%0d] read %0d once the lanes had been quiet for %0d cycles, and %0d in the end",
+                         slice, event_index, early[slice][event_index], COUNTER_SETTLE, value));
+        end
+      end
+    end
   endtask
 
   // every slice fills its 256 - QUEUES free nodes with one queue behind held fetch ports, while more
@@ -2044,7 +2206,8 @@ module acrux_rsb_tb;
 
   // a NACK every cycle into one slice never stops its fetches, since NACKs and dequeues share the
   // state memory's read port; nodes wait behind held fetch ports while NACKs of a closed connection
-  // in the same state memory stream in, and the ports are released in mid-stream
+  // in the same state memory and bitmap bank stream in, and the ports are released in mid-stream.
+  // That bank makes every dequeue clear hold the NACK behind it, the slowest case for the dequeues.
   task automatic nack_stream_fetches(int slice);
     int conns [$];
     int closed;
@@ -2062,23 +2225,196 @@ module acrux_rsb_tb;
     wait_lanes_empty(2000);
     step(40);
     for (int i = 0; i < 300; i++) begin
-      push_nack(i % 3, closed, i, key_for(i));
+      push_nack(i % 3, closed, i % 64, key_for(i));
     end
     step(40);
     fetch_mode = FETCH_ALWAYS;
     step(10);
     fetched_before = port_fetches[0] + port_fetches[1] + port_fetches[2];
-    step(120);
+    step(STREAM_CYCLES);
     fetched = port_fetches[0] + port_fetches[1] + port_fetches[2] - fetched_before;
-    model.note($sformatf("slice %0d: %0d fetches in 120 cycles of a NACK stream", slice, fetched));
+    model.note($sformatf("slice %0d: %0d fetches in %0d cycles of a NACK stream", slice, fetched, STREAM_CYCLES));
     if (lanes_empty()) begin
       fail($sformatf("NACK stream into slice %0d ended early, so it shows nothing about fetch progress", slice));
     end
-    if (fetched < 30) begin
-      fail($sformatf("slice %0d gave only %0d fetches in 120 cycles while a NACK arrived every cycle", slice, fetched));
+    if (fetched < STREAM_FETCHES) begin
+      fail($sformatf("slice %0d gave only %0d fetches in %0d cycles while a NACK arrived every cycle, at least %0d expected",
+                     slice, fetched, STREAM_CYCLES, STREAM_FETCHES));
     end
     wait_lanes_empty(2000);
     drain(64);
+  endtask
+
+  // a NACK held first for the state read port and then by the dequeue clears of the three nodes that
+  // follow the refused read, all in its state memory and bitmap bank: W reads the state memory just
+  // as the first node's read is due, so X behind it waits once for the read port and then once for
+  // each clear, and its fetch shows the four cycles of hold as latency beyond the idle block's
+  task automatic held_nack(int slice, int parity, int psn);
+    int nodes [3];
+    int conn_w;
+    int conn_x;
+    int key;
+    int latency;
+    longint start;
+    longint accepted_x;
+    longint first_valid;
+    key = key_for(9);
+    for (int k = 0; k < 3; k++) begin
+      nodes[k] = conn_of(slice, 150 + 2 * k + parity);
+    end
+    conn_w = conn_of(slice, 156 + parity);
+    conn_x = conn_of(slice, 158 + parity);
+    open_connections('{nodes[0], nodes[1], nodes[2], conn_x}, 0, 256, 256);
+    fetch_log.delete();
+    fetch_logging = 1;
+    start = cycle;
+    for (int k = 0; k < 3; k++) begin
+      push_nack(0, nodes[k], psn + k, key);
+    end
+    step(5);
+    if (last_nack_accept[0] != start + 3) begin
+      fail($sformatf("held NACK case: the third node's NACK was accepted at cycle %0d, not %0d", last_nack_accept[0],
+                     start + 3));
+    end
+    push_nack(0, conn_w, psn, key);
+    push_nack(0, conn_x, psn + 3, key);
+    step(3);
+    accepted_x = last_nack_accept[0];
+    if (accepted_x != start + 7) begin
+      fail($sformatf("held NACK case: X was accepted at cycle %0d, not %0d", accepted_x, start + 7));
+    end
+    step(40);
+    fetch_logging = 0;
+    first_valid = -1;
+    foreach (fetch_log[f]) begin
+      if (fetch_log[f].data[FETCH_CONN_LSB +: CONN_BITS] == conn_x && fetch_log[f].data[FETCH_PSN_LSB +: PSN_BITS] == psn + 3) begin
+        first_valid = fetch_log[f].first_valid;
+      end
+    end
+    if (first_valid < 0) begin
+      fail($sformatf("held NACK case: X of connection %0d gave no fetch", conn_x));
+    end else begin
+      latency = int'(first_valid - accepted_x);
+      model.note($sformatf("slice %0d state memory %0d: X accepted at edge %0d, fetch first valid at edge %0d, latency %0d",
+                           slice, parity, accepted_x, first_valid, latency));
+      if (latency > LATENCY_LIMIT + NACK_HOLD_LIMIT) begin
+        fail($sformatf("held NACK case: latency %0d, more than %0d cycles of S1 hold beyond the idle limit of %0d",
+                       latency, NACK_HOLD_LIMIT, LATENCY_LIMIT));
+      end
+    end
+  endtask
+
+  function automatic bit lanes_ready();
+    return sampled_nack_ready === 3'b111 && sampled_wupd_ready === 2'b11;
+  endfunction
+
+  // a NACK N at the end of a stream on one lane into a slice that dequeues nodes of the NACKs' state
+  // memory and bank, so that the slice serves under one operation per cycle while every lane stays
+  // ready, then a SENT of N's connection that opens the window to N's PSN. A fetch of that PSN shows
+  // the SENT applied first, which must not happen at the NACK order gap and is free at 12 cycles.
+  task automatic update_behind_stream();
+    int fillers [$];
+    int targets [$];
+    int runs [$];
+    int gaps [$];
+    longint nack_cycles [$];
+    int closed;
+    int key;
+    int count;
+    int run;
+    int gap;
+    int conn;
+    int overtaken;
+    longint nack_at;
+    longint update_at;
+    longint fetched_before;
+    bit ready_fell;
+    key = key_for(12);
+    for (int k = 0; k < 8; k++) begin
+      fillers.push_back(conn_of(0, 40 + 2 * k));
+    end
+    for (int j = 0; j < 16; j++) begin
+      targets.push_back(conn_of(0, 60 + 2 * j));
+    end
+    closed = conn_of(0, 58);
+    open_connections(fillers, 0, 256, 256);
+    open_connections(targets, 0, 40, 40);
+    fetch_log.delete();
+    fetch_logging = 1;
+
+    for (int group = 0; group < 4; group++) begin
+      fetch_mode = FETCH_NONE;
+      for (int i = 0; i < 216; i++) begin
+        push_nack(i % 3, fillers[i % 8], (27 * group + i / 8) % 256, key);
+      end
+      wait_lanes_empty(2000);
+      step(40);
+      fetch_mode = FETCH_ALWAYS;
+      step(ORDER_GAP + 4);
+      for (int j = 4 * group; j < 4 * group + 4; j++) begin
+        conn = targets[j];
+        run = 8 + j / 2;
+        gap = (j % 2 == 0) ? NACK_ORDER_GAP : ORDER_GAP;
+        ready_fell = 0;
+        fetched_before = port_fetches[0] + port_fetches[1] + port_fetches[2];
+        for (int i = 0; i < run; i++) begin
+          push_nack(0, closed, (16 * j + i) % 64, key);
+        end
+        push_nack(0, conn, 40, key);
+        while (nack_busy[0] || nack_queued(0) > 0) begin
+          step(1);
+          ready_fell |= !lanes_ready();
+        end
+        nack_at = last_nack_accept[0];
+        while (cycle < nack_at + gap - 1) begin
+          step(1);
+          ready_fell |= !lanes_ready();
+        end
+        wupd_push(0, make_wupd(conn, WUPD_SENT, 41));
+        repeat (ORDER_GAP + 2) begin
+          step(1);
+          ready_fell |= !lanes_ready();
+        end
+        update_at = model.pin_last_wupd[conn];
+        runs.push_back(run);
+        gaps.push_back(gap);
+        nack_cycles.push_back(nack_at);
+        if (update_at != nack_at + gap || ready_fell) begin
+          fail($sformatf("update behind a stream of %0d: SENT accepted %0d cycles after N, lane ready fell: %0d", run,
+                         update_at - nack_at, ready_fell));
+        end
+        if (port_fetches[0] + port_fetches[1] + port_fetches[2] - fetched_before < run) begin
+          fail($sformatf("update behind a stream of %0d: only %0d fetches meanwhile, so the slice hardly dequeued", run,
+                         port_fetches[0] + port_fetches[1] + port_fetches[2] - fetched_before));
+        end
+      end
+      wait_lanes_empty(2000);
+      drain(64);
+    end
+    fetch_logging = 0;
+
+    overtaken = 0;
+    foreach (targets[j]) begin
+      count = 0;
+      foreach (fetch_log[f]) begin
+        if (fetch_log[f].data[FETCH_CONN_LSB +: CONN_BITS] == targets[j] && fetch_log[f].data[FETCH_PSN_LSB +: PSN_BITS] == 40) begin
+          count++;
+        end
+      end
+      model.note($sformatf("update behind a stream of %0d: N of connection %0d accepted at edge %0d, SENT %0d cycles later, %s",
+                           runs[j], targets[j], nack_cycles[j], gaps[j], count != 0 ? "SENT first, PSN 40 fetched" : "N first"));
+      if (gaps[j] >= NACK_ORDER_GAP && count != 0) begin
+        fail($sformatf("connection %0d psn 000028 was fetched, so a SENT accepted %0d cycles after its NACK was applied first",
+                       targets[j], gaps[j]));
+      end
+      if (gaps[j] < NACK_ORDER_GAP && count != 0) begin
+        overtaken++;
+      end
+    end
+    model.note($sformatf("%0d of 8 SENTs accepted %0d cycles after N went first, an order left free", overtaken, ORDER_GAP));
+    if (overtaken == 0) begin
+      fail($sformatf("no SENT accepted %0d cycles after N went first, so the streams no longer delay N", ORDER_GAP));
+    end
   endtask
 
   task automatic test_bank_stream();
@@ -2136,6 +2472,9 @@ module acrux_rsb_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       nack_stream_fetches(slice);
     end
+    held_nack(5, 0, 20);
+    held_nack(6, 1, 200);
+    update_behind_stream();
 
     // a window update every cycle into one slice never stops its NACKs
     conns.delete();
@@ -3117,6 +3456,9 @@ module acrux_rsb_tb;
 
   initial begin
     int key;
+    // The design's own assertions wait for the power-up reset, since a random start state may break them
+    // before the reset has reached every register.
+    $assertoff;
     nack_valid = '0;
     wupd_valid = '0;
     fetch_ready = '0;

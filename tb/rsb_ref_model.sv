@@ -5,14 +5,16 @@ package rsb_ref_model;
   localparam int CONNECTIONS = 1 << CONN_BITS;
   localparam int PSN_MASK = (1 << PSN_BITS) - 1;
   localparam int ORDER_GAP = 12;
-  localparam int OPEN_FETCH_GAP = 17;
+  localparam int NACK_TO_S2 = 48;
+  localparam int NACK_ORDER_GAP = 44;
+  localparam int OPEN_FETCH_GAP = 33;
   localparam int PICK_TO_PORT = 5;
   localparam int RESET_GRACE = 4;
   localparam int MAX_MESSAGES = 25;
   localparam int STRICT_MARGIN = 24;
 
-  // events are checked 16 cycles late, so that every window update that can race a NACK is known
-  localparam int CHECK_DELAY = 16;
+  // events are checked late enough that every window update that can race a NACK is known
+  localparam int CHECK_DELAY = NACK_ORDER_GAP + 4;
 
   typedef enum int {
     EVENT_FETCH = 0,
@@ -335,7 +337,7 @@ package rsb_ref_model;
     // a node outside the window after a SENT moved nxt back is discarded, and its bit stays set
     function void doom_node(int id, longint cycle);
       int ahead;
-      if (nodes[id].certain && cycle - nodes[id].accepted >= ORDER_GAP) begin
+      if (nodes[id].certain && cycle - nodes[id].accepted >= NACK_ORDER_GAP) begin
         if (nodes[id].doomed_at < 0) begin
           nodes[id].doomed_at = cycle;
         end
@@ -399,7 +401,7 @@ package rsb_ref_model;
         return 1;
       end
       if (unapplied_wupd.exists(conn) && unapplied_wupd[conn].size() > 0 &&
-          unapplied_wupd[conn][0] - cycle < ORDER_GAP) begin
+          unapplied_wupd[conn][0] - cycle < NACK_ORDER_GAP) begin
         return 1;
       end
       return 0;
@@ -626,13 +628,13 @@ package rsb_ref_model;
       remove_node(chosen);
     endfunction
 
-    // without backlog a NACK accepted 12 or more cycles before the pick is a duplicate
+    // without backlog a NACK accepted NACK_TO_S2 or more cycles before the pick is a duplicate
     function void resolve_duplicates(int bit_index, int fetched_id, longint first_valid);
       int ids [$];
       ids = holders[bit_index];
       foreach (ids[i]) begin
         if (ids[i] != fetched_id && !nodes[ids[i]].certain && nodes[ids[i]].accepted > nodes[fetched_id].accepted &&
-            nodes[ids[i]].accepted <= first_valid - PICK_TO_PORT - ORDER_GAP) begin
+            nodes[ids[i]].accepted <= first_valid - PICK_TO_PORT - NACK_TO_S2) begin
           duplicate_low[nodes[ids[i]].conn % SLICES]++;
           remove_node(ids[i]);
         end
