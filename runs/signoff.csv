@@ -8,19 +8,19 @@ acrux_rsb,bench_virus_begin_ns,1930.7
 acrux_rsb,bench_virus_end_ns,5680.7
 acrux_rsb,bench_workload_begin_ns,1565.7
 acrux_rsb,bench_workload_end_ns,6565.7
-acrux_rsb,cell_area_um2,6548.74
+acrux_rsb,cell_area_um2,6232.64
 acrux_rsb,core_area_um2,24406.9
 acrux_rsb,die_area_um2,138306
 acrux_rsb,excepted_endpoints,444
 acrux_rsb,exceptions,14
-acrux_rsb,hold_slack_ns,0.015542
+acrux_rsb,hold_slack_ns,0.011626
 acrux_rsb,max_delays_ns,1.25
 acrux_rsb,period_ns,1.25
-acrux_rsb,power_mw,483.195
-acrux_rsb,setup_slack_ns,0.117616
+acrux_rsb,power_mw,483.213
+acrux_rsb,setup_slack_ns,0.099451
 acrux_rsb,synth_cells,24466
 acrux_rsb,timed_endpoints,32058
-acrux_rsb,wire_length_um,411633
+acrux_rsb,wire_length_um,409838
 rsb_slice,bench_cycles,5523
 rsb_slice,bench_idle_begin_ns,4989.5
 rsb_slice,bench_idle_end_ns,7989.5
