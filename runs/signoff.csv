@@ -1,7 +1,7 @@
 name,figure,value
-acrux_rsb,bench_cycles,5523
-acrux_rsb,bench_idle_begin_ns,4989.5
-acrux_rsb,bench_idle_end_ns,7989.5
+acrux_rsb,bench_cycles,5779
+acrux_rsb,bench_idle_begin_ns,5629.5
+acrux_rsb,bench_idle_end_ns,8629.5
 acrux_rsb,bench_nack_gfps,2.4
 acrux_rsb,bench_nack_latency_cycles,13
 acrux_rsb,bench_virus_begin_ns,1930.7
@@ -21,9 +21,9 @@ acrux_rsb,setup_slack_ns,0.099451
 acrux_rsb,synth_cells,24466
 acrux_rsb,timed_endpoints,32058
 acrux_rsb,wire_length_um,409838
-rsb_slice,bench_cycles,5523
-rsb_slice,bench_idle_begin_ns,4989.5
-rsb_slice,bench_idle_end_ns,7989.5
+rsb_slice,bench_cycles,5779
+rsb_slice,bench_idle_begin_ns,5629.5
+rsb_slice,bench_idle_end_ns,8629.5
 rsb_slice,bench_nack_gfps,2.4
 rsb_slice,bench_nack_latency_cycles,13
 rsb_slice,bench_virus_begin_ns,1930.7
