@@ -63,16 +63,16 @@ of 37 ps and a hold uncertainty of 8 ps, and 5% on-chip variation on cells and w
 ========== ========== ========== ==================================== ====================================
 clock      func       shift      insertion at SS, mean (skew)         insertion at FF, mean (skew)
 ========== ========== ========== ==================================== ====================================
-core_clk   1.25 ns    10 ns      450.3 to 485.5 ps, 467.1 ps (35.3)   256.6 to 288.7 ps, 268.3 ps (32.1)
-hclk       2.5 ns     10 ns      189.2 to 196.1 ps, 191.0 ps (6.9)    90.8 to 95.2 ps, 92.3 ps (4.4)
+core_clk   1.25 ns    10 ns      460.6 to 494.9 ps, 475.6 ps (34.3)   267.3 to 290.3 ps, 277.4 ps (23.0)
+hclk       2.5 ns     10 ns      192.2 to 200.8 ps, 194.8 ps (8.7)    92.9 to 97.8 ps, 94.3 ps (4.8)
 ========== ========== ========== ==================================== ====================================
 
 The insertion is the arrival at the top's registers from the clock pin, midway between early and late
 arrival (``scripts/clock_figures.tcl`` on the routed netlist and the flow's parasitics). The slices'
 registers follow within 20 ps of the mean. The chip should balance its clock tree to these means.
-The eight ``wake`` flops are clocked at their slices' taps, 207 ps ahead of the mean at SS and 108 ps
+The eight ``wake`` flops are clocked at their slices' taps, 210 ps ahead of the mean at SS and 114 ps
 at FF, to give the slices' root clock gates a whole cycle. They drive no port, and sign-off's skew
-of 234.9 ps at SS for the top counts them with the rest of the registers.
+of about 235 ps at SS for the top counts them with the rest of the registers.
 
 Resets
 ------
@@ -118,6 +118,7 @@ four slice chains of 577 or 578 flops with 437 to 440 of the top's flops. Chain 
 root clock gate open, and ``scan_en`` drives every clock gate's test enable. The chains invert through
 the flops' ``QN`` outputs, and the last column says whether a chain's output is the complement of what
 was shifted in. The lengths come from the own check check-scan-top on the routed top.
+
 ===== =============== ================ ======== ===== =========
 chain input           output           clock    flops inverting
 ===== =============== ================ ======== ===== =========
@@ -143,44 +144,13 @@ chain input           output           clock    flops inverting
 Hold at the scan inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The short paths from the scan inputs to the first flops of the chains make the largest hold
-requirements at the block's pins. The Liberty view gives each scan input a hold arc against the rising
-edge at its clock pin. The table gives the arc's value with sharp edges, and 40 ps slews at the clock
-and the data pin add 7 to 11 ps.
-
-=================== ======== ======== ========
-pin                 SS       TT       FF
-=================== ======== ======== ========
-``scan_in[0]``      301.1 ps 216.9 ps 169.7 ps
-``scan_in[1]``      258.3 ps 183.0 ps 141.9 ps
-``scan_in[2]``      408.6 ps 295.1 ps 231.3 ps
-``scan_in[3]``      339.2 ps 244.4 ps 193.1 ps
-``scan_in[4]``      324.2 ps 239.9 ps 195.1 ps
-``scan_in[5]``      352.5 ps 266.9 ps 217.1 ps
-``scan_in[6]``      340.6 ps 254.6 ps 206.0 ps
-``scan_in[7]``      343.7 ps 255.1 ps 205.5 ps
-``scan_in[8]``      277.2 ps 196.6 ps 151.6 ps
-``scan_in[9]``      279.8 ps 201.3 ps 156.8 ps
-``scan_in[10]``     319.4 ps 233.3 ps 186.1 ps
-``scan_in[11]``     336.0 ps 247.2 ps 198.4 ps
-``scan_in[12]``     342.7 ps 260.2 ps 211.7 ps
-``scan_in[13]``     313.1 ps 236.9 ps 193.3 ps
-``scan_in[14]``     365.4 ps 271.2 ps 219.1 ps
-``scan_in[15]``     330.9 ps 245.9 ps 200.0 ps
-``scan_in[16]``     82.9 ps  57.9 ps  44.6 ps
-=================== ======== ======== ========
-
-``scan_in[2]`` binds. Its path to the first flop of chain 2 passes two buffers, 76 ps at SS, to a flop
-clocked 477 ps after the pin. With the input delay counted from the mean register arrival and no
-driving cell, as in the model's own constraints, it misses hold by 3.1 ps at SS and passes by 0.3 ps at
-FF. The Liberty values leave out the 8 ps hold uncertainty, which the chip adds in its own constraints.
-
-The chip must therefore give ``scan_in[0]`` to ``scan_in[15]`` a minimum input delay of at least 25 ps,
-counted from the mean clock arrival at the port registers as the budgets are. Counted from the
-``core_clk`` edge at the block's pin, data at these pins must not change earlier than 440 ps after the
-edge at SS and 265 ps at FF. Both leave at least 20 ps above the ``scan_in[2]`` arc with its hold
-uncertainty, which covers the arc's growth with 40 ps slews. ``scan_in[16]`` meets its arc with the
-budget's minimum delay of 0.
+The chip must give each scan input at least the budget's minimum input delay of 0, counted from the
+mean clock arrival at the port registers as the other budgets are, with the constraints' driving cell.
+Under those terms the routed top meets hold at every scan input by 93.4 ps at SS and 40.9 ps at FF
+(``scan_in[5]`` binds; ``make figures``, run release_1_0). The flow pads the hold of every input by
+40 ps, which gives that margin. A timing model of an earlier layout, read without a driving cell, had
+shown -3.0 ps at ``scan_in[2]``. The Liberty views carry each scan input's hold arc, which the chip's own
+timing checks with its own uncertainty.
 
 Supply and power grid
 ---------------------
@@ -190,8 +160,12 @@ checkerboard of 12 columns by 5 rows on a 50 um pitch, centred on the block, wit
 first column is at x = 26.32 um and the first row at y = 14.75 um, and a bump is VDD when its column
 and row numbers add to an even number, so the south-west bump is VDD. There are 30 bumps of each rail.
 
-The chip connects to the top's M9 straps, on which the bumps land. Below them the M8 straps join the
-M9 straps to the M7 grid, which drops onto the slices' M6 supply pins.
+The chip connects to the top's M9 straps, on which the bumps land, and which are the supply pins of the
+abstract. Below them the M8 straps join the M9 straps to the M7 grid, which drops onto the slices' M6
+supply pins. The vertical straps on M7 and M9 end 9 nm beyond the north and south edges of the outline,
+where the grid generator extends them over the half width of the edge rails, so the GDS is 229.518 um
+tall against the abstract's 229.5 um. A neighbour must keep that distance on those layers.
+
 ===== ========== ============== =================================== ===================================
 layer direction  width, spacing VDD at                              VSS at
 ===== ========== ============== =================================== ===================================
@@ -233,10 +207,11 @@ GDS (``.gds``)              one                              The register files 
                                                              the integrator to replace. The top's GDS holds the
                                                              slice's.
 abstract (``.lef``)         one                              Everything inside the outline but the pins. Every
-                                                             layer from M1 to M9 is covered by obstruction, and
-                                                             the supply pins are the ends of the spine's rails
-                                                             and straps on M1, M2, M6 and M8 at the west and east
-                                                             edges.
+                                                             layer from M1 to M9 is covered by obstruction. The
+                                                             supply pins are the M9 straps over the whole block,
+                                                             where the chip connects, and the ends of the
+                                                             spine's rails and straps on M1, M2, M6 and M8 at the
+                                                             west and east edges.
 Liberty (``_slow.lib``,     SS 0.63 V 100 C, TT 0.7 V 25 C,  Paths inside the block, which it gives as arcs at the
 ``_typical.lib``,           FF 0.77 V 0 C, one file each     pins with the clock's insertion delay inside. It holds
 ``_fast.lib``)                                               no clock uncertainty, no driving cell at the pins, no
@@ -252,11 +227,17 @@ constraints (``.func.sdc``, one for each mode                The procedure that 
                                                              against its reference register.
 =========================== ================================ ======================================================
 
-.. corners that share one parasitic extraction: paragraph to be confirmed against the views target
+Each level comes with one SPEF, which serves the slow, typical and fast corners alike. The kit has one
+set of extraction rules, with no minimum or maximum RC corner, so the flow extracts the routed layout
+once, and the three Liberty views are written from that one SPEF. Sign-off finds the same wire
+capacitance at SS, TT and FF, so wire delay differs between corners only through the cells that drive
+the wires. The top's SPEF holds the top's nets only, and the slices come in through their own views.
 
-Both levels are extracted once, with the kit's one set of RC rules, and that extraction serves the
-slow, typical and fast corners. Sign-off finds the same wire capacitance at SS and FF (67.11 pF at the
-top), so wire delay differs between corners only through the cells that drive the wires.
+``make views`` writes the views of both levels and then reads each one back with the tool that would
+consume it: the abstract with the placer, each corner's Liberty with the netlist, the SPEF and each
+mode's SDC in static timing, and the GDS with the layout reader. It fails when one cannot be read, when
+a loaded net has no parasitics, or when the abstract, the netlist and the timing models disagree on the
+pins.
 
 Estimates
 ---------

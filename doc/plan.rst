@@ -453,27 +453,26 @@ Clock tree as built
 
 The top's ``core_clk`` registers form one tree, and the eight ``wake`` flops
 stand apart from it at their slices' taps. Sign-off counts the skew over every
-register of the level, the wake flops included, which gives 234.9 ps at SS in
-run top_signoff_03. That figure measures how early the wake flops are clocked,
-as planned, and not the tree's skew. The table gives both apart, from ``scripts/clock_figures.tcl`` on
-the routed netlist and the flow's parasitics of the same layout (run
-top_signoff_03, commit 1ed8b16), each register at the middle of its early and
-late arrival with 5% on-chip variation. Sign-off's own extraction puts the mean
-at 474.3 ps at SS, 7 ps later.
+register of the level, the wake flops included, which gives about 235 ps at SS.
+That figure measures how early the wake flops are clocked, as planned, and not
+the tree's skew. The table gives both apart, from ``scripts/clock_figures.tcl``
+(``make figures``) on the routed netlist and the flow's parasitics of run
+release_1_0 (commit 0598e7c), each register at the middle of its early and late
+arrival with 5% on-chip variation.
 
 ============================================== ===================== =====================
 group                                          SS                    FF
 ============================================== ===================== =====================
-``core_clk`` registers of the top (6,991)      450.3 to 485.5 ps     256.6 to 288.7 ps
-mean arrival                                   467.1 ps              268.3 ps
-skew                                           35.3 ps               32.1 ps
-``wake`` flops (8)                             254.5 to 265.2 ps     149.7 to 173.9 ps
-``wake`` flops against the mean                207.3 ps earlier      107.8 ps earlier
-                                               (201.9 to 212.6)      (94.4 to 118.5)
-skew of all 6,999 together                     231.0 ps              138.9 ps
-slice clock pins (8)                           254.5 to 265.1 ps     149.8 to 173.9 ps
-``hclk`` registers (73), skew                  189.2 to 196.1 ps,    90.8 to 95.2 ps,
-                                               6.9 ps                4.4 ps
+``core_clk`` registers of the top (6,991)      460.6 to 494.9 ps     267.3 to 290.3 ps
+mean arrival                                   475.6 ps              277.4 ps
+skew                                           34.3 ps               23.0 ps
+``wake`` flops (8)                             258.5 to 275.0 ps     150.4 to 176.3 ps
+``wake`` flops against the mean                210.4 ps earlier      113.5 ps earlier
+                                               (200.6 to 217.1)      (101.1 to 127.0)
+skew of all 6,999 together                     236.4 ps              139.9 ps
+slice clock pins (8)                           258.5 to 275.0 ps     150.4 to 176.3 ps
+``hclk`` registers (73), skew                  192.2 to 200.8 ps,    92.9 to 97.8 ps,
+                                               8.7 ps                4.8 ps
 ============================================== ===================== =====================
 
 A slice's own tree adds 209.8 ps at SS and 114.1 ps at FF to its clock pin (run
@@ -680,11 +679,10 @@ M8 and M9 carry power only.
 Size
 ----
 
-The figures here come from the last routed layouts, run top_signoff_03 (commit
-1ed8b16) for the top and run slice_signoff_05 (commit 4468ef9) for the slice,
-and will be counted again on the next routed layouts. ``python3
-scripts/cell_counts.py`` counts them from the two routed DEFs and names the
-files it read. Placed cells leave out the hard blocks (slices and register
+The figures here come from the routed layouts of run release_1_0 (commit
+0598e7c), whose slice is the layout of run slice_signoff_05. ``make figures``
+counts them with ``scripts/cell_counts.py`` from the two routed DEFs and names
+the files it read. Placed cells leave out the hard blocks (slices and register
 files), the tap cells and the fill. Registers carry their module path, and every
 other cell that synthesis made is counted with the unit of the nearest register
 that it feeds, or of the nearest one that feeds it.
@@ -724,23 +722,24 @@ steering and the slice ports' control add 6,217. The top is therefore planned
 at about 24,500 synthesized cells. Each further NACK credit a slice costs 328
 registers, about 1,100 cells.
 
-The routed top holds 46,474 placed cells, 1.9 times its synthesized count. The
-flow adds hold buffers, repair buffers, the clock tree, port buffers and ties.
+The routed top holds 42,832 placed cells, 1.75 times its synthesized count.
+The flow adds hold buffers, repair buffers, the clock tree, port buffers and
+ties.
 
 ==================== ====== ==========================================
 kind                  cells note
 ==================== ====== ==========================================
 registers             7,072
 leaf clock gates        898 inferred by synthesis
-logic from synthesis 16,339 after resizing and the repair's remapping
-hold buffers          7,378 6,111 of them on scan links (SI pins)
-repair buffers       13,314 9,448 for slew and load, 3,780 rebuffers
-clock tree            1,153 896 of them one buffer per gated clock net
-port buffers            239
+logic from synthesis 16,346 after resizing and the repair's remapping
+hold buffers          3,606 1,465 of them on scan links (SI pins)
+repair buffers       13,375 for slew, load and setup
+clock tree            1,211 one buffer per gated clock net, trunk, taps
+port buffers            243
 ties                     81
-placed cells         46,474
+placed cells         42,832
 tap cells             2,092
-fill and decap       81,114
+fill and decap       81,790
 ==================== ====== ==========================================
 
 Cells of the whole block
@@ -754,17 +753,17 @@ buffers, 1,323 repair buffers, 251 clock buffers, 156 port buffers and 206 ties.
 count                         slice    top      whole block (eight slices and the top)
 ============================= ======== ======== =========================================
 synthesized cells             21,065   24,466   192,986
-placed cells                  24,474   46,474   242,266
-placed cells and taps         26,896   48,566   263,734
-placed cells, taps and fill   57,847   129,680  592,456
+placed cells                  24,474   42,832   238,624
+placed cells and taps         26,896   44,924   260,092
+placed cells, taps and fill   57,847   126,714  589,490
 register files                12                96
 ============================= ======== ======== =========================================
 
-The whole block places 242,266 cells, 16.5% above the first estimate of about
+The whole block places 238,624 cells, 14.7% above the first estimate of about
 208,000. The slices are on their plan, and the difference is the top's, whose
 FIFOs double its synthesized size and whose flow nearly doubles it again. The
-top's placed count falls with its hold margin, since most of its hold buffers
-sit on scan links.
+top's hold buffers fell from 7,378 to 3,606 when its flow padded only the
+inputs' hold and repaired the rest to 15 ps (run record Top closure: tap master and hold repair).
 
 
 Test

@@ -34,3 +34,7 @@ top_signoff_02,acrux_rsb,00586e2,signoff,0.118,0.0,0.016,,0,138310,whole run: 28
 mutants_02,both,22e5a74,signoff,,,,,,,lock design bench coverage and mutants on the sharpened bench: top 28 of 30 (93.3%) and 17 of 20 (85%); slice 27 of 30 (90%) and 19 of 20 (95%); coverage top 99.3% lines 99.1% branches and slice 100%
 top_signoff_03,acrux_rsb,1ed8b16,signoff,0.118,0.0,0.016,,0,138310,whole run on the final commit: SIGNOFF OPEN with 30 checks passed; only lvs wells open under its tool row; mutants 93.3% and 85%; record within 2%
 top_lvs_retry,acrux_rsb,3f8745d,signoff,,,,,,,lvs alone again on sign-off 1.6d: the same 1920 wells inside the slices reported untapped; the tool row stays
+top_hold_10,acrux_rsb,c03d4ff,route,0.078,0.0,-0.00025,,0,138306,trial top on the working tree with one tap master and the inputs' hold padded by 40 ps; global hold margin 10 ps: 3547 hold buffers; slack fails by 0.25 ps at FF on one register-to-register path; lvs 7 of 7 (wells pass)
+top_hold_15,acrux_rsb,c03d4ff,route,0.060,0.0,0.009,,0,138306,as top_hold_10 with a global hold margin of 15 ps: 3710 hold buffers; slack and lvs pass
+top_closure_01,acrux_rsb,4396b7f,route,0.060,0.0,0.009,,0,138306,the committed settings of top_hold_15 give the same layout: 43071 placed cells and 6262.2 um2; slack lvs placement grid routing clocks electrical parasitics pass; power and ir not run (the bench in the working tree did not build)
+signoff_dry_01,both,6c9a083,signoff,0.099,0.0,0.012,,0,138306,both whole runs with --record from a clone on the new slice views: slice SIGNOFF PASS 28 checks; top FAIL on gatesim alone (a design assertion broken from a random start before the power-up reset had acted; the bench now holds assertions off until then); top 42832 placed cells

@@ -97,18 +97,20 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It takes about 15 minutes on this machine (17.1 minutes from a clean clone of 10b37aa with a bare environment). It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global
-placement with its equivalence proof, early sign-off and floorplan check, and the top through synthesis,
-placement and early sign-off. Other targets:
+It takes about 15 minutes on this machine (19.1 minutes from a clean clone of c897429 with a bare
+environment, while a whole sign-off ran beside it). It runs sign-off's lock, design, bench, coverage and
+mutant checks at both levels, the slice through global placement with its equivalence proof, early
+sign-off and floorplan check, and the top through synthesis, placement and early sign-off. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL |
 | `make model` | the two protocol models (needs the Debian package rumur), outside CI |
-| `make slice-final`, `make slice-views` | the slice to GDS, and its LEF, Liberty, netlist, SPEF and SDC |
-| `make top-final`, `make top-views` | the top to GDS on the slice's views, and its LEF, Liberty for each corner, netlist and SPEF |
-| `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off, the own checks |
-| `make checks` | the own checks: scan shift, four-state reset, flat timing, well taps, SLVT share, idle power, IR at 1.25x |
+| `make slice-final`, `make top-final` | each level to GDS, the top on the slice's views |
+| `make views` (`slice-views`, `top-views`) | each level's hand-off views in `build/LEVEL/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of the func and shift modes, each read back by the tool that consumes it |
+| `make signoff` | both levels from a clean checkout to GDS and views, each level's whole sign-off, the own checks and the figures |
+| `make checks` | the own checks: scan shift, four-state reset, flat timing, SLVT share, idle power, IR at 1.25x |
+| `make figures` | placed cells of both levels, the top's clock arrivals with the wake flops apart, hold at the scan inputs |
 
 `build/` holds every result and is rebuilt from committed files.
 
