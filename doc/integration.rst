@@ -5,8 +5,9 @@ Acrux-RSB is delivered as the hardened top ``acrux_rsb``, a block of 602.64 x 22
 eight placed copies of the hardened slice ``rsb_slice``. A chip integrates the top as one macro. The
 behaviour at its ports and registers is given in the Acrux-RSB interface specification, and its
 floorplan, clocking and power grid in the Acrux-RSB design specification. The figures in these notes
-come from the last routed layouts, run top_signoff_03 (commit 1ed8b16) for the top and run
-slice_signoff_05 (commit 4468ef9) for the slice, unless a row names another run. Which checks pass at
+come from the routed layouts of run signoff_dry_01 (commit 6c9a083), whose slice is that of run
+slice_signoff_05 and whose top carries the closure's tap and hold settings, unless a row names another
+run. The layout did not change after that commit. Which checks pass at
 which commit is kept in the repository's README.
 
 Pins
@@ -182,14 +183,15 @@ of its rail under its pad, 14 or 21 points a bump.
 ====================================== ====================== ==========================================
 figure at the virus's power            value                  run (commit)
 ====================================== ====================== ==========================================
-slice drop, its share 0.3%             0.185% VDD, 0.184% VSS slice_signoff_05 (4468ef9)
-top drop, its share 2.1%               1.44% VDD, 1.75% VSS   top_signoff_03 (1ed8b16)
-both levels at 1.25 times, limit 3%    2.03% VDD, 2.42% VSS   own check check-ir on the two runs above
-power of the virus, whole block        483.2 mW               top_signoff_03 (1ed8b16)
-full load, sustained workload          497.7 mW (71.7 mW in   own check check-power on the two layouts
-                                       standard cells)
-idle                                   16.0 mW (3.64 mW in    own check check-power on the two layouts
-                                       standard cells)
+slice drop, its share 0.3%             0.179% VDD, 0.178% VSS release_1_0 (0598e7c)
+top drop, its share 2.1%               1.44% VDD, 1.75% VSS   signoff_dry_01 (6c9a083)
+both levels at 1.25 times, limit 3%    2.03% VDD, 2.42% VSS   own check check-ir in signoff_dry_01
+power of the virus, whole block        483.2 mW               signoff_dry_01 (6c9a083)
+full load, sustained workload          71.7 mW in standard    own check check-power in signoff_dry_01
+                                       cells
+idle                                   3.74 mW in standard    own check check-power in signoff_dry_01
+                                       cells, 5.21% of full
+                                       load
 ====================================== ====================== ==========================================
 
 Views
@@ -248,9 +250,8 @@ drop analysis. These figures therefore rest on that view and are estimates:
 
 * timing through the register files inside the slices, and so the slices' internal margins behind
   the Liberty views of both levels,
-* the power of the virus, the full-load and idle power with the register files, and the register
-  files' 426.0 mW of the full load,
+* the power of the virus and every power figure that counts the register files,
 * the static IR drop of both levels and its sum at 1.25 times the virus.
 
-The standard-cell power figures (71.7 mW full load, 3.64 mW idle and their ratio of 5.08%) count no
+The standard-cell power figures (71.7 mW full load, 3.74 mW idle and their ratio of 5.21%) count no
 register-file power and rest on the typical corner of the standard cells.

@@ -496,21 +496,17 @@ on the register file's typical-only view and is an estimate.
 =================================================== ========= =================================
 figure                                              value     run (commit)
 =================================================== ========= =================================
-full load, sustained workload, standard cells       71.7 mW   own check check-power on the
-                                                              layouts of top_signoff_03
-                                                              (1ed8b16) and slice_signoff_05
-                                                              (4468ef9)
-full load with the register files                   497.7 mW  as above
-idle, standard cells                                3.64 mW   as above
-idle with the register files                        16.0 mW   as above
-idle against full load, standard cells (limit 15%)  5.08%     as above
-power virus, whole block                            483.2 mW  top_signoff_03 (1ed8b16)
-power virus, one slice (register files 53.96 mW)    59.06 mW  slice_signoff_05 (4468ef9)
+full load, sustained workload, standard cells       71.7 mW   own check check-power in
+                                                              signoff_dry_01 (6c9a083)
+idle, standard cells                                3.74 mW   as above
+idle against full load, standard cells (limit 15%)  5.21%     as above
+power virus, whole block                            483.2 mW  signoff_dry_01 (6c9a083)
+power virus, one slice                              57.15 mW  release_1_0 (0598e7c)
 =================================================== ========= =================================
 
-The virus figure of the whole block is the top's own cells (10.7 mW) and eight
-slices at 59.06 mW. Of the idle 3.64 mW, 2.47 mW is clock power, 1.09 mW is in
-the flops and 0.09 mW in the logic.
+The virus figure of the whole block counts the top's own cells and each slice
+at the power of its own run, which was 59.06 mW on the bench of signoff_dry_01
+and 57.15 mW on the current bench (482.9 mW for the whole block).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

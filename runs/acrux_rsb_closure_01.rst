@@ -52,17 +52,21 @@ At 10 ps one path between registers misses by 0.25 ps, so the flow's estimate in
 4396b7f, run top_closure_01) gave the same layout as top_hold_15: 3,710 hold buffers and the same slacks.
 No port is among the worst hold endpoints.
 
-======================================= ========================== ==========================
-figure                                  before (top_signoff_03)    after (top_closure_01)
-======================================= ========================== ==========================
-hold buffers                            7,378                      3,710
-placed cells, taps and fill aside       46,474                     43,071
-cell area                               6,548.7 um2                6,262.2 um2
-worst hold, FF                          +15.5 ps                   +9.2 ps
-worst setup, SS                         +117.6 ps                  +60.5 ps
-power on the virus, slices counted      483.2 mW                   AFTER_POWER
-IR drop at 1x, VDD and VSS              1.44% and 1.75%            AFTER_IR
-======================================= ========================== ==========================
+======================================= ===================== ===================== =====================
+figure                                  top_signoff_03        top_closure_01        signoff_dry_01
+======================================= ===================== ===================== =====================
+hold buffers                            7,378                 3,710                 3,606
+placed cells, taps and fill aside       46,474                43,071                42,832
+cell area                               6,548.7 um2           6,262.2 um2           6,232.6 um2
+worst hold, FF                          +15.5 ps              +9.2 ps               +11.6 ps
+worst setup, SS                         +117.6 ps             +60.5 ps              +99.5 ps
+power on the virus, slices counted      483.2 mW              not run               483.2 mW
+IR drop at 1x, VDD and VSS              1.44% and 1.75%       not run               1.44% and 1.75%
+======================================= ===================== ===================== =====================
+
+Run signoff_dry_01 is the same flow on the slice views that ``make views`` now writes, whose Liberty is
+read with the flow's SPEF, so its top differs slightly from top_closure_01's. The power and the drop are
+the same to the shown digits, since the register files and the slices carry nearly all of them.
 
 The worst setup path moved to the slices' NACK ready into the top's slice FIFO (``u_slice2`` to
 ``u_port2.u_nack_queue.out_data_q[27]``, +60.5 ps). The input paths that carry the new hold buffers follow
@@ -70,8 +74,8 @@ with +66.8 ps (``wupd0_valid``). Power and drop rest on the register files' typi
 estimates.
 
 Run top_closure_01 ran sign-off's layout and timing checks alone (slack, lvs, placement, grid, routing,
-clocks, electrical, parasitics: all pass). Its power and ir failed to run, because the bench in the working
-tree was being changed and did not build; they were taken from the whole run of the same layout.
+clocks, electrical, parasitics: all pass). Its power and ir could not run, because the bench in the
+working tree was being changed and did not build.
 
 Assertions from a random start
 ------------------------------
@@ -89,3 +93,19 @@ no output before the reset has acted, and the design's own assertions must not e
 turns assertions off at time 0 and on again once the power-up reset has ended (commit a4056a4). The same
 netlist and seed then passed ``idle`` and ``random``. The earlier layout had passed all three random
 starts, which give each layout's registers other values. The design is unchanged.
+
+The clean run
+-------------
+
+``make signoff`` from a clean clone of commit 0598e7c (run release_1_0) built the slice, its views (9 of 9
+read back) and its whole sign-off, which passed 28 checks and failed one::
+
+    FAIL  record       22 of 23 items passed
+            fail power_mw: 57.154, recorded as 59.063 (within 1.18)
+    SIGNOFF FAIL rsb_slice (not signed off): 28 passed; failed: record
+
+The record had been renewed from the whole runs of signoff_dry_01, whose bench did not yet hold the review
+cases, and then only for the bench's own figures. The new bench changes the activity that the power check
+reads, so the slice's virus power fell by 3.2%. ``make signoff`` stopped at the slice, so the top was not
+judged in this run. Both levels' power figures were then renewed with ``--only power --record`` (the top
+at 482.9 mW on the layout of signoff_dry_01). No make signoff has run since.

@@ -15,81 +15,102 @@ the steering, the fetch merge and the register block.
 
 ## Status
 
-Both levels are implemented at full size, routed and taken through their whole sign-off. The RTL is
+Both levels are implemented at full size, routed, and taken through their whole sign-off. The RTL is
 frozen at commit 4468ef9 (Acrux-RSB design specification, section RTL freeze), with outlines of
-135.54 x 92.34 um for the slice and 602.64 x 229.5 um for the top. The slice is signed off (SIGNOFF PASS).
-The top is **not signed off**: its open items stand in `signoff/pending` and in the table below.
+135.54 x 92.34 um for the slice and 602.64 x 229.5 um for the top. **Neither level is signed off yet**,
+because no single `make signoff` from a clean checkout has given SIGNOFF PASS at both levels:
+
+- The slice passed its whole sign-off (run slice_signoff_05) and every check again in the clean
+  `make signoff` of commit 0598e7c (run release_1_0), but that run failed the record check: the slice's
+  virus power came out at 57.15 mW against 59.06 mW recorded, after the bench gained the review cases.
+  The record was renewed afterwards. The run stopped there, so the top was not judged in it.
+- The top's last whole run (signoff_dry_01, commit 6c9a083, one tap master and the new hold settings)
+  passed 29 checks, lvs wells among them, and failed gatesim from one random start. The bench has been
+  mended since (it held the design's assertions to a state before the power-up reset had acted), and
+  the failing seed passed two runs by hand; the whole check was not run again.
+
+The next `make signoff` from a clean checkout is the step that can sign both levels off. Open items are
+in `signoff/pending` and below. Version 1.0 has not been released or tagged.
 
 Figures name the run that made them (`runs/runs.csv`, records in `runs/`) and the commit it ran on.
 Timing, power and drop through the register files rest on their typical-only view and are estimates.
 
 | target | limit | measured | run (commit) | state |
 |---|---|---|---|---|
-| slice whole sign-off | SIGNOFF PASS | PASS, 27 checks | slice_signoff_05 (4468ef9, recorded in c95e65a) | met |
-| slice setup at SS, 1.25 ns | >= 0 | +76.1 ps | slice_signoff_05 (4468ef9) | met |
-| slice hold, every corner | >= 0 | +10.3 ps | slice_signoff_05 (4468ef9) | met |
-| slice DRC and LVS | clean | pass | slice_signoff_05 (4468ef9) | met |
+| slice whole sign-off | SIGNOFF PASS | 28 checks pass; record fails on the virus power figure (57.15 against 59.06 mW recorded) | release_1_0 (0598e7c) | open |
+| slice setup at SS, 1.25 ns | >= 0 | +76.1 ps | release_1_0 (0598e7c) | met |
+| slice hold, every corner | >= 0 | +10.3 ps | release_1_0 (0598e7c) | met |
+| slice DRC and LVS | clean | pass | release_1_0 (0598e7c) | met |
 | slice utilization at start | 54% | 53.9% (135.54 x 92.34 um) | slice_place_03 (08ea4c6) | met |
-| slice layout: utilization, clock insertion and skew at SS | | 60.0% routed; 210 ps; 27.9 ps | slice_signoff_05 (4468ef9) | recorded |
-| slice IR drop at 1x virus (its share) | 0.3% | 0.185% VDD, 0.184% VSS | slice_signoff_05 (4468ef9) | met |
-| slice power on the virus | | 59.06 mW | slice_signoff_05 (4468ef9) | estimate |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, lvs wells open as a fault of the command | top_signoff_03 (1ed8b16) | open |
-| top setup at SS | >= 0 | +117.6 ps | top_signoff_02 (00586e2) | met |
-| top hold, every corner | >= 0 | +15.5 ps (FF) | top_signoff_02 (00586e2) | met |
-| top routing, M1 to M7 | no violation | 0 | top_signoff_02 (00586e2) | met |
-| top DRC | no class beyond a stock block's | pass | top_signoff_02 (00586e2) | met |
-| top LVS | clean | opens, shorts, ports pass; 1,920 wells inside the slices reported untapped (fault of the command, own check finds none) | top_signoff_02 (00586e2), again alone in top_lvs_retry (3f8745d) | open |
+| slice layout: utilization, clock insertion and skew at SS | | 60.0% routed; 210 ps; 27.9 ps | release_1_0 (0598e7c) | recorded |
+| slice IR drop at 1x virus (its share) | 0.3% | 0.179% VDD, 0.178% VSS | release_1_0 (0598e7c) | met (estimate) |
+| slice power on the virus | | 57.15 mW | release_1_0 (0598e7c) | estimate |
+| top whole sign-off | SIGNOFF PASS | 29 checks pass; gatesim fails from one random start (bench mended since, not rerun whole) | signoff_dry_01 (6c9a083) | open |
+| top setup at SS | >= 0 | +99.5 ps | signoff_dry_01 (6c9a083) | met |
+| top hold, every corner | >= 0 | +11.6 ps | signoff_dry_01 (6c9a083) | met |
+| top hold buffers | | 3,606 (7,378 with the earlier 25 ps margin) | make figures on signoff_dry_01's layout | recorded |
+| top routing, M1 to M7 | no violation | 0 | signoff_dry_01 (6c9a083) | met |
+| top DRC | no class beyond a stock block's | pass | signoff_dry_01 (6c9a083) | met |
+| top LVS | clean | 7 of 7 items, wells included, with one tap master at both levels | signoff_dry_01 (6c9a083), top_closure_01 (4396b7f) | met |
 | top channels between slices | 10 um, at most 12 | 10.044 um | top_signoff_02 (00586e2) | met |
-| top layout: spine utilization, core_clk insertion and skew at SS | | 26.8% of the spine's rows; 474 ps; 235 ps, the wake flops at the slice taps included | top_signoff_02 (00586e2) | recorded |
-| top IR drop at 1x virus (its share) | 2.1% | 1.44% VDD, 1.75% VSS (5.86% and 5.12% before the grid fix, top_signoff_00) | top_signoff_02 (00586e2) | met (estimate) |
-| top power on the virus, slices counted | | 483.2 mW | top_signoff_02 (00586e2) | estimate |
-| IR drop at 1.25x virus, both levels | <= 3% per rail | 2.03% VDD, 2.42% VSS | own check check-ir on top_signoff_02 (00586e2) and slice_signoff_05 (4468ef9) | met (estimate) |
-| flat timing with the slices' netlists | >= 0 | setup +73.1 ps SS, hold +16.9 ps SS and +10.6 ps FF, root gates >= +69.9 ps | own check check-flat-timing (00586e2) | met |
-| scan shift, every chain | no failing chain | 0 of 8 (slice), 0 of 17 (top) | own check check-scan-* (00586e2) | met |
-| no unknown control output after reset | 0 | 0 at both levels, RTL and netlist | own check check-reset (00586e2) | met |
-| every n-well reaches a tap (stands in for the top's lvs wells item) | 0 untapped | 0 of 489 (slice), 0 of 4,003 (top) | own check check-wells (00586e2) | met |
-| SLVT share of cells | <= 32% | 5.26% top, 0.21% slice, 1.18% all | own check check-vt (00586e2) | met |
-| idle standard-cell power | <= 15% of full load | 5.08% (3.64 of 71.7 mW, extracted parasitics of both levels) | own check check-power (00586e2) | met (estimate) |
-| NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run, top_signoff_02 (00586e2) | met |
-| NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run, top_signoff_02 (00586e2) | met |
-| mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 93.3%, 85% | mutants_02 (22e5a74), sign-off lock, design, bench, coverage and mutants at both levels | met |
-| coverage of lines and branches | 90% | slice 100% and 100%; top 99.3% and 99.1% | slice_signoff_05 (4468ef9), top_signoff_02 (00586e2), both again in mutants_02 (22e5a74) | met |
+| die area, both levels | 12,516 and 138,306 um2 | 12,515.8 and 138,305.9 um2 | release_1_0, signoff_dry_01 | met |
+| top core_clk tree at SS, own registers | | 460.6 to 494.9 ps, skew 34.3 ps | make figures on signoff_dry_01's layout | recorded |
+| top wake flops, clocked at the slice taps | | 210.4 ps ahead of the tree's mean at SS (113.5 at FF); sign-off's skew of about 235 ps counts them with the tree | make figures on signoff_dry_01's layout | recorded |
+| top IR drop at 1x virus (its share) | 2.1% | 1.44% VDD, 1.75% VSS (5.86% and 5.12% before the grid fix, top_signoff_00) | signoff_dry_01 (6c9a083) | met (estimate) |
+| power on the virus, whole block | | 483.2 mW (482.9 mW with the current bench) | signoff_dry_01 (6c9a083) | estimate |
+| full-load power, sustained workload | | 71.7 mW in standard cells | own check check-power in signoff_dry_01 | estimate |
+| idle power | | 3.74 mW in standard cells | own check check-power in signoff_dry_01 | estimate |
+| idle against full load | <= 15% | 5.21% | own check check-power in signoff_dry_01 | met (estimate) |
+| IR drop at 1.25x virus, both levels | <= 3% per rail | 2.03% VDD, 2.42% VSS | own check check-ir in signoff_dry_01 | met (estimate) |
+| flat timing with the slices' netlists | >= 0 | setup +73.1 ps SS, hold +30.1 ps SS and +10.6 ps FF, root gates >= +70.2 ps | own check check-flat-timing in signoff_dry_01 | met |
+| scan shift, every chain | no failing chain | 0 of 8 (slice), 0 of 17 (top) | own check check-scan-* in signoff_dry_01 | met |
+| no unknown control output after reset | 0 | 0 at both levels, RTL and netlist | own check check-reset in signoff_dry_01 | met |
+| SLVT share of cells | <= 32% | 6.04% top, 0.21% slice, 1.26% all | own check check-vt in signoff_dry_01 | met |
+| placed cells, whole block | about 208,000 | 238,624 (8 x 24,474 + 42,832), taps and fill aside | make figures on signoff_dry_01's layout | 14.7% over the estimate |
+| NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run, release_1_0 (0598e7c) | met |
+| NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run, release_1_0 (0598e7c) | met |
+| mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 93.3%, 85% | CI from a clean clone of c897429 (the current bench) | met |
+| coverage of lines and branches | 90% | slice 100% and 100%; top 99.3% and 99.1% | CI from a clean clone of c897429 | met |
+
+The power, idle and virus figures of the sustained workload are also given, with their runs, in the
+Acrux-RSB design specification (section Idle power). The drop maps of both levels before and after the
+hot-spot fixes are `doc/images/rsb_slice_ir_before.png`, `rsb_slice_ir_after.png`,
+`acrux_rsb_ir_before.png` and `acrux_rsb_ir_after.png` (VDD left, VSS right), from the runs
+slice_power_01 and slice_ir_01 for the slice and top_signoff_00 and top_grid_02 for the top.
 
 ## Open items and known weaknesses
 
-- **Top lvs wells** (`signoff/pending`, reason starting with `tool:`). Every whole run of the top reports
-  1,920 n-wells inside the slices as untapped, while the slice's own run passes wells on the same slice
-  GDS. The run top_lvs_retry (3f8745d, sign-off 1.6d) gave the same count. The own check `make
-  check-wells` stands in for it; it finds each n-well of both GDS files touching a tap cell, which is a
-  weaker test than a trace through the well to the tap's diffusion.
-- **Mutant survivors.** Both bars are met (table above); these mutants survive every bench run and are
-  listed, not removed. The reasons below come from reading the RTL and the mutated netlist, not from a
-  proof.
+- **No clean sign-off of both levels.** See Status. `signoff/pending` lists the top's gatesim.
+- **Top gatesim from a random start.** In signoff_dry_01 the slices' lane assertion fired at 2 ns from one
+  random start, before the core reset had reached the slice. The bench now turns assertions off until
+  the power-up reset has ended (commit a4056a4); the failing seed then passed `idle` and `random` by hand.
+- **Review cases of the changes made with the RTL** (Acrux-RSB design review, DR-21 to DR-25). Each was
+  found real and fixed by correcting the interface specification to a derived bound, with a test that
+  fails at the old bound. The derived bounds rest in part on a cycle model of the slice's hold rules
+  (the 3 in 7 dequeue floor, one operation a lane in three cycles), which is not committed and was not
+  checked against the RTL by proof. The NACK-before-update bound of 44 cycles also needs the slice's
+  NACKs on one lane and no update of another of its connections in between. The reference model now
+  leaves NACKs 13 to 43 cycles before an update free, which lowered the number of nodes that the
+  `reopen` run checks as certain discards from 45 to 25. Case c is checked by one constructed sequence,
+  not by a general assertion, because sign-off forbids probes inside the design.
+- **Mutant survivors.** Both bars are met; these mutants survive every bench run and are listed, not
+  removed. The reasons come from reading the RTL and the mutated netlist, not from a proof.
   - top 1 and 105, slice 100 and 12: `busy` or the root clock gate's test enable held active. They only
     keep a clock gate open, which costs power and changes no port; the bench does not measure power.
   - top 20 and 100: `bus_reset_held` and `crossing_rst_n` in the apply step. Both only decide whether a
     register write cut by `hresetn` is applied, which the interface specification (section AHB reset)
     leaves free.
-  - top 108: slice 4's tail pointer of queue 24 takes an enqueue during reset. The enqueue valid is
-    cleared in the first cycle of the slice's reset and the tail is written with its reset value in the
-    second, and a core reset of the specified minimum length (20 ns) holds the slice's reset for at
-    least 16 cycles. Only a core reset shorter than the specification allows could show it, so no bench
-    run does.
-  - slice 0: the weight table's sampled valid keeps its input during reset. The top drives no
-    configuration write in the slice's reset or in the two cycles after the top's own reset ends (a write
-    crosses the register block's handshake first), so no port shows it.
-  - slice 9: one bit of the bitmap's initial clear mask. The only read of the bitmap is a NACK's
-    duplicate test on an open connection, and OPEN clears the connection's four words first, so the
-    initial clear changes no output.
-- **Bench bound.** The check `nack_stream_fetches` asks for at least 30 fetches in 120 cycles of NACKs to
-  one state memory. The interface specification states no such figure; the RTL gives 60.
+  - top 108: slice 4's tail pointer of queue 24 takes an enqueue during reset. Only a core reset shorter
+    than the specified 20 ns could show it, so no bench run does.
+  - slice 0: the weight table's sampled valid keeps its input during reset. No configuration write
+    reaches a slice in its reset or in the two cycles after the top's own reset ends.
+  - slice 9: one bit of the bitmap's initial clear mask. OPEN clears the connection's four words before
+    any NACK reads them, so the initial clear changes no output.
 - **Estimates.** Timing, power and IR drop through the register files rest on their typical-only view.
   The IR fix of the top's grid is shaped to sign-off's model of a macro's current (drawn at the centre of
   each M6 pin).
-- **Top views.** The top's own timing report from the views session (slow corner, model constraints with
-  no input delay or driving cell) shows -3.0 ps of hold from `scan_in[2]` to the first flop of chain 2.
-  It is a port budget of the model constraints, not a sign-off figure; the Liberty view carries it as that
-  pin's hold arc. It was not investigated further.
+- **Strap ends.** The top's vertical M7 and M9 straps end 9 nm beyond the north and south edges of the
+  outline (Acrux-RSB integration notes, section Supply and power grid).
 
 ## Use
 
