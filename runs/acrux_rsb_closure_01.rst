@@ -91,7 +91,8 @@ random start the top's registers that drive a slice's ``rst_n`` can start high f
 before the core reset has passed its synchronizer, while the lane's count is random too. Sign-off judges
 no output before the reset has acted, and the design's own assertions must not either. The testbench now
 turns assertions off at time 0 and on again once the power-up reset has ended (commit a4056a4). The same
-netlist and seed then passed ``idle`` and ``random``. The earlier layout had passed all three random
+netlist and seed then passed ``idle`` and ``random``, and gatesim alone passed 24 of 24 on that layout
+with the current bench (run top_gatesim_02, commit 0598e7c). The earlier layout had passed all three random
 starts, which give each layout's registers other values. The design is unchanged.
 
 The clean run
@@ -108,4 +109,5 @@ The record had been renewed from the whole runs of signoff_dry_01, whose bench d
 cases, and then only for the bench's own figures. The new bench changes the activity that the power check
 reads, so the slice's virus power fell by 3.2%. ``make signoff`` stopped at the slice, so the top was not
 judged in this run. Both levels' power figures were then renewed with ``--only power --record`` (the top
-at 482.9 mW on the layout of signoff_dry_01). No make signoff has run since.
+at 482.9 mW on the layout of signoff_dry_01). No make signoff has run since, so neither level is signed
+off.

@@ -16,7 +16,7 @@ acrux_rsb,exceptions,14
 acrux_rsb,hold_slack_ns,0.011626
 acrux_rsb,max_delays_ns,1.25
 acrux_rsb,period_ns,1.25
-acrux_rsb,power_mw,483.213
+acrux_rsb,power_mw,482.902
 acrux_rsb,setup_slack_ns,0.099451
 acrux_rsb,synth_cells,24466
 acrux_rsb,timed_endpoints,32058
@@ -37,7 +37,7 @@ rsb_slice,excepted_endpoints,0
 rsb_slice,exceptions,2
 rsb_slice,hold_slack_ns,0.010271
 rsb_slice,period_ns,1.25
-rsb_slice,power_mw,59.0627
+rsb_slice,power_mw,57.1545
 rsb_slice,setup_slack_ns,0.07608
 rsb_slice,synth_cells,21065
 rsb_slice,timed_endpoints,23073

@@ -27,10 +27,11 @@ because no single `make signoff` from a clean checkout has given SIGNOFF PASS at
 - The top's last whole run (signoff_dry_01, commit 6c9a083, one tap master and the new hold settings)
   passed 29 checks, lvs wells among them, and failed gatesim from one random start. The bench has been
   mended since (it held the design's assertions to a state before the power-up reset had acted), and
-  the failing seed passed two runs by hand; the whole check was not run again.
+  gatesim alone then passed 24 of 24 on the same layout (top_gatesim_02, 0598e7c).
 
-The next `make signoff` from a clean checkout is the step that can sign both levels off. Open items are
-in `signoff/pending` and below. Version 1.0 has not been released or tagged.
+The record has been renewed with both levels' power on the current bench, and `signoff/pending` is
+empty. The next `make signoff` from a clean checkout is the step that can sign both levels off. Open
+items are listed below. Version 1.0 has not been released or tagged.
 
 Figures name the run that made them (`runs/runs.csv`, records in `runs/`) and the commit it ran on.
 Timing, power and drop through the register files rest on their typical-only view and are estimates.
@@ -45,7 +46,7 @@ Timing, power and drop through the register files rest on their typical-only vie
 | slice layout: utilization, clock insertion and skew at SS | | 60.0% routed; 210 ps; 27.9 ps | release_1_0 (0598e7c) | recorded |
 | slice IR drop at 1x virus (its share) | 0.3% | 0.179% VDD, 0.178% VSS | release_1_0 (0598e7c) | met (estimate) |
 | slice power on the virus | | 57.15 mW | release_1_0 (0598e7c) | estimate |
-| top whole sign-off | SIGNOFF PASS | 29 checks pass; gatesim fails from one random start (bench mended since, not rerun whole) | signoff_dry_01 (6c9a083) | open |
+| top whole sign-off | SIGNOFF PASS | 29 checks pass; gatesim failed from one random start, and passed 24 of 24 alone on the mended bench (top_gatesim_02, 0598e7c) | signoff_dry_01 (6c9a083) | open |
 | top setup at SS | >= 0 | +99.5 ps | signoff_dry_01 (6c9a083) | met |
 | top hold, every corner | >= 0 | +11.6 ps | signoff_dry_01 (6c9a083) | met |
 | top hold buffers | | 3,606 (7,378 with the earlier 25 ps margin) | make figures on signoff_dry_01's layout | recorded |
@@ -80,10 +81,11 @@ slice_power_01 and slice_ir_01 for the slice and top_signoff_00 and top_grid_02 
 
 ## Open items and known weaknesses
 
-- **No clean sign-off of both levels.** See Status. `signoff/pending` lists the top's gatesim.
+- **No clean sign-off of both levels.** See Status.
 - **Top gatesim from a random start.** In signoff_dry_01 the slices' lane assertion fired at 2 ns from one
   random start, before the core reset had reached the slice. The bench now turns assertions off until
-  the power-up reset has ended (commit a4056a4); the failing seed then passed `idle` and `random` by hand.
+  the power-up reset has ended (commit a4056a4), and gatesim passed 24 of 24 on the same layout
+  (top_gatesim_02); it has not run inside a whole run since.
 - **Review cases of the changes made with the RTL** (Acrux-RSB design review, DR-21 to DR-25). Each was
   found real and fixed by correcting the interface specification to a derived bound, with a test that
   fails at the old bound. The derived bounds rest in part on a cycle model of the slice's hold rules
