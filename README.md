@@ -20,7 +20,7 @@ frozen at commit 4468ef9 (Acrux-RSB design specification, section RTL freeze), w
 135.54 x 92.34 um for the slice and 602.64 x 229.5 um for the top. **Neither level is signed off yet**,
 because no single `make signoff` from a clean checkout has given SIGNOFF PASS at both levels:
 
-- The slice passed its whole sign-off (run slice_signoff_05) and every check again in the clean
+- The slice passed its whole sign-off (run slice_signoff_05), and every other check again in the clean
   `make signoff` of commit 0598e7c (run release_1_0), but that run failed the record check: the slice's
   virus power came out at 57.15 mW against 59.06 mW recorded, after the bench gained the review cases.
   The record was renewed afterwards. The run stopped there, so the top was not judged in it.
