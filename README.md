@@ -120,8 +120,8 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It takes about 15 minutes on this machine (19.1 minutes from a clean clone of c897429 with a bare
-environment, while a whole sign-off ran beside it). It runs sign-off's lock, design, bench, coverage and
+It takes about 15 minutes on this machine (16.2 minutes from a clean clone of 116bc03 with a bare
+environment). It runs sign-off's lock, design, bench, coverage and
 mutant checks at both levels, the slice through global placement with its equivalence proof, early
 sign-off and floorplan check, and the top through synthesis, placement and early sign-off. Other targets:
 
