@@ -49,25 +49,25 @@ Timing, power and drop through the register files rest on their typical-only vie
 | top whole sign-off | SIGNOFF PASS | 29 checks pass; gatesim failed from one random start, and passed 24 of 24 alone on the mended bench (top_gatesim_02, 0598e7c) | signoff_dry_01 (6c9a083) | open |
 | top setup at SS | >= 0 | +99.5 ps | signoff_dry_01 (6c9a083) | met |
 | top hold, every corner | >= 0 | +11.6 ps | signoff_dry_01 (6c9a083) | met |
-| top hold buffers | | 3,606 (7,378 with the earlier 25 ps margin) | make figures on signoff_dry_01's layout | recorded |
+| top hold buffers | | 3,606 (7,378 with the earlier 25 ps margin) | make figures on signoff_dry_01's layout (6c9a083) | recorded |
 | top routing, M1 to M7 | no violation | 0 | signoff_dry_01 (6c9a083) | met |
 | top DRC | no class beyond a stock block's | pass | signoff_dry_01 (6c9a083) | met |
 | top LVS | clean | 7 of 7 items, wells included, with one tap master at both levels | signoff_dry_01 (6c9a083), top_closure_01 (4396b7f) | met |
 | top channels between slices | 10 um, at most 12 | 10.044 um | top_signoff_02 (00586e2) | met |
-| die area, both levels | 12,516 and 138,306 um2 | 12,515.8 and 138,305.9 um2 | release_1_0, signoff_dry_01 | met |
-| top core_clk tree at SS, own registers | | 460.6 to 494.9 ps, skew 34.3 ps | make figures on signoff_dry_01's layout | recorded |
-| top wake flops, clocked at the slice taps | | 210.4 ps ahead of the tree's mean at SS (113.5 at FF); sign-off's skew of about 235 ps counts them with the tree | make figures on signoff_dry_01's layout | recorded |
+| die area, both levels | 12,516 and 138,306 um2 | 12,515.8 and 138,305.9 um2 | release_1_0 (0598e7c), signoff_dry_01 (6c9a083) | met |
+| top core_clk tree at SS, own registers | | 460.6 to 494.9 ps, skew 34.3 ps | make figures on signoff_dry_01's layout (6c9a083) | recorded |
+| top wake flops, clocked at the slice taps | | 210.4 ps ahead of the tree's mean at SS (113.5 at FF); sign-off's skew of about 235 ps counts them with the tree | make figures on signoff_dry_01's layout (6c9a083) | recorded |
 | top IR drop at 1x virus (its share) | 2.1% | 1.44% VDD, 1.75% VSS (5.86% and 5.12% before the grid fix, top_signoff_00) | signoff_dry_01 (6c9a083) | met (estimate) |
 | power on the virus, whole block | | 483.2 mW (482.9 mW with the current bench) | signoff_dry_01 (6c9a083) | estimate |
-| full-load power, sustained workload | | 71.7 mW in standard cells | own check check-power in signoff_dry_01 | estimate |
-| idle power | | 3.74 mW in standard cells | own check check-power in signoff_dry_01 | estimate |
-| idle against full load | <= 15% | 5.21% | own check check-power in signoff_dry_01 | met (estimate) |
-| IR drop at 1.25x virus, both levels | <= 3% per rail | 2.03% VDD, 2.42% VSS | own check check-ir in signoff_dry_01 | met (estimate) |
-| flat timing with the slices' netlists | >= 0 | setup +73.1 ps SS, hold +30.1 ps SS and +10.6 ps FF, root gates >= +70.2 ps | own check check-flat-timing in signoff_dry_01 | met |
-| scan shift, every chain | no failing chain | 0 of 8 (slice), 0 of 17 (top) | own check check-scan-* in signoff_dry_01 | met |
-| no unknown control output after reset | 0 | 0 at both levels, RTL and netlist | own check check-reset in signoff_dry_01 | met |
-| SLVT share of cells | <= 32% | 6.04% top, 0.21% slice, 1.26% all | own check check-vt in signoff_dry_01 | met |
-| placed cells, whole block | about 208,000 | 238,624 (8 x 24,474 + 42,832), taps and fill aside | make figures on signoff_dry_01's layout | 14.7% over the estimate |
+| full-load power, sustained workload | | 71.7 mW in standard cells | own check check-power in signoff_dry_01 (6c9a083) | estimate |
+| idle power | | 3.74 mW in standard cells | own check check-power in signoff_dry_01 (6c9a083) | estimate |
+| idle against full load | <= 15% | 5.21% | own check check-power in signoff_dry_01 (6c9a083) | met (estimate) |
+| IR drop at 1.25x virus, both levels | <= 3% per rail | 2.03% VDD, 2.42% VSS | own check check-ir in signoff_dry_01 (6c9a083) | met (estimate) |
+| flat timing with the slices' netlists | >= 0 | setup +73.1 ps SS, hold +30.1 ps SS and +10.6 ps FF, root gates >= +70.2 ps | own check check-flat-timing in signoff_dry_01 (6c9a083) | met |
+| scan shift, every chain | no failing chain | 0 of 8 (slice), 0 of 17 (top) | own check check-scan-* in signoff_dry_01 (6c9a083) | met |
+| no unknown control output after reset | 0 | 0 at both levels, RTL and netlist | own check check-reset in signoff_dry_01 (6c9a083) | met |
+| SLVT share of cells | <= 32% | 6.04% top, 0.21% slice, 1.26% all | own check check-vt in signoff_dry_01 (6c9a083) | met |
+| placed cells, whole block | about 208,000 | 238,624 (8 x 24,474 + 42,832), taps and fill aside | make figures on signoff_dry_01's layout (6c9a083) | 14.7% over the estimate |
 | NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run, release_1_0 (0598e7c) | met |
 | NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run, release_1_0 (0598e7c) | met |
 | mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 93.3%, 85% | CI from a clean clone of c897429 (the current bench) | met |
