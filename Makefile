@@ -19,7 +19,7 @@ include tools/tools.mk
 -include flow/checks.mk
 
 # continuous integration
-CI_STEPS = ci-bench-slice ci-bench-top slice-synth slice-place slice-equiv slice-early slice-floorplan-check top-early
+CI_STEPS = model-rates ci-bench-slice ci-bench-top slice-synth slice-place slice-equiv slice-early slice-floorplan-check top-early
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -646,8 +646,11 @@ many fetches when its nodes are fetched. The least rate, 3 nodes in 7 cycles,
 comes with a NACK in every cycle to the state memory and bitmap bank of the
 queued nodes. A dequeue's state read then waits once behind a NACK's, and the
 next NACK is held for that read and then for the clears of three dequeued nodes
-in a row, while no node is picked. The testbench's ``bank_stream`` run measures
-51 fetches in 119 cycles of such a stream in every slice, against at least 50.
+in a row, while no node is picked. These figures, the four-cycle hold and the
+48 cycles in which a NACK passes S1 behind 14 operations come from a cycle model
+of the slice's hold rules (Acrux-RSB protocol models, section Hold-rule cycle
+model). The testbench's ``bank_stream`` run measures 51 fetches in 119 cycles of
+such a stream in every slice, against at least 50.
 
 Each slice holds 256 queue nodes, of which ``256 - QUEUES`` (224) can be queued
 at once. With the fetch ports held not ready, a slice stops taking NACKs when

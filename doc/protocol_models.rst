@@ -355,3 +355,36 @@ turns them.
 The one-cycle rule for clears (``CLEAR_WAIT_RULE``) is a switch of the
 pipeline model but is not in ``make model-faults``, because its run passes at
 this size (see above).
+
+Hold-rule cycle model
+---------------------
+
+The rates that the interface specification states for a slice under a NACK
+stream rest on the slice's hold rules, not on the protocol, so they are derived
+by a third model, ``model/hold_rules.py``. It follows the D2 wait slots, D3,
+the state read ports, the S1 holds and the pick rule of the RTL cycle by cycle
+(the state fields are named after the RTL's registers), with a NACK waiting at
+S0 in every cycle and queued nodes in every queue, and with the fetch merge
+taking each fetch one cycle after it enters the fetch buffer. Where the RTL's
+outcome depends on the connection and PSN of an operation, the model lets an
+adversary choose whether the operation meets the dequeued node's state memory
+or bitmap bank, so every such traffic is covered, window updates included. The
+model has 27 reachable states and checks three figures:
+
+- dequeue: at least 3k - 1 nodes are granted the state read port in any 7k
+  consecutive cycles (k = 1 to 20, tight at every k), and the least long-run
+  rate is exactly 3 in 7 (Acrux-RSB interface specification, section
+  Throughput);
+- hold: S1 is held at most four cycles in a row (a wait for the read port and
+  three clears, section Order where requests meet);
+- advance: S1 passes n operations within 3n + 3 cycles, so a NACK with 14
+  operations ahead of it reaches S2 within 48 cycles (the 44-cycle rule of a
+  NACK and a window update, Acrux-RSB design review, DR-24).
+
+``make model-rates`` runs the model, then runs it once without each of three
+rules (the hold for a clear, the hold for a refused read, and no pick while
+S1 is held for a clear) and fails unless each of those runs fails a check.
+It takes under a second and is a step of the continuous integration. The
+model is a reading of the RTL, not a proof against it: the bench's
+``bank_stream`` run measures the dequeue rate (51 fetches in 119 cycles
+against 50) and the four-cycle hold on the RTL.

@@ -20,7 +20,27 @@ MODEL_FAULTS := \
   rsb_pipeline:MASKED_FORWARDING \
   rsb_pipeline:DEQUEUE_STATE_FORWARDING
 
-.PHONY: model model-faults model-tools
+.PHONY: model model-faults model-tools model-rates
+
+# cycle model of the dequeue against the NACK pipeline's holds: the stated rates must hold, and the model
+# without each hold rule must fail them
+HOLD_RULE_FAULTS := clear-hold state-hold pick-stop
+
+model-rates:
+	@mkdir -p $(MODEL_DIR)
+	python3 model/hold_rules.py > $(MODEL_DIR)/hold_rules.log 2>&1; status=$$?; cat $(MODEL_DIR)/hold_rules.log; \
+	[ $$status = 0 ] && [ "$$(tail -1 $(MODEL_DIR)/hold_rules.log)" = "hold_rules: PASS" ]
+	@failed=0; \
+	for fault in $(HOLD_RULE_FAULTS); do \
+	  log=$(MODEL_DIR)/hold_rules-$$fault.log; \
+	  python3 model/hold_rules.py --fault $$fault > $$log 2>&1; status=$$?; \
+	  if [ $$status = 1 ] && [ "$$(tail -1 $$log)" = "hold_rules: FAIL" ]; then \
+	    echo "model-rates: without the rule $$fault the model fails as expected: $$(grep -m1 '^FAIL' $$log)"; \
+	  else \
+	    echo "model-rates: without the rule $$fault the model did not fail its checks (status $$status)" >&2; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 model-tools:
 	@command -v $(RUMUR) >/dev/null 2>&1 || { echo "model: $(RUMUR) not found, install the Debian package rumur" >&2; exit 1; }

@@ -89,8 +89,9 @@ slice_power_01 and slice_ir_01 for the slice and top_signoff_00 and top_grid_02 
 - **Review cases of the changes made with the RTL** (Acrux-RSB design review, DR-21 to DR-25). Each was
   found real and fixed by correcting the interface specification to a derived bound, with a test that
   fails at the old bound. The derived bounds rest in part on a cycle model of the slice's hold rules
-  (the 3 in 7 dequeue floor, one operation a lane in three cycles), which is not committed and was not
-  checked against the RTL by proof. The NACK-before-update bound of 44 cycles also needs the slice's
+  (the 3 in 7 dequeue floor, the four-cycle hold, one operation through S1 in three cycles), which is
+  committed as `model/hold_rules.py` and run by `make model-rates` in CI, but is a reading of the RTL,
+  not a proof against it. The NACK-before-update bound of 44 cycles also needs the slice's
   NACKs on one lane and no update of another of its connections in between. The reference model now
   leaves NACKs 13 to 43 cycles before an update free, which lowered the number of nodes that the
   `reopen` run checks as certain discards from 45 to 25. Case c is checked by one constructed sequence,
@@ -121,7 +122,7 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It takes about 15 minutes on this machine (16.2 minutes from a clean clone of 116bc03 with a bare
-environment). It runs sign-off's lock, design, bench, coverage and
+environment). It runs the hold-rule cycle model, sign-off's lock, design, bench, coverage and
 mutant checks at both levels, the slice through global placement with its equivalence proof, early
 sign-off and floorplan check, and the top through synthesis, placement and early sign-off. Other targets:
 
@@ -129,6 +130,7 @@ sign-off and floorplan check, and the top through synthesis, placement and early
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL |
 | `make model` | the two protocol models (needs the Debian package rumur), outside CI |
+| `make model-rates` | the cycle model of the slice's hold rules: the stated dequeue rate, hold and S1 rate, and a failing run without each rule |
 | `make slice-final`, `make top-final` | each level to GDS, the top on the slice's views |
 | `make views` (`slice-views`, `top-views`) | each level's hand-off views in `build/LEVEL/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of the func and shift modes, each read back by the tool that consumes it |
 | `make signoff` | both levels from a clean checkout to GDS and views, each level's whole sign-off, the own checks and the figures |
