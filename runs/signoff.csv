@@ -16,7 +16,7 @@ acrux_rsb,exceptions,14
 acrux_rsb,hold_slack_ns,0.011626
 acrux_rsb,max_delays_ns,1.25
 acrux_rsb,period_ns,1.25
-acrux_rsb,power_mw,482.902
+acrux_rsb,power_mw,467.636
 acrux_rsb,setup_slack_ns,0.099451
 acrux_rsb,synth_cells,24466
 acrux_rsb,timed_endpoints,32058
