@@ -5,10 +5,9 @@ Acrux-RSB is delivered as the hardened top ``acrux_rsb``, a block of 602.64 x 22
 eight placed copies of the hardened slice ``rsb_slice``. A chip integrates the top as one macro. The
 behaviour at its ports and registers is given in the Acrux-RSB interface specification, and its
 floorplan, clocking and power grid in the Acrux-RSB design specification. The figures in these notes
-come from the routed layouts of run signoff_dry_01 (commit 6c9a083), whose slice is that of run
-slice_signoff_05 and whose top carries the closure's tap and hold settings, unless a row names another
-run. The layout did not change after that commit. Which checks pass at
-which commit is kept in the repository's README.
+come from run release_1_0_03, the clean ``make signoff`` of release 1.0 (commit 607da5b), in which both
+levels gave SIGNOFF PASS, unless a row names another run. Which checks pass at which commit is kept in
+the repository's README.
 
 Pins
 ----
@@ -148,7 +147,7 @@ Hold at the scan inputs
 The chip must give each scan input at least the budget's minimum input delay of 0, counted from the
 mean clock arrival at the port registers as the other budgets are, with the constraints' driving cell.
 Under those terms the routed top meets hold at every scan input by 93.4 ps at SS and 40.9 ps at FF
-(``scan_in[5]`` binds; ``make figures``, run release_1_0). The flow pads the hold of every input by
+(``scan_in[5]`` binds; ``make figures``, run release_1_0_03). The flow pads the hold of every input by
 40 ps, which gives that margin. A timing model of an earlier layout, read without a driving cell, had
 shown -3.0 ps at ``scan_in[2]``. The Liberty views carry each scan input's hold arc, which the chip's own
 timing checks with its own uncertainty.
@@ -183,13 +182,13 @@ of its rail under its pad, 14 or 21 points a bump.
 ====================================== ====================== ==========================================
 figure at the virus's power            value                  run (commit)
 ====================================== ====================== ==========================================
-slice drop, its share 0.3%             0.179% VDD, 0.178% VSS release_1_0 (0598e7c)
-top drop, its share 2.1%               1.44% VDD, 1.75% VSS   signoff_dry_01 (6c9a083)
-both levels at 1.25 times, limit 3%    2.03% VDD, 2.42% VSS   own check check-ir in signoff_dry_01
-power of the virus, whole block        483.2 mW               signoff_dry_01 (6c9a083)
-full load, sustained workload          71.7 mW in standard    own check check-power in signoff_dry_01
+slice drop, its share 0.3%             0.179% VDD, 0.178% VSS release_1_0_03 (607da5b)
+top drop, its share 2.1%               1.39% VDD, 1.68% VSS   release_1_0_03 (607da5b)
+both levels at 1.25 times, limit 3%    1.96% VDD, 2.33% VSS   own check check-ir in release_1_0_03
+power of the virus, whole block        467.6 mW               release_1_0_03 (607da5b)
+full load, sustained workload          71.7 mW in standard    own check check-power in release_1_0_03
                                        cells
-idle                                   3.74 mW in standard    own check check-power in signoff_dry_01
+idle                                   3.74 mW in standard    own check check-power in release_1_0_03
                                        cells, 5.21% of full
                                        load
 ====================================== ====================== ==========================================

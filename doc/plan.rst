@@ -457,7 +457,7 @@ register of the level, the wake flops included, which gives about 235 ps at SS.
 That figure measures how early the wake flops are clocked, as planned, and not
 the tree's skew. The table gives both apart, from ``scripts/clock_figures.tcl``
 (``make figures``) on the routed netlist and the flow's parasitics of run
-release_1_0 (commit 0598e7c), each register at the middle of its early and late
+release_1_0_03 (commit 607da5b), each register at the middle of its early and late
 arrival with 5% on-chip variation.
 
 ============================================== ===================== =====================
@@ -497,16 +497,19 @@ on the register file's typical-only view and is an estimate.
 figure                                              value     run (commit)
 =================================================== ========= =================================
 full load, sustained workload, standard cells       71.7 mW   own check check-power in
-                                                              signoff_dry_01 (6c9a083)
+                                                              release_1_0_03 (607da5b)
 idle, standard cells                                3.74 mW   as above
 idle against full load, standard cells (limit 15%)  5.21%     as above
-power virus, whole block                            483.2 mW  signoff_dry_01 (6c9a083)
-power virus, one slice                              57.15 mW  release_1_0 (0598e7c)
+full load and idle with the register files          497.6 mW  as above
+                                                    and
+                                                    16.1 mW
+power virus, whole block                            467.6 mW  release_1_0_03 (607da5b)
+power virus, one slice                              57.15 mW  release_1_0_03 (607da5b)
 =================================================== ========= =================================
 
 The virus figure of the whole block counts the top's own cells and each slice
-at the power of its own run, which was 59.06 mW on the bench of signoff_dry_01
-and 57.15 mW on the current bench (482.9 mW for the whole block).
+at the power of its own run, 57.15 mW. Run signoff_dry_01 gave 483.2 mW, when
+each slice counted with 59.06 mW from a bench without the review cases.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -675,8 +678,8 @@ M8 and M9 carry power only.
 Size
 ----
 
-The figures here come from the routed layouts of run release_1_0 (commit
-0598e7c), whose slice is the layout of run slice_signoff_05. ``make figures``
+The figures here come from the routed layouts of run release_1_0_03 (commit
+607da5b), the clean ``make signoff`` of release 1.0. ``make figures``
 counts them with ``scripts/cell_counts.py`` from the two routed DEFs and names
 the files it read. Placed cells leave out the hard blocks (slices and register
 files), the tap cells and the fill. Registers carry their module path, and every

@@ -111,3 +111,7 @@ reads, so the slice's virus power fell by 3.2%. ``make signoff`` stopped at the 
 judged in this run. Both levels' power figures were then renewed with ``--only power --record`` (the top
 at 482.9 mW on the layout of signoff_dry_01). No make signoff has run since, so neither level is signed
 off.
+
+The next clean run, release_1_0_02 (commit 0295e7f), passed the slice and failed only the top's record,
+because the top's power had been renewed before the slice's. With that figure renewed, release_1_0_03
+(commit 607da5b) gave SIGNOFF PASS at both levels; its record is Release 1.0 in this folder.

@@ -41,3 +41,5 @@ signoff_dry_01,both,6c9a083,signoff,0.099,0.0,0.012,,0,138306,both whole runs wi
 release_1_0,rsb_slice,0598e7c,signoff,0.076,0.0,0.010,,0,12516,make signoff from a clean clone: slice views 9 of 9 read back; slice whole run FAIL on record alone (virus power 57.15 mW against 59.06 recorded; the bench's review cases changed its activity); make stopped before the top
 top_gatesim_02,acrux_rsb,0598e7c,signoff,,,,,,,gatesim alone on the layout of signoff_dry_01 with the current bench (assertions held off until the power-up reset has ended): 24 of 24 pass on the synthesized and final netlists from three random starts and all ones; power figures of both levels renewed with --only power --record (slice 57.15 mW; top 482.9 mW)
 release_1_0_02,both,0295e7f,signoff,0.099,0.0,0.012,,0,138306,make signoff from a clean clone in 3886 s to the top's verdict: slice views 9 of 9 and SIGNOFF PASS (29 checks); top views 9 of 9 and 30 checks pass; top FAIL on record alone (virus power 467.64 against 482.90 mW recorded: the top's record had been renewed while each slice counted with its old 59.06 mW; with the slice's 57.15 mW the top is 8 x 1.91 = 15.3 mW lower); make stopped before the own checks; top power renewed with --only power --record on this layout (467.64 mW)
+release_1_0_03,both,607da5b,signoff,0.099,0.0,0.012,,0,138306,release 1.0: make signoff from a clean clone in 6431 s; views 9 of 9 at both levels; SIGNOFF PASS rsb_slice (29 passed) and SIGNOFF PASS acrux_rsb (31 passed); every own check passes (scan 0 failing, reset 0 unknown, flat timing setup +73.1 hold +10.6 ps FF, SLVT 1.26%, idle 5.21%, IR at 1.25x 1.96%/2.33%); top virus power 467.6 mW; run record Release 1.0
+ci_1_0,both,607da5b,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 9 of 9 steps pass in 1014 s (model-rates, both levels' lock design bench coverage mutants, slice synth place equiv early floorplan check, top early)

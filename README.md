@@ -15,63 +15,59 @@ the steering, the fetch merge and the register block.
 
 ## Status
 
-Both levels are implemented at full size, routed, and taken through their whole sign-off. The RTL is
-frozen at commit 4468ef9 (Acrux-RSB design specification, section RTL freeze), with outlines of
-135.54 x 92.34 um for the slice and 602.64 x 229.5 um for the top. **Neither level is signed off yet**,
-because no single `make signoff` from a clean checkout has given SIGNOFF PASS at both levels:
+**Release 1.0 is commit 607da5b, tagged `v1.0`. Both levels are signed off:** `make signoff` from a
+clean clone of that commit (run release_1_0_03, 107 minutes on this machine) built both levels to GDS
+and their hand-off views (9 of 9 read back at each level) and gave
 
-- The slice passed its whole sign-off (run slice_signoff_05), and every other check again in the clean
-  `make signoff` of commit 0598e7c (run release_1_0), but that run failed the record check: the slice's
-  virus power came out at 57.15 mW against 59.06 mW recorded, after the bench gained the review cases.
-  The record was renewed afterwards. The run stopped there, so the top was not judged in it.
-- The top's last whole run (signoff_dry_01, commit 6c9a083, one tap master and the new hold settings)
-  passed 29 checks, lvs wells among them, and failed gatesim from one random start. The bench has been
-  mended since (it held the design's assertions to a state before the power-up reset had acted), and
-  gatesim alone then passed 24 of 24 on the same layout (top_gatesim_02, 0598e7c).
+    SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults
 
-The record has been renewed with both levels' power on the current bench, and `signoff/pending` is
-empty. The next `make signoff` from a clean checkout is the step that can sign both levels off. Open
-items are listed below. Version 1.0 has not been released or tagged.
+and every own check in the same run passed (run record Release 1.0, in `runs/`). The RTL is frozen at commit
+4468ef9 (Acrux-RSB design specification, section RTL freeze), with outlines of 135.54 x 92.34 um for the
+slice and 602.64 x 229.5 um for the top. `signoff/pending` is empty at both levels. What stays open is
+listed below under Open items; none of it is a sign-off item. Commits after 607da5b change only this
+file, the documents in `doc/` and the run records in `runs/`.
 
-Figures name the run that made them (`runs/runs.csv`, records in `runs/`) and the commit it ran on.
-Timing, power and drop through the register files rest on their typical-only view and are estimates.
+Every figure of the table comes from run release_1_0_03 on commit 607da5b, from sign-off's reports, the
+own checks and `make figures` in that run, unless the row says otherwise (`runs/runs.csv`). Timing, power
+and drop through the register files rest on their typical-only view and are estimates.
 
 | target | limit | measured | run (commit) | state |
 |---|---|---|---|---|
-| slice whole sign-off | SIGNOFF PASS | 28 checks pass; record fails on the virus power figure (57.15 against 59.06 mW recorded) | release_1_0 (0598e7c) | open |
-| slice setup at SS, 1.25 ns | >= 0 | +76.1 ps | release_1_0 (0598e7c) | met |
-| slice hold, every corner | >= 0 | +10.3 ps | release_1_0 (0598e7c) | met |
-| slice DRC and LVS | clean | pass | release_1_0 (0598e7c) | met |
-| slice utilization at start | 54% | 53.9% (135.54 x 92.34 um) | slice_place_03 (08ea4c6) | met |
-| slice layout: utilization, clock insertion and skew at SS | | 60.0% routed; 210 ps; 27.9 ps | release_1_0 (0598e7c) | recorded |
-| slice IR drop at 1x virus (its share) | 0.3% | 0.179% VDD, 0.178% VSS | release_1_0 (0598e7c) | met (estimate) |
-| slice power on the virus | | 57.15 mW | release_1_0 (0598e7c) | estimate |
-| top whole sign-off | SIGNOFF PASS | 29 checks pass; gatesim failed from one random start, and passed 24 of 24 alone on the mended bench (top_gatesim_02, 0598e7c) | signoff_dry_01 (6c9a083) | open |
-| top setup at SS | >= 0 | +99.5 ps | signoff_dry_01 (6c9a083) | met |
-| top hold, every corner | >= 0 | +11.6 ps | signoff_dry_01 (6c9a083) | met |
-| top hold buffers | | 3,606 (7,378 with the earlier 25 ps margin) | make figures on signoff_dry_01's layout (6c9a083) | recorded |
-| top routing, M1 to M7 | no violation | 0 | signoff_dry_01 (6c9a083) | met |
-| top DRC | no class beyond a stock block's | pass | signoff_dry_01 (6c9a083) | met |
-| top LVS | clean | 7 of 7 items, wells included, with one tap master at both levels | signoff_dry_01 (6c9a083), top_closure_01 (4396b7f) | met |
-| top channels between slices | 10 um, at most 12 | 10.044 um | top_signoff_02 (00586e2) | met |
-| die area, both levels | 12,516 and 138,306 um2 | 12,515.8 and 138,305.9 um2 | release_1_0 (0598e7c), signoff_dry_01 (6c9a083) | met |
-| top core_clk tree at SS, own registers | | 460.6 to 494.9 ps, skew 34.3 ps | make figures on signoff_dry_01's layout (6c9a083) | recorded |
-| top wake flops, clocked at the slice taps | | 210.4 ps ahead of the tree's mean at SS (113.5 at FF); sign-off's skew of about 235 ps counts them with the tree | make figures on signoff_dry_01's layout (6c9a083) | recorded |
-| top IR drop at 1x virus (its share) | 2.1% | 1.44% VDD, 1.75% VSS (5.86% and 5.12% before the grid fix, top_signoff_00) | signoff_dry_01 (6c9a083) | met (estimate) |
-| power on the virus, whole block | | 483.2 mW (482.9 mW with the current bench) | signoff_dry_01 (6c9a083) | estimate |
-| full-load power, sustained workload | | 71.7 mW in standard cells | own check check-power in signoff_dry_01 (6c9a083) | estimate |
-| idle power | | 3.74 mW in standard cells | own check check-power in signoff_dry_01 (6c9a083) | estimate |
-| idle against full load | <= 15% | 5.21% | own check check-power in signoff_dry_01 (6c9a083) | met (estimate) |
-| IR drop at 1.25x virus, both levels | <= 3% per rail | 2.03% VDD, 2.42% VSS | own check check-ir in signoff_dry_01 (6c9a083) | met (estimate) |
-| flat timing with the slices' netlists | >= 0 | setup +73.1 ps SS, hold +30.1 ps SS and +10.6 ps FF, root gates >= +70.2 ps | own check check-flat-timing in signoff_dry_01 (6c9a083) | met |
-| scan shift, every chain | no failing chain | 0 of 8 (slice), 0 of 17 (top) | own check check-scan-* in signoff_dry_01 (6c9a083) | met |
-| no unknown control output after reset | 0 | 0 at both levels, RTL and netlist | own check check-reset in signoff_dry_01 (6c9a083) | met |
-| SLVT share of cells | <= 32% | 6.04% top, 0.21% slice, 1.26% all | own check check-vt in signoff_dry_01 (6c9a083) | met |
-| placed cells, whole block | about 208,000 | 238,624 (8 x 24,474 + 42,832), taps and fill aside | make figures on signoff_dry_01's layout (6c9a083) | 14.7% over the estimate |
-| NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | bench workload run, release_1_0 (0598e7c) | met |
-| NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | bench idle run, release_1_0 (0598e7c) | met |
-| mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 93.3%, 85% | CI from a clean clone of c897429 (the current bench) | met |
-| coverage of lines and branches | 90% | slice 100% and 100%; top 99.3% and 99.1% | CI from a clean clone of c897429 | met |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_0_03 (607da5b) | met |
+| slice setup at SS, 1.25 ns | >= 0 | +76.1 ps | release_1_0_03 (607da5b) | met |
+| slice hold, every corner | >= 0 | +10.3 ps | release_1_0_03 (607da5b) | met |
+| slice DRC and LVS | clean | pass (LVS 7 of 7 items) | release_1_0_03 (607da5b) | met |
+| slice utilization at start | 54% | 53.9% (135.54 x 92.34 um), the flow's floorplan step | release_1_0_03 (607da5b), flow log | met |
+| slice layout: utilization, clock insertion and skew at SS | | 60.0% routed; 209.8 ps; 27.9 ps | release_1_0_03 (607da5b) | recorded |
+| slice IR drop at 1x virus (its share) | 0.3% | 0.179% VDD, 0.178% VSS | release_1_0_03 (607da5b) | met (estimate) |
+| slice power on the virus | | 57.15 mW | release_1_0_03 (607da5b) | estimate |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release_1_0_03 (607da5b) | met |
+| top setup at SS | >= 0 | +99.5 ps | release_1_0_03 (607da5b) | met |
+| top hold, every corner | >= 0 | +11.6 ps (FF) | release_1_0_03 (607da5b) | met |
+| top hold buffers | | 3,606 | release_1_0_03 (607da5b), make figures | recorded |
+| top routing, M1 to M7 | no violation | 0 | release_1_0_03 (607da5b) | met |
+| top DRC | no class beyond a stock block's | pass | release_1_0_03 (607da5b) | met |
+| top LVS | clean | 7 of 7 items, wells included | release_1_0_03 (607da5b) | met |
+| top channels between slices | 10 um, at most 12 | 10.044 um, from the slices' places in the routed DEF | release_1_0_03 (607da5b), routed DEF | met |
+| die area, both levels | 12,516 and 138,306 um2 | 12,515.8 and 138,305.9 um2 | release_1_0_03 (607da5b) | met |
+| top core_clk tree at SS, own registers | | 460.6 to 494.9 ps, skew 34.3 ps | release_1_0_03 (607da5b), make figures | recorded |
+| top wake flops, clocked at the slice taps | | 210.4 ps ahead of the tree's mean at SS; all registers with them 236.4 ps apart, which is not the tree's skew | release_1_0_03 (607da5b), make figures | recorded |
+| top IR drop at 1x virus (its share) | 2.1% | 1.39% VDD, 1.68% VSS (5.86% and 5.12% before the grid fix, run top_signoff_00) | release_1_0_03 (607da5b) | met (estimate) |
+| power on the virus, whole block | | 467.6 mW, each slice at 57.15 mW | release_1_0_03 (607da5b) | estimate |
+| full-load power, sustained workload | | 71.7 mW in standard cells (497.6 mW with the register files) | release_1_0_03 (607da5b), make checks | estimate |
+| idle power | | 3.74 mW in standard cells (16.1 mW with the register files) | release_1_0_03 (607da5b), make checks | estimate |
+| idle against full load | <= 15% | 5.21% in standard cells | release_1_0_03 (607da5b), make checks | met (estimate) |
+| IR drop at 1.25x virus, both levels | <= 3% per rail | 1.96% VDD, 2.33% VSS | release_1_0_03 (607da5b), make checks | met (estimate) |
+| flat timing with the slices' netlists | >= 0 | setup +73.1 ps SS, hold +30.1 ps SS and +10.6 ps FF, root gates >= +70.2 ps | release_1_0_03 (607da5b), make checks | met |
+| scan shift, every chain | no failing chain | 0 of 8 (slice), 0 of 17 (top) | release_1_0_03 (607da5b), make checks | met |
+| no unknown control output after reset | 0 | 0 at both levels, RTL and netlist | release_1_0_03 (607da5b), make checks | met |
+| SLVT share of cells | <= 32% | 6.04% top, 0.21% slice, 1.26% all | release_1_0_03 (607da5b), make checks | met |
+| placed cells, whole block | about 208,000 | 238,624 (8 x 24,474 + 42,832), taps and fill aside | release_1_0_03 (607da5b), make figures | 14.7% over the estimate |
+| NACK rate, sustained workload | >= 2.38 G/s | 2.400 G/s | release_1_0_03 (607da5b) | met |
+| NACK to eligible for dequeue | <= 8 cycles | 8 (13 to the port, L = 5) | release_1_0_03 (607da5b) | met |
+| mutants caught (all, control) | 85%, 70% | slice 90%, 95%; top 93.3%, 85% | release_1_0_03 (607da5b) | met |
+| coverage of lines and branches | 90% | slice 100% and 100%; top 99.3% and 99.1% | release_1_0_03 (607da5b) | met |
 
 The power, idle and virus figures of the sustained workload are also given, with their runs, in the
 Acrux-RSB design specification (section Idle power). The drop maps of both levels before and after the
@@ -81,11 +77,8 @@ slice_power_01 and slice_ir_01 for the slice and top_signoff_00 and top_grid_02 
 
 ## Open items and known weaknesses
 
-- **No clean sign-off of both levels.** See Status.
-- **Top gatesim from a random start.** In signoff_dry_01 the slices' lane assertion fired at 2 ns from one
-  random start, before the core reset had reached the slice. The bench now turns assertions off until
-  the power-up reset has ended (commit a4056a4), and gatesim passed 24 of 24 on the same layout
-  (top_gatesim_02); it has not run inside a whole run since.
+Nothing below is a sign-off item; each is a known limit of what was checked.
+
 - **Review cases of the changes made with the RTL** (Acrux-RSB design review, DR-21 to DR-25). Each was
   found real and fixed by correcting the interface specification to a derived bound, with a test that
   fails at the old bound. The derived bounds rest in part on a cycle model of the slice's hold rules
@@ -121,7 +114,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It takes about 15 minutes on this machine (16.2 minutes from a clean clone of 116bc03 with a bare
+It takes about 17 minutes on this machine (16.9 minutes from a clean clone of 607da5b with a bare
 environment). It runs the hold-rule cycle model, sign-off's lock, design, bench, coverage and
 mutant checks at both levels, the slice through global placement with its equivalence proof, early
 sign-off and floorplan check, and the top through synthesis, placement and early sign-off. Other targets:
