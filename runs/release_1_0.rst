@@ -40,6 +40,25 @@ Verdicts
     VIEWS acrux_rsb: 9 of 9 checks pass
     SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults
 
+Excerpts of the two reports (the binding path or place of each item)::
+
+    rsb_slice slack setup/func/SS: 0.07608 ns (at least 0), u_pipe.s2_local[7]$_DFF_P_/QN to u_bitmap.u_bank0.u_macro/wdata_in[16]
+    rsb_slice slack hold/func/FF: 0.010271 ns (at least 0), u_node_table.node_local[116][3]$_DFFE_PP_/QN to u_pipe.s1_value[0]$_DFFE_PP_/SI
+    rsb_slice ir drop/VDD: 0.17886 % (at most 0.3), 1.25 mV at u_state.u_ram0.u_macro (58.76, 74.592)
+    rsb_slice ir drop/VSS: 0.17843 % (at most 0.3), 1.25 mV at u_state.u_ram0.u_macro (58.76, 74.208)
+    rsb_slice lvs wells: 0 n-wells reach no tap (fill every row)
+    rsb_slice lvs opens: 0 of 25368 nets open
+    rsb_slice routing rules: 0 violations
+    rsb_slice goals die_area_um2: 12516 (at most 12516)
+    acrux_rsb slack setup/func/SS: 0.099451 ns (at least 0), nack2_data[1] to u_ingress.lane_ahead_q[30]$_DFFE_PP_/D
+    acrux_rsb slack hold/func/FF: 0.011626 ns (at least 0), u_port2.u_wupd_queue.store_q[64]$_DFFE_PP_/QN to u_port6.u_wupd_queue.store_q[30]$_D
+    acrux_rsb ir drop/VDD: 1.3911 % (at most 2.1), 9.74 mV at u_slice3 (519.642, 180.177)
+    acrux_rsb ir drop/VSS: 1.6826 % (at most 2.1), 11.8 mV at u_slice7 (519.647, 49.707)
+    acrux_rsb lvs wells: 0 n-wells reach no tap (fill every row)
+    acrux_rsb lvs opens: 0 of 43721 nets open
+    acrux_rsb routing rules: 0 violations
+    acrux_rsb goals die_area_um2: 1.3831e+05 (at most 1.3831e+05)
+
 Not applicable, in sign-off's words: no view is listed as rebuilt at the slice, the configuration freezes
 nothing, the kit has no antenna rules, no macro of the slice is a hardened block, and no fault is listed.
 
