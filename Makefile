@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/rsb_slice.mk
 -include flow/acrux_rsb.mk
 -include flow/checks.mk
+-include eco/eco.mk
 
 # continuous integration
 CI_STEPS = model-rates ci-bench-slice ci-bench-top slice-synth slice-place slice-equiv slice-early slice-floorplan-check top-early

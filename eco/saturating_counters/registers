@@ -1,0 +1,1 @@
+u_port*.event_count_q*
