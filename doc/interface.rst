@@ -325,8 +325,10 @@ address                           name         domain access reset       content
 ================================= ============ ====== ====== =========== ===============================================
 
 With 32 queues the weights lie at 0x100 to 0x17C. The counter events are 0
-duplicate, 1 outside and 2 discard. Each counter is 16 bits wide, counts one per
-event and wraps. Unused bits of every register read 0 and ignore writes. STATUS reads bit 0 high from a core reset until the slices
+duplicate, 1 outside and 2 discard. Each counter is 16 bits wide and counts one per
+event. From release 1.1 a counter stops at 0xFFFF and holds that value until a core
+reset, so software can tell a count that has overflowed from a small one. In release 1.0
+a counter wraps from 0xFFFF to 0. Unused bits of every register read 0 and ignore writes. STATUS reads bit 0 high from a core reset until the slices
 have finished initializing, and bit 1 high while a crossing handshake is open.
 
 A slice whose ``SLICE_ENABLE`` bit is 0 discards every NACK and window update
@@ -395,7 +397,8 @@ meet.
 
 A read of a counter returns a snapshot taken in one ``core_clk`` cycle, anywhere
 between the address phase and the end of the data phase. A counter that counts
-meanwhile returns a value between the counts before and after, modulo 2^16.
+meanwhile returns a value between the counts before and after (release 1.1), or
+between them modulo 2^16 (release 1.0).
 
 Counters count events a few cycles after the NACK or dequeue that causes them.
 Once no lane has accepted anything for 736 ``core_clk`` cycles, while every fetch
