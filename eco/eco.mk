@@ -11,7 +11,7 @@
 #   make eco-checks    the own checks that apply to the ECO layout
 #
 # The slice and its views are release 1.0's and are not touched.
-.PHONY: eco-src eco-synth eco-edit eco-layout eco-views eco-signoff eco-checks eco-bench
+.PHONY: eco-src eco-synth eco-edit eco-layout eco-views eco-signoff eco-checks eco-check-layout eco-check-ir eco-bench
 
 ECO ?= saturating_counters
 ECO_DIR = eco/$(ECO)
@@ -94,26 +94,29 @@ $(ECO_FINAL)/acrux_rsb.def: $(ECO_EDIT) eco/eco.tcl $(TOP_FINAL)/acrux_rsb.def
 eco-views: $(ECO_FINAL)/acrux_rsb.def
 	$(MAKE) --no-print-directory top-views TOP_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/placed/acrux_rsb.def
 
-# the change's whole sign-off
+# the change's whole sign-off; ECO_SIGNOFF_FLAGS=--record renews its figures in runs/signoff.csv
+ECO_SIGNOFF_FLAGS ?=
 eco-signoff: eco-views
-	signoff run signoff/acrux_rsb_eco.toml -j 8 --out $(BUILD)/signoff/acrux_rsb_eco
+	signoff run signoff/acrux_rsb_eco.toml -j 8 $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/acrux_rsb_eco
 
 # own checks on the ECO layout: scan shift, four-state reset, flat timing, idle power and IR at 1.25 times
 ECO_CHECKS = $(MAKE) --no-print-directory CHECK_BUILD=$(ECO_BUILD)/checks CHECK_TOP_DIR=$(ECO_FINAL) \
 	CHECK_TOP_RTL="$(ECO_RTL)" CHECK_BENCH="$(addprefix $(ECO_SRC)/,rtl/rsb_pkg.sv tb/models/fakeregfile_128x64.sv \
 	tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv)"
 
-eco-checks:
+eco-checks: eco-check-layout eco-check-ir
+
+eco-check-layout: $(ECO_FINAL)/acrux_rsb.def
 	@status=0; \
 	for check in check-scan-top check-reset check-flat-timing check-power; do $(ECO_CHECKS) $$check || status=1; done; \
-	python3 scripts/ir_scale.py --level signoff/rsb_slice.toml=$(CHECK_SLICE_SIGNOFF) \
-		--level signoff/acrux_rsb_eco.toml=$(BUILD)/signoff/acrux_rsb_eco/report.json --scale 1.25 --limit-pct 3.0 \
-		--sram fakeregfile_128x64=1.5 || status=1; \
 	exit $$status
 
-# the change's new run and the runs that read counters, in Verilator on the patched copy, for continuous integration
-ECO_BENCH_RUNS ?= saturate exhaust ahb
+# drop at 1.25 times the virus, from the slice's and the change's whole sign-off
+eco-check-ir:
+	python3 scripts/ir_scale.py --level signoff/rsb_slice.toml=$(CHECK_SLICE_SIGNOFF) \
+		--level signoff/acrux_rsb_eco.toml=$(BUILD)/signoff/acrux_rsb_eco/report.json --scale 1.25 --limit-pct 3.0 \
+		--sram fakeregfile_128x64=1.5
+
+# the patched bench on the patched RTL, for continuous integration
 eco-bench: eco-src
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BUILD)/bench BENCH_RUNS="$(ECO_BENCH_RUNS)" \
-		BENCH_FILES="$(ECO_SRC)/rtl/rsb_pkg.sv $(filter-out %/rsb_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))) \
-		$(sort $(wildcard $(ECO_SRC)/tb/models/*.sv)) $(ECO_SRC)/tb/rsb_ref_model.sv $(ECO_SRC)/tb/acrux_rsb_tb.sv"
+	signoff run signoff/acrux_rsb_eco.toml --only lock,design,bench --out $(BUILD)/ci/acrux_rsb_eco.bench
