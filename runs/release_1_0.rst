@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 607da5b, tagged ``v1.0``. Its run is release_1_0_03: ``make signoff`` from a clean
+Release 1.0 is commit 607da5b. Its run is release_1_0_03: ``make signoff`` from a clean
 clone of that commit, with an empty build folder, on this machine (15 cores, 47 GB, ``THREADS = 4`` for
 the flow, ``-j 8`` for sign-off). Power and drop rest on the register file's typical-only view and are
 estimates.

@@ -43,3 +43,5 @@ top_gatesim_02,acrux_rsb,0598e7c,signoff,,,,,,,gatesim alone on the layout of si
 release_1_0_02,both,0295e7f,signoff,0.099,0.0,0.012,,0,138306,make signoff from a clean clone in 3886 s to the top's verdict: slice views 9 of 9 and SIGNOFF PASS (29 checks); top views 9 of 9 and 30 checks pass; top FAIL on record alone (virus power 467.64 against 482.90 mW recorded: the top's record had been renewed while each slice counted with its old 59.06 mW; with the slice's 57.15 mW the top is 8 x 1.91 = 15.3 mW lower); make stopped before the own checks; top power renewed with --only power --record on this layout (467.64 mW)
 release_1_0_03,both,607da5b,signoff,0.099,0.0,0.012,,0,138306,release 1.0: make signoff from a clean clone in 6431 s; views 9 of 9 at both levels; SIGNOFF PASS rsb_slice (29 passed) and SIGNOFF PASS acrux_rsb (31 passed); every own check passes (scan 0 failing, reset 0 unknown, flat timing setup +73.1 hold +10.6 ps FF, SLVT 1.26%, idle 5.21%, IR at 1.25x 1.96%/2.33%); top virus power 467.6 mW; run record Release 1.0
 ci_1_0,both,607da5b,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 9 of 9 steps pass in 1014 s (model-rates, both levels' lock design bench coverage mutants, slice synth place equiv early floorplan check, top early)
+final_720d886,both,720d886,signoff,0.099,0.0,0.012,,0,138306,release 1.0 rebuilt by make signoff on the build of release_1_0_03 (layouts reused by content): SIGNOFF PASS rsb_slice (29 passed) and acrux_rsb (31 passed); own checks pass with release_1_0_03's figures; make signoff ended at 5840 s
+final_720d886_eco,acrux_rsb,720d886,signoff,0.087,0.0,0.012,,0,138306,release 1.1 ECO on release 1.0's routed top: 985 cells added, 1067 removed, 0 moved, 0 resized, 3254 nets rerouted; SIGNOFF PASS acrux_rsb_eco (31 passed; record written by this run); views 9 of 9; own checks pass (scan 0 failing, reset 0 unknown, flat setup +62.8 ps SS hold +10.6 ps FF, idle 5.22%, IR at 1.25x 1.96%/2.33%); run record Release 1.1

@@ -21,6 +21,28 @@ acrux_rsb,setup_slack_ns,0.099451
 acrux_rsb,synth_cells,24466
 acrux_rsb,timed_endpoints,32058
 acrux_rsb,wire_length_um,409838
+acrux_rsb_eco,bench_cycles,5779
+acrux_rsb_eco,bench_idle_begin_ns,5629.5
+acrux_rsb_eco,bench_idle_end_ns,8629.5
+acrux_rsb_eco,bench_nack_gfps,2.4
+acrux_rsb_eco,bench_nack_latency_cycles,13
+acrux_rsb_eco,bench_virus_begin_ns,1930.7
+acrux_rsb_eco,bench_virus_end_ns,5680.7
+acrux_rsb_eco,bench_workload_begin_ns,1565.7
+acrux_rsb_eco,bench_workload_end_ns,6565.7
+acrux_rsb_eco,cell_area_um2,6219.81
+acrux_rsb_eco,core_area_um2,24406.9
+acrux_rsb_eco,die_area_um2,138306
+acrux_rsb_eco,excepted_endpoints,444
+acrux_rsb_eco,exceptions,14
+acrux_rsb_eco,hold_slack_ns,0.011709
+acrux_rsb_eco,max_delays_ns,1.25
+acrux_rsb_eco,period_ns,1.25
+acrux_rsb_eco,power_mw,467.641
+acrux_rsb_eco,setup_slack_ns,0.087409
+acrux_rsb_eco,synth_cells,42739
+acrux_rsb_eco,timed_endpoints,32058
+acrux_rsb_eco,wire_length_um,412844
 rsb_slice,bench_cycles,5779
 rsb_slice,bench_idle_begin_ns,5629.5
 rsb_slice,bench_idle_end_ns,8629.5

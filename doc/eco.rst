@@ -1,0 +1,109 @@
+Acrux-RSB ECO procedure
+=======================
+
+A change to a released Acrux-RSB is made as an ECO on the release's routed top. The release's RTL,
+bench, constraints and flow stay as they are, so ``make signoff`` still rebuilds the release, and the
+slice and its views are the release's. Each change is a folder ``eco/NAME`` that holds its patches and
+its targets, and ``make eco-signoff`` builds it on top of the release's build (``ECO=NAME`` selects the
+folder, ``saturating_counters`` by default). Only the change's top-level logic may differ from the
+release. A change inside the slice cannot be made this way.
+
+Files of a change
+-----------------
+
+=================== ===============================================================================
+file                content
+=================== ===============================================================================
+``rtl.patch``       the RTL change, for ``patch -p1`` on a copy of ``rtl/``
+``tb.patch``        the bench and reference-model change, and the bench's list of runs in the design
+                    description, on a copy of ``tb/`` and ``designs/``
+``registers``       name patterns of the registers whose next state the change alters
+``targets.toml``    goals on the frozen check's figures, set from the synthesized patch
+``removed.toml``    the release gates that the ECO removes, written by the ECO script and committed
+=================== ===============================================================================
+
+The sign-off configuration of a change (``signoff/acrux_rsb_eco.toml`` for release 1.1) includes the
+locked limits of the top, the targets and the removed gates. It takes the patched copy's design
+description, the netlist of the ECO's functional edit as the synthesized netlist, so that equivalence
+compares the final netlist with the edit and the RTL check compares it with the patched RTL, and a
+``[frozen]`` table against the release's routed top that keeps ports, pins, pin order, outline, clock
+tree and placement. The committed ``removed.toml`` must equal the one the ECO writes.
+
+Steps
+-----
+
+``make eco-src`` copies ``rtl/``, ``tb/`` and ``designs/`` to ``build/eco/NAME/src`` and applies the
+patches. ``make eco-synth`` runs the release's synthesis script, constraints and slice view on the
+patched RTL.
+
+``make eco-edit`` (``eco/cones.py``) simulates the release's synthesized netlist and the new one on 5,120
+random patterns at the registers, ports and slice outputs, with some patterns mostly high and some
+mostly low so that wide gates switch. A register whose next state differs in any pattern has changed,
+and the changed registers must be exactly those that ``registers`` names, or the step fails. Synthesis
+restructures much of the netlist after any change, so cones are matched by function, not by structure.
+The new cones of the changed registers are taken from the new netlist down to register outputs, ports,
+slice pins and nets of the release cones that compute the same values and that the routed database
+still has. The step writes these cones as a Tcl edit of plain commands.
+
+``make eco-layout`` (``eco/eco.tcl``) works on a copy of the release's routed database.
+
+1. The fill cells are taken out and kept, and the global router is started in its incremental mode.
+2. The edit adds the new cells and nets. A leaf is joined to the copy of its net, through the
+   release's buffers, whose driver is nearest the register that the new cell feeds. Each changed
+   register's data pin is moved to its new cone.
+3. Gates of the release cones that drive nothing are removed, repeatedly, and listed.
+4. Each new cell starts at its register and is legalized with every release cell locked.
+5. Electrical, setup (60 ps margin) and hold (15 ps, as in the flow) repair run with every release
+   cell held, and every release net held but those that the edit joins.
+6. The wires of every net with a new, moved or removed pin are deleted, and the global and detailed
+   routers route those nets again.
+7. The kept fill cells go back where no new cell stands, and the gaps are filled anew.
+
+The stock flow's final report then extracts the layout and writes the netlist, DEF and SPEF, and its GDS
+step merges the slices. ``make eco-views`` writes and reads back the top's hand-off views of the ECO
+layout with the release's rules and scripts. ``make eco-checks`` runs the own checks that apply to the
+top on the ECO layout: scan shift, four-state reset, flat timing, idle power and IR drop at 1.25 times
+the power virus.
+
+Targets
+-------
+
+The targets of a change come from the figures of its synthesized patch (``build/eco/NAME/edit/
+patch.txt``), before its layout exists. The added cells may exceed the patch's cells by a fifth for
+repair buffers, only cells of the release cones may be removed, no release cell may move or change
+size, and the rerouted nets may number 1.5 times the nets that the patch creates or joins, counted as
+its new nets, its pins on release nets and its changed registers.
+
+Limits
+------
+
+Cones are matched by simulation. Two nets that differ only in patterns that none of the 5,120 draws
+hits would be taken as equal, and a register that changes only in such patterns would be missed.
+Sign-off's RTL check compares the final netlist with the patched RTL, by proof where it can, so such an
+error shows there rather than in the ECO's own steps. The function match also reuses only nets of the release cones, so a change whose new
+logic equals logic elsewhere in the design copies that logic.
+
+Release 1.1
+-----------
+
+Release 1.1 is the change ``saturating_counters``: each ``COUNT[s][e]`` counter stops at 0xFFFF and holds
+until a core reset (Acrux-RSB interface specification, section Registers). The RTL patch adds the limit
+to the counter's increment in ``rsb_slice_port``, and the bench patch makes the reference model and the
+counter check follow it. The figures below come from run final_720d886 on commit 720d886.
+
+=============================== ===================================================
+figure                          value
+=============================== ===================================================
+registers changed               384 (``u_port*.event_count_q``), as named
+patch                           974 cells, 974 nets, 1,940 pins on release nets
+cells added, removed            985, 1,067
+cells moved, resized            0, 0
+nets rerouted                   3,254
+setup at SS, before and after   +99.5 ps, +87.4 ps
+hold at FF, before and after    +11.6 ps, +11.7 ps
+ECO from patch to GDS           68 s, against about 162 s for the top from synthesis
+=============================== ===================================================
+
+The directed run that takes a counter of each event to the limit is kept apart, in
+``eco/saturating_counters/pending/saturate_run.patch``, because its simulation time exceeds what
+sign-off gives a gate-level run. The record of the run in ``runs/`` says what it showed.

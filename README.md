@@ -15,22 +15,30 @@ the steering, the fetch merge and the register block.
 
 ## Status
 
-**Release 1.0 is commit 607da5b, tagged `v1.0`. Both levels are signed off:** `make signoff` from a
-clean clone of that commit (run release_1_0_03, 107 minutes on this machine) built both levels to GDS
-and their hand-off views (9 of 9 read back at each level) and gave
+Two releases are signed off. Each is named by the commit of its signing run.
 
-    SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults
+| release | commit | built by | verdicts |
+|---|---|---|---|
+| 1.0 | 607da5b (run release_1_0_03); again on 720d886 (run final_720d886) | `make signoff` | `SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults` |
+| 1.1 | 720d886 (run final_720d886) | `make signoff`, then `make eco-signoff eco-checks` | release 1.0's two lines above, and<br>`SIGNOFF PASS acrux_rsb_eco: 31 passed; not applicable: antenna, faults, record` |
 
-and every own check in the same run passed (run record Release 1.0, in `runs/`). The RTL is frozen at commit
-4468ef9 (Acrux-RSB design specification, section RTL freeze), with outlines of 135.54 x 92.34 um for the
-slice and 602.64 x 229.5 um for the top. `signoff/pending` is empty at both levels. What stays open is
-listed below under Open items; none of it is a sign-off item. Commits after 607da5b change only this
-file, the documents in `doc/` and the run records in `runs/`.
+Release 1.1 makes each event counter stop at 0xFFFF until a core reset (Acrux-RSB interface
+specification, section Registers). It is an ECO on release 1.0's routed top (`eco/saturating_counters`,
+Acrux-RSB ECO procedure): 985 cells added, 1,067 removed, none moved or resized, 3,254 nets rerouted,
+setup +87.4 ps at SS and hold +11.7 ps at FF, and every own check that applies to the top passes on its
+layout (run record Release 1.1, in `runs/`). Its record in `runs/signoff.csv` was written by that run,
+which is why sign-off lists record as not applicable there. The directed run that takes a counter to its
+limit is not in the ECO's bench (see Open items). The RTL of release 1.0 is frozen at commit 4468ef9
+(Acrux-RSB design specification, section RTL freeze) and locked, with outlines of 135.54 x 92.34 um for
+the slice and 602.64 x 229.5 um for the top. `signoff/pending` is empty at both levels. Commits after
+720d886 change only this file, the documents in `doc/`, the run records in `runs/` and the ECO's
+pending patch.
 
-Every figure of the table comes from run release_1_0_03 on commit 607da5b, from sign-off's reports, the
-own checks and `make figures` in that run, unless the row says otherwise (`runs/runs.csv`). Timing, power
-and drop through the register files rest on their typical-only view and are estimates.
+The table gives release 1.0. Every figure comes from run release_1_0_03 on commit 607da5b, from
+sign-off's reports, the own checks and `make figures` in that run, unless the row says otherwise
+(`runs/runs.csv`); run final_720d886 gave the same figures. Release 1.1 differs only in the rows
+given in its run record. Timing, power and drop through the register files rest on their typical-only
+view and are estimates.
 
 | target | limit | measured | run (commit) | state |
 |---|---|---|---|---|
@@ -78,6 +86,15 @@ slice_power_01 and slice_ir_01 for the slice and top_signoff_00 and top_grid_02 
 ## Open items and known weaknesses
 
 Nothing below is a sign-off item; each is a known limit of what was checked.
+
+- **Release 1.1's directed run.** The run that takes a duplicate, an outside and a discard counter to
+  0xFFFF through real events and checks that they hold is `eco/saturating_counters/pending/saturate_run.patch`,
+  which make does not apply. It passes on the patched RTL in 108,667 cycles but took 1,534 s in the
+  simulator, as the reference model slows with tens of thousands of queued nodes, beyond the 20 minutes
+  that sign-off gives each gate-level run. An earlier version failed because its discard stream fell
+  short. The ECO's bench therefore never takes a counter to the limit, so the saturation itself rests on
+  the one-line RTL patch and sign-off's proof of the final netlist against the patched RTL; no mutant
+  fell in the new condition.
 
 - **Review cases of the changes made with the RTL** (Acrux-RSB design review, DR-21 to DR-25). Each was
   found real and fixed by correcting the interface specification to a derived bound, with a test that
@@ -129,6 +146,8 @@ sign-off and floorplan check, and the top through synthesis, placement and early
 | `make signoff` | both levels from a clean checkout to GDS and views, each level's whole sign-off, the own checks and the figures |
 | `make checks` | the own checks: scan shift, four-state reset, flat timing, SLVT share, idle power, IR at 1.25x |
 | `make figures` | placed cells of both levels, the top's clock arrivals with the wake flops apart, hold at the scan inputs |
+| `make eco-layout`, `make eco-views` | the ECO of `eco/$(ECO)` (release 1.1's by default) on release 1.0's routed top, to GDS and hand-off views in `build/eco/NAME` |
+| `make eco-signoff`, `make eco-checks` | the ECO's whole sign-off (`signoff/acrux_rsb_eco.toml`) and the own checks on its layout |
 
 `build/` holds every result and is rebuilt from committed files.
 
@@ -145,4 +164,5 @@ The documents are in `doc/`, in reStructuredText: the Acrux-RSB interface specif
 formats, registers, order rules, resets and latency, the specification to verify from), the Acrux-RSB
 design specification (pipelines, floorplan, clocking, power grid, test and their derivations), the
 slice and top design descriptions (the two levels as built), the Acrux-RSB design review (findings,
-fixes and the runs that cover them), the protocol models, the own checks, and the integration notes.
+fixes and the runs that cover them), the protocol models, the own checks, the integration notes and the
+ECO procedure.
