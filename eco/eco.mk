@@ -11,7 +11,7 @@
 #   make eco-checks    the own checks that apply to the ECO layout
 #
 # The slice and its views are release 1.0's and are not touched.
-.PHONY: eco-src eco-synth eco-edit eco-layout eco-views eco-signoff eco-checks eco-check-layout eco-check-ir eco-bench
+.PHONY: eco-src eco-synth eco-edit eco-layout eco-views eco-signoff eco-checks eco-check-layout eco-check-ir eco-bench eco-image
 
 ECO ?= saturating_counters
 ECO_DIR = eco/$(ECO)
@@ -120,3 +120,9 @@ eco-check-ir:
 # the patched bench on the patched RTL, for continuous integration
 eco-bench: eco-src
 	signoff run signoff/acrux_rsb_eco.toml --only lock,design,bench --out $(BUILD)/ci/acrux_rsb_eco.bench
+
+# picture of the ECO layout for the documents; generated here, committed as doc/images/acrux_rsb_eco_routed.png
+eco-image: $(ECO_FINAL)/acrux_rsb.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(ECO_FINAL)/acrux_rsb.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
+		HIDDEN_LAYERS="M8 M9 V7 V8" IMAGE=$(abspath doc/images/acrux_rsb_eco_routed.png) \
+		openroad -exit flow/acrux_rsb/image.tcl > $(ECO_BUILD)/image.log 2>&1 || (tail -20 $(ECO_BUILD)/image.log; exit 1)

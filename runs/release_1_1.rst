@@ -19,6 +19,25 @@ Verdicts
     SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults
     SIGNOFF PASS acrux_rsb_eco: 31 passed; not applicable: antenna, faults, record
 
+Lines of the ECO's sign-off report (``report.json`` of the run):
+
+::
+
+    frozen ports, pins, pin_order, outline, clock_tree, placement: 0 changes
+    frozen listed: 0 frozen.except names that match no change
+    goals cells_added: 985 (at most 1169)
+    goals cells_removed: 1067 (at most 1525)
+    goals cells_resized: 0 (at most 0)
+    goals cells_moved: 0 (at most 0)
+    goals nets_rerouted: 3254 (at most 4947)
+    slack setup/func/SS: 0.087409 ns (at least 0), u_slice4/evt_duplicate to u_port4.event_count_q[7]$_DFFE_PP_/D
+    slack hold/func/FF: 0.011709 ns (at least 0), u_port2.u_wupd_queue.store_q[64]$_DFFE_PP_/QN to u_port6...
+    routing opens: 0 of 43637 signal nets open; rules: 0 violations; shorts: 0 shorts
+    lvs wells: 0 n-wells reach no tap; opens: 0 of 43639 nets open
+    ir drop/VDD: 1.3911 % (at most 2.1); drop/VSS: 1.6826 % (at most 2.1)
+
+The routed ECO layout is ``doc/images/acrux_rsb_eco_routed.png`` (``make eco-image``).
+
 Release 1.0's figures in this run equal those of release_1_0_03 (setup +99.5 ps, hold +11.6 ps at FF,
 467.6 mW on the virus, 42,832 placed cells, 409,838 um of wire).
 
