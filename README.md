@@ -31,8 +31,8 @@ which is why sign-off lists record as not applicable there. The directed run tha
 limit is not in the ECO's bench (see Open items). The RTL of release 1.0 is frozen at commit 4468ef9
 (Acrux-RSB design specification, section RTL freeze) and locked, with outlines of 135.54 x 92.34 um for
 the slice and 602.64 x 229.5 um for the top. `signoff/pending` is empty at both levels. Commits after
-720d886 change only this file, the documents in `doc/`, the run records in `runs/` and the ECO's
-pending patch.
+720d886 change only this file, the documents in `doc/`, the run records in `runs/`, the ECO's pending
+patch and a picture target in `eco/eco.mk`.
 
 The table gives release 1.0. Every figure comes from run release_1_0_03 on commit 607da5b, from
 sign-off's reports, the own checks and `make figures` in that run, unless the row says otherwise
