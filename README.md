@@ -83,6 +83,26 @@ hot-spot fixes are `doc/images/rsb_slice_ir_before.png`, `rsb_slice_ir_after.png
 `acrux_rsb_ir_before.png` and `acrux_rsb_ir_after.png` (VDD left, VSS right), from the runs
 slice_power_01 and slice_ir_01 for the slice and top_signoff_00 and top_grid_02 for the top.
 
+### Release 1.1
+
+The ECO's figures, each from run final_720d886 on commit 720d886 (run record Release 1.1). The routed ECO
+layout is `doc/images/acrux_rsb_eco_routed.png`. Rows not given here are release 1.0's above.
+
+| target | limit | measured | run (commit) | state |
+|---|---|---|---|---|
+| ECO whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; record written by this run, not compared | final_720d886 (720d886) | met |
+| release 1.0 still signs off | SIGNOFF PASS at both levels | SIGNOFF PASS rsb_slice (29), acrux_rsb (31) | final_720d886 (720d886) | met |
+| frozen: ports, pins, pin order, outline, clock tree, placement | 0 changes | 0 changes | final_720d886 (720d886) | met |
+| cells added, removed | at most 1,169 and 1,525 | 985, 1,067 | final_720d886 (720d886) | met |
+| cells moved, resized | 0 | 0, 0 | final_720d886 (720d886) | met |
+| nets rerouted | at most 4,947 | 3,254 | final_720d886 (720d886) | met |
+| top setup at SS | >= 0 | +87.4 ps (+99.5 ps before) | final_720d886 (720d886) | met |
+| top hold, every corner | >= 0 | +11.7 ps (FF) | final_720d886 (720d886) | met |
+| IR drop at 1x virus (top's share) | 2.1% | 1.39% VDD, 1.68% VSS | final_720d886 (720d886) | met (estimate) |
+| own checks on the ECO layout | pass | scan 0 of 17 failing, reset 0 unknown, flat setup +62.8 ps SS and hold +10.6 ps FF, idle 5.22%, IR at 1.25x 1.96%/2.33% | final_720d886 (720d886), make eco-checks | met (power and drop estimates) |
+| directed run to 0xFFFF in the ECO's bench | in the bench, passing | written and passing on the RTL in 108,667 cycles, but kept out (too slow for gate-level runs) | pending patch, see Open items | open |
+| ECO, patch to GDS | | 68 s (about 162 s for the top from synthesis) | final_720d886 (720d886) | recorded |
+
 ## Open items and known weaknesses
 
 Nothing below is a sign-off item; each is a known limit of what was checked.
