@@ -104,6 +104,9 @@ hold at FF, before and after    +11.6 ps, +11.7 ps
 ECO from patch to GDS           68 s, against about 162 s for the top from synthesis
 =============================== ===================================================
 
-The directed run that takes a counter of each event to the limit is kept apart, in
-``eco/saturating_counters/pending/saturate_run.patch``, because its simulation time exceeds what
-sign-off gives a gate-level run. The record of the run in ``runs/`` says what it showed.
+The bench patch also adds the run ``saturate``. It drives a stream of duplicates into slice 1, of NACKs
+outside the window into slice 2 and of discards into slice 3, each at one event a cycle, until each
+stream has surely passed 65,535 events, and reads the three counters at 0xFFFF, again after about
+1,000 more events, and at 0 after a core reset; before that reset, every counter of the eight slices is
+checked against the reference model. The run takes about 108,700 cycles. Sign-off allows twelve bench runs, so the patch runs ``reset_core``
+and ``reset_ahb`` as one entry, the second after a core reset and with the seed of its own run.
