@@ -3,12 +3,15 @@ Release 1.1
 
 Release 1.1 is release 1.0 with event counters that stop at 0xFFFF and hold until a core reset (Acrux-RSB
 interface specification, section Registers). It is made as an ECO on release 1.0's routed top
-(``eco/saturating_counters``, Acrux-RSB ECO procedure). Its run is final_720d886: one run on commit
-720d886 that rebuilt release 1.0 with ``make signoff`` and then built and signed off the ECO with
-``make eco-layout eco-views``, ``make eco-signoff ECO_SIGNOFF_FLAGS=--record`` and ``make eco-checks``.
-The build folder held release 1.0's results from run release_1_0_03 (commit 607da5b), whose inputs
-commit 720d886 leaves unchanged, so ``make`` reused the layouts of both levels and reran every sign-off
-and own check. Power and drop rest on the register file's typical-only view and are estimates.
+(``eco/saturating_counters``, Acrux-RSB ECO procedure). Its run is final_2ffa83e: one run on commit
+2ffa83e that rebuilt release 1.0 with ``make signoff`` and then built and signed off the ECO with
+``make eco-layout eco-views``, ``make eco-signoff`` and ``make eco-checks``. The build folder held
+release 1.0's results from run release_1_0_03 (commit 607da5b), whose inputs commit 2ffa83e leaves
+unchanged, so ``make`` reused the layouts of both levels and reran every sign-off and own check; the
+ECO itself was rebuilt from its patches, since the bench patch had changed. The run before it,
+final_720d886 (commit 720d886), signed off the ECO without the directed run of the counter limit and
+wrote the ECO's record in ``runs/signoff.csv``, which this run compared against. Power and drop rest on
+the register file's typical-only view and are estimates.
 
 Verdicts
 --------
@@ -17,7 +20,7 @@ Verdicts
 
     SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults
-    SIGNOFF PASS acrux_rsb_eco: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS acrux_rsb_eco: 32 passed; not applicable: antenna, faults
 
 Lines of the ECO's sign-off report (``report.json`` of the run):
 
@@ -35,6 +38,8 @@ Lines of the ECO's sign-off report (``report.json`` of the run):
     routing opens: 0 of 43637 signal nets open; rules: 0 violations; shorts: 0 shorts
     lvs wells: 0 n-wells reach no tap; opens: 0 of 43639 nets open
     ir drop/VDD: 1.3911 % (at most 2.1); drop/VSS: 1.6826 % (at most 2.1)
+    bench run/test=saturate: BENCH PASS; gatesim final/test=saturate: passes from seed1, seed2, seed3, ones
+    record measured: 0 recorded figures were not measured; each of the 22 figures equals its record
 
 The routed ECO layout is ``doc/images/acrux_rsb_eco_routed.png`` (``make eco-image``).
 
@@ -95,17 +100,17 @@ Time
 ============================================== =========== ==============================================
 step                                           seconds     from
 ============================================== =========== ==============================================
-patched copy and synthesis                     12          file times of this run
-functional patch (``eco/cones.py``)            10          file times of this run
-ECO script: edit, place, repair, route, fill   25          ``time.txt`` of this run (24 s in the script)
-final report and GDS merge                     21          file times of this run
-ECO, patch to GDS                              68
+patched copy and synthesis                     16          file times of this run
+functional patch (``eco/cones.py``)            13          file times of this run
+ECO script: edit, place, repair, route, fill   28          ``time.txt`` of this run
+final report and GDS merge                     23          file times of this run
+ECO, patch to GDS                              80          beside release 1.0's top sign-off
 release 1.0's top, synthesis to GDS            about 162   synthesis 11 s and the flow's steps 139 s and
                                                            12 s of GDS merge in release_1_0_03
 ============================================== =========== ==============================================
 
-The ECO's whole sign-off took 42 minutes (6:43 to 7:25 UTC, beside release 1.0's own checks), and the own checks on the ECO layout about 30 minutes, most of
-it in the power runs.
+Final_720d886 took 68 s for the same steps. The ECO's whole sign-off took 46 minutes (10:18 to 11:03
+UTC); its eight gate-level runs of ``saturate`` took 93 to 101 s each.
 
 Own checks on the ECO layout
 ----------------------------
@@ -121,22 +126,55 @@ idle power                      3.74 of 71.7 mW, 5.22% (estimate)            15%
 IR drop at 1.25 times the virus 1.96% VDD, 2.33% VSS (estimate)              3%
 =============================== ============================================ =================
 
+Directed run
+------------
+
+The bench patch's run ``saturate`` drives a duplicate stream into slice 1 (one PSN whose bit stays set
+with no node behind it), a stream of NACKs outside the window into slice 2 (a connection that is not
+open) and a discard stream into slice 3 (two connections that take turns; each is opened again after a
+phase of 100 NACKs while the fetch ports are held, so its queued nodes are discarded without a fetch).
+Each stream gives its slice one event a cycle.
+
+=========================================== =========================================================
+figure                                      value
+=========================================== =========================================================
+first read, at cycle 106,025                105,437 duplicates, 105,437 outsides, at least 65,629
+                                            discards; the three counters read 0x0000FFFF
+second read, at cycle 107,079               106,491, 106,491 and at least 66,296; 0x0000FFFF again
+after a core reset                          the three counters read 0
+length                                      108,699 cycles
+simulator time, RTL                         9.6 s (sign-off's bench, this run)
+simulator time, netlists                    93 to 101 s for each of the eight gate-level runs
+                                            (synthesized and final netlist, four starts, this run)
+=========================================== =========================================================
+
+Before the core reset, the run checks every counter of the eight slices against the reference model,
+which counts the duplicate stream exactly. The run was seen to fail on two wrong designs, each built by
+hand with the patched bench and sign-off's simulator flags, outside ``make``:
+
+=================================== ================================================= ==============
+RTL                                 counters at the first read (slices 1, 2, 3)       result
+=================================== ================================================= ==============
+release 1.0 (counters wrap)         0x9BA8, 0x9BBA, 0x00E9                            13 BENCH FAIL
+limit at 0xFFFE                     0xFFFE, 0xFFFE, 0xFFFE                            13 BENCH FAIL
+=================================== ================================================= ==============
+
+Sign-off allows twelve bench runs, so the bench patch runs ``reset_core`` and ``reset_ahb`` as one entry:
+the second starts after a core reset, with the seed that its own run had.
+
 What failed or went unchecked
 -----------------------------
 
-- The directed run that takes a counter of each event to 0xFFFF is not in the ECO's bench. A first
-  version failed: its discard stream reached 4,252 of 65,535 discards in 262,147 cycles, because a slice
-  picks a node almost as soon as it is queued. A second version holds the fetch ports, so that stale
-  nodes are discarded without a fetch while the other connection's NACKs arrive, and it passes on the
-  patched RTL in 108,667 cycles (65,629 discards at cycle 105,991, the counters read 0xFFFF twice and
-  0 after a core reset). It took 1,534 s in the simulator, as the reference model slows with tens of
-  thousands of queued nodes, which is beyond the 20 minutes that sign-off gives each gate-level run. It
-  is kept as ``eco/saturating_counters/pending/saturate_run.patch``, which make does not apply. It was
-  not run on the release 1.0 RTL, where it must fail, nor against a mutant of the limit.
-- The ECO's bench therefore never takes a counter near 0xFFFF, so a fault in the saturation logic
-  would pass the bench. The RTL check proves the final netlist equal to the patched RTL, and the patch
-  itself is the one line of ``rtl.patch``. The mutant run drew no mutant in the new condition.
-- The ECO's record in ``runs/signoff.csv`` was written by this run (``--record``), since no earlier
-  whole run of the ECO existed; the next ``make eco-signoff`` compares with it.
+- The directed run failed twice before it passed. Its first discard stream reached 4,252 of 65,535
+  discards in 262,147 cycles, because a slice picks a node almost as soon as it is queued; the stream
+  now holds the fetch ports. The second version passed on the patched RTL but took 1,534 s in the
+  simulator, beyond the 20 minutes that sign-off gives each gate-level run. The cause was the duplicate
+  stream's setup: its window update came 13 cycles after the NACK, inside the 44-cycle NACK order gap,
+  so the reference model could not take the node as surely queued and kept an open node for each of
+  the stream's 105,000 NACKs, each checked against all before it. The update now comes after the gap,
+  and the model counts the stream as sure duplicates (7 s). Final_720d886 signed off the ECO without
+  this run.
+- The demonstrations on the release 1.0 RTL and on the 0xFFFE limit were run by hand, not by a make
+  target; the mutant run drew no mutant in the new condition.
 - The sub-make that writes the ECO's views warns that the ECO's rules override two of the top's rules
   for the same files, and drops a circular dependency; the views were written and read back, 9 of 9.

@@ -19,24 +19,24 @@ Two releases are signed off. Each is named by the commit of its signing run.
 
 | release | commit | built by | verdicts |
 |---|---|---|---|
-| 1.0 | 607da5b (run release_1_0_03); again on 720d886 (run final_720d886) | `make signoff` | `SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults` |
-| 1.1 | 720d886 (run final_720d886) | `make signoff`, then `make eco-signoff eco-checks` | release 1.0's two lines above, and<br>`SIGNOFF PASS acrux_rsb_eco: 31 passed; not applicable: antenna, faults, record` |
+| 1.0 | 607da5b (run release_1_0_03); again on 2ffa83e (run final_2ffa83e) | `make signoff` | `SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults` |
+| 1.1 | 2ffa83e (run final_2ffa83e) | `make signoff`, then `make eco-signoff eco-checks` | release 1.0's two lines above, and<br>`SIGNOFF PASS acrux_rsb_eco: 32 passed; not applicable: antenna, faults` |
 
 Release 1.1 makes each event counter stop at 0xFFFF until a core reset (Acrux-RSB interface
 specification, section Registers). It is an ECO on release 1.0's routed top (`eco/saturating_counters`,
 Acrux-RSB ECO procedure): 985 cells added, 1,067 removed, none moved or resized, 3,254 nets rerouted,
 setup +87.4 ps at SS and hold +11.7 ps at FF, and every own check that applies to the top passes on its
-layout (run record Release 1.1, in `runs/`). Its record in `runs/signoff.csv` was written by that run,
-which is why sign-off lists record as not applicable there. The directed run that takes a counter to its
-limit is not in the ECO's bench (see Open items). The RTL of release 1.0 is frozen at commit 4468ef9
-(Acrux-RSB design specification, section RTL freeze) and locked, with outlines of 135.54 x 92.34 um for
-the slice and 602.64 x 229.5 um for the top. `signoff/pending` is empty at both levels. Commits after
-720d886 change only this file, the documents in `doc/`, the run records in `runs/`, the ECO's pending
-patch and a picture target in `eco/eco.mk`.
+layout (run record Release 1.1, in `runs/`). Its bench includes the directed run `saturate`, which takes
+a duplicate, an outside and a discard counter to 0xFFFF through real events and checks that they hold
+there; it passes on the RTL and in every gate-level run, and fails on release 1.0's wrapping counters
+and on a limit of 0xFFFE. The RTL of release 1.0 is frozen at commit 4468ef9 (Acrux-RSB design
+specification, section RTL freeze) and locked, with outlines of 135.54 x 92.34 um for the slice and
+602.64 x 229.5 um for the top. `signoff/pending` is empty at both levels. Commits after 2ffa83e change
+only this file and the run records in `runs/`.
 
 The table gives release 1.0. Every figure comes from run release_1_0_03 on commit 607da5b, from
 sign-off's reports, the own checks and `make figures` in that run, unless the row says otherwise
-(`runs/runs.csv`); run final_720d886 gave the same figures. Release 1.1 differs only in the rows
+(`runs/runs.csv`); runs final_720d886 and final_2ffa83e gave the same figures. Release 1.1 differs only in the rows
 given in its run record. Timing, power and drop through the register files rest on their typical-only
 view and are estimates.
 
@@ -85,36 +85,33 @@ slice_power_01 and slice_ir_01 for the slice and top_signoff_00 and top_grid_02 
 
 ### Release 1.1
 
-The ECO's figures, each from run final_720d886 on commit 720d886 (run record Release 1.1). The routed ECO
+The ECO's figures, each from run final_2ffa83e on commit 2ffa83e (run record Release 1.1). The routed ECO
 layout is `doc/images/acrux_rsb_eco_routed.png`. Rows not given here are release 1.0's above.
 
 | target | limit | measured | run (commit) | state |
 |---|---|---|---|---|
-| ECO whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; record written by this run, not compared | final_720d886 (720d886) | met |
-| release 1.0 still signs off | SIGNOFF PASS at both levels | SIGNOFF PASS rsb_slice (29), acrux_rsb (31) | final_720d886 (720d886) | met |
-| frozen: ports, pins, pin order, outline, clock tree, placement | 0 changes | 0 changes | final_720d886 (720d886) | met |
-| cells added, removed | at most 1,169 and 1,525 | 985, 1,067 | final_720d886 (720d886) | met |
-| cells moved, resized | 0 | 0, 0 | final_720d886 (720d886) | met |
-| nets rerouted | at most 4,947 | 3,254 | final_720d886 (720d886) | met |
-| top setup at SS | >= 0 | +87.4 ps (+99.5 ps before) | final_720d886 (720d886) | met |
-| top hold, every corner | >= 0 | +11.7 ps (FF) | final_720d886 (720d886) | met |
-| IR drop at 1x virus (top's share) | 2.1% | 1.39% VDD, 1.68% VSS | final_720d886 (720d886) | met (estimate) |
-| own checks on the ECO layout | pass | scan 0 of 17 failing, reset 0 unknown, flat setup +62.8 ps SS and hold +10.6 ps FF, idle 5.22%, IR at 1.25x 1.96%/2.33% | final_720d886 (720d886), make eco-checks | met (power and drop estimates) |
-| directed run to 0xFFFF in the ECO's bench | in the bench, passing | written and passing on the RTL in 108,667 cycles, but kept out (too slow for gate-level runs) | pending patch, see Open items | open |
-| ECO, patch to GDS | | 68 s (about 162 s for the top from synthesis) | final_720d886 (720d886) | recorded |
+| ECO whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks; record of final_720d886 compared, 22 figures equal | final_2ffa83e (2ffa83e) | met |
+| release 1.0 still signs off | SIGNOFF PASS at both levels | SIGNOFF PASS rsb_slice (29), acrux_rsb (31) | final_2ffa83e (2ffa83e) | met |
+| frozen: ports, pins, pin order, outline, clock tree, placement | 0 changes | 0 changes | final_2ffa83e (2ffa83e) | met |
+| cells added, removed | at most 1,169 and 1,525 | 985, 1,067 | final_2ffa83e (2ffa83e) | met |
+| cells moved, resized | 0 | 0, 0 | final_2ffa83e (2ffa83e) | met |
+| nets rerouted | at most 4,947 | 3,254 | final_2ffa83e (2ffa83e) | met |
+| top setup at SS | >= 0 | +87.4 ps (+99.5 ps before) | final_2ffa83e (2ffa83e) | met |
+| top hold, every corner | >= 0 | +11.7 ps (FF) | final_2ffa83e (2ffa83e) | met |
+| IR drop at 1x virus (top's share) | 2.1% | 1.39% VDD, 1.68% VSS | final_2ffa83e (2ffa83e) | met (estimate) |
+| own checks on the ECO layout | pass | scan 0 of 17 failing, reset 0 unknown, flat setup +62.8 ps SS and hold +10.6 ps FF, idle 5.22%, IR at 1.25x 1.96%/2.33% | final_2ffa83e (2ffa83e), make eco-checks | met (power and drop estimates) |
+| directed run to 0xFFFF in the ECO's bench | in the bench, passing | `saturate` passes in 108,699 cycles: 9.6 s on the RTL, 93 to 101 s in each of 8 gate-level runs; fails on release 1.0's RTL and on a 0xFFFE limit (by hand) | final_2ffa83e (2ffa83e) | met |
+| ECO, patch to GDS | | 80 s beside release 1.0's sign-off, 68 s in final_720d886 (about 162 s for the top from synthesis) | final_2ffa83e (2ffa83e) | recorded |
 
 ## Open items and known weaknesses
 
 Nothing below is a sign-off item; each is a known limit of what was checked.
 
-- **Release 1.1's directed run.** The run that takes a duplicate, an outside and a discard counter to
-  0xFFFF through real events and checks that they hold is `eco/saturating_counters/pending/saturate_run.patch`,
-  which make does not apply. It passes on the patched RTL in 108,667 cycles but took 1,534 s in the
-  simulator, as the reference model slows with tens of thousands of queued nodes, beyond the 20 minutes
-  that sign-off gives each gate-level run. An earlier version failed because its discard stream fell
-  short. The ECO's bench therefore never takes a counter to the limit, so the saturation itself rests on
-  the one-line RTL patch and sign-off's proof of the final netlist against the patched RTL; no mutant
-  fell in the new condition.
+- **Release 1.1's bench.** The directed run's failures on release 1.0's RTL and on a 0xFFFE limit were
+  shown by hand, with the patched bench on copies of the RTL, and no make target repeats them. To stay
+  within sign-off's twelve runs, the ECO's bench runs `reset_core` and `reset_ahb` as one entry, the
+  second after a core reset rather than from power-up. The sub-make that writes the ECO's views warns of
+  overridden rules and drops a circular dependency; the views are written and read back, 9 of 9.
 
 - **Review cases of the changes made with the RTL** (Acrux-RSB design review, DR-21 to DR-25). Each was
   found real and fixed by correcting the interface specification to a derived bound, with a test that
