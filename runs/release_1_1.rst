@@ -150,7 +150,7 @@ simulator time, netlists                    93 to 101 s for each of the eight ga
 
 Before the core reset, the run checks every counter of the eight slices against the reference model,
 which counts the duplicate stream exactly. The run was seen to fail on two wrong designs, each built by
-hand with the patched bench and sign-off's simulator flags, outside ``make``:
+hand with the bench of commit 2ffa83e's patch and sign-off's simulator flags, outside ``make``:
 
 =================================== ================================================= ==============
 RTL                                 counters at the first read (slices 1, 2, 3)       result

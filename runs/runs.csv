@@ -48,3 +48,4 @@ final_720d886_eco,acrux_rsb,720d886,signoff,0.087,0.0,0.012,,0,138306,release 1.
 ci_1_1,both,9184556,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 10 of 10 steps pass in 1000 s (model-rates, both levels' lock design bench coverage mutants, eco-bench 118 s, slice synth place equiv early floorplan check, top early)
 final_2ffa83e,both,2ffa83e,signoff,0.099,0.0,0.012,,0,138306,release 1.0 rebuilt by make signoff on the build of release_1_0_03 (layouts reused by content): SIGNOFF PASS rsb_slice (29 passed) and acrux_rsb (31 passed); own checks pass with release_1_0_03's figures; make signoff ended at 6224 s beside the ECO
 final_2ffa83e_eco,acrux_rsb,2ffa83e,signoff,0.087,0.0,0.012,,0,138306,release 1.1 ECO rebuilt from its patches with the directed saturate run in the bench: 985 cells added, 1067 removed, 0 moved, 0 resized, 3254 nets rerouted; SIGNOFF PASS acrux_rsb_eco (32 passed; record compared, 22 figures equal); saturate passes on the RTL and in 8 gate-level runs (93 to 101 s each); views 9 of 9; own checks pass (scan 0 failing, reset 0 unknown, flat setup +62.8 ps SS hold +10.6 ps FF, idle 5.22%, IR at 1.25x 1.96%/2.33%); run record Release 1.1
+ci_1_1b,both,1cd35f8,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 10 of 10 steps pass in 1095 s (model-rates, both levels' lock design bench coverage mutants, eco-bench 130 s with the saturate run, slice synth place equiv early floorplan check, top early)

@@ -148,7 +148,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It takes about 17 minutes on this machine (1,000 s from a clean clone of 9184556 with a bare
+It takes about 18 minutes on this machine (1,095 s from a clean clone of 1cd35f8 with a bare
 environment). It runs the hold-rule cycle model, sign-off's lock, design, bench, coverage and
 mutant checks at both levels, sign-off's bench on release 1.1's patched copy (`make eco-bench`), the slice through global placement with its equivalence proof, early
 sign-off and floorplan check, and the top through synthesis, placement and early sign-off. Other targets:
