@@ -41,7 +41,8 @@ Lines of the ECO's sign-off report (``report.json`` of the run):
     bench run/test=saturate: BENCH PASS; gatesim final/test=saturate: passes from seed1, seed2, seed3, ones
     record measured: 0 recorded figures were not measured; each of the 22 figures equals its record
 
-The routed ECO layout is ``doc/images/acrux_rsb_eco_routed.png`` (``make eco-image``).
+The routed ECO layout is ``doc/images/acrux_rsb_eco_routed.png`` (``make eco-image``); made again from
+this run's layout, it is byte for byte the committed picture.
 
 Release 1.0's figures in this run equal those of release_1_0_03 (setup +99.5 ps, hold +11.6 ps at FF,
 467.6 mW on the virus, 42,832 placed cells, 409,838 um of wire).
