@@ -7,6 +7,9 @@ EQUIV ?= eqcheck
 # the stock flow takes the router in place of OpenROAD by its full path
 PNR_EXE ?= $(shell command -v $(PNR))
 
+# the router's own settings of the top, which its floorplan step reads
+export ACRUX_ROUTER_SETTINGS = $(abspath tools/layout/acrux_rsb.tcl)
+
 # slice: synthesis script, and the equivalence run of a netlist against the RTL
 SLICE_SYNTH = $(SYNTH) tools/synth/rsb_slice.tcl
 SLICE_EQUIV = tools/equiv/rsb_slice.sh
