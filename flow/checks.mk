@@ -52,11 +52,12 @@ check-reset: check-simulator
 	exit $$status
 
 # flat timing of the top with the slices' routed netlists and parasitics, one corner a session; both corners run,
-# then the target fails if one did
+# then the target fails if one did. Setup keeps the guard band that later ECOs need.
+CHECK_MIN_SETUP_PS ?= 25
 CHECK_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(CHECK_NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
 	$(CHECK_NLDM)/fakeregfile_128x64.lib
-FLAT_TIMING = FLAT_CORNER=$(1) FLAT_LIBS="$(call CHECK_CORNER_LIBS,$(1))" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+FLAT_TIMING = FLAT_CORNER=$(1) FLAT_MIN_SETUP_PS=$(CHECK_MIN_SETUP_PS) FLAT_LIBS="$(call CHECK_CORNER_LIBS,$(1))" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF) \
 	FLAT_SDC=constraints/acrux_rsb.func.sdc FLAT_REPORT=$(CHECK_BUILD)/flat_timing/$(1).txt \
 	timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_BUILD)/flat_timing/$(1).log 2>&1

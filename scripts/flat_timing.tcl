@@ -1,6 +1,7 @@
 # Flat timing of the top with every slice's routed netlist and parasitics, at one corner a session. The slices
 # are hierarchical instances here, not timing models, so paths across their edges and the wake flop's path to
-# each root clock gate are timed cell by cell. Exits 1 on a negative slack and 2 on anything it cannot read.
+# each root clock gate are timed cell by cell. Exits 1 on a setup slack under FLAT_MIN_SETUP_PS (0 if unset) or
+# a negative hold, and 2 on anything it cannot read.
 
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -66,7 +67,10 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 say "FLAT corner $corner"
 say [format "FIGURE flat_setup_slack_ps_%s %.1f" $corner $setup]
 say [format "FIGURE flat_hold_slack_ps_%s %.1f" $corner $hold]
-if {$setup < 0} {
+# setup is held to the guard band kept for later changes, hold to zero
+set setup_bound [expr {[info exists ::env(FLAT_MIN_SETUP_PS)] ? $::env(FLAT_MIN_SETUP_PS) : 0.0}]
+if {$setup < $setup_bound} {
+  say [format "FLAT setup slack %.1f ps is under the bound of %.1f ps" $setup $setup_bound]
   set failed 1
 }
 if {$hold < 0} {

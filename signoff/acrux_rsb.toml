@@ -138,3 +138,17 @@ hold = { scan_en = 0, "rsb_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan, the seventeen chains through the slices and the top's flops are stitched by location after global placement, and the leaf clock gates take scan_en on their test enable; the slices' scan inputs, tied low in the RTL, then carry the chains and are read only while scan_en is high"
+
+# release 1.2: area and power taken back with the guard band kept for later ECOs; release 1.0 placed 42,832 cells,
+# and its virus power was 467.6 mW for the whole block
+[[goal]]
+figure = "placed_cells"
+max = 36000
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.025
+
+[[goal]]
+figure = "power_mw"
+max = 467.64

@@ -151,3 +151,16 @@ hold = { scan_en = 0, "rsb_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
 reason = "the netlist of the ECO's edit is release 1.0's routed netlist with the change, so it has the scan that release 1.0's layout added: flops become scan flops after the floorplan, the seventeen chains through the slices and the top's flops are stitched by location after global placement, and the leaf clock gates take scan_en on their test enable; the slices' scan inputs, tied low in the RTL, then carry the chains and are read only while scan_en is high"
+
+# release 1.2 is this layout, so the release's bounds hold here too
+[[goal]]
+figure = "placed_cells"
+max = 36000
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.025
+
+[[goal]]
+figure = "power_mw"
+max = 467.64

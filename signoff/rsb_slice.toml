@@ -48,3 +48,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan, chains are stitched by location after global placement, and the leaf clock gates take scan_en on their test enable"
+
+# release 1.2: the guard band kept for later ECOs
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.025

@@ -83,6 +83,10 @@ export ACRUX_INPUT_HOLD_PAD_PS = 40
 # Elsewhere hold is repaired to 15 ps. At 10 ps one register-to-register path missed hold by 0.25 ps at FF in
 # sign-off, and at 15 ps the worst was +9.2 ps (runs top_hold_10 and top_hold_15).
 export HOLD_SLACK_MARGIN = 15
+# Setup is repaired to 50 ps, for the 25 ps kept for later ECOs and the estimate's spread. Without a margin, the
+# input paths of the NACK lanes ended at +26 ps in sign-off once the crosstalk buffers were gone (run
+# top_r12_nocure), and at 50 ps sign-off read +80.7 ps (run top_r12_margin50).
+export SETUP_SLACK_MARGIN = 50
 
 # final layout: the slice's GDS is merged, and its register files stay empty cells, as the kit has no layout
 # for them

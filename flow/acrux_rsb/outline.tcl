@@ -1,3 +1,6 @@
+# the router's own settings, kept in the database for every later step
+source $::env(ACRUX_ROUTER_SETTINGS)
+
 source $::env(FLOW_DIR)/geometry.tcl
 
 # spine height from its wiring, or from the top's cell area where that needs more
