@@ -20,6 +20,7 @@ file                content
 ``registers``       name patterns of the registers whose next state the change alters
 ``targets.toml``    goals on the frozen check's figures, set from the synthesized patch
 ``removed.toml``    the release gates that the ECO removes, written by the ECO script and committed
+``faults/*.patch``  wrong versions of the RTL change, each of which the bench patch must fail
 =================== ===============================================================================
 
 The sign-off configuration of a change (``signoff/acrux_rsb_eco.toml`` for release 1.1) includes the
@@ -61,9 +62,10 @@ still has. The step writes these cones as a Tcl edit of plain commands.
 
 The stock flow's final report then extracts the layout and writes the netlist, DEF and SPEF, and its GDS
 step merges the slices. ``make eco-views`` writes and reads back the top's hand-off views of the ECO
-layout with the release's rules and scripts. ``make eco-checks`` runs the own checks that apply to the
-top on the ECO layout: scan shift, four-state reset, flat timing, idle power and IR drop at 1.25 times
-the power virus.
+layout with the release's rules and scripts. It runs them in a second make with the change's build folder
+as the top's, in which the ECO's own rules for the synthesized netlist and the layout are left out, so
+that each file has one rule. ``make eco-checks`` runs the own checks that apply to the top on the ECO
+layout: scan shift, four-state reset, flat timing, idle power and IR drop at 1.25 times the power virus.
 
 Targets
 -------
@@ -104,9 +106,21 @@ hold at FF, before and after    +11.6 ps, +11.7 ps
 ECO from patch to GDS           68 s, against about 162 s for the top from synthesis
 =============================== ===================================================
 
-The bench patch also adds the run ``saturate``. It drives a stream of duplicates into slice 1, of NACKs
-outside the window into slice 2 and of discards into slice 3, each at one event a cycle, until each
-stream has surely passed 65,535 events, and reads the three counters at 0xFFFF, again after about
+The bench patch also adds the directed test ``saturate``. It drives a stream of duplicates into slice 1,
+of NACKs outside the window into slice 2 and of discards into slice 3, each at one event a cycle, until
+each stream has surely passed 65,535 events, and reads the three counters at 0xFFFF, again after about
 1,000 more events, and at 0 after a core reset; before that reset, every counter of the eight slices is
-checked against the reference model. The run takes about 108,700 cycles. Sign-off allows twelve bench runs, so the patch runs ``reset_core``
-and ``reset_ahb`` as one entry, the second after a core reset and with the seed of its own run.
+checked against the reference model. It takes about 108,700 cycles.
+
+Sign-off allows twelve bench runs, and the release uses all twelve, so ``saturate`` runs as a second
+phase of the run ``reset_both`` (``+test=reset_both,saturate``). The phase starts once ``reset_both`` has
+made all its checks, with a core reset and the seed that a run of its own would have. The other eleven
+entries are the release's, and every run starts from power-up with the release's seed and checks. Up to
+the end of its checks, ``reset_both`` gives the same transfers in the same cycles as alone. That run
+prints no figure but its cycle count, and sign-off records only the power run's (``virus``).
+
+``make eco-bench-faults`` shows that the bench patch catches a wrong change. It builds the bench on two
+wrong copies, one with the release's RTL (counters that wrap) and one with each fault patch in place of
+the RTL patch (``faults/limit_fffe.patch`` stops the counters at 0xFFFE), runs ``saturate`` alone on
+each, and passes only if each run prints BENCH FAIL lines. It takes about 6 minutes, so it is not part of
+continuous integration.

@@ -11,7 +11,8 @@
 #   make eco-checks    the own checks that apply to the ECO layout
 #
 # The slice and its views are release 1.0's and are not touched.
-.PHONY: eco-src eco-synth eco-edit eco-layout eco-views eco-signoff eco-checks eco-check-layout eco-check-ir eco-bench eco-image
+.PHONY: eco-src eco-synth eco-edit eco-layout eco-views eco-signoff eco-checks eco-check-layout eco-check-ir eco-bench \
+	eco-bench-faults eco-image
 
 ECO ?= saturating_counters
 ECO_DIR = eco/$(ECO)
@@ -40,6 +41,11 @@ ECO_NETLIST = $(ECO_BUILD)/synth/acrux_rsb.v
 
 eco-synth: $(ECO_NETLIST)
 
+# The views' sub-make runs the top's rules with the top's folder set to this change's, where the top's rules name
+# this netlist and the ECO layout. These two rules stay out of it, so that each file has one recipe and the edit's
+# inputs make no loop.
+ifneq ($(TOP_BUILD),$(ECO_BUILD))
+
 # the same script, constraints and slice view as release 1.0's synthesis
 $(ECO_NETLIST): $(ECO_SRC)/designs/acrux_rsb.json $(TOP_SDC) tools/synth/acrux_rsb.tcl $(ACRUX_SLICE_LIB)
 	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth
@@ -47,6 +53,7 @@ $(ECO_NETLIST): $(ECO_SRC)/designs/acrux_rsb.json $(TOP_SDC) tools/synth/acrux_r
 		$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/designs/acrux_rsb.json"))["files"]))') \
 		> $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
 	grep -A1 "^cells" $(ECO_BUILD)/synth/results.txt
+endif
 
 # the functional patch: the changed registers' cones from the new netlist, down to nets of the routed database
 ECO_EDIT = $(ECO_BUILD)/edit/edit.tcl
@@ -74,6 +81,7 @@ ECO_FLOW = $(MAKE) -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile \
 
 eco-layout: $(ECO_FINAL)/acrux_rsb.def
 
+ifneq ($(TOP_BUILD),$(ECO_BUILD))
 $(ECO_FINAL)/acrux_rsb.def: $(ECO_EDIT) eco/eco.tcl $(TOP_FINAL)/acrux_rsb.def
 	rm -rf $(ECO_WORK) $(ECO_FINAL)
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
@@ -89,6 +97,7 @@ $(ECO_FINAL)/acrux_rsb.def: $(ECO_EDIT) eco/eco.tcl $(TOP_FINAL)/acrux_rsb.def
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/acrux_rsb.spef
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/acrux_rsb.def
 	grep "^\[INFO ECO" $(ECO_BUILD)/eco.log
+endif
 
 # hand-off views of the ECO layout by the top's own rules, on the ECO's folders
 eco-views: $(ECO_FINAL)/acrux_rsb.def
@@ -120,6 +129,14 @@ eco-check-ir:
 # the patched bench on the patched RTL, for continuous integration
 eco-bench: eco-src
 	signoff run signoff/acrux_rsb_eco.toml --only lock,design,bench --out $(BUILD)/ci/acrux_rsb_eco.bench
+
+# the change's directed run on wrong designs, each of which it must fail: the release's RTL under the bench patch,
+# and each fault patch of faults/ in place of the RTL patch; about 6 minutes, so it stays out of CI
+ECO_FAULT_RUN ?= saturate
+
+eco-bench-faults:
+	eco/bench_faults.sh $(ECO_BUILD)/faults $(THREADS) $(ECO_FAULT_RUN) $(ECO_DIR)/tb.patch \
+		$(wildcard $(ECO_DIR)/faults/*.patch)
 
 # picture of the ECO layout for the documents; generated here, committed as doc/images/acrux_rsb_eco_routed.png
 eco-image: $(ECO_FINAL)/acrux_rsb.def

@@ -1,24 +1,18 @@
 diff -ruN a/designs/acrux_rsb.json b/designs/acrux_rsb.json
---- a/designs/acrux_rsb.json	2026-12-25 09:16:59.499812375 +0000
-+++ b/designs/acrux_rsb.json	2026-12-25 09:16:59.508542493 +0000
-@@ -69,11 +69,11 @@
-       "+test=bank_stream",
-       "+test=idle",
+--- a/designs/acrux_rsb.json	2026-12-25 12:01:55.001330024 +0000
++++ b/designs/acrux_rsb.json	2026-12-25 12:01:57.105538509 +0000
+@@ -71,7 +71,7 @@
        "+test=ahb",
--      "+test=reset_core",
--      "+test=reset_ahb",
-+      "+test=reset_core,reset_ahb",
-       "+test=reset_both",
+       "+test=reset_core",
+       "+test=reset_ahb",
+-      "+test=reset_both",
++      "+test=reset_both,saturate",
        "+test=workload",
--      "+test=virus"
-+      "+test=virus",
-+      "+test=saturate"
+       "+test=virus"
      ]
-   },
-   "spec": "doc/interface.rst",
 diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
---- a/tb/acrux_rsb_tb.sv	2026-12-25 09:16:59.499053564 +0000
-+++ b/tb/acrux_rsb_tb.sv	2026-12-25 09:17:18.098916004 +0000
+--- a/tb/acrux_rsb_tb.sv	2026-12-25 12:01:55.000731313 +0000
++++ b/tb/acrux_rsb_tb.sv	2026-12-25 12:02:05.833314507 +0000
 @@ -32,6 +32,7 @@
    real core_period;
    real hclk_period;
@@ -58,7 +52,7 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
    typedef struct {
      longint first_valid;
      longint cycle;
-@@ -277,6 +292,23 @@
+@@ -277,6 +292,24 @@
    fetch_record_t fetch_log [$];
    bit fetch_logging;
  
@@ -78,11 +72,12 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
 +  longint drain_from;
 +  longint drain_to;
 +  longint lane_base [3];
++  longint discard_fetch_base;
 +
    function automatic logic [63:0] make_nack(int conn, int psn, int key);
      logic [63:0] word;
      word = '0;
-@@ -463,6 +495,7 @@
+@@ -463,6 +496,7 @@
          nack_busy[lane] = 0;
          last_accept_cycle = cycle;
          last_nack_accept[lane] = cycle;
@@ -90,7 +85,7 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
          nack_accept_count++;
          accepted_per_slice[conn % SLICES]++;
        end
-@@ -505,6 +538,7 @@
+@@ -505,6 +539,7 @@
            end
            last_fetch_cycle = cycle;
            port_fetches[port]++;
@@ -98,7 +93,7 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
            fetch_pending[port] = 0;
          end else begin
            fetch_pending[port] = 1;
-@@ -607,6 +641,9 @@
+@@ -607,6 +642,9 @@
  
    always @(negedge core_clk) begin
      if (model != null && !finished) begin
@@ -108,7 +103,7 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
        core_step();
      end
    end
-@@ -995,28 +1032,33 @@
+@@ -995,28 +1033,33 @@
      int low;
      int high;
      int sum;
@@ -149,7 +144,7 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
        end
      end
    endtask
-@@ -3450,6 +3492,188 @@
+@@ -3450,6 +3493,190 @@
      check_counters("virus");
    endtask
  
@@ -206,7 +201,8 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
 +    case (event_index)
 +      EVT_DUPLICATE: return lane_accepts[0] - lane_base[0];
 +      EVT_OUTSIDE: return lane_accepts[1] - lane_base[1];
-+      default: return lane_accepts[2] - lane_base[2] - slice_fetches[DISCARD_SLICE] - SATURATE_QUEUED;
++      default: return lane_accepts[2] - lane_base[2] - (slice_fetches[DISCARD_SLICE] - discard_fetch_base) -
++                      SATURATE_QUEUED;
 +    endcase
 +  endfunction
 +
@@ -280,6 +276,7 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
 +    for (int lane = 0; lane < 3; lane++) begin
 +      lane_base[lane] = lane_accepts[lane];
 +    end
++    discard_fetch_base = slice_fetches[DISCARD_SLICE];
 +    outside_pushed = 0;
 +    discard_pushed = 0;
 +    discard_reopened = 0;
@@ -338,7 +335,7 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
    // run control
  
    real watchdog_ns;
-@@ -3514,10 +3738,13 @@
+@@ -3514,10 +3741,13 @@
        fetch_percent[port] = 100;
        last_nack_accept[port] = 0;
        port_fetches[port] = 0;
@@ -352,7 +349,7 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
      for (int conn = 0; conn < CONNECTIONS; conn++) begin
        wupd_pending[conn] = 0;
        cursor[conn] = 0;
-@@ -3534,8 +3761,8 @@
+@@ -3534,8 +3764,8 @@
      end
      #(0.001);
      seed = 1;
@@ -363,7 +360,7 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
      end
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
-@@ -3544,9 +3771,30 @@
+@@ -3544,9 +3774,33 @@
      reset_generators();
      $display("bench %s: core_clk %0.3f ns, hclk %0.4f ns, seed %0d", test_name, core_period, hclk_period, seed);
  
@@ -372,9 +369,12 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
      model.flush();
 -    case (test_name)
 +
-+    // each further test starts from a core reset with its own seed, as if it had a run of its own
++    // A further test starts once the test before it has made all its checks, from a core reset and with
++    // the seed of a run of its own, so that the earlier test runs exactly as it does alone.
 +    foreach (test_names[i]) begin
 +      if (i > 0) begin
++        model.flush();
++        $display("bench %s: ends at cycle %0d", test_names[i - 1], cycle);
 +        core_reset_pulse(RESET_NS, 0.3);
 +        wait_core_ready();
 +        reset_generators();
@@ -396,7 +396,7 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
        "random": test_random();
        "dup_stale": test_dup_stale();
        "reopen": test_reopen();
-@@ -3559,10 +3807,10 @@
+@@ -3559,10 +3813,10 @@
        "reset_both": test_reset_both();
        "workload": test_workload();
        "virus": test_virus();
@@ -411,20 +411,20 @@ diff -ruN a/tb/acrux_rsb_tb.sv b/tb/acrux_rsb_tb.sv
    task automatic finish_run();
      model.flush();
 diff -ruN a/tb/bench.mk b/tb/bench.mk
---- a/tb/bench.mk	2026-12-25 09:16:59.499308521 +0000
-+++ b/tb/bench.mk	2026-12-25 09:16:59.509971860 +0000
+--- a/tb/bench.mk	2026-12-25 12:01:55.000909346 +0000
++++ b/tb/bench.mk	2026-12-25 12:01:57.105921166 +0000
 @@ -1,7 +1,7 @@
  # top-level testbench: every run in Verilator (bench) and in the four-state simulator (bench-$(SIM))
  
  BENCH_DIR := $(BUILD)/bench
 -BENCH_RUNS := random dup_stale reopen exhaust bank_stream idle ahb reset_core reset_ahb reset_both workload virus
-+BENCH_RUNS := random dup_stale reopen exhaust bank_stream idle ahb reset_core,reset_ahb reset_both workload virus saturate
++BENCH_RUNS := random dup_stale reopen exhaust bank_stream idle ahb reset_core reset_ahb reset_both,saturate workload virus
  BENCH_PERIOD ?= 1.25
  BENCH_SEED ?= 1
  BENCH_TIMEOUT ?= 300
 diff -ruN a/tb/rsb_ref_model.sv b/tb/rsb_ref_model.sv
---- a/tb/rsb_ref_model.sv	2026-12-25 09:16:59.499685637 +0000
-+++ b/tb/rsb_ref_model.sv	2026-12-25 09:16:59.506239681 +0000
+--- a/tb/rsb_ref_model.sv	2026-12-25 12:01:55.001196895 +0000
++++ b/tb/rsb_ref_model.sv	2026-12-25 12:01:55.010664114 +0000
 @@ -12,6 +12,7 @@
    localparam int RESET_GRACE = 4;
    localparam int MAX_MESSAGES = 25;
