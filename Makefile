@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/rsb_slice.mk
 -include flow/acrux_rsb.mk
 -include flow/checks.mk
+-include scripts/diagnosis.mk
 -include eco/eco.mk
 
 # continuous integration

@@ -92,13 +92,18 @@ CHECK_SLICE_SPEF ?= $(CHECK_SLICE_DIR)/rsb_slice.spef
 CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/acrux_rsb.spef
 CHECK_BENCH = rtl/rsb_pkg.sv $(CHECK_MACRO_MODEL) tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv
 
+# Release 1.2's bounds: full load 5% under release 1.0's 71.7 mW, and idle no higher than its 3.74 mW. The
+# figures of each level are also given by group of cells.
+CHECK_MAX_FULL_MW ?= 68.1
+CHECK_MAX_IDLE_MW ?= 3.74
+
 check-power: check-simulator
 	python3 scripts/power.py --top-netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \
 		--top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) $(if $(CHECK_TOP_DEF),--top-def $(CHECK_TOP_DEF)) --slice-def $(CHECK_SLICE_DEF) \
 		--lef $(CHECK_LEFS) $(if $(CHECK_TOP_DEF),$(CHECK_SLICE_LEF)) --rc $(CHECK_KIT)/setRC.tcl --liberty $(CHECK_TYPICAL_LIBS) \
 		--sdc constraints/acrux_rsb.func.sdc --bench $(CHECK_BENCH) --models $(CHECK_MODELS) \
 		--simulator "$(SIM_CHECK) $(SIM_CHECK_NETLIST)" --dump-option="$(SIM_CHECK_DUMP)" --timeout $(CHECK_TIMEOUT) \
-		--work $(CHECK_BUILD)/power
+		--work $(CHECK_BUILD)/power --groups --max-full-mw $(CHECK_MAX_FULL_MW) --max-idle-mw $(CHECK_MAX_IDLE_MW)
 
 # IR drop of both levels at 1.25 times the power virus, from each level's whole sign-off run
 CHECK_SLICE_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/rsb_slice/report.json $(BUILD)/rsb_slice/signoff/report.json) \

@@ -35,10 +35,17 @@ def run(command, log_path, timeout, env=None):
 def simulate(args, name, files):
     """One testbench run on the netlist, dumped whole, and the window that the run names."""
     dump = os.path.join(args.work, name + ".vcd")
-    command = shlex.split(args.simulator) + ["-f", files, "--top", args.bench_top,
-                                             "+test=" + name, "+period_ns=%s" % args.period_ns]
-    command += shlex.split(args.dump_option) + [dump]
-    status, log, seconds = run(command, os.path.join(args.work, name + ".sim.log"), args.timeout)
+    log_path = os.path.join(args.work, name + ".sim.log")
+    if args.reuse_dumps and os.path.isfile(dump) and os.path.isfile(log_path):
+        with open(log_path, errors="replace") as handle:
+            log = handle.read()
+        status, seconds = 0, 0.0
+        print("%s run: dump of an earlier run reused" % name)
+    else:
+        command = shlex.split(args.simulator) + ["-f", files, "--top", args.bench_top,
+                                                 "+test=" + name, "+period_ns=%s" % args.period_ns]
+        command += shlex.split(args.dump_option) + [dump]
+        status, log, seconds = run(command, log_path, args.timeout)
     own = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")
            and "warning" not in line]
     if status != 0 or not own or own[-1].strip() != "BENCH PASS" or "BENCH FAIL" in log:
@@ -165,6 +172,40 @@ def parse_power(text, name):
     return groups
 
 
+POWER_GROUPS = ("clock_tree", "registers", "clock_gates", "logic", "buffers")
+
+
+def group_table(body, name, total_mw):
+    """Power of each level's own cells by group, in mW, with the slices summed and the whole block."""
+    levels = {}
+    for level, group, values in re.findall(r"^GROUP (\S+) (\S+) (.+)$", body, re.M):
+        parts = [float(v) * 1000.0 for v in values.split()]
+        if len(parts) != 4:
+            raise CheckError("unreadable group line of %s: %s %s %s" % (name, level, group, values))
+        levels.setdefault(level, {})[group] = parts[3]
+    if "top" not in levels:
+        raise CheckError("the power report of %s gives no groups of the top" % name)
+    slices = sorted((level for level in levels if level != "top"), key=lambda level: int(re.sub(r"\D", "", level)))
+    summed = {}
+    for level in slices:
+        for group, value in levels[level].items():
+            summed[group] = summed.get(group, 0.0) + value
+    block = {}
+    for level in ["top"] + slices:
+        for group, value in levels[level].items():
+            block[group] = block.get(group, 0.0) + value
+    grand = sum(block.values())
+    if abs(grand - total_mw) > 1e-3 * max(abs(total_mw), 1e-6):
+        raise CheckError("the groups of %s add up to %.4f mW, the report's total is %.4f mW" % (name, grand, total_mw))
+    rows = [("top", levels["top"]), ("slices", summed)] + [(level, levels[level]) for level in slices]
+    rows.append(("block", block))
+    for level, groups in rows:
+        cells = sum(groups.get(group, 0.0) for group in POWER_GROUPS)
+        print("GROUP %s %s %s %.3f %.3f" % (name, level, " ".join("%.3f" % groups.get(group, 0.0)
+                                                                  for group in POWER_GROUPS),
+                                            cells, groups.get("register_files", 0.0)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="idle and full-load standard-cell power of the netlist from "
                                                  "the testbench's idle and workload runs")
@@ -193,6 +234,14 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=5400)
     parser.add_argument("--keep-dumps", action="store_true", help="keep the whole dumps and their windows")
+    parser.add_argument("--reuse-dumps", action="store_true",
+                        help="take each run's dump, log and window from the work folder where an earlier run kept them")
+    parser.add_argument("--also-runs", nargs="+", default=[], metavar="RUN",
+                        help="further testbench runs to simulate and report, such as virus")
+    parser.add_argument("--groups", action="store_true",
+                        help="print every run's power by level and group of cells")
+    parser.add_argument("--max-full-mw", type=float, help="fail when full-load standard-cell power is above this")
+    parser.add_argument("--max-idle-mw", type=float, help="fail when idle standard-cell power is above this")
     args = parser.parse_args()
 
     for path in [args.top_netlist, args.slice_netlist, args.sdc, args.tcl] + args.liberty + args.bench:
@@ -233,11 +282,13 @@ def main():
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.abspath(f) for f in files) + "\n")
+    runs = args.runs + [name for name in args.also_runs if name not in args.runs]
     windows = []
-    for name in args.runs:
+    for name in runs:
         dump, begin, end = simulate(args, name, file_list)
         clipped = os.path.join(args.work, name + ".window.vcd")
-        window(dump, clipped, begin, end)
+        if not (args.reuse_dumps and os.path.isfile(clipped) and os.path.getmtime(clipped) > os.path.getmtime(dump)):
+            window(dump, clipped, begin, end)
         if not args.keep_dumps:
             os.remove(dump)
         windows.append(clipped)
@@ -247,8 +298,8 @@ def main():
     env = dict(os.environ, POWER_STEP="report", POWER_LIBERTY=" ".join(args.liberty),
                POWER_NETLISTS="%s %s" % (args.slice_netlist, args.top_netlist), POWER_SDC=args.sdc,
                POWER_TOP_SPEF=spefs["top"], POWER_SLICE_SPEF=spefs["slice"],
-               POWER_SCOPE=args.bench_top + "/dut", POWER_VCDS=" ".join(windows), POWER_RUNS=" ".join(args.runs),
-               POWER_REPORT=report)
+               POWER_SCOPE=args.bench_top + "/dut", POWER_VCDS=" ".join(windows), POWER_RUNS=" ".join(runs),
+               POWER_REPORT=report, POWER_GROUPS="1" if args.groups else "0")
     status, log, seconds = run([args.timing_tool, "-no_init", "-exit", args.tcl],
                                os.path.join(args.work, "power.log"), args.timeout, env)
     if status != 0 or not os.path.isfile(report):
@@ -260,14 +311,22 @@ def main():
             os.remove(clipped)
     sections = re.split(r"^RUN (\S+)$", text, flags=re.M)
     results = {}
+    bodies = {}
     for name, body in zip(sections[1::2], sections[2::2]):
         annotated = re.search(r"^ANNOTATED (\d+) OF (\d+)$", body, re.M)
         if not annotated or int(annotated.group(2)) == 0:
             raise CheckError("the power report of %s gives no annotation count" % name)
         share = 100.0 * int(annotated.group(1)) / int(annotated.group(2))
         results[name] = (parse_power(body, name), share)
-    if set(results) != set(args.runs):
-        raise CheckError("the power report covers %s, not %s" % (sorted(results), args.runs))
+        bodies[name] = body
+    if set(results) != set(runs):
+        raise CheckError("the power report covers %s, not %s" % (sorted(results), runs))
+
+    # groups of each run, standard cells and register files apart
+    if args.groups:
+        print("HEADER GROUP run level %s cells register_files (mW)" % " ".join(POWER_GROUPS))
+        for name in runs:
+            group_table(bodies[name], name, results[name][0]["Total"][3])
 
     # standard cells: every group but macros and pads; the clock group holds the tree and its gates
     idle_name, full_name = args.runs
@@ -294,7 +353,22 @@ def main():
     print("FIGURE power_idle_mw%s %.3f" % (marker, cells[idle_name]))
     print("FIGURE power_full_load_mw%s %.3f" % (marker, cells[full_name]))
     print("FIGURE power_idle_pct%s %.2f" % (marker, ratio))
-    return 1 if ratio > args.limit_pct or low else 0
+    for name in runs[len(args.runs):]:
+        groups = results[name][0]
+        print("%s run: standard cells %.3f mW, macros %.3f mW" % (
+            name, sum(groups[g][3] for g in ("Sequential", "Combinational", "Clock")), groups["Macro"][3]))
+
+    # bounds on the whole block's standard-cell power
+    failed = ratio > args.limit_pct or bool(low)
+    for label, name, bound in (("full-load", full_name, args.max_full_mw), ("idle", idle_name, args.max_idle_mw)):
+        if bound is None:
+            continue
+        if cells[name] > bound:
+            print("FAIL %s standard-cell power %.3f mW is above the bound of %.3f mW" % (label, cells[name], bound))
+            failed = True
+        else:
+            print("%s standard-cell power %.3f mW is within the bound of %.3f mW" % (label, cells[name], bound))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

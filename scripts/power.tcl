@@ -37,6 +37,81 @@ foreach slice [get_cells -filter "ref_name == rsb_slice" *] {
   read_spef -path [get_full_name $slice] $::env(POWER_SLICE_SPEF)
 }
 
+# Each leaf cell's level and group, for the group table. Clock tree cells are the buffers and inverters on the
+# clock network, whose switching power holds that of the clock nets they drive.
+proc power_group {cell} {
+  set library_cell [get_lib_cells -of_objects $cell]
+  set name [get_property $cell ref_name]
+  if {[get_property $library_cell is_memory]} {
+    return register_files
+  }
+  if {[string match ICG* $name]} {
+    return clock_gates
+  }
+  if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $name]} {
+    return registers
+  }
+  set buffer [get_property $library_cell is_buffer]
+  set inverter [get_property $library_cell is_inverter]
+  if {!$buffer && !$inverter} {
+    return logic
+  }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[sta::is_clock $output]} {
+    return clock_tree
+  }
+  if {$buffer || [repeating_inverter $cell $output]} {
+    return buffers
+  }
+  return logic
+}
+
+# a slice's pin at the top belongs to a hierarchical cell, which has no library cell
+proc is_inverter {cell} {
+  if {[get_property $cell is_hierarchical]} {
+    return 0
+  }
+  get_property [get_lib_cells -of_objects $cell] is_inverter
+}
+
+# an inverter that drives only inverters, or one driven by such an inverter, is half of a repeater
+proc drives_only_inverters {output} {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {![llength $loads] || [llength [get_ports -quiet -of_objects [get_nets -of_objects $output]]]} {
+    return 0
+  }
+  foreach load $loads {
+    if {![is_inverter [get_cells -of_objects $load]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc repeating_inverter {cell output} {
+  if {[drives_only_inverters $output]} {
+    return 1
+  }
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return 0
+  }
+  return [expr {[is_inverter [get_cells -of_objects $driver]] && [drives_only_inverters $driver]}]
+}
+
+set groups [expr {[info exists ::env(POWER_GROUPS)] && $::env(POWER_GROUPS)}]
+if {$groups} {
+  set members {}
+  foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+    set level top
+    regexp {^(u_slice[0-9]+)/} [get_full_name $cell] -> level
+    dict lappend members "$level [power_group $cell]" $cell
+  }
+  array set scene_keys {}
+  set scene [sta::parse_scene scene_keys]
+}
+
 set report [open $::env(POWER_REPORT) w]
 foreach run $::env(POWER_RUNS) vcd $::env(POWER_VCDS) {
   read_vcd -scope $::env(POWER_SCOPE) $vcd
@@ -54,5 +129,16 @@ foreach run $::env(POWER_RUNS) vcd $::env(POWER_VCDS) {
   puts $report "RUN $run"
   puts $report "ANNOTATED $annotated OF [expr {$annotated + $missing}]"
   puts $report $power
+
+  # every level's own cells by group, in watts: internal, switching, leakage, total
+  if {$groups} {
+    dict for {key cells} $members {
+      set sums {0.0 0.0 0.0 0.0}
+      foreach cell $cells {
+        set sums [lmap sum $sums part [sta::instance_power $cell $scene] { expr {$sum + $part} }]
+      }
+      puts $report "GROUP $key $sums"
+    }
+  }
 }
 close $report
