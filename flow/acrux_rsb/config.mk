@@ -61,6 +61,10 @@ export PDN_TCL = $(FLOW_DIR)/power.tcl
 
 # placement; the scan chains are stitched once the flops have places
 export PLACE_DENSITY = 0.60
+# Placement is not driven by timing. The timing-driven placer kept 991 buffers of its own repair on the lanes and
+# hold repair then added 4,387 buffers; without it the repair after the tree met setup by +104.7 ps in sign-off
+# and hold took 2,404 buffers (runs top_r12_margin50 and top_r12_untimed).
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair.tcl
 
