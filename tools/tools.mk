@@ -10,6 +10,11 @@ PNR_EXE ?= $(shell command -v $(PNR))
 # the router's own settings of the top, which its floorplan step reads
 export ACRUX_ROUTER_SETTINGS = $(abspath tools/layout/acrux_rsb.tcl)
 
+# The slice's clock tree aims at a slew of 80 ps at SS on the register pins, an option of laypnr's tree builder
+# (-max_slew) that OpenROAD's lacks. Its default aim of 37.5 ps took 239 buffers; at 80 ps the tree took 94
+# and 1.535 mW on the virus against 1.632, with a clock slew of 49.4 ps at TT against sign-off's 60.
+export ACRUX_SLICE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 80
+
 # slice: synthesis script, and the equivalence run of a netlist against the RTL
 SLICE_SYNTH = $(SYNTH) tools/synth/rsb_slice.tcl
 SLICE_EQUIV = tools/equiv/rsb_slice.sh
