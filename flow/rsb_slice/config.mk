@@ -49,6 +49,9 @@ export SCAN_CHAINS = 8
 
 # clock tree, then the constraints again and timing repair at both corners
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
+# The tree's options come from the tools' settings: a slew aim of 80 ps at SS in place of the libraries' 37.5
+# ps, for a tree of fewer buffers (run slice_r12_slew80).
+export CTS_ARGS = $(ACRUX_SLICE_CTS_ARGS)
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE = $(SDC_FILE)
