@@ -44,6 +44,11 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.62
+# Placement is not driven by timing, as at the top. In trial slices with the 80 ps tree, the timing-driven
+# placer's buffering kept 666 cells; without it design repair added 521, hold repair took 1,400 buffers against
+# 1,450, setup stood at +59.2 ps and the virus's standard-cell power fell from 4.777 to 4.731 mW (runs
+# slice_r12_slew80 and slice_r12_untimed).
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
