@@ -1,16 +1,17 @@
-# A functional ECO on release 1.0's routed top. The frozen design (rtl/, tb/, constraints/, flow/) stays as it
-# is; each change is a folder eco/NAME with its patches and its targets, and these rules apply it to a copy:
+# A functional ECO on the release's routed top (make top-final). The frozen design (rtl/, tb/, constraints/,
+# flow/) stays as it is; each change is a folder eco/NAME with its patches and its targets, and these rules
+# apply it to a copy:
 #
 #   make eco-src       patched copy of rtl/, tb/ and the design description under build/eco/NAME/src
-#   make eco-synth     the patched RTL through the same synthesis script as release 1.0
+#   make eco-synth     the patched RTL through the release's synthesis script
 #   make eco-edit      the functional patch: the changed registers' new cones as an edit of the routed database
-#   make eco-layout    the ECO on release 1.0's routed top database (make top-final), then fill check, GDS and
+#   make eco-layout    the ECO on the release's routed top database, then fill check, GDS and
 #                      the final reports by the stock flow's last steps
 #   make eco-views     the top's hand-off views of the ECO layout, each read back
 #   make eco-signoff   everything above, then the change's whole sign-off (signoff/acrux_rsb_eco.toml)
 #   make eco-checks    the own checks that apply to the ECO layout
 #
-# The slice and its views are release 1.0's and are not touched.
+# The slice and its views are the release's and are not touched.
 .PHONY: eco-src eco-synth eco-edit eco-layout eco-views eco-signoff eco-checks eco-check-layout eco-check-ir eco-bench \
 	eco-bench-faults eco-image
 
@@ -46,7 +47,7 @@ eco-synth: $(ECO_NETLIST)
 # inputs make no loop.
 ifneq ($(TOP_BUILD),$(ECO_BUILD))
 
-# the same script, constraints and slice view as release 1.0's synthesis
+# the same script, constraints and slice view as the release's synthesis
 $(ECO_NETLIST): $(ECO_SRC)/designs/acrux_rsb.json $(TOP_SDC) tools/synth/acrux_rsb.tcl $(ACRUX_SLICE_LIB)
 	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth
 	$(SYNTH) tools/synth/acrux_rsb.tcl $(ECO_BUILD)/synth $(THREADS) $(TOP_SDC) $(ACRUX_SLICE_LIB) \
@@ -68,7 +69,7 @@ $(ECO_EDIT): $(ECO_NETLIST) $(TOP_NETLIST) $(TOP_FINAL)/acrux_rsb.def eco/cones.
 		--registers $(ECO_DIR)/registers --liberty $(ECO_LIBERTY) --macro-lef $(ACRUX_SLICE_LEF) \
 		--edit $@ --summary $(ECO_BUILD)/edit/patch.txt
 
-# the ECO on a copy of release 1.0's routed database, then the stock flow's final report and GDS
+# the ECO on a copy of the release's routed database, then the stock flow's final report and GDS
 ECO_WORK = $(abspath $(ECO_BUILD)/flow)
 ECO_RESULTS = $(ECO_WORK)/results/asap7/acrux_rsb/base
 ECO_FINAL = $(ECO_BUILD)/final

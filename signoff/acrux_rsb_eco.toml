@@ -1,6 +1,7 @@
-# Release 1.1: the change eco/saturating_counters, made as an ECO on release 1.0's routed top (make eco-signoff).
-# The same locked limits, the patched RTL and bench, the netlist of the ECO's functional edit as the synthesized
-# netlist, and the frozen check against release 1.0's routed top with the change's own targets.
+# Release 1.1's change eco/saturating_counters, made as an ECO on the release's routed top (make eco-signoff);
+# on release 1.2's top this layout is release 1.2. The same locked limits, the patched RTL and bench, the netlist
+# of the ECO's functional edit as the synthesized netlist, and the frozen check against the release's routed top
+# with the change's own targets.
 include = ["signoff/acrux_rsb.limits.toml", "signoff/acrux_rsb.bumps.toml", "eco/saturating_counters/targets.toml",
   "eco/saturating_counters/removed.toml"]
 design = "$eco/src/designs/acrux_rsb.json"
@@ -15,7 +16,7 @@ synth = "$eco/edit/acrux_rsb.v"
 def = "$eco/final/acrux_rsb.def"
 gds = "$eco/final/acrux_rsb.gds"
 
-# release 1.0's routed top; only the change's cells may differ
+# the release's routed top; only the change's cells may differ
 [frozen]
 start = "$start/acrux_rsb.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -150,7 +151,7 @@ reason = "the bus reset is released on an hclk edge, as AHB-Lite requires, so th
 hold = { scan_en = 0, "rsb_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
-reason = "the netlist of the ECO's edit is release 1.0's routed netlist with the change, so it has the scan that release 1.0's layout added: flops become scan flops after the floorplan, the seventeen chains through the slices and the top's flops are stitched by location after global placement, and the leaf clock gates take scan_en on their test enable; the slices' scan inputs, tied low in the RTL, then carry the chains and are read only while scan_en is high"
+reason = "the netlist of the ECO's edit is the release's routed netlist with the change, so it has the scan that the release's layout added: flops become scan flops after the floorplan, the seventeen chains through the slices and the top's flops are stitched by location after global placement, and the leaf clock gates take scan_en on their test enable; the slices' scan inputs, tied low in the RTL, then carry the chains and are read only while scan_en is high"
 
 # release 1.2 is this layout, so the release's bounds hold here too
 [[goal]]
