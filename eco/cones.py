@@ -12,7 +12,6 @@ import argparse
 import fnmatch
 import gzip
 import random
-import hashlib
 import re
 import sys
 
@@ -85,7 +84,6 @@ class Netlist:
                     if net in self.driver:
                         sys.exit(f"cones: net {net} of {path} has two drivers")
                     self.driver[net] = (name, pin)
-        self.memo = {}
         self.values = {}
 
     def is_output(self, cell, pin):
@@ -109,42 +107,6 @@ class Netlist:
         if self.is_register(cell):
             return ("register", name, pin)
         return None
-
-    def signature(self, net):
-        """Structure of a net's fan-in down to its leaves, as a digest."""
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.memo:
-                stack.pop()
-                continue
-            leaf = self.leaf(current)
-            if leaf:
-                self.memo[current] = "/".join(leaf)
-                stack.pop()
-                continue
-            name, pin = self.driver[current]
-            cell, pins = self.instances[name]
-            waiting = [net_in for pin_in, net_in in pins.items()
-                       if not self.is_output(cell, pin_in) and net_in not in self.memo]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            # buffers are transparent, inverters flip a polarity, and sizes and thresholds are left out
-            function = re.sub(r"x\d+[a-z]*\d*_ASAP7_75t_\w+$", "", cell)
-            inputs = [net_in for pin_in, net_in in sorted(pins.items()) if not self.is_output(cell, pin_in)]
-            if function.startswith("BUF") or function.startswith("HB"):
-                self.memo[current] = self.memo[inputs[0]]
-            elif function.startswith("INV"):
-                signature = self.memo[inputs[0]]
-                self.memo[current] = signature[1:] if signature.startswith("~") else "~" + signature
-            else:
-                parts = [f"{pin_in}={self.memo[net_in]}" for pin_in, net_in in sorted(pins.items())
-                         if not self.is_output(cell, pin_in)]
-                text = f"{function}.{pin}(" + ",".join(parts) + ")"
-                self.memo[current] = hashlib.sha1(text.encode()).hexdigest()
-            stack.pop()
-        return self.memo[net]
 
     def simulate(self, net, functions, leaves, mask):
         """Bit-parallel value of a net over the patterns given to the leaves."""
@@ -364,12 +326,21 @@ def main():
     for name in named:
         old_gates |= old.cone(data_net(old, name))
     reusable = {}
+    remapped = 0
     for net, (driver, _) in old.driver.items():
         if driver not in old_gates or net not in routed.driver or routed.driver[net][0] != driver:
             continue
         value = old.simulate(net, functions, leaves, mask)
-        if value not in (0, mask):
-            reusable.setdefault(value, net)
+        # The routed gate of the same name must still compute the net. Repair rebuilds and remaps gates under
+        # their names, and on release 1.2's top a reused net so remapped made the event counters count in the
+        # virus run.
+        if value in (0, mask):
+            continue
+        if routed.simulate(net, functions, leaves, mask) != value:
+            remapped += 1
+            continue
+        reusable.setdefault(value, net)
+    print(f"cones: {len(reusable)} release nets reusable, {remapped} whose routed gate computes another function")
 
     def match(net):
         value = new.simulate(net, functions, leaves, mask)
