@@ -37,15 +37,24 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# a net left with no reader goes, with the tie cell that drove it
+# A net left with a driver and no reader goes, with a tie cell that drove it, or a buffer and whatever then
+# dangles behind it. Synthesis drives each scan output low through a buffer, which timing-driven placement used
+# to take out; the buffer's dangling net would keep the port's name.
 proc remove_if_dangling {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} return
+  set input "NULL"
   if {[llength [$net getITerms]] == 1} {
     set inst [[lindex [$net getITerms] 0] getInst]
-    if {![string match TIE* [[$inst getMaster] getName]]} return
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      return
+    }
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
+  remove_if_dangling $input
 }
 
 proc connect_input {iterm net} {
