@@ -44,7 +44,10 @@ and the changed registers must be exactly those that ``registers`` names, or the
 restructures much of the netlist after any change, so cones are matched by function, not by structure.
 The new cones of the changed registers are taken from the new netlist down to register outputs, ports,
 slice pins and nets of the release cones that compute the same values and that the routed database
-still has. The step writes these cones as a Tcl edit of plain commands.
+still has. Such a net is reused only where the routed netlist, simulated on the same patterns, still
+gives it that value, since repair rebuilds and remaps gates under their names. On release 1.2's first
+top, two such gates had been remapped, and the check was added after the ECO's counters counted in the
+virus run. The step writes these cones as a Tcl edit of plain commands.
 
 ``make eco-layout`` (``eco/eco.tcl``) works on a copy of the release's routed database.
 

@@ -49,3 +49,17 @@ ci_1_1,both,9184556,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 10 o
 final_2ffa83e,both,2ffa83e,signoff,0.099,0.0,0.012,,0,138306,release 1.0 rebuilt by make signoff on the build of release_1_0_03 (layouts reused by content): SIGNOFF PASS rsb_slice (29 passed) and acrux_rsb (31 passed); own checks pass with release_1_0_03's figures; make signoff ended at 6224 s beside the ECO
 final_2ffa83e_eco,acrux_rsb,2ffa83e,signoff,0.087,0.0,0.012,,0,138306,release 1.1 ECO rebuilt from its patches with the directed saturate run in the bench: 985 cells added, 1067 removed, 0 moved, 0 resized, 3254 nets rerouted; SIGNOFF PASS acrux_rsb_eco (32 passed; record compared, 22 figures equal); saturate passes on the RTL and in 8 gate-level runs (93 to 101 s each); views 9 of 9; own checks pass (scan 0 failing, reset 0 unknown, flat setup +62.8 ps SS hold +10.6 ps FF, idle 5.22%, IR at 1.25x 1.96%/2.33%); run record Release 1.1
 ci_1_1b,both,1cd35f8,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 10 of 10 steps pass in 1095 s (model-rates, both levels' lock design bench coverage mutants, eco-bench 130 s with the saturate run, slice synth place equiv early floorplan check, top early)
+top_r12_nocure,acrux_rsb,92c73d7,route,0.026,0.0,0.0129,,,,trial settings on this commit, on release 1.0's slice: the router's crosstalk cure off; top places 33694 cells (42832 before): 168 design-repair buffers against 9487 and 889 from placement against 3801; hold buffers 4160; sign-off slack and electrical pass but setup is +26.0 ps at SS on the NACK lanes' input paths; own power check 69.83 mW full load and 3.53 mW idle (71.7 and 3.74 before)
+top_r12_hb,acrux_rsb,92c73d7,route,,,,,,,trial settings on this commit: crosstalk cure off and the kit's delay cells freed; 32052 top cells and 2521 hold buffers but the port buffers and some repair buffers became delay cells; rejected
+top_r12_margin50,acrux_rsb,92c73d7,route,0.0807,0.0,0.0107,,,,trial settings on this commit: crosstalk cure off and setup repaired to 50 ps; 33918 top cells with 4387 hold buffers; sign-off slack and electrical pass; setup +80.7 ps SS and hold +10.7 ps FF; the router's power recovery at global route was taken back by the router (no area saved)
+top_r12_gates,acrux_rsb,92c73d7,route,0.1118,0.0,0.0133,,,,trial settings on this commit: leaf clock gates of six registers or more one size up; tree buffers 1140 to 245 and 32301 top cells; slack electrical and clocks pass; own power check 69.73 mW full load but idle 3.72 mW (3.53 without); reverted
+top_r12_holdcells,acrux_rsb,73c7306,route,,,,,,,trial settings on this commit: hold repaired with the kit's delay cells only (setup repair barred from them); 3558 hold cells against 3649; no gain; rejected
+top_r12_hold10,acrux_rsb,4a30f3f,route,,,,,,,trial settings on this commit: top hold margin 10 ps instead of 15; 4541 hold buffers against 4387 (fewer at the tree and more at global route); rejected
+top_r12_slew55,acrux_rsb,46e3b16,route,,,,,,,trial settings on this commit: top clock tree aimed at 55 ps; tree buffers 895 to 454 but hold buffers 4387 to 5783 and 35039 top cells; rejected
+top_r12_untimed,acrux_rsb,46e3b16,route,0.1047,0.0,0.0130,,,,trial settings on this commit: crosstalk cure off, setup margin 50 ps and placement without timing drive; 31265 top cells with 2404 hold buffers and 157 placement buffers; sign-off slack and electrical pass; adopted
+slice_r12_spend,rsb_slice,511bd38,route,,,,,,,trial settings on this commit: the router's slack-for-area setting with a 40 ps setup margin; hold buffers 1398 but detailed routing left 6 shorts and extraction stopped; rejected
+slice_r12_gates,rsb_slice,511bd38,route,0.0794,0.0,0.0101,,,,trial settings on this commit: leaf clock gates of six registers or more one size up; 24402 cells (24474 before); clock power on the virus 1.668 mW against 1.632; reverted
+slice_r12_hold5,rsb_slice,4a30f3f,route,0.0391,0.0,0.0079,,,,trial settings on this commit: slice hold margin 5 ps; 1423 hold buffers against 1565; virus power unchanged (57.155 mW); rejected
+slice_r12_slew55,rsb_slice,4a30f3f,route,0.0790,0.0,0.0096,,,,trial settings on this commit: clock tree aimed at 55 ps; 107 tree buffers against 239; slack electrical clocks pass; virus power 57.068 mW (57.154 before) with clock slew 35.6 ps at TT
+slice_r12_slew80,rsb_slice,46e3b16,route,0.1128,0.0,0.0101,,,,trial settings on this commit: clock tree aimed at 80 ps; 94 leaf buffers and 1450 hold buffers; slack electrical clocks pass; virus power 57.050 mW with clock 1.535 mW (1.632 before) and clock slew 49.4 ps at TT; adopted
+slice_r12_untimed,rsb_slice,32c5b82,route,0.0592,0.0,0.0106,,,,trial settings on this commit: the 80 ps tree and placement without timing drive; 1400 hold buffers 521 design-repair buffers and 94 placement buffers; slack electrical clocks pass; virus power 57.002 mW with clock 1.504 mW and clock slew 52.6 ps at TT; adopted
