@@ -323,7 +323,11 @@ placed cells besides its twelve register files, 2,422 tap cells and 30,951 fill
 and decap cells. The table gives them by module, from ``scripts/cell_counts.py``
 on the routed DEF. Logic, gates and buffers are counted with the module of the
 nearest register or register file that they feed. The clock tree (251 cells),
-the port buffers (156) and the ties (206) are left out of it.
+the port buffers (156) and the ties (206) are left out of it. Release 1.2's slice,
+placed without timing drive and with its clock tree aimed at a slew of 80 ps,
+has 23,597 placed cells, with 1,400 hold buffers, 835 repair buffers and 173
+clock tree cells (run final_5248c3b; Acrux-RSB design specification, section
+Size).
 
 ======================== ========= ===== ===== ==== ====== =====
 module                   registers gates logic hold repair cells

@@ -343,7 +343,8 @@ registers are mostly FIFO entries: 3,280 in the slice NACK FIFOs (ten entries of
 592 in the landing buffers (two entries of the 37-bit slice fetch word in each of
 eight, since 32 queues make the class field 5 bits). Each extra NACK credit
 costs 328 registers. The cells of each unit, and the cells that the flow adds,
-are in the Acrux-RSB design specification, section Size. By the synthesis
+are in the Acrux-RSB design specification, section Size: the routed top of
+release 1.2 places 31,238 cells, against 42,832 in release 1.0. By the synthesis
 estimate of the layout the clock is met with about 3 ps to spare. In the first
 synthesis of the top, without buffering of the high-fanout selects and with ideal
 clocks, the worst slack was about -210 ps, on the shared window FIFO, its clock

@@ -63,3 +63,4 @@ slice_r12_hold5,rsb_slice,4a30f3f,route,0.0391,0.0,0.0079,,,,trial settings on t
 slice_r12_slew55,rsb_slice,4a30f3f,route,0.0790,0.0,0.0096,,,,trial settings on this commit: clock tree aimed at 55 ps; 107 tree buffers against 239; slack electrical clocks pass; virus power 57.068 mW (57.154 before) with clock slew 35.6 ps at TT
 slice_r12_slew80,rsb_slice,46e3b16,route,0.1128,0.0,0.0101,,,,trial settings on this commit: clock tree aimed at 80 ps; 94 leaf buffers and 1450 hold buffers; slack electrical clocks pass; virus power 57.050 mW with clock 1.535 mW (1.632 before) and clock slew 49.4 ps at TT; adopted
 slice_r12_untimed,rsb_slice,32c5b82,route,0.0592,0.0,0.0106,,,,trial settings on this commit: the 80 ps tree and placement without timing drive; 1400 hold buffers 521 design-repair buffers and 94 placement buffers; slack electrical clocks pass; virus power 57.002 mW with clock 1.504 mW and clock slew 52.6 ps at TT; adopted
+ci_1_2,both,5248c3b,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 10 of 10 steps pass in 1222 s at low priority beside run final_5248c3b (model-rates, both levels' lock design bench coverage mutants, eco-bench 135 s, slice synth place equiv early floorplan check, top early)
