@@ -5,8 +5,9 @@ Acrux-RSB is delivered as the hardened top ``acrux_rsb``, a block of 602.64 x 22
 eight placed copies of the hardened slice ``rsb_slice``. A chip integrates the top as one macro. The
 behaviour at its ports and registers is given in the Acrux-RSB interface specification, and its
 floorplan, clocking and power grid in the Acrux-RSB design specification. The figures in these notes
-come from run release_1_0_03, the clean ``make signoff`` of release 1.0 (commit 607da5b), in which both
-levels gave SIGNOFF PASS, unless a row names another run. Which checks pass at which commit is kept in
+come from run final_5248c3b, the clean ``make signoff`` of release 1.2 (commit 5248c3b) with the ECO of
+release 1.1's change on the same build, unless a row names another run. The block that a chip takes is
+that ECO layout (``build/eco/saturating_counters/views``). Which checks pass at which commit is kept in
 the repository's README.
 
 Pins
@@ -146,9 +147,10 @@ Hold at the scan inputs
 
 The chip must give each scan input at least the budget's minimum input delay of 0, counted from the
 mean clock arrival at the port registers as the other budgets are, with the constraints' driving cell.
-Under those terms the routed top meets hold at every scan input by 93.4 ps at SS and 40.9 ps at FF
-(``scan_in[5]`` binds; ``make figures``, run release_1_0_03). The flow pads the hold of every input by
-40 ps, which gives that margin. A timing model of an earlier layout, read without a driving cell, had
+Under those terms the routed top meets hold at every scan input by 84.4 ps at SS (``scan_in[9]``) and
+43.5 ps at FF (``scan_in[14]``), from ``make figures`` on the top before the ECO in run final_5248c3b
+(93.4 ps and 40.9 ps in release 1.0). The flow pads the hold of every input by 40 ps, which gives that
+margin. A timing model of an earlier layout, read without a driving cell, had
 shown -3.0 ps at ``scan_in[2]``. The Liberty views carry each scan input's hold arc, which the chip's own
 timing checks with its own uncertainty.
 
@@ -182,14 +184,14 @@ of its rail under its pad, 14 or 21 points a bump.
 ====================================== ====================== ==========================================
 figure at the virus's power            value                  run (commit)
 ====================================== ====================== ==========================================
-slice drop, its share 0.3%             0.179% VDD, 0.178% VSS release_1_0_03 (607da5b)
-top drop, its share 2.1%               1.39% VDD, 1.68% VSS   release_1_0_03 (607da5b)
-both levels at 1.25 times, limit 3%    1.96% VDD, 2.33% VSS   own check check-ir in release_1_0_03
-power of the virus, whole block        467.6 mW               release_1_0_03 (607da5b)
-full load, sustained workload          71.7 mW in standard    own check check-power in release_1_0_03
-                                       cells
-idle                                   3.74 mW in standard    own check check-power in release_1_0_03
-                                       cells, 5.21% of full
+slice drop, its share 0.3%             0.199% VDD, 0.202% VSS final_5248c3b (5248c3b)
+top drop, its share 2.1%               1.39% VDD, 1.68% VSS   final_5248c3b, the top and the ECO layout
+both levels at 1.25 times, limit 3%    1.98% VDD, 2.35% VSS   own check check-ir in final_5248c3b
+power of the virus, whole block        465.15 mW              final_5248c3b, the ECO layout
+full load, sustained workload          67.45 mW in standard   own check check-power on the ECO layout in
+                                       cells                  final_5248c3b
+idle                                   3.59 mW in standard    as above
+                                       cells, 5.32% of full
                                        load
 ====================================== ====================== ==========================================
 
@@ -252,5 +254,5 @@ drop analysis. These figures therefore rest on that view and are estimates:
 * the power of the virus and every power figure that counts the register files,
 * the static IR drop of both levels and its sum at 1.25 times the virus.
 
-The standard-cell power figures (71.7 mW full load, 3.74 mW idle and their ratio of 5.21%) count no
+The standard-cell power figures (67.45 mW full load, 3.59 mW idle and their ratio of 5.32%) count no
 register-file power and rest on the typical corner of the standard cells.

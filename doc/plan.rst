@@ -453,31 +453,32 @@ Clock tree as built
 
 The top's ``core_clk`` registers form one tree, and the eight ``wake`` flops
 stand apart from it at their slices' taps. Sign-off counts the skew over every
-register of the level, the wake flops included, which gives about 235 ps at SS.
+register of the level, the wake flops included, which gives about 205 ps at SS.
 That figure measures how early the wake flops are clocked, as planned, and not
 the tree's skew. The table gives both apart, from ``scripts/clock_figures.tcl``
 (``make figures``) on the routed netlist and the flow's parasitics of run
-release_1_0_03 (commit 607da5b), each register at the middle of its early and late
-arrival with 5% on-chip variation.
+final_5248c3b (commit 5248c3b, release 1.2's top before the ECO), each register at
+the middle of its early and late arrival with 5% on-chip variation.
 
 ============================================== ===================== =====================
 group                                          SS                    FF
 ============================================== ===================== =====================
-``core_clk`` registers of the top (6,991)      460.6 to 494.9 ps     267.3 to 290.3 ps
-mean arrival                                   475.6 ps              277.4 ps
-skew                                           34.3 ps               23.0 ps
-``wake`` flops (8)                             258.5 to 275.0 ps     150.4 to 176.3 ps
-``wake`` flops against the mean                210.4 ps earlier      113.5 ps earlier
-                                               (200.6 to 217.1)      (101.1 to 127.0)
-skew of all 6,999 together                     236.4 ps              139.9 ps
-slice clock pins (8)                           258.5 to 275.0 ps     150.4 to 176.3 ps
-``hclk`` registers (73), skew                  192.2 to 200.8 ps,    92.9 to 97.8 ps,
-                                               8.7 ps                4.8 ps
+``core_clk`` registers of the top (6,991)      412.0 to 447.9 ps     237.9 to 262.6 ps
+mean arrival                                   431.5 ps              248.8 ps
+skew                                           35.9 ps               24.8 ps
+``wake`` flops (8)                             246.4 to 265.4 ps     150.2 to 168.9 ps
+``wake`` flops against the mean                175.2 ps earlier      91.3 ps earlier
+                                               (166.1 to 185.1)      (79.9 to 98.6)
+skew of all 6,999 together                     201.5 ps              112.4 ps
+slice clock pins (8)                           246.4 to 265.4 ps     150.2 to 169.0 ps
+``hclk`` registers (73), skew                  180.0 to 184.6 ps,    89.3 to 92.0 ps,
+                                               4.6 ps                2.7 ps
 ============================================== ===================== =====================
 
-A slice's own tree adds 209.8 ps at SS and 114.1 ps at FF to its clock pin (run
-slice_signoff_05), so the slices' registers are clocked within 20 ps of the
-top's mean at both corners.
+A slice's own tree adds 167.9 ps at SS and 99.9 ps at FF to its clock pin (run
+final_5248c3b; 209.8 ps and 114.1 ps in release 1.0, whose slice tree aimed at a
+sharper slew), so the slices' registers are clocked 7.3 ps before the top's mean
+at SS and 8.6 ps after it at FF.
 
 Idle power
 ~~~~~~~~~~
@@ -493,23 +494,29 @@ parasitics extracted from both levels, with the activity of the ``idle`` and
 which counts each slice with the power of its own run. Every figure below rests
 on the register file's typical-only view and is an estimate.
 
-=================================================== ========= =================================
-figure                                              value     run (commit)
-=================================================== ========= =================================
-full load, sustained workload, standard cells       71.7 mW   own check check-power in
-                                                              release_1_0_03 (607da5b)
-idle, standard cells                                3.74 mW   as above
-idle against full load, standard cells (limit 15%)  5.21%     as above
-full load and idle with the register files          497.6 mW  as above
-                                                    and
-                                                    16.1 mW
-power virus, whole block                            467.6 mW  release_1_0_03 (607da5b)
-power virus, one slice                              57.15 mW  release_1_0_03 (607da5b)
-=================================================== ========= =================================
+Release 1.2's figures are those of its layout, the ECO of release 1.1's change on
+release 1.2's routed top, in run final_5248c3b (commit 5248c3b); release 1.0's
+come from run release_1_0_03 (commit 607da5b).
+
+=================================================== ========== ========== =====================
+figure                                              1.0        1.2        own check or run
+=================================================== ========== ========== =====================
+full load, sustained workload, standard cells       71.7 mW    67.4 mW    ``check-power``
+idle, standard cells                                3.74 mW    3.59 mW    as above
+idle against full load, standard cells (limit 15%)  5.21%      5.32%      as above
+full load with the register files                   497.6 mW   493.5 mW   as above
+idle with the register files                        16.1 mW    16.0 mW    as above
+power virus, whole block                            467.6 mW   465.15 mW  sign-off
+power virus, one slice                              57.15 mW   57.00 mW   sign-off
+=================================================== ========== ========== =====================
 
 The virus figure of the whole block counts the top's own cells and each slice
-at the power of its own run, 57.15 mW. Run signoff_dry_01 gave 483.2 mW, when
-each slice counted with 59.06 mW from a bench without the review cases.
+at the power of its own run. Run signoff_dry_01 gave 483.2 mW, when each slice
+counted with 59.06 mW from a bench without the review cases. By group of cells
+(``check-power``), release 1.2's full load is 13.1 mW at the top (clock tree
+2.58, registers 3.73, clock gates 0.51, logic 3.22, buffers 3.06) and 54.3 mW in
+the eight slices (clock tree 14.66, registers 17.38, clock gates 1.96, logic
+13.07, buffers 7.27), against 15.2 and 56.5 mW in release 1.0.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -678,8 +685,9 @@ M8 and M9 carry power only.
 Size
 ----
 
-The figures here come from the routed layouts of run release_1_0_03 (commit
-607da5b), the clean ``make signoff`` of release 1.0. ``make figures``
+The figures here come from the routed layouts of run final_5248c3b (commit 5248c3b),
+the clean ``make signoff`` of release 1.2; release 1.0's (run release_1_0_03,
+commit 607da5b) stand beside them. ``make figures``
 counts them with ``scripts/cell_counts.py`` from the two routed DEFs and names
 the files it read. Placed cells leave out the hard blocks (slices and register
 files), the tap cells and the fill. Registers carry their module path, and every
@@ -721,48 +729,54 @@ steering and the slice ports' control add 6,217. The top is therefore planned
 at about 24,500 synthesized cells. Each further NACK credit a slice costs 328
 registers, about 1,100 cells.
 
-The routed top holds 42,832 placed cells, 1.75 times its synthesized count.
-The flow adds hold buffers, repair buffers, the clock tree, port buffers and
-ties.
+The routed top holds 31,238 placed cells, 1.28 times its synthesized count
+(42,832 and 1.75 times in release 1.0). The flow adds hold buffers, repair
+buffers, the clock tree, port buffers and ties.
 
-==================== ====== ==========================================
-kind                  cells note
-==================== ====== ==========================================
-registers             7,072
-leaf clock gates        898 inferred by synthesis
-logic from synthesis 16,346 after resizing and the repair's remapping
-hold buffers          3,606 1,465 of them on scan links (SI pins)
-repair buffers       13,375 for slew, load and setup
-clock tree            1,211 one buffer per gated clock net, trunk, taps
-port buffers            243
-ties                     81
-placed cells         42,832
-tap cells             2,092
-fill and decap       81,790
-==================== ====== ==========================================
+==================== ======== ======== ==========================================
+kind                 1.0      1.2      note
+==================== ======== ======== ==========================================
+registers             7,072    7,072
+leaf clock gates        898      898   inferred by synthesis
+logic from synthesis 16,346   16,770   after resizing and the repair's remapping
+hold buffers          3,606    2,071   1,399 of them on scan links in 1.2
+repair buffers       13,375    2,830   for slew, load and setup
+clock tree            1,211    1,200   one buffer per gated clock net, trunk, taps
+port buffers            243      379   with synthesis's buffers of constant outputs
+ties                     81       18
+placed cells         42,832   31,238
+tap cells             2,092    2,092
+fill and decap       81,790   80,618
+==================== ======== ======== ==========================================
+
+Most of release 1.0's repair buffers were the router's cure against crosstalk on
+nets into and over the slices, which no limit asks for and which release 1.2
+turns off (run record Release 1.2 diagnosis). Release 1.2 also places both levels
+without timing drive, which kept buffers of the placer's own repair, and repairs
+the top's setup to 50 ps.
 
 Cells of the whole block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice synthesizes to 21,065 cells and places with 24,474 (run
-slice_signoff_05), within 2% of its planned 24,000. Its flow adds 1,565 hold
-buffers, 1,323 repair buffers, 251 clock buffers, 156 port buffers and 206 ties.
+The slice synthesizes to 21,065 cells and places with 23,597 (24,474 in release
+1.0), below its planned 24,000. Its flow adds 1,400 hold buffers, 835 repair
+buffers, 173 clock buffers, 148 port buffers and 206 ties. Its clock tree aims at
+a slew of 80 ps at SS, inside sign-off's 60 ps at TT as measured (52.6 ps), where
+release 1.0's aimed at 37.5 ps and took 251 buffers.
 
 ============================= ======== ======== =========================================
 count                         slice    top      whole block (eight slices and the top)
 ============================= ======== ======== =========================================
 synthesized cells             21,065   24,466   192,986
-placed cells                  24,474   42,832   238,624
-placed cells and taps         26,896   44,924   260,092
-placed cells, taps and fill   57,847   126,714  589,490
+placed cells                  23,597   31,238   220,014 (238,624 in release 1.0)
+placed cells and taps         26,019   33,330   241,482
+placed cells, taps and fill   56,215   113,948  563,668
 register files                12                96
 ============================= ======== ======== =========================================
 
-The whole block places 238,624 cells, 14.7% above the first estimate of about
-208,000. The slices are on their plan, and the difference is the top's, whose
-FIFOs double its synthesized size and whose flow nearly doubles it again. The
-top's hold buffers fell from 7,378 to 3,606 when its flow padded only the
-inputs' hold and repaired the rest to 15 ps (run record Top closure: tap master and hold repair).
+The whole block places 220,014 cells, 5.8% above the first estimate of about
+208,000. The slices are below their plan, and the difference is the top's,
+whose FIFOs double its synthesized size.
 
 
 Test

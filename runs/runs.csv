@@ -64,3 +64,5 @@ slice_r12_slew55,rsb_slice,4a30f3f,route,0.0790,0.0,0.0096,,,,trial settings on 
 slice_r12_slew80,rsb_slice,46e3b16,route,0.1128,0.0,0.0101,,,,trial settings on this commit: clock tree aimed at 80 ps; 94 leaf buffers and 1450 hold buffers; slack electrical clocks pass; virus power 57.050 mW with clock 1.535 mW (1.632 before) and clock slew 49.4 ps at TT; adopted
 slice_r12_untimed,rsb_slice,32c5b82,route,0.0592,0.0,0.0106,,,,trial settings on this commit: the 80 ps tree and placement without timing drive; 1400 hold buffers 521 design-repair buffers and 94 placement buffers; slack electrical clocks pass; virus power 57.002 mW with clock 1.504 mW and clock slew 52.6 ps at TT; adopted
 ci_1_2,both,5248c3b,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 10 of 10 steps pass in 1222 s at low priority beside run final_5248c3b (model-rates, both levels' lock design bench coverage mutants, eco-bench 135 s, slice synth place equiv early floorplan check, top early)
+final_5248c3b,both,5248c3b,signoff,0.133,0.0,0.0126,,0,138306,release 1.2: clean make signoff from a fresh clone and an empty build: SIGNOFF PASS rsb_slice (29 passed; setup +59.2 ps SS; 23597 placed cells) and acrux_rsb (31 passed; setup +133.2 ps SS; hold +12.6 ps FF; 31238 placed cells; record 24 of 24); own checks pass (scan 0 of 8 and 0 of 17, reset 0 unknown, flat setup +50.5 ps SS and hold +10.7 ps FF, SLVT 0.86%, full load 67.44 mW and idle 3.59 mW within 68.1 and 3.74, IR at 1.25x 1.98%/2.35%); 5904 s with the ECO beside it
+final_5248c3b_eco,acrux_rsb,5248c3b,signoff,0.133,0.0,0.0125,,0,138306,release 1.2 layout: the ECO of release 1.1's change on release 1.2's top: 948 cells added, 817 removed, 0 moved, 0 resized, 2887 nets rerouted; SIGNOFF PASS acrux_rsb_eco (32 passed; record 24 of 24; saturate passes as a phase of reset_both in 8 gate-level runs); views 9 of 9 without warnings; own checks pass (scan 0 of 17, reset 0, flat setup +50.5 ps SS, full load 67.45 mW, idle 3.59 mW, 5.32%, IR at 1.25x 1.98%/2.35%); 31369 placed cells

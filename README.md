@@ -15,24 +15,62 @@ the steering, the fetch merge and the register block.
 
 ## Status
 
-Two releases are signed off. Each is named by the commit of its signing run.
+Three releases are signed off. Each is named by the commit of its signing run, and each builds again from
+its commit: check it out into a clean folder and run the make targets of its row.
 
 | release | commit | built by | verdicts |
 |---|---|---|---|
-| 1.0 | 607da5b (run release_1_0_03); again on 2ffa83e (run final_2ffa83e) | `make signoff` | `SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults` |
-| 1.1 | 2ffa83e (run final_2ffa83e) | `make signoff`, then `make eco-signoff eco-checks` | release 1.0's two lines above, and<br>`SIGNOFF PASS acrux_rsb_eco: 32 passed; not applicable: antenna, faults` |
+| 1.2 | 5248c3b (run final_5248c3b) | `make signoff`, then `make eco-signoff eco-checks` | `SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults`<br>`SIGNOFF PASS acrux_rsb_eco: 32 passed; not applicable: antenna, faults` |
+| 1.1 | 2ffa83e (run final_2ffa83e) | `git checkout 2ffa83e`, then `make signoff` and `make eco-signoff eco-checks` | `SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults`<br>`SIGNOFF PASS acrux_rsb_eco: 32 passed; not applicable: antenna, faults` |
+| 1.0 | 607da5b (run release_1_0_03); again on 2ffa83e (run final_2ffa83e) | `git checkout 607da5b`, then `make signoff` | `SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults` |
 
-Release 1.1 makes each event counter stop at 0xFFFF until a core reset (Acrux-RSB interface
-specification, section Registers). It is an ECO on release 1.0's routed top (`eco/saturating_counters`,
-Acrux-RSB ECO procedure): 985 cells added, 1,067 removed, none moved or resized, 3,254 nets rerouted,
-setup +87.4 ps at SS and hold +11.7 ps at FF, and every own check that applies to the top passes on its
-layout (run record Release 1.1, in `runs/`). Its bench includes the directed run `saturate`, which takes
-a duplicate, an outside and a discard counter to 0xFFFF through real events and checks that they hold
-there; it passes on the RTL and in every gate-level run, and fails on release 1.0's wrapping counters
-and on a limit of 0xFFFE. The RTL of release 1.0 is frozen at commit 4468ef9 (Acrux-RSB design
-specification, section RTL freeze) and locked, with outlines of 135.54 x 92.34 um for the slice and
-602.64 x 229.5 um for the top. `signoff/pending` is empty at both levels. Commits after 2ffa83e change
-only this file and the run records in `runs/`.
+Release 1.2 takes back area and power with release 1.0's RTL, bench, limits and outlines, which are locked,
+and carries release 1.1's change: the layout of release 1.2 is the ECO `eco/saturating_counters` (each
+event counter stops at 0xFFFF until a core reset) on release 1.2's routed top. The router's buffering
+against crosstalk, which no limit asks for, is off at the top; neither level is placed by timing; the
+slice's clock tree aims at a slew of 80 ps at SS instead of 37.5 ps; and the top repairs setup to 50 ps
+(run record Release 1.2 and its diagnosis, in `runs/`). `make signoff` builds and signs off both levels,
+`make eco-signoff eco-checks` the ECO on that build. `signoff/pending` is empty at all three
+configurations. Commits after 5248c3b change only documents, run records and pictures.
+
+### Release 1.2
+
+Every figure comes from run final_5248c3b on commit 5248c3b (`make signoff`, then `make eco-signoff` and
+`make eco-checks` on the same build), unless the row says otherwise. Release 1.0's figures are in the next
+table. Timing, power and drop through the register files rest on their typical-only view and are
+estimates.
+
+| target | limit | release 1.0 | release 1.2 | state |
+|---|---|---|---|---|
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | met |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks; record of runs/signoff.csv compared, 24 of 24 | met |
+| ECO whole sign-off (release 1.2's layout) | SIGNOFF PASS | SIGNOFF PASS, 32 checks (release 1.1) | SIGNOFF PASS, 32 checks; record compared, 24 of 24 | met |
+| top placed cells, `make figures` | <= 36,000 | 42,832 | 31,238; the ECO layout 31,369 | met |
+| placed cells, whole block | about 208,000 | 238,624 | 220,014 (8 x 23,597 + 31,238), 5.8% over the estimate | recorded |
+| full-load power, sustained workload, standard cells | <= 68.1 mW | 71.7 mW | 67.45 mW on the ECO layout (67.44 mW before the ECO), `make eco-checks` and `make checks` | met (estimate) |
+| power on the virus, whole block | <= 467.6 mW | 467.6 mW | 465.1 mW, each slice at 57.00 mW (ECO 465.15 mW) | met (estimate) |
+| idle power, standard cells | <= 3.74 mW | 3.74 mW | 3.59 mW on the ECO layout (3.59 mW before the ECO) | met (estimate) |
+| idle against full load | <= 15% | 5.21% | 5.32% on the ECO layout | met (estimate) |
+| slice setup at SS | >= +25 ps | +76.1 ps | +59.2 ps | met |
+| top setup at SS | >= +25 ps | +99.5 ps | +133.2 ps | met |
+| ECO setup at SS | >= +25 ps | +87.4 ps (release 1.1) | +133.4 ps | met |
+| flat timing of the ECO layout with the slices' netlists | setup >= +25 ps at SS, hold >= 0 | +62.8 ps SS, hold +10.6 ps FF (release 1.1) | setup +50.5 ps SS, hold +30.3 ps SS and +10.7 ps FF, root gates >= +75.5 ps | met |
+| hold, every corner and mode | >= 0 | slice +10.3 ps, top +11.6 ps (FF) | slice +10.6 ps, top +12.6 ps, ECO +12.5 ps (FF) | met |
+| IR drop at 1.25x virus, both levels | <= 3% per rail | 1.96% VDD, 2.33% VSS | 1.98% VDD, 2.35% VSS (the same with the ECO layout) | met (estimate) |
+| IR drop at 1x virus, each level's share | 0.3% slice, 2.1% top | 0.179%, 0.178%; 1.39%, 1.68% | 0.199%, 0.202%; 1.39%, 1.68% | met (estimate) |
+| clock slew at register pins, TT | <= 60 ps | slice 24.1 ps, top 25.6 ps | slice 52.6 ps, top 25.4 ps | met |
+| SLVT share of cells | <= 32% | 1.26% | 0.86% (top 1.34%, slice 0.78%) | met |
+| scan shift, every chain | no failing chain | 0 of 8, 0 of 17 | 0 of 8 (slice), 0 of 17 (top, and the ECO layout) | met |
+| no unknown control output after reset | 0 | 0 | 0 at both levels, RTL and netlist (ECO layout and release top) | met |
+| NACK rate, NACK to eligible | >= 2.38 G/s, <= 8 cycles | 2.400 G/s, 8 | 2.400 G/s, 8 (the RTL and bench are release 1.0's) | met |
+| mutants caught, coverage | 85%, 70%; 90% | slice 90%, 95%, top 93.3%, 85%; 100%, 99.3% lines | the same | met |
+| top hold buffers | | 3,606 | 2,071 (1,399 on scan links) | recorded |
+| top repeaters, `make diagnosis` | | 18,352 | 6,374 | recorded |
+
+The ECO layout is `doc/images/acrux_rsb_eco_routed.png`, and the top's repeaters before and after are
+`doc/images/acrux_rsb_buffers_before.png` and `acrux_rsb_buffers_after.png` (`make diagnosis`).
+
+### Release 1.0
 
 The table gives release 1.0. Every figure comes from run release_1_0_03 on commit 607da5b, from
 sign-off's reports, the own checks and `make figures` in that run, unless the row says otherwise
@@ -107,11 +145,17 @@ layout is `doc/images/acrux_rsb_eco_routed.png`. Rows not given here are release
 
 Nothing below is a sign-off item; each is a known limit of what was checked.
 
-- **Release 1.1's bench.** The directed run's failures on release 1.0's RTL and on a 0xFFFE limit were
-  shown by hand, with the patched bench on copies of the RTL, and no make target repeats them. To stay
-  within sign-off's twelve runs, the ECO's bench runs `reset_core` and `reset_ahb` as one entry, the
-  second after a core reset rather than from power-up. The sub-make that writes the ECO's views warns of
-  overridden rules and drops a circular dependency; the views are written and read back, 9 of 9.
+- **Release 1.2.** The saturation phase of the ECO's bench runs as a second phase of `reset_both`, after
+  that run's checks, since sign-off allows twelve runs; every release 1.0 run is as it was.
+  `make eco-bench-faults` repeats the bench patch's failures on wrapping counters and on a 0xFFFE limit
+  (about 6 minutes, outside CI). The recorded virus power of the top and of the ECO in `runs/signoff.csv`
+  was computed as their own cells' power from a partial run plus eight slices at the slice's recorded
+  57.00 mW, as a whole run counts it, because a partial run of the top has no whole slice run to take the
+  slices' power from; the whole runs of final_5248c3b compared every recorded figure with it, 24 of 24 within 2% at the top and in the ECO. The top's 1,399 hold buffers on scan links remain: the skew behind
+  them is 0.8 ps at the median, and the flop-to-flop scan links are faster than the hold time, the
+  uncertainty and the margin allow. The slice's clock slew is 52.6 ps at TT against sign-off's 60 ps.
+  Without timing-driven placement the placed slice reads -133.8 ps of setup before its clock tree, which
+  the repair after the tree closes. The trials that were not kept are listed in the run record.
 
 - **Review cases of the changes made with the RTL** (Acrux-RSB design review, DR-21 to DR-25). Each was
   found real and fixed by correcting the interface specification to a derived bound, with a test that
@@ -148,8 +192,8 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It takes about 18 minutes on this machine (1,095 s from a clean clone of 1cd35f8 with a bare
-environment). It runs the hold-rule cycle model, sign-off's lock, design, bench, coverage and
+It takes about 20 minutes on this machine (1,222 s from a clean clone of 5248c3b with a bare
+environment, at low priority beside a sign-off run). It runs the hold-rule cycle model, sign-off's lock, design, bench, coverage and
 mutant checks at both levels, sign-off's bench on release 1.1's patched copy (`make eco-bench`), the slice through global placement with its equivalence proof, early
 sign-off and floorplan check, and the top through synthesis, placement and early sign-off. Other targets:
 
@@ -163,8 +207,10 @@ sign-off and floorplan check, and the top through synthesis, placement and early
 | `make signoff` | both levels from a clean checkout to GDS and views, each level's whole sign-off, the own checks and the figures |
 | `make checks` | the own checks: scan shift, four-state reset, flat timing, SLVT share, idle power, IR at 1.25x |
 | `make figures` | placed cells of both levels, the top's clock arrivals with the wake flops apart, hold at the scan inputs |
-| `make eco-layout`, `make eco-views` | the ECO of `eco/$(ECO)` (release 1.1's by default) on release 1.0's routed top, to GDS and hand-off views in `build/eco/NAME` |
+| `make eco-layout`, `make eco-views` | the ECO of `eco/$(ECO)` (release 1.1's change by default) on the release's routed top, to GDS and hand-off views in `build/eco/NAME` |
 | `make eco-signoff`, `make eco-checks` | the ECO's whole sign-off (`signoff/acrux_rsb_eco.toml`) and the own checks on its layout |
+| `make eco-bench-faults` | the ECO's directed run on wrong copies (release 1.0's RTL, a 0xFFFE limit), each of which must fail |
+| `make diagnosis`, `make diagnosis-power` | the top's repeaters by repair and net class with their picture, the skew behind its hold buffers, and the power of each level by group of cells |
 
 `build/` holds every result and is rebuilt from committed files.
 
