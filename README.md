@@ -35,9 +35,12 @@ configurations. Commits after 5248c3b change only documents, run records and pic
 
 ### Release 1.2
 
-Every figure comes from run final_5248c3b on commit 5248c3b (`make signoff`, then `make eco-signoff` and
-`make eco-checks` on the same build), unless the row says otherwise. Release 1.0's figures are in the next
-table. Timing, power and drop through the register files rest on their typical-only view and are
+Every figure in the release 1.2 column comes from run final_5248c3b on commit 5248c3b (`make signoff`,
+then `make eco-signoff`, `make eco-checks` and `make diagnosis` on the same build). The release 1.0 column
+comes from run release_1_0_03 on commit 607da5b (repeaters from `make diagnosis` on that run's layout), and
+a figure marked release 1.1 from run final_2ffa83e on commit 2ffa83e (`runs/runs.csv`). Nothing of release
+1.2 is open: every target is met and `signoff/pending` is empty; the known limits are listed under Open
+items below. Timing, power and drop through the register files rest on their typical-only view and are
 estimates.
 
 | target | limit | release 1.0 | release 1.2 | state |
