@@ -68,3 +68,4 @@ final_5248c3b,both,5248c3b,signoff,0.133,0.0,0.0126,,0,138306,release 1.2: clean
 final_5248c3b_eco,acrux_rsb,5248c3b,signoff,0.133,0.0,0.0125,,0,138306,release 1.2 layout: the ECO of release 1.1's change on release 1.2's top: 948 cells added, 817 removed, 0 moved, 0 resized, 2887 nets rerouted; SIGNOFF PASS acrux_rsb_eco (32 passed; record 24 of 24; saturate passes as a phase of reset_both in 8 gate-level runs); views 9 of 9 without warnings; own checks pass (scan 0 of 17, reset 0, flat setup +50.5 ps SS, full load 67.45 mW, idle 3.59 mW, 5.32%, IR at 1.25x 1.98%/2.35%); 31369 placed cells
 eco_r12_first,acrux_rsb,82a1fde,signoff,0.1264,0.0,0.0130,,,,first ECO of release 1.1's change on release 1.2's top (trial build): partial sign-off with --record failed power (the virus run at gate level read event counters at 11 where 0 was expected) and a later equiv run failed on all 17 scan outputs; causes: two reused release nets whose gates repair had remapped (fixed in eco/cones.py at bdb812a) and synthesis's constant scan-output drivers left by untimed placement (fixed in the top's scan stitching at 26018fb); run record Release 1.2
 record_r12,both,aaa7c4c,signoff,0.1332,0.0,0.0126,,,,partial sign-off runs with --record (placement routing power slack constrained exceptions; size frozen rebuilt equiv for the ECO) on the layouts that the committed flow builds: slice setup +59.2 ps and 57.00 mW, top +133.2 ps, ECO +133.4 ps with equiv 6 of 6; the top's and the ECO's virus power recorded as own cells plus 8 x 57.00 mW (465.15 mW), since a partial top run has no whole slice run; committed at 5248c3b
+ci_1_2b,both,fbd4ded,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 10 of 10 steps pass in 1127 s (model-rates, both levels' lock design bench coverage mutants, eco-bench 136 s, slice synth place equiv early floorplan check, top early 98 s)

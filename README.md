@@ -195,8 +195,8 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It takes about 20 minutes on this machine (1,222 s from a clean clone of 5248c3b with a bare
-environment, at low priority beside a sign-off run). It runs the hold-rule cycle model, sign-off's lock, design, bench, coverage and
+It takes about 19 minutes on this machine (1,127 s from a clean clone of fbd4ded with a bare
+environment and an empty HOME). It runs the hold-rule cycle model, sign-off's lock, design, bench, coverage and
 mutant checks at both levels, sign-off's bench on release 1.1's patched copy (`make eco-bench`), the slice through global placement with its equivalence proof, early
 sign-off and floorplan check, and the top through synthesis, placement and early sign-off. Other targets:
 
