@@ -12,6 +12,7 @@ export FLOW_HOME PYTHON_EXE
 all: bench
 
 include tools/tools.mk
+-include flow/grade.mk
 -include tb/bench.mk
 -include model/model.mk
 -include flow/rsb_slice.mk

@@ -3,8 +3,9 @@
 .PHONY: top-synth top-place top-early top-image top-bumps top-final top-views
 
 TOP_BUILD ?= $(BUILD)/acrux_rsb
-TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/acrux_rsb.json"))["files"]))')
-TOP_SDC = constraints/acrux_rsb.func.sdc
+TOP_DESIGN ?= designs/acrux_rsb.json
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
+TOP_SDC = constraints/acrux_rsb$(GRADE_SUFFIX).func.sdc
 TOP_NETLIST = $(TOP_BUILD)/synth/acrux_rsb.v
 TOP_WORK = $(abspath $(TOP_BUILD)/flow)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/acrux_rsb/base
@@ -24,7 +25,7 @@ TOP_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_*_$(v
 TOP_FLOW = $(MAKE) -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/acrux_rsb/config.mk) WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-	ACRUX_NETLIST=$(abspath $(TOP_NETLIST)) \
+	ACRUX_NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) \
 	ACRUX_SLICE_LEF=$(ACRUX_SLICE_LEF) ACRUX_SLICE_LIB=$(ACRUX_SLICE_LIB) \
 	ACRUX_SLICE_FAST_LIB=$(ACRUX_SLICE_FAST_LIB) ACRUX_SLICE_GDS=$(ACRUX_SLICE_GDS)
 
@@ -62,11 +63,11 @@ top-early:
 	@start=$$(date +%s); \
 	if [ -f $(ACRUX_SLICE_LEF) ]; then \
 		$(MAKE) --no-print-directory top-place && \
-		signoff run signoff/acrux_rsb.toml -j $(THREADS) --early $(TOP_PLACED)/acrux_rsb.def \
+		signoff run signoff/acrux_rsb$(GRADE_SUFFIX).toml -j $(THREADS) --early $(TOP_PLACED)/acrux_rsb.def \
 			-D slice=$(patsubst %/,%,$(dir $(ACRUX_SLICE_LEF))) --out $(TOP_BUILD)/early; \
 	else \
 		$(MAKE) --no-print-directory top-synth && \
-		signoff run signoff/acrux_rsb.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(TOP_BUILD)/early; \
+		signoff run signoff/acrux_rsb$(GRADE_SUFFIX).toml -j $(THREADS) --early $(TOP_NETLIST) --out $(TOP_BUILD)/early; \
 	fi; \
 	status=$$?; echo "top-early: $$(( $$(date +%s) - start )) s"; exit $$status
 
@@ -75,7 +76,7 @@ top-image: $(TOP_PLACED)/acrux_rsb.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_PLACED)/acrux_rsb.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
 		HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
-		IMAGE=$(abspath doc/images/acrux_rsb_placed.png) openroad -exit flow/acrux_rsb/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
+		IMAGE=$(abspath doc/images/acrux_rsb$(GRADE_SUFFIX)_placed.png) openroad -exit flow/acrux_rsb/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
 		|| (tail -20 $(TOP_BUILD)/image.log; exit 1)
 
 # bump source points for the drop analysis, from the power grid of the placed top
@@ -99,7 +100,7 @@ $(TOP_FINAL)/acrux_rsb.def: $(TOP_PLACED)/acrux_rsb.def flow/acrux_rsb/cts_pre.t
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/acrux_rsb.def
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/acrux_rsb.spef
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_FINAL)/acrux_rsb.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
-		HIDDEN_LAYERS="M8 M9 V7 V8" IMAGE=$(abspath doc/images/acrux_rsb_routed.png) \
+		HIDDEN_LAYERS="M8 M9 V7 V8" IMAGE=$(abspath doc/images/acrux_rsb$(GRADE_SUFFIX)_routed.png) \
 		openroad -exit flow/acrux_rsb/image.tcl > $(TOP_FINAL)/image.log 2>&1 || (tail -20 $(TOP_FINAL)/image.log; exit 1)
 
 # hand-off views of the top for the chip: GDS with the slices merged, abstract, a timing model of each corner
@@ -146,7 +147,7 @@ $(TOP_VIEWS)/acrux_rsb_fast.lib: $(TOP_VIEW_WORK)/fast.log ;
 $(TOP_VIEWS)/acrux_rsb_slow.lib $(TOP_VIEWS)/acrux_rsb.lef $(TOP_VIEWS)/acrux_rsb.v: $(TOP_VIEW_WORK)/slow.log ;
 
 # constraints of each mode with the port budgets against the routed tree, as the slice's are written
-$(foreach mode,func shift,$(TOP_VIEW_WORK)/sdc_$(mode).log): $(TOP_VIEW_WORK)/sdc_%.log: constraints/acrux_rsb.%.sdc \
+$(foreach mode,func shift,$(TOP_VIEW_WORK)/sdc_$(mode).log): $(TOP_VIEW_WORK)/sdc_%.log: constraints/acrux_rsb$(GRADE_SUFFIX).%.sdc \
 		$(TOP_FINAL)/acrux_rsb.def $(TOP_VIEW_SPEF) $(TOP_SLICE_VIEWS)/rsb_slice_slow.lib flow/acrux_rsb/views_sdc.tcl
 	rm -rf $(TOP_VIEW_WORK)/$* && mkdir -p $(TOP_VIEW_WORK)/$*
 	$(TOP_VIEW_ENV) TOP_VIEW_MODE=$* TOP_VIEW_SDC=$(abspath $<) TOP_VIEW_OUT=$(abspath $(TOP_VIEW_WORK)/$*) \

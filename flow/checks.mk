@@ -13,7 +13,7 @@ CHECK_TOP_DIR ?= $(if $(wildcard $(BUILD)/acrux_rsb/final/acrux_rsb.v),$(BUILD)/
 CHECK_SLICE_NETLIST ?= $(CHECK_SLICE_DIR)/rsb_slice.v
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/acrux_rsb.v
 CHECK_SLICE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsb_slice.json"))["files"]))')
-CHECK_TOP_RTL = rtl/rsb_pkg.sv $(filter-out rtl/rsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_TOP_RTL ?= rtl/rsb_pkg.sv $(filter-out rtl/rsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 checks: check-scan-slice check-scan-top check-reset check-flat-timing check-vt check-power check-ir
 
@@ -59,7 +59,7 @@ CHECK_CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(CHECK_NLDM)/asap7sc7p
 	$(CHECK_NLDM)/fakeregfile_128x64.lib
 FLAT_TIMING = FLAT_CORNER=$(1) FLAT_MIN_SETUP_PS=$(CHECK_MIN_SETUP_PS) FLAT_LIBS="$(call CHECK_CORNER_LIBS,$(1))" FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF) \
-	FLAT_SDC=constraints/acrux_rsb.func.sdc FLAT_REPORT=$(CHECK_BUILD)/flat_timing/$(1).txt \
+	FLAT_SDC=constraints/acrux_rsb$(GRADE_SUFFIX).func.sdc FLAT_REPORT=$(CHECK_BUILD)/flat_timing/$(1).txt \
 	timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_BUILD)/flat_timing/$(1).log 2>&1
 
 check-flat-timing:
@@ -90,30 +90,32 @@ CHECK_SLICE_DEF ?= $(CHECK_SLICE_DIR)/rsb_slice.def
 CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/acrux_rsb.def
 CHECK_SLICE_SPEF ?= $(CHECK_SLICE_DIR)/rsb_slice.spef
 CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/acrux_rsb.spef
-CHECK_BENCH = rtl/rsb_pkg.sv $(CHECK_MACRO_MODEL) tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv
+CHECK_BENCH ?= rtl/rsb_pkg.sv $(CHECK_MACRO_MODEL) tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv
 
 # Release 1.2's bounds: full load 5% under release 1.0's 71.7 mW, and idle no higher than its 3.74 mW. The
 # figures of each level are also given by group of cells.
 CHECK_MAX_FULL_MW ?= 68.1
 CHECK_MAX_IDLE_MW ?= 3.74
+CHECK_PERIOD_NS ?= 1.25
 
 check-power: check-simulator
 	python3 scripts/power.py --top-netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \
 		--top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) $(if $(CHECK_TOP_DEF),--top-def $(CHECK_TOP_DEF)) --slice-def $(CHECK_SLICE_DEF) \
 		--lef $(CHECK_LEFS) $(if $(CHECK_TOP_DEF),$(CHECK_SLICE_LEF)) --rc $(CHECK_KIT)/setRC.tcl --liberty $(CHECK_TYPICAL_LIBS) \
-		--sdc constraints/acrux_rsb.func.sdc --bench $(CHECK_BENCH) --models $(CHECK_MODELS) \
+		--sdc constraints/acrux_rsb$(GRADE_SUFFIX).func.sdc --period-ns $(CHECK_PERIOD_NS) --bench $(CHECK_BENCH) --models $(CHECK_MODELS) \
 		--simulator "$(SIM_CHECK) $(SIM_CHECK_NETLIST)" --dump-option="$(SIM_CHECK_DUMP)" --timeout $(CHECK_TIMEOUT) \
-		--work $(CHECK_BUILD)/power --groups --max-full-mw $(CHECK_MAX_FULL_MW) --max-idle-mw $(CHECK_MAX_IDLE_MW)
+		--work $(CHECK_BUILD)/power --groups $(if $(CHECK_MAX_FULL_MW),--max-full-mw $(CHECK_MAX_FULL_MW)) \
+		$(if $(CHECK_MAX_IDLE_MW),--max-idle-mw $(CHECK_MAX_IDLE_MW))
 
 # IR drop of both levels at 1.25 times the power virus, from each level's whole sign-off run
-CHECK_SLICE_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/rsb_slice/report.json $(BUILD)/rsb_slice/signoff/report.json) \
-	$(BUILD)/signoff/rsb_slice/report.json)
-CHECK_TOP_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/acrux_rsb/report.json $(BUILD)/acrux_rsb/signoff/report.json) \
-	$(BUILD)/signoff/acrux_rsb/report.json)
+CHECK_SLICE_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/rsb_slice$(GRADE_SUFFIX)/report.json $(BUILD)/rsb_slice/signoff/report.json) \
+	$(BUILD)/signoff/rsb_slice$(GRADE_SUFFIX)/report.json)
+CHECK_TOP_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/acrux_rsb$(GRADE_SUFFIX)/report.json $(BUILD)/acrux_rsb/signoff/report.json) \
+	$(BUILD)/signoff/acrux_rsb$(GRADE_SUFFIX)/report.json)
 
 check-ir:
-	python3 scripts/ir_scale.py --level signoff/rsb_slice.toml=$(CHECK_SLICE_SIGNOFF) \
-		--level signoff/acrux_rsb.toml=$(CHECK_TOP_SIGNOFF) --scale 1.25 --limit-pct 3.0 \
+	python3 scripts/ir_scale.py --level signoff/rsb_slice$(GRADE_SUFFIX).toml=$(CHECK_SLICE_SIGNOFF) \
+		--level signoff/acrux_rsb$(GRADE_SUFFIX).toml=$(CHECK_TOP_SIGNOFF) --scale 1.25 --limit-pct 3.0 \
 		--sram fakeregfile_128x64=1.5
 
 # figures for the documents, not checks: placed cells of both levels and the whole block, the top's clock

@@ -3,7 +3,7 @@
 
 SLICE_BUILD = $(BUILD)/rsb_slice
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsb_slice.json"))["files"]))')
-SLICE_SDC = constraints/rsb_slice.func.sdc
+SLICE_SDC = constraints/rsb_slice$(GRADE_SUFFIX).func.sdc
 SLICE_NETLIST = $(SLICE_BUILD)/synth/rsb_slice.v
 SLICE_WORK = $(abspath $(SLICE_BUILD)/flow)
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/rsb_slice/base
@@ -15,7 +15,7 @@ SLICE_ENV = SLICE_FLOW_DIR=$(abspath flow/rsb_slice) SLICE_RESULTS=$(SLICE_RESUL
 # the stock flow, on the router, from the synthesized netlist
 SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/rsb_slice/config.mk) \
 	WORK_HOME=$(SLICE_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-	SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST))
+	SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) SDC_FILE=$(abspath $(SLICE_SDC))
 
 slice-synth: $(SLICE_NETLIST)
 
@@ -53,14 +53,14 @@ slice-equiv: $(SLICE_PLACED)/rsb_slice.def
 	$(SLICE_EQUIV) $(SLICE_PLACED)/rsb_slice.v $(SLICE_BUILD)/equiv $(THREADS) $(SLICE_RTL)
 
 slice-early: $(SLICE_PLACED)/rsb_slice.def
-	signoff run signoff/rsb_slice.toml --early $(SLICE_PLACED)/rsb_slice.def --out $(SLICE_BUILD)/early
+	signoff run signoff/rsb_slice$(GRADE_SUFFIX).toml --early $(SLICE_PLACED)/rsb_slice.def --out $(SLICE_BUILD)/early
 
 slice-floorplan-check: $(SLICE_PLACED)/rsb_slice.def
 	$(SLICE_ENV) $(PNR) -exit scripts/check_floorplan.tcl
 
 slice-image: $(SLICE_PLACED)/rsb_slice.def
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen $(SLICE_ENV) SLICE_IMAGE=$(abspath doc/images/rsb_slice_placed.png) openroad -exit flow/rsb_slice/image.tcl
+	QT_QPA_PLATFORM=offscreen $(SLICE_ENV) SLICE_IMAGE=$(abspath doc/images/rsb_slice$(GRADE_SUFFIX)_placed.png) openroad -exit flow/rsb_slice/image.tcl
 
 # clock tree, routing and the final layout, from the placement of slice-place
 SLICE_FINAL = $(SLICE_BUILD)/final
@@ -76,7 +76,7 @@ $(SLICE_FINAL)/rsb_slice.def: $(SLICE_PLACED)/rsb_slice.def
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/rsb_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/rsb_slice.spef
 	QT_QPA_PLATFORM=offscreen $(SLICE_ENV) SLICE_IMAGE_DEF=$(abspath $(SLICE_FINAL)/rsb_slice.def) \
-		SLICE_IMAGE=$(abspath doc/images/rsb_slice_routed.png) openroad -exit flow/rsb_slice/image.tcl > $(SLICE_FINAL)/image.log 2>&1
+		SLICE_IMAGE=$(abspath doc/images/rsb_slice$(GRADE_SUFFIX)_routed.png) openroad -exit flow/rsb_slice/image.tcl > $(SLICE_FINAL)/image.log 2>&1
 
 # hand-off views for the top and the chip: GDS, abstract, a timing model of each corner written in a session
 # with its corner alone, netlist, SPEF and the constraints of both modes, each read back by the tool that
@@ -129,7 +129,7 @@ $(SLICE_VIEWS)/rsb_slice_typical.lib: $(SLICE_VIEW_WORK)/typical.log ;
 $(SLICE_VIEWS)/rsb_slice_fast.lib: $(SLICE_VIEW_WORK)/fast.log ;
 $(SLICE_VIEWS)/rsb_slice_slow.lib $(SLICE_VIEW_LEF) $(SLICE_VIEW_NETLIST): $(SLICE_VIEW_WORK)/slow.log ;
 
-$(foreach mode,func shift,$(SLICE_VIEW_WORK)/sdc_$(mode).log): $(SLICE_VIEW_WORK)/sdc_%.log: constraints/rsb_slice.%.sdc \
+$(foreach mode,func shift,$(SLICE_VIEW_WORK)/sdc_$(mode).log): $(SLICE_VIEW_WORK)/sdc_%.log: constraints/rsb_slice$(GRADE_SUFFIX).%.sdc \
 		$(SLICE_FINAL)/rsb_slice.def $(SLICE_VIEW_SPEF) flow/rsb_slice/views_sdc.tcl
 	rm -rf $(SLICE_VIEW_WORK)/$* && mkdir -p $(SLICE_VIEW_WORK)/$*
 	$(SLICE_VIEW_ENV) SLICE_VIEW_MODE=$* SLICE_VIEW_SDC=$(abspath $<) SLICE_VIEW_OUT=$(abspath $(SLICE_VIEW_WORK)/$*) \

@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the constraints of the 900 MHz speed grade from those of the 800 MHz part.
-
-The grade's constraints differ from the 800 MHz part's only in the core clock's period (1111 ps in place of 1250)
-and what follows from it: the slice's port budgets of half the period, and the crossings' and the core reset's
-one-cycle bound. Every uncertainty, derate, port budget of the top and exception stays as it is. Each
-substitution names the line it changes and how often it must occur; a source that does not match fails.
-
-    python3 scripts/grade_constraints.py            writes constraints/*_900.*.sdc
-    python3 scripts/grade_constraints.py --check    fails if a written file differs from what it would write
-"""
 import argparse
 import re
 import sys
@@ -17,7 +7,9 @@ from pathlib import Path
 PERIOD_PS = "1111"
 HALF_PERIOD_PS = "555.5"
 
-# (source, pattern, replacement, count) for each constraint file of the grade
+# Each rule gives the lines of the 800 MHz source that the core period changes, and how many there must be, so
+# that a source edited elsewhere stops the generator. Uncertainty, derates, the top's port budgets and every
+# exception stay as they are.
 RULES = {
     "rsb_slice.func": [
         (r"^create_clock -name core_clk -period 1250 ", f"create_clock -name core_clk -period {PERIOD_PS} ", 1),
