@@ -98,3 +98,8 @@ export ADDITIONAL_GDS = $(ACRUX_SLICE_GDS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 export SKIP_REPORT_METRICS = 1
+
+# a speed grade's settings come after the part's
+ifneq ($(GRADE),)
+include $(FLOW_DIR)/grade_$(GRADE).mk
+endif

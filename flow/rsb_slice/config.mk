@@ -64,3 +64,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_post.tcl
+
+# a speed grade's settings come after the part's
+ifneq ($(GRADE),)
+include $(SLICE_FLOW_DIR)/grade_$(GRADE).mk
+endif

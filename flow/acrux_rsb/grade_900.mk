@@ -1,0 +1,1 @@
+# settings of the top for the 900 MHz grade

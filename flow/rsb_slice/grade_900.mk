@@ -1,0 +1,1 @@
+# settings of the slice for the 900 MHz grade
