@@ -62,49 +62,227 @@ Excerpts of the two reports (the binding path or place of each item)::
 Not applicable, in sign-off's words: no view is listed as rebuilt at the slice, the configuration freezes
 nothing, the kit has no antenna rules, no macro of the slice is a hardened block, and no fault is listed.
 
-Figures of sign-off
--------------------
+Targets
+-------
 
-================================ ==================================== ====================================
-figure                           rsb_slice                            acrux_rsb
-================================ ==================================== ====================================
-setup slack, SS                  +76.1 ps                             +99.5 ps
-hold slack, worst corner (FF)    +10.3 ps                             +11.6 ps
-die area                         12,515.8 um2                         138,305.9 um2
-placed cells                     24,474                               42,832
-cell area                        3,778.5 um2                          6,232.6 um2
-wire length                      187,232 um                           409,838 um
-router violations, DRC           0, pass (stock markers not judged)   0, pass (stock markers not judged)
-LVS                              7 of 7 items                         7 of 7 items, wells included
-IR drop at 1x virus              0.179% VDD, 0.178% VSS (limit 0.3)   1.39% VDD, 1.68% VSS (limit 2.1)
-power on the virus               57.15 mW                             467.6 mW, each slice at 57.15 mW
-core_clk insertion, skew (SS)    209.8 ps, 27.9 ps                    479.3 ps mean at the port registers
-mutants caught (all, control)    90%, 95%                             93.3%, 85%
-coverage (lines, branches)       100%, 100%                           99.3%, 99.1%
-gatesim                          24 of 24                             24 of 24
-bench                            NACK rate 2.400 G/s, latency 13      as the slice (the bench is the top's)
-================================ ==================================== ====================================
+Every figure comes from run release_1_0_03 on commit 607da5b, from sign-off's reports, the own checks
+(``make checks``) and ``make figures`` in that run, unless the row says otherwise (``runs/runs.csv``).
+Runs final_720d886 and final_2ffa83e gave the same figures. Release 1.1 differs only in the rows given
+in its run record. Timing, power and drop through the register files rest on their typical-only view and
+are estimates.
 
-Own checks and figures
-----------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 32 18 10
 
-``make checks`` and ``make figures`` in the same run:
+   * - target
+     - limit
+     - measured
+     - run (commit)
+     - state
+   * - slice whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - release_1_0_03 (607da5b)
+     - met
+   * - slice setup at SS, 1.25 ns
+     - >= 0
+     - +76.1 ps
+     - release_1_0_03 (607da5b)
+     - met
+   * - slice hold, every corner
+     - >= 0
+     - +10.3 ps (FF)
+     - release_1_0_03 (607da5b)
+     - met
+   * - slice routing, M1 to M6
+     - no violation
+     - 0
+     - release_1_0_03 (607da5b)
+     - met
+   * - slice DRC and LVS
+     - clean
+     - DRC pass (stock markers not judged), LVS 7 of 7 items
+     - release_1_0_03 (607da5b)
+     - met
+   * - slice utilization at start
+     - 54%
+     - 53.9% (135.54 x 92.34 um), the flow's floorplan step
+     - release_1_0_03 (607da5b), flow log
+     - met
+   * - slice layout: utilization, clock insertion and skew at SS
+     -
+     - 60.0% routed; 209.8 ps; 27.9 ps
+     - release_1_0_03 (607da5b)
+     - recorded
+   * - slice cell area, wire length
+     -
+     - 3,778.5 um2, 187,232 um
+     - release_1_0_03 (607da5b)
+     - recorded
+   * - slice IR drop at 1x virus (its share)
+     - 0.3%
+     - 0.179% VDD, 0.178% VSS
+     - release_1_0_03 (607da5b)
+     - met (estimate)
+   * - slice power on the virus
+     -
+     - 57.15 mW
+     - release_1_0_03 (607da5b)
+     - estimate
+   * - top whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks
+     - release_1_0_03 (607da5b)
+     - met
+   * - top setup at SS
+     - >= 0
+     - +99.5 ps
+     - release_1_0_03 (607da5b)
+     - met
+   * - top hold, every corner
+     - >= 0
+     - +11.6 ps (FF)
+     - release_1_0_03 (607da5b)
+     - met
+   * - top hold buffers
+     -
+     - 3,606
+     - release_1_0_03 (607da5b), make figures
+     - recorded
+   * - top routing, M1 to M7
+     - no violation
+     - 0
+     - release_1_0_03 (607da5b)
+     - met
+   * - top DRC
+     - no class beyond a stock block's
+     - pass (stock markers not judged)
+     - release_1_0_03 (607da5b)
+     - met
+   * - top LVS
+     - clean
+     - 7 of 7 items, wells included
+     - release_1_0_03 (607da5b)
+     - met
+   * - top channels between slices
+     - 10 um, at most 12
+     - 10.044 um, from the slices' places in the routed DEF
+     - release_1_0_03 (607da5b), routed DEF
+     - met
+   * - die area, both levels
+     - 12,516 and 138,306 um2
+     - 12,515.8 and 138,305.9 um2
+     - release_1_0_03 (607da5b)
+     - met
+   * - top cell area, wire length
+     -
+     - 6,232.6 um2, 409,838 um
+     - release_1_0_03 (607da5b)
+     - recorded
+   * - top core_clk tree at SS, own registers
+     -
+     - 460.6 to 494.9 ps, skew 34.3 ps; 479.3 ps mean at the port registers in sign-off
+     - release_1_0_03 (607da5b), make figures and sign-off
+     - recorded
+   * - top wake flops, clocked at the slice taps
+     -
+     - 210.4 ps ahead of the tree's mean at SS; all registers with them 236.4 ps apart, which is not
+       the tree's skew
+     - release_1_0_03 (607da5b), make figures
+     - recorded
+   * - top hold at the scan inputs, minimum delay 0
+     -
+     - +93.4 ps SS, +40.9 ps FF
+     - release_1_0_03 (607da5b), make figures
+     - recorded
+   * - top IR drop at 1x virus (its share)
+     - 2.1%
+     - 1.39% VDD, 1.68% VSS (5.86% and 5.12% before the grid fix, run top_signoff_00)
+     - release_1_0_03 (607da5b)
+     - met (estimate)
+   * - power on the virus, whole block
+     -
+     - 467.6 mW, each slice at 57.15 mW
+     - release_1_0_03 (607da5b)
+     - estimate
+   * - full-load power, sustained workload
+     -
+     - 71.7 mW in standard cells (497.6 mW with the register files)
+     - release_1_0_03 (607da5b), make checks
+     - estimate
+   * - idle power
+     -
+     - 3.74 mW in standard cells (16.1 mW with the register files)
+     - release_1_0_03 (607da5b), make checks
+     - estimate
+   * - idle against full load
+     - <= 15%
+     - 5.21% in standard cells
+     - release_1_0_03 (607da5b), make checks
+     - met (estimate)
+   * - IR drop at 1.25x virus, both levels
+     - <= 3% per rail
+     - 1.96% VDD, 2.33% VSS
+     - release_1_0_03 (607da5b), make checks
+     - met (estimate)
+   * - flat timing with the slices' netlists
+     - >= 0
+     - setup +73.1 ps SS, hold +30.1 ps SS and +10.6 ps FF, root gates >= +70.2 ps; PASS at SS and
+       FF
+     - release_1_0_03 (607da5b), make checks
+     - met
+   * - scan shift, every chain
+     - no failing chain
+     - 0 of 8 (slice), 0 of 17 (top)
+     - release_1_0_03 (607da5b), make checks
+     - met
+   * - no unknown control output after reset
+     - 0
+     - 0 at both levels, RTL and netlist
+     - release_1_0_03 (607da5b), make checks
+     - met
+   * - SLVT share of cells
+     - <= 32%
+     - 6.04% top, 0.21% slice, 1.26% all
+     - release_1_0_03 (607da5b), make checks
+     - met
+   * - placed cells, whole block
+     - about 208,000
+     - 238,624 (8 x 24,474 + 42,832), taps and fill aside
+     - release_1_0_03 (607da5b), make figures
+     - 14.7% over the estimate
+   * - NACK rate, sustained workload
+     - >= 2.38 G/s
+     - 2.400 G/s at both levels, since the bench is the top's
+     - release_1_0_03 (607da5b)
+     - met
+   * - NACK to eligible for dequeue
+     - <= 8 cycles
+     - 8 (13 to the port, L = 5)
+     - release_1_0_03 (607da5b)
+     - met
+   * - gate-level runs of the bench
+     - every run passes
+     - 24 of 24 at each level
+     - release_1_0_03 (607da5b)
+     - met
+   * - mutants caught (all, control)
+     - 85%, 70%
+     - slice 90%, 95%; top 93.3%, 85%
+     - release_1_0_03 (607da5b)
+     - met
+   * - coverage of lines and branches
+     - 90%
+     - slice 100% and 100%; top 99.3% and 99.1%
+     - release_1_0_03 (607da5b)
+     - met
 
-============================================ ==============================================================
-check                                        result
-============================================ ==============================================================
-scan shift                                   0 failing of 8 chains (slice), 0 of 17 (top)
-four-state reset                             0 unknown control outputs, both levels, RTL and netlist
-flat timing with the slices' netlists        setup +73.1 ps SS, hold +30.1 ps SS and +10.6 ps FF, root
-                                             gates at least +70.2 ps; PASS at SS and FF
-SLVT share                                   6.04% top, 0.21% slice, 1.26% all (limit 32%)
-idle power (typical corner)                  3.74 mW idle against 71.7 mW full load in standard cells,
-                                             5.21% (limit 15%); 16.1 and 497.6 mW with the register files
-IR drop at 1.25x virus, both levels          1.96% VDD, 2.33% VSS (limit 3%)
-placed cells, whole block                    238,624 (8 x 24,474 + 42,832), taps and fill aside
-top core_clk tree at SS, own registers       460.6 to 494.9 ps, skew 34.3 ps; wake flops 210.4 ps ahead
-hold at the scan inputs, minimum delay 0     +93.4 ps SS, +40.9 ps FF
-============================================ ==============================================================
+The power, idle and virus figures of the sustained workload are also given, with their runs, in the
+Acrux-RSB design specification (section Idle power). The drop maps of both levels before and after the
+hot-spot fixes are ``doc/images/rsb_slice_ir_before.png``, ``rsb_slice_ir_after.png``,
+``acrux_rsb_ir_before.png`` and ``acrux_rsb_ir_after.png`` (VDD left, VSS right), from the runs
+slice_power_01 and slice_ir_01 for the slice and top_signoff_00 and top_grid_02 for the top.
 
 Time
 ----

@@ -47,6 +47,104 @@ this run's layout, it is byte for byte the committed picture.
 Release 1.0's figures in this run equal those of release_1_0_03 (setup +99.5 ps, hold +11.6 ps at FF,
 467.6 mW on the virus, 42,832 placed cells, 409,838 um of wire).
 
+Targets
+-------
+
+Every figure comes from run final_2ffa83e on commit 2ffa83e. Rows not given here are release 1.0's (run
+record Release 1.0, section Targets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 32 18 10
+
+   * - target
+     - limit
+     - measured
+     - run (commit)
+     - state
+   * - ECO whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 32 checks; record of final_720d886 compared, 22 figures equal
+     - final_2ffa83e (2ffa83e)
+     - met
+   * - release 1.0 still signs off
+     - SIGNOFF PASS at both levels
+     - SIGNOFF PASS rsb_slice (29), acrux_rsb (31)
+     - final_2ffa83e (2ffa83e)
+     - met
+   * - frozen: ports, pins, pin order, outline, clock tree, placement
+     - 0 changes
+     - 0 changes
+     - final_2ffa83e (2ffa83e)
+     - met
+   * - cells added, removed
+     - at most 1,169 and 1,525
+     - 985, 1,067
+     - final_2ffa83e (2ffa83e)
+     - met
+   * - cells moved, resized
+     - 0
+     - 0, 0
+     - final_2ffa83e (2ffa83e)
+     - met
+   * - nets rerouted
+     - at most 4,947
+     - 3,254
+     - final_2ffa83e (2ffa83e)
+     - met
+   * - top setup at SS
+     - >= 0
+     - +87.4 ps (+99.5 ps before)
+     - final_2ffa83e (2ffa83e)
+     - met
+   * - top hold, every corner
+     - >= 0
+     - +11.7 ps (FF)
+     - final_2ffa83e (2ffa83e)
+     - met
+   * - IR drop at 1x virus (top's share)
+     - 2.1%
+     - 1.39% VDD, 1.68% VSS
+     - final_2ffa83e (2ffa83e)
+     - met (estimate)
+   * - scan shift on the ECO layout
+     - 0 failing chains
+     - 0 of 17 chains fail
+     - final_2ffa83e (2ffa83e), make eco-checks
+     - met
+   * - four-state reset on the ECO layout
+     - 0
+     - 0 unknown control outputs, RTL and netlist
+     - final_2ffa83e (2ffa83e), make eco-checks
+     - met
+   * - flat timing of the ECO layout
+     - >= 0
+     - setup +62.8 ps SS, hold +30.1 ps SS and +10.6 ps FF, root gates >= +70.2 ps
+     - final_2ffa83e (2ffa83e), make eco-checks
+     - met
+   * - idle against full load on the ECO layout
+     - <= 15%
+     - 3.74 of 71.7 mW, 5.22%
+     - final_2ffa83e (2ffa83e), make eco-checks
+     - met (estimate)
+   * - IR drop at 1.25x virus on the ECO layout
+     - <= 3% per rail
+     - 1.96% VDD, 2.33% VSS
+     - final_2ffa83e (2ffa83e), make eco-checks
+     - met (estimate)
+   * - directed run to 0xFFFF in the ECO's bench
+     - in the bench, passing
+     - ``saturate`` passes in 108,699 cycles: 9.6 s on the RTL, 93 to 101 s in each of 8 gate-level
+       runs; fails on release 1.0's RTL and on a 0xFFFE limit (by hand)
+     - final_2ffa83e (2ffa83e)
+     - met
+   * - ECO, patch to GDS
+     -
+     - 80 s beside release 1.0's sign-off, 68 s in final_720d886 (about 162 s for the top from
+       synthesis)
+     - final_2ffa83e (2ffa83e)
+     - recorded
+
 The patch
 ---------
 
@@ -55,18 +153,12 @@ and found that exactly the 384 registers of ``u_port*.event_count_q`` change the
 had restructured much else, so only a match by function could reuse release logic. The new cones hold
 974 cells and 974 nets and join release nets at 1,940 pins. The release cones of the 384 registers hold
 1,525 cells. The targets were set from these figures before the layout was changed (Acrux-RSB ECO
-procedure, section Targets).
+procedure, section Targets). The measured figures are in this record's section Targets.
 
-=================== ======== ======================= ===================================================
-figure              measured target                  note
-=================== ======== ======================= ===================================================
-cells added         985      at most 1,169           the patch's 974 cells and 11 from repair
-cells removed       1,067    at most 1,525           release gates left without load, each listed
-cells resized       0        0                       release cells held during repair
-cells moved         0        0                       release cells locked during legalization
-nets rerouted       3,254    at most 4,947           the ECO deleted the wires of 2,137 nets with a new,
-                                                     moved or removed pin; the router moved others
-=================== ======== ======================= ===================================================
+Of the 985 cells added, 974 are the patch's and 11 come from repair. Each removed cell is a release gate
+left without load, and each is listed. Release cells were held during repair and locked during
+legalization, so none was resized or moved. The ECO deleted the wires of 2,137 nets with a new, moved or
+removed pin, and the router moved others.
 
 Fill cells are not counted by the frozen check. 955 of the 81,790 fill cells stood where new cells were
 placed and were not put back, and 2,103 new fill cells closed the gaps.
@@ -112,20 +204,6 @@ release 1.0's top, synthesis to GDS            about 162   synthesis 11 s and th
 
 Final_720d886 took 68 s for the same steps. The ECO's whole sign-off took 46 minutes (10:18 to 11:03
 UTC); its eight gate-level runs of ``saturate`` took 93 to 101 s each.
-
-Own checks on the ECO layout
-----------------------------
-
-=============================== ============================================ =================
-check                           result                                       limit
-=============================== ============================================ =================
-scan shift                      0 of 17 chains fail                          0
-four-state reset                0 unknown control outputs, RTL and netlist   0
-flat timing                     setup +62.8 ps SS, hold +30.1 ps SS and      0
-                                +10.6 ps FF, root gates >= +70.2 ps
-idle power                      3.74 of 71.7 mW, 5.22% (estimate)            15%
-IR drop at 1.25 times the virus 1.96% VDD, 2.33% VSS (estimate)              3%
-=============================== ============================================ =================
 
 Directed run
 ------------

@@ -43,6 +43,160 @@ Lines of the reports:
     check-power (ECO layout): full-load standard-cell power 67.446 mW is within the bound of 68.100 mW
     check-power (ECO layout): idle standard-cell power 3.590 mW is within the bound of 3.740 mW
 
+Targets
+-------
+
+Every figure in the release 1.2 column comes from run final_5248c3b on commit 5248c3b (``make signoff``,
+then ``make eco-signoff``, ``make eco-checks`` and ``make diagnosis`` on the same build). The die areas
+and the views read back were read from that run's sign-off reports and view logs. The release 1.0 column
+comes from run release_1_0_03 on commit 607da5b (repeaters from ``make diagnosis`` on that run's layout),
+and a figure marked release 1.1 from run final_2ffa83e on commit 2ffa83e (``runs/runs.csv``). Every target
+is met and ``signoff/pending`` is empty. Timing, power and drop through the register files rest on their
+typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 25 25 10
+
+   * - target
+     - limit
+     - release 1.0
+     - release 1.2
+     - state
+   * - slice whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+     - met
+   * - top whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks; record of ``runs/signoff.csv`` compared, 24 of 24
+     - met
+   * - ECO whole sign-off (release 1.2's layout)
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 32 checks (release 1.1)
+     - SIGNOFF PASS, 32 checks; record compared, 24 of 24
+     - met
+   * - top placed cells, ``make figures``
+     - <= 36,000
+     - 42,832
+     - 31,238; the ECO layout 31,369
+     - met
+   * - placed cells, whole block
+     - about 208,000
+     - 238,624
+     - 220,014 (8 x 23,597 + 31,238), 5.8% over the estimate
+     - recorded
+   * - full-load power, sustained workload, standard cells
+     - <= 68.1 mW
+     - 71.7 mW
+     - 67.45 mW on the ECO layout (67.44 mW before the ECO), ``make eco-checks`` and ``make checks``
+     - met (estimate)
+   * - power on the virus, whole block
+     - <= 467.6 mW
+     - 467.6 mW
+     - 465.1 mW, each slice at 57.00 mW (ECO 465.15 mW)
+     - met (estimate)
+   * - idle power, standard cells
+     - <= 3.74 mW
+     - 3.74 mW
+     - 3.59 mW on the ECO layout (3.59 mW before the ECO)
+     - met (estimate)
+   * - idle against full load
+     - <= 15%
+     - 5.21%
+     - 5.32% on the ECO layout
+     - met (estimate)
+   * - slice setup at SS
+     - >= +25 ps
+     - +76.1 ps
+     - +59.2 ps
+     - met
+   * - top setup at SS
+     - >= +25 ps
+     - +99.5 ps
+     - +133.2 ps
+     - met
+   * - ECO setup at SS
+     - >= +25 ps
+     - +87.4 ps (release 1.1)
+     - +133.4 ps
+     - met
+   * - flat timing of the ECO layout with the slices' netlists
+     - setup >= +25 ps at SS, hold >= 0
+     - setup +62.8 ps SS, hold +10.6 ps FF (release 1.1)
+     - setup +50.5 ps SS, hold +30.3 ps SS and +10.7 ps FF, root gates >= +75.5 ps
+     - met
+   * - hold, every corner and mode
+     - >= 0
+     - slice +10.3 ps, top +11.6 ps (FF); ECO +11.7 ps (release 1.1)
+     - slice +10.6 ps, top +12.6 ps, ECO +12.5 ps (FF)
+     - met
+   * - IR drop at 1.25x virus, both levels
+     - <= 3% per rail
+     - 1.96% VDD, 2.33% VSS
+     - 1.98% VDD, 2.35% VSS (the same with the ECO layout)
+     - met (estimate)
+   * - IR drop at 1x virus, each level's share
+     - 0.3% slice, 2.1% top
+     - 0.179%, 0.178%; 1.39%, 1.68%
+     - 0.199%, 0.202%; 1.39%, 1.68%
+     - met (estimate)
+   * - clock slew at register pins, TT
+     - <= 60 ps
+     - slice 24.1 ps, top 25.6 ps
+     - slice 52.6 ps, top 25.4 ps
+     - met
+   * - SLVT share of cells
+     - <= 32%
+     - 1.26%
+     - 0.86% (top 1.34%, slice 0.78%)
+     - met
+   * - scan shift, every chain
+     - no failing chain
+     - 0 of 8, 0 of 17
+     - 0 of 8 (slice), 0 of 17 (top, and the ECO layout)
+     - met
+   * - no unknown control output after reset
+     - 0
+     - 0
+     - 0 at both levels, RTL and netlist (ECO layout and release top)
+     - met
+   * - NACK rate, NACK to eligible
+     - >= 2.38 G/s, <= 8 cycles
+     - 2.400 G/s, 8
+     - 2.400 G/s, 8 (the RTL and bench are release 1.0's)
+     - met
+   * - mutants caught, coverage
+     - 85%, 70%; 90%
+     - slice 90%, 95%, top 93.3%, 85%; 100%, 99.3% lines
+     - the same
+     - met
+   * - die area, both levels
+     - 12,516 and 138,306 um2
+     - 12,515.8 and 138,305.9 um2
+     - 12,515.8 and 138,305.9 um2
+     - met
+   * - hand-off views read back
+     - every view
+     - 9 of 9 at each level
+     - 9 of 9 at each level and for the ECO layout
+     - met
+   * - top hold buffers
+     -
+     - 3,606
+     - 2,071 (1,399 on scan links)
+     - recorded
+   * - top repeaters, ``make diagnosis``
+     -
+     - 18,352
+     - 6,374
+     - recorded
+
+The ECO layout is ``doc/images/acrux_rsb_eco_routed.png``, and the top's repeaters before and after are
+``doc/images/acrux_rsb_buffers_before.png`` and ``acrux_rsb_buffers_after.png`` (``make diagnosis``).
+
 Causes and fixes
 ----------------
 
@@ -103,28 +257,6 @@ Before and after
 Before is release 1.0 (run release_1_0_03, commit 607da5b; final_2ffa83e rebuilt the same layouts), after is
 release 1.2 (run final_5248c3b). Cell counts are ``make figures``'s (taps, fill and hard blocks aside), the
 repeaters of the top ``make diagnosis``'s, power the own power check's on the typical corner.
-
-Targets of the release:
-
-==================================================== ============= ================= ===================
-target                                               bound         release 1.0       release 1.2
-==================================================== ============= ================= ===================
-top placed cells                                     <= 36,000     42,832            31,238; ECO 31,369
-full-load standard-cell power, sustained workload    <= 68.1 mW    71.7 mW           67.45 mW (ECO)
-virus power, whole block                             <= 467.6 mW   467.6 mW          465.1 mW
-idle standard-cell power                             <= 3.74 mW    3.74 mW           3.59 mW (ECO)
-setup at SS, slice                                   >= +25 ps     +76.1 ps          +59.2 ps
-setup at SS, top                                     >= +25 ps     +99.5 ps          +133.2 ps
-setup at SS, ECO layout                              >= +25 ps     +87.4 ps (1.1)    +133.4 ps
-setup at SS, flat timing of the ECO layout           >= +25 ps     +62.8 ps (1.1)    +50.5 ps
-hold, every corner and mode (slice, top, ECO)        >= 0          +10.3, +11.6,     +10.6, +12.6,
-                                                                   +11.7 ps          +12.5 ps
-IR drop at 1.25 times the virus, per rail            <= 3%         1.96%, 2.33%      1.98%, 2.35%
-idle against full load                               <= 15%        5.21%             5.32% (ECO)
-SLVT share of all cells                              <= 32%        1.26%             0.86%
-scan shift, failing chains (slice, top)              0             0 of 8, 0 of 17   0 of 8, 0 of 17
-unknown control outputs after reset                  0             0                 0
-==================================================== ============= ================= ===================
 
 Cells of each level (``make figures``):
 
