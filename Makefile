@@ -22,7 +22,7 @@ include tools/tools.mk
 -include eco/eco.mk
 
 # continuous integration
-CI_STEPS = model-rates ci-bench-slice ci-bench-top eco-bench slice-synth slice-place slice-equiv slice-early slice-floorplan-check top-early
+CI_STEPS = model-rates ci-bench-slice ci-bench-top+ci-bench-900 eco-bench slice-synth slice-place slice-equiv slice-early slice-floorplan-check top-early
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
