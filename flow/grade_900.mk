@@ -41,3 +41,36 @@ ci-bench-900:
 # the grade's own settings and hooks of each level start its layout again
 $(BUILD)/rsb_slice/placed/rsb_slice.def: flow/grade_900.mk flow/rsb_slice/grade_900.mk $(wildcard flow/rsb_slice/grade_900/*.tcl)
 $(BUILD)/acrux_rsb/placed/acrux_rsb.def: flow/grade_900.mk flow/acrux_rsb/grade_900.mk $(wildcard flow/acrux_rsb/grade_900/*.tcl)
+
+# endpoints within 150 ps of failing at each view (slice, top on the slice's view, flat), classed by function, at
+# SS for setup and FF for hold; GRADE_PATHS_FROM times another build's layouts, such as release 1.2's
+GRADE_PATHS_FROM ?= $(BUILD)
+GRADE_PATHS_OUT = $(BUILD)/checks/grade_paths
+
+grade-paths:
+	@mkdir -p $(GRADE_PATHS_OUT)
+	@status=0; \
+	for run in slice:SS:setup slice:FF:hold top:SS:setup top:FF:hold flat:SS:setup flat:FF:hold; do \
+		view=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); check=$${run##*:}; \
+		sdc=constraints/acrux_rsb$(GRADE_SUFFIX).func.sdc; skip=wake_q; \
+		if [ $$view = slice ]; then sdc=constraints/rsb_slice$(GRADE_SUFFIX).func.sdc; skip='^$$'; fi; \
+		if [ $$corner = SS ]; then libs="$(call CHECK_CORNER_LIBS,SS)"; model=slow; else libs="$(call CHECK_CORNER_LIBS,FF)"; model=fast; fi; \
+		SIGNOFF_MODE=1 GRADE_VIEW=$$view GRADE_CORNER=$$corner GRADE_CHECK=$$check GRADE_LIBS="$$libs" GRADE_SDC=$$sdc \
+		GRADE_SLICE_NETLIST=$(GRADE_PATHS_FROM)/rsb_slice/final/rsb_slice.v GRADE_SLICE_SPEF=$(GRADE_PATHS_FROM)/rsb_slice/final/rsb_slice.spef \
+		GRADE_SLICE_VIEW=$(GRADE_PATHS_FROM)/rsb_slice/views/rsb_slice_$$model.lib \
+		GRADE_TOP_NETLIST=$(GRADE_PATHS_FROM)/acrux_rsb/final/acrux_rsb.v GRADE_TOP_SPEF=$(GRADE_PATHS_FROM)/acrux_rsb/final/acrux_rsb.spef \
+		GRADE_REPORT=$(GRADE_PATHS_OUT)/$${view}_$${corner}_$${check}.txt GRADE_CLOCK_SKIP=$$skip GRADE_SLACK_MAX_PS=150 \
+		GRADE_THREADS=$(THREADS) timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/grade_paths.tcl \
+		> $(GRADE_PATHS_OUT)/$${view}_$${corner}_$${check}.log 2>&1 || status=1; \
+		grep -v "^Warning" $(GRADE_PATHS_OUT)/$${view}_$${corner}_$${check}.txt | head -30; \
+	done; exit $$status
+
+# drop maps of both levels on the grade's virus, from each level's whole sign-off; red is the level's share of
+# the limit at 1x (0.3% and 2.1% of 0.7 V)
+.PHONY: ir-maps
+ir-maps:
+	$(PYTHON_EXE) scripts/ir_map.py --ir $(BUILD)/signoff/rsb_slice$(GRADE_SUFFIX)/ir --def $(BUILD)/rsb_slice/final/rsb_slice.def \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --full-scale-mv 2.1 \
+		--out doc/images/rsb_slice$(GRADE_SUFFIX)_ir.png
+	$(PYTHON_EXE) scripts/ir_map.py --ir $(BUILD)/signoff/acrux_rsb$(GRADE_SUFFIX)/ir --def $(BUILD)/acrux_rsb/final/acrux_rsb.def \
+		--lef $(BUILD)/rsb_slice/views/rsb_slice.lef --full-scale-mv 14.7 --out doc/images/acrux_rsb$(GRADE_SUFFIX)_ir.png
