@@ -74,3 +74,12 @@ ir-maps:
 		--out doc/images/rsb_slice$(GRADE_SUFFIX)_ir.png
 	$(PYTHON_EXE) scripts/ir_map.py --ir $(BUILD)/signoff/acrux_rsb$(GRADE_SUFFIX)/ir --def $(BUILD)/acrux_rsb/final/acrux_rsb.def \
 		--lef $(BUILD)/rsb_slice/views/rsb_slice.lef --full-scale-mv 14.7 --out doc/images/acrux_rsb$(GRADE_SUFFIX)_ir.png
+
+# leakage of each level's cells by threshold voltage at TT, the sign-off power corner, on the grade's netlists or,
+# with LEAKAGE_FROM, on another build's
+LEAKAGE_FROM ?= $(BUILD)
+.PHONY: vt-leakage
+vt-leakage:
+	LEAKAGE_LIBERTY="$(call CHECK_CORNER_LIBS,TT)" \
+		LEAKAGE_NETLISTS="$(LEAKAGE_FROM)/rsb_slice/final/rsb_slice.v $(LEAKAGE_FROM)/acrux_rsb/final/acrux_rsb.v" \
+		timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/vt_leakage.tcl 2>&1 | grep "^LEAKAGE"

@@ -69,3 +69,7 @@ final_5248c3b_eco,acrux_rsb,5248c3b,signoff,0.133,0.0,0.0125,,0,138306,release 1
 eco_r12_first,acrux_rsb,82a1fde,signoff,0.1264,0.0,0.0130,,,,first ECO of release 1.1's change on release 1.2's top (trial build): partial sign-off with --record failed power (the virus run at gate level read event counters at 11 where 0 was expected) and a later equiv run failed on all 17 scan outputs; causes: two reused release nets whose gates repair had remapped (fixed in eco/cones.py at bdb812a) and synthesis's constant scan-output drivers left by untimed placement (fixed in the top's scan stitching at 26018fb); run record Release 1.2
 record_r12,both,aaa7c4c,signoff,0.1332,0.0,0.0126,,,,partial sign-off runs with --record (placement routing power slack constrained exceptions; size frozen rebuilt equiv for the ECO) on the layouts that the committed flow builds: slice setup +59.2 ps and 57.00 mW, top +133.2 ps, ECO +133.4 ps with equiv 6 of 6; the top's and the ECO's virus power recorded as own cells plus 8 x 57.00 mW (465.15 mW), since a partial top run has no whole slice run; committed at 5248c3b
 ci_1_2b,both,fbd4ded,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 10 of 10 steps pass in 1127 s (model-rates, both levels' lock design bench coverage mutants, eco-bench 136 s, slice synth place equiv early floorplan check, top early 98 s)
+grade_900_diag,both,5248c3b,signoff,-0.0885,-84.828,0.0107,,,,900 MHz grade diagnosis: release 1.2's routed layouts of run final_5248c3b timed against the grade's constraints by scripts/grade_paths.tcl; setup at SS slice -88.5 ps (475 endpoints in six classes) and top -16.4 ps (19); flat -88.5 ps (3817); hold +10.7 ps FF; run record Release 1.3 diagnosis
+top_g900_r12views,acrux_rsb,57126d6,route,0.0515,0.0,,,,,900 MHz top synthesized against 1.111 ns and laid out by the part's flow on release 1.2's slice views (trial clone): partial sign-off slack 35 of 36 with the top's setup +51.5 ps; the one miss is the 800 MHz slice view's own minimum period (-93.4 ps); SLVT 6.14%
+slice_g900_01,rsb_slice,42d4595,signoff,0.0400,0.0,0.0100,,0,12479,first 900 MHz slice: synthesis against 1.111 ns and the part's flow; repair after the tree went from -340.6 to +21.6 ps with 2464 threshold swaps; whole sign-off 28 passed and failed only record (no rows yet); SLVT 2.26%; clock slew 52.5 ps TT; virus 62.30 mW; its outline 135.54 x 92.07 um was one row short of the part's
+top_g900_01,acrux_rsb,42d4595,signoff,,,,,,138306,900 MHz top on slice_g900_01's views: whole sign-off failed rebuilt (the M9 straps and bumps 0.27 um off the committed bumps because of the slice's shorter outline) and was stopped before drc and mutants with every other check passed; own checks: flat setup +5.3 ps SS and hold +0.3 ps SS and +6.6 ps FF; SLVT 4.61%; scan 0 of 8 and 0 of 17; reset 0; fixed by holding the part's slice outline (80f2126)

@@ -30,6 +30,8 @@ name = "rsb_slice"
 lef = "$slice/rsb_slice.lef"
 gds = "$slice/rsb_slice.gds"
 lib = { slow = "$slice/rsb_slice_slow.lib", typical = "$slice/rsb_slice_typical.lib", fast = "$slice/rsb_slice_fast.lib" }
+# the grade slice's whole run, which the top's levels check and its power and drop take the slices from
+report = "build/grade_900/signoff/rsb_slice_900/report.json"
 
 # ports the specification leaves unused
 [[allow]]
