@@ -61,19 +61,24 @@ the slice's own insertion delay, so the registers of the top and of the slices a
 The ``hclk`` tree is small and local to the register block. The constraints give a setup uncertainty
 of 37 ps and a hold uncertainty of 8 ps, and 5% on-chip variation on cells and wires.
 
-========== ========== ========== ==================================== ====================================
-clock      func       shift      insertion at SS, mean (skew)         insertion at FF, mean (skew)
-========== ========== ========== ==================================== ====================================
-core_clk   1.25 ns    10 ns      460.6 to 494.9 ps, 475.6 ps (34.3)   267.3 to 290.3 ps, 277.4 ps (23.0)
-hclk       2.5 ns     10 ns      192.2 to 200.8 ps, 194.8 ps (8.7)    92.9 to 97.8 ps, 94.3 ps (4.8)
-========== ========== ========== ==================================== ====================================
+============== ========== ========== ==================================== ====================================
+clock          func       shift      insertion at SS, mean (skew)         insertion at FF, mean (skew)
+============== ========== ========== ==================================== ====================================
+core_clk       1.25 ns    10 ns      412.0 to 447.9 ps, 431.5 ps (35.9)   237.9 to 262.6 ps, 248.8 ps (24.8)
+hclk           2.5 ns     10 ns      180.0 to 184.6 ps, 181.3 ps (4.6)    89.3 to 92.0 ps, 90.3 ps (2.7)
+core_clk, 900  1.111 ns   10 ns      428.0 to 455.5 ps, 443.7 ps (27.4)   242.4 to 263.9 ps, 254.4 ps (21.5)
+hclk, 900      2.5 ns     10 ns      177.9 to 181.6 ps, 179.1 ps (3.7)    87.1 to 90.5 ps, 89.4 ps (3.4)
+============== ========== ========== ==================================== ====================================
 
 The insertion is the arrival at the top's registers from the clock pin, midway between early and late
-arrival (``scripts/clock_figures.tcl`` on the routed netlist and the flow's parasitics). The slices'
-registers follow within 20 ps of the mean. The chip should balance its clock tree to these means.
-The eight ``wake`` flops are clocked at their slices' taps, 210 ps ahead of the mean at SS and 114 ps
-at FF, to give the slices' root clock gates a whole cycle. They drive no port, and sign-off's skew
-of about 235 ps at SS for the top counts them with the rest of the registers.
+arrival (``make figures`` of run final_5248c3b for the 800 MHz part, whose ECO keeps the tree, and
+``make figures-900`` of run record_900 for the 900 MHz grade, both by ``scripts/clock_figures.tcl`` on the
+routed netlist and the flow's parasitics). In flat timing the slices' registers arrive within 40 ps of
+the top's mean at SS (run record Release 1.3 diagnosis, and the grade's ``make grade-paths-900``). The chip
+should balance its clock tree to these means. The eight ``wake`` flops are clocked at their slices' taps,
+175 ps ahead of the mean at SS and 91 ps at FF (177 and 94 ps in the grade), to give the slices' root clock
+gates a whole cycle. They drive no port, and sign-off's skew of about 205 ps at SS for the top counts them
+with the rest of the registers.
 
 Resets
 ------
@@ -241,6 +246,63 @@ consume it: the abstract with the placer, each corner's Liberty with the netlist
 mode's SDC in static timing, and the GDS with the layout reader. It fails when one cannot be read, when
 a loaded net has no parasitics, or when the abstract, the netlist and the timing models disagree on the
 pins.
+
+900 MHz speed grade
+-------------------
+
+Release 1.3 is a 900 MHz grade of the same block with release 1.2's function. For a chip it differs
+from the 800 MHz part only in ``core_clk``, which runs at 1.111 ns in the functional mode at SS. The
+outline of 602.64 x 229.5 um, the signal pins with their sides, layers and places, the bumps and the
+power grid are the part's, and the grade's abstract matches the part's pin for pin. ``hclk`` keeps
+2.5 ns, and shift keeps 10 ns on both clocks. The port budgets keep their values in nanoseconds, so
+each takes a larger share of the shorter cycle, while the crossings and ``core_rst_n`` are bounded to
+1.111 ns. Every other constraint is the part's.
+
+The grade's views are built in ``build/grade_900/rsb_slice/views`` and ``build/grade_900/acrux_rsb/views``,
+named and read back as the part's. ``make signoff-900`` builds both levels of the grade from a clean
+checkout, with their views, their whole sign-off and the own checks, and ``make TARGET-900`` makes any
+target of the part for the grade in ``build/grade_900``. The grade has no ECO layout, since release
+1.1's change is in its RTL. Its figures at the boundary, from run record_900 and for the top's drop and
+the virus power from run record_900_power, stand beside the part's from run final_5248c3b.
+
+========================================= ============================== ======================================
+figure                                    800 MHz, final_5248c3b         900 MHz, record_900
+========================================= ============================== ======================================
+``core_clk`` in the functional mode       1.25 ns                        1.111 ns
+port budgets (NACK, window, fetch, AHB)   625, 500, 560 ps, 1.0 ns       625, 500, 560 ps, 1.0 ns
+bound on crossings and ``core_rst_n``     1.25 ns                        1.111 ns
+top setup at SS, sign-off                 +133.2 ps                      +72.2 ps
+top hold at SS and FF, sign-off           +28.7 ps, +12.6 ps             +28.6 ps, +12.0 ps
+flat setup at SS, hold at FF              +50.5 ps, +10.7 ps             +29.7 ps, +8.7 ps
+``core_clk`` insertion, mean (skew), SS   431.5 ps (35.9 ps)             443.7 ps (27.4 ps)
+``core_clk`` insertion, mean (skew), FF   248.8 ps (24.8 ps)             254.4 ps (21.5 ps)
+``wake`` flops before the mean, SS, FF    175.2 ps, 91.3 ps              177.4 ps, 93.9 ps
+``hclk`` insertion, mean (skew), SS       181.3 ps (4.6 ps)              179.1 ps (3.7 ps)
+hold at the scan inputs, SS, FF           +84.4 ps, +43.5 ps             +69.5 ps, +40.8 ps
+slice drop at 1x, share 0.3%              0.199% VDD, 0.202% VSS         0.194% VDD, 0.194% VSS
+top drop at 1x, share 2.1%                1.39% VDD, 1.68% VSS           1.51% VDD, 1.83% VSS, record_900_power
+both levels at 1.25 times, limit 3%       1.98% VDD, 2.35% VSS           to be given by ``make check-ir-900``
+power of the virus, whole block           465.15 mW                      508.71 mW, record_900_power
+full load and idle, standard cells        67.45 mW, 3.59 mW (5.32%)      78.4 mW, 4.13 mW (5.28%)
+========================================= ============================== ======================================
+
+Setup and hold at the top are sign-off's, with the slices as their Liberty views, and the worst setup
+path of both parts starts at ``nack0_data[0]``. The flat figures come from the own check
+check-flat-timing with every slice's routed netlist and parasitics, on the ECO layout for the part, and
+the grade's worst flat setup path runs from a state macro to a bitmap bank inside a slice. The clock and
+scan input figures come from ``make figures`` on the top before the ECO and ``make figures-900``, and a
+chip should balance its tree to the grade's means when it takes the grade. The grade's chains hold the
+same flops as the part's, in the order of the grade's own placement. Chain 2 holds 2,748 flops and does
+not invert, chain 4 holds 2,749 and inverts, chain 5 holds 2,750, and every other chain is as in the
+table under Scan (own check check-scan-top on run record_900).
+
+Run record_900_power is a run of the top's power, ir and levels checks on the layouts of run
+record_900, in which sign-off counts each slice at the 62.26 mW of the slice's own run (Acrux-RSB design
+specification, section 900 MHz speed grade). The virus power is the top's own 10.63 mW and the eight
+slices, and the top's drop at 1x is 10.6 mV on VDD and 12.8 mV on VSS. The own check check-ir takes
+each level's drop only from a whole run of sign-off, so the sum at 1.25 times is to be given by
+``make check-ir-900``. The drops, the power figures and the flat setup figure rest on the register
+file's typical-only model and are estimates.
 
 Estimates
 ---------

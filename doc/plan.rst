@@ -2,10 +2,11 @@ Acrux-RSB design specification
 ==============================
 
 Acrux-RSB is the retransmit scoreboard of the transport NIC's sender, built in
-ASAP7 for an 800 MHz core clock at SS, 0.63 V and 100 C. It is hardened in two
-levels. The slice (``rsb_slice``) owns 256 connections and is hardened once and
-placed eight times. The top (``acrux_rsb``) holds the slices on a centre spine
-with the steering, the fetch merge and the register block. The behaviour seen at
+ASAP7 at SS, 0.63 V and 100 C as an 800 MHz part and, from release 1.3, as a
+900 MHz speed grade on the same outlines. It is hardened in two levels. The
+slice (``rsb_slice``) owns 256 connections and is hardened once and placed eight
+times. The top (``acrux_rsb``) holds the slices on a centre spine with the
+steering, the fetch merge and the register block. The behaviour seen at
 the ports and registers is given in the Acrux-RSB interface specification, and
 this document does not repeat its rules.
 
@@ -22,7 +23,8 @@ item                           name
 ============================== ==========================================================
 levels                         ``rsb_slice``, ``acrux_rsb``
 slice instances                ``u_slice0`` to ``u_slice7``
-clocks                         ``core_clk`` (1.25 ns), ``hclk`` (2.5 ns), both 10 ns in shift
+clocks                         ``core_clk`` (1.25 ns, 1.111 ns in the 900 MHz grade), ``hclk``
+                               (2.5 ns), both 10 ns in shift
 resets                         ``core_rst_n`` and ``hresetn`` at the top, ``rst_n`` at the slice
 modes                          ``func``, ``shift``
 sizing parameter               ``QUEUES`` in ``rsb_pkg``, 32, allowed 8, 16 or 32
@@ -40,6 +42,63 @@ slice and 602.64 x 229.5 um for the top. From here an RTL change needs a reason
 from a report, a review or a failing test, and coverage of lines and branches
 runs in continuous integration.
 
+
+900 MHz speed grade
+-------------------
+
+The 900 MHz grade of release 1.3 runs ``core_clk`` at 1.111 ns at SS, 0.63 V
+and 100 C. Its function is release 1.2's, the frozen RTL with release 1.1's
+change to the event counters (``eco/saturating_counters``) applied to a copy,
+and it is judged by that change's testbench. Both levels are synthesized from
+that copy against the grade's clock and laid out by the part's flow, so the
+grade has no ECO layout. It keeps the part's outlines, pins and bumps, so that
+its views take the part's place. Timed against the grade's constraints, release
+1.2's layouts missed setup at SS by 88.5 ps in the slice and 16.4 ps at the top,
+with no hold miss at FF (run record Release 1.3 diagnosis), so the grade is not
+taken from them.
+
+The grade's constraints are generated from the part's by
+``scripts/grade_constraints.py`` and differ only where the core period enters:
+the core clock's period of 1,111 ps, the slice's port budgets of half that
+period (555.5 ps on each side of the boundary), and the bounds of 1,111 ps on
+the crossings between ``hclk`` and ``core_clk`` and on the core reset's input.
+The top's port budgets keep their values in nanoseconds, because the delays
+outside the block are wire and launch time, which a faster clock does not
+shorten. The uncertainties, the on-chip variation, the ``hclk`` period, the
+shift mode and the timing exceptions are the part's.
+
+Each level has a sign-off configuration of its own for the grade,
+``rsb_slice_900`` and ``acrux_rsb_900``, with the part's limits at the grade's
+period. The sustained workload must keep at least 2.69 G NACKs/s there, and it
+measures 2.70 G/s with a NACK-to-fetch latency of 13 cycles (run record_900).
+Setup at SS must be at least 0. The part's guard band of 25 ps and its bounds on
+placed cells and power do not apply to the grade.
+
+The part's floorplan script sets the slice's height from the cell area of its
+own netlist. The grade's netlist, with 3,104.8 um2 of cells, would have given
+135.54 x 92.07 um, one row less. The grade's floorplan hook therefore holds the
+part's 334 rows, and the slice is 135.54 x 92.34 um at 53.8% starting
+utilization (run record_900). The top derives its outline from the slice's
+abstract, which gives the part's 602.64 x 229.5 um.
+
+In run record_900 (``make signoff-900`` into ``build/grade_900``) the slice
+passes its whole sign-off:
+
+::
+
+    SIGNOFF PASS rsb_slice_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The check record is not applicable in that run, because the run wrote the
+grade's record. The grade's sign-off configuration of the top names this run of
+the slice, so the check levels finds the slice's GDS judged, and sign-off counts
+each slice at the 62.26 mW of that run in the top's virus power and drop. Run
+record_900_power, of the top's power, ir and levels checks alone on the layouts
+of run record_900, passes all three, with a virus power of 508.71 mW and a drop
+at 1x of 1.51% on VDD and 1.83% on VSS, which rest on the register file's
+typical-only model and are estimates. The top's other checks and its timing,
+which takes the slice's Liberty view, are those of run record_900. The signing
+run's verdicts are given in the run record Release 1.3. The same record gives
+the grade's targets against its results.
 
 Slice
 -----
@@ -480,6 +539,27 @@ final_5248c3b; 209.8 ps and 114.1 ps in release 1.0, whose slice tree aimed at a
 sharper slew), so the slices' registers are clocked 7.3 ps before the top's mean
 at SS and 8.6 ps after it at FF.
 
+The 900 MHz grade's trees are built by the same scripts. The table gives
+sign-off's figures of both levels for the grade (run record_900) and for the
+part (run final_5248c3b). Latency and skew are sign-off's figures at SS, the
+top's skew with the wake flops among its registers, and slew is the largest at a
+register's clock pin at TT.
+
+===================================== ======================= =======================
+figure                                800 MHz, final_5248c3b  900 MHz, record_900
+===================================== ======================= =======================
+slice latency at SS                   167.9 ps                168.6 ps
+slice skew at SS                      28.8 ps                 25.5 ps
+slice slew at register pins, TT       52.6 ps                 43.5 ps
+top latency at SS                     435.9 ps                452.7 ps
+top skew at SS, wake flops included   205.4 ps                204.3 ps
+top slew at register pins, TT         25.4 ps                 24.8 ps
+===================================== ======================= =======================
+
+By ``make figures-900`` the grade's top registers are clocked 428.0 to 455.5 ps
+at SS (skew 27.4 ps) and 242.4 to 263.9 ps at FF (skew 21.5 ps), and its wake
+flops 177.4 ps before their mean at SS and 93.9 ps at FF (run record_900).
+
 Idle power
 ~~~~~~~~~~
 
@@ -496,27 +576,35 @@ on the register file's typical-only view and is an estimate.
 
 Release 1.2's figures are those of its layout, the ECO of release 1.1's change on
 release 1.2's routed top, in run final_5248c3b (commit 5248c3b); release 1.0's
-come from run release_1_0_03 (commit 607da5b).
+come from run release_1_0_03 (commit 607da5b). Release 1.3's are the 900 MHz
+grade's, with the activity of its runs at 1.111 ns, in run record_900
+(``make signoff-900`` and ``make check-power-900`` on the same build), and the
+whole block's virus power in run record_900_power. The power check sets no
+bound on the grade's figures in milliwatts, and the grade's limit is the share
+of 15%.
 
-=================================================== ========== ========== =====================
-figure                                              1.0        1.2        own check or run
-=================================================== ========== ========== =====================
-full load, sustained workload, standard cells       71.7 mW    67.4 mW    ``check-power``
-idle, standard cells                                3.74 mW    3.59 mW    as above
-idle against full load, standard cells (limit 15%)  5.21%      5.32%      as above
-full load with the register files                   497.6 mW   493.5 mW   as above
-idle with the register files                        16.1 mW    16.0 mW    as above
-power virus, whole block                            467.6 mW   465.15 mW  sign-off
-power virus, one slice                              57.15 mW   57.00 mW   sign-off
-=================================================== ========== ========== =====================
+=================================================== ========== ========== ============= =====================
+figure                                              1.0        1.2        1.3, 900 MHz  own check or run
+=================================================== ========== ========== ============= =====================
+full load, sustained workload, standard cells       71.7 mW    67.4 mW    78.4 mW       ``check-power``
+idle, standard cells                                3.74 mW    3.59 mW    4.13 mW       as above
+idle against full load, standard cells (limit 15%)  5.21%      5.32%      5.28%         as above
+full load with the register files                   497.6 mW   493.5 mW   555.6 mW      as above
+idle with the register files                        16.1 mW    16.0 mW    16.5 mW       as above
+power virus, whole block                            467.6 mW   465.15 mW  508.71 mW     sign-off
+power virus, one slice                              57.15 mW   57.00 mW   62.26 mW      sign-off
+=================================================== ========== ========== ============= =====================
 
 The virus figure of the whole block counts the top's own cells and each slice
-at the power of its own run. Run signoff_dry_01 gave 483.2 mW, when each slice
+at the power of its own run, which for release 1.3 is the top's own 10.63 mW
+and eight slices at 62.26 mW. Run signoff_dry_01 gave 483.2 mW, when each slice
 counted with 59.06 mW from a bench without the review cases. By group of cells
 (``check-power``), release 1.2's full load is 13.1 mW at the top (clock tree
 2.58, registers 3.73, clock gates 0.51, logic 3.22, buffers 3.06) and 54.3 mW in
 the eight slices (clock tree 14.66, registers 17.38, clock gates 1.96, logic
-13.07, buffers 7.27), against 15.2 and 56.5 mW in release 1.0.
+13.07, buffers 7.27), against 15.2 and 56.5 mW in release 1.0. The 900 MHz
+grade's full load is 15.3 mW at the top and 63.0 mW in the eight slices
+(run record_900).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -578,6 +666,23 @@ slice drops 0.185% (run slice_ir_01) and the top 1.75% on its worse rail,
 which the own check scales to 2.42% at 1.25 times for both levels together
 (run top_signoff_01). These figures rest on the SRAMs' typical-only model and
 are estimates.
+
+The table gives each level's drop at the virus's own power, each against its
+share, and the own check's sum at 1.25 times, for the part and for the 900 MHz
+grade. The grade's virus runs at 1.111 ns with each SRAM counted at 1.2 mW as in
+the part. The grade's top drop is sign-off's in run record_900_power, which
+counts each slice at the power of its own run, and is 10.6 mV on VDD and
+12.8 mV on VSS. The own check check-ir takes each level's drop only from a whole run of sign-off, so the
+grade's sum at 1.25 times is to be given by ``make check-ir-900``. Every figure
+rests on the SRAMs' typical-only model and is an estimate.
+
+============================== ============ ========================= ====================================
+drop, VDD and VSS              limit        800 MHz, final_5248c3b    900 MHz
+============================== ============ ========================= ====================================
+slice at 1x                    0.3%         0.199%, 0.202%            0.194%, 0.194% (record_900)
+top at 1x                      2.1%         1.39%, 1.68%              1.51%, 1.83% (record_900_power)
+both levels at 1.25 times      3%           1.98%, 2.35%              to be given by ``make check-ir-900``
+============================== ============ ========================= ====================================
 
 
 Floorplan
@@ -778,6 +883,25 @@ The whole block places 220,014 cells, 5.8% above the first estimate of about
 208,000. The slices are below their plan, and the difference is the top's,
 whose FIFOs double its synthesized size.
 
+The 900 MHz grade is synthesized against its own clock. Its slice synthesizes to
+20,477 cells, 588 fewer than the part's, and its top to 24,505 cells, against
+24,806 for release 1.2's top by the same count. The table gives the placed cells
+of both grades, counted as above by ``make figures`` and ``make figures-900``
+(runs final_5248c3b and record_900).
+
+============================= ======================= =======================
+placed cells                  800 MHz, final_5248c3b  900 MHz, record_900
+============================= ======================= =======================
+slice                         23,597                  23,337
+top                           31,238                  33,044
+whole block                   220,014                 219,740
+============================= ======================= =======================
+
+The grade's top places 1,806 cells more than the part's, with more hold and
+repair buffers (3,299 and 4,129 against 2,071 and 2,830) and less logic (16,084
+cells against 16,770), while its slice places 260 fewer. The whole block places 219,740 cells, 5.6% above the first estimate
+of about 208,000.
+
 
 Test
 ----
@@ -814,8 +938,8 @@ top and the slice each have a ``func`` and a ``shift`` mode.
 ====== ============================================================================================
 mode   settings
 ====== ============================================================================================
-func   ``core_clk`` 1.25 ns, ``hclk`` 2.5 ns, setup uncertainty 37 ps, hold uncertainty 8 ps,
-       ``scan_en`` and ``test_mode`` held at 0, port budgets below
+func   ``core_clk`` 1.25 ns (1.111 ns in the 900 MHz grade), ``hclk`` 2.5 ns, setup uncertainty
+       37 ps, hold uncertainty 8 ps, ``scan_en`` and ``test_mode`` held at 0, port budgets below
 shift  both clocks 10 ns, ``scan_en`` and ``test_mode`` held at 1, top ports 2.0 ns each way,
        slice ports half the period on each side
 ====== ============================================================================================
@@ -828,8 +952,9 @@ The only timing exceptions are these, each with its reason next to it in the
 constraints:
 
 * Paths between ``hclk`` and ``core_clk`` are bounded by a maximum delay of
-  1.25 ns ignoring clock latency, and their hold is not checked. Each ends at a
-  synchronizer or at a register that loads only after a synchronized handshake.
+  1.25 ns (1.111 ns in the 900 MHz grade) ignoring clock latency, and their
+  hold is not checked. Each ends at a synchronizer or at a register that loads
+  only after a synchronized handshake.
 * ``core_rst_n`` reaches only its synchronizer in ``func``. It is bounded to one
   core cycle, and its hold is not checked.
 
@@ -841,17 +966,17 @@ Budgets count from the mean clock arrival at the port registers. Drivers are
 for the lane's other direction too, because the far end is the same distance
 away.
 
-================== ========= ============== ==============================================
-interface          clock     budget (func)  note
-================== ========= ============== ==============================================
-NACK lanes         core_clk  625 ps         receive parser across the die
-window lanes       core_clk  500 ps
-fetch ports        core_clk  560 ps
-AHB-Lite, hresetn  hclk      1.0 ns
-scan, chains 0-15  core_clk  625 ps         also ``scan_en`` and ``test_mode``
-scan, chain 16     hclk      1.0 ns
-slice ports        core_clk  625 ps         half the period on each side of the boundary
-================== ========= ============== ==============================================
+================== ========= ============== ============== ==============================================
+interface          clock     budget (func)  900 MHz grade  note
+================== ========= ============== ============== ==============================================
+NACK lanes         core_clk  625 ps         625 ps         receive parser across the die
+window lanes       core_clk  500 ps         500 ps
+fetch ports        core_clk  560 ps         560 ps
+AHB-Lite, hresetn  hclk      1.0 ns         1.0 ns
+scan, chains 0-15  core_clk  625 ps         625 ps         also ``scan_en`` and ``test_mode``
+scan, chain 16     hclk      1.0 ns         1.0 ns
+slice ports        core_clk  625 ps         555.5 ps       half the period on each side of the boundary
+================== ========= ============== ============== ==============================================
 
 
 Verification

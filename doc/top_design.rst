@@ -353,6 +353,34 @@ ports' FIFOs from the steering registers miss by up to 50 ps there, and the pick
 in the fetch merge by up to 27 ps. Neither figure counts the spine wire from the
 steering registers to the eastern slice ports, which the placement has to close.
 
+900 MHz speed grade
+-------------------
+
+The 900 MHz grade of release 1.3 is synthesized from this RTL with release 1.1's
+change to the slice ports' counters, against ``core_clk`` at 1.111 ns, and laid
+out by the top's flow on the grade's slice abstract. The outline, the spine, the
+slice places, the pins and the bumps come out as the part's, 602.64 x 229.5 um,
+and the top's port budgets keep their values in nanoseconds.
+
+In run record_900 the grade's top places 33,044 cells, 1,806 more than release
+1.2's, with 2,527 more hold and repair buffers and 686 fewer logic cells. SLVT
+cells are 6.98% of its cells, against 1.34% in release 1.2's top of run
+final_5248c3b, and 2.19% of the whole block's (own check check-vt). Sign-off
+meets setup at SS by 72.2 ps, on the NACK lane input from ``nack0_data[0]``, and
+hold by 28.6 ps at SS and 12.0 ps at FF, with the slices as their Liberty views.
+Flat timing with the slices' routed netlists and parasitics meets setup at SS by
+29.7 ps, on a bitmap write inside the slices, which is an estimate because it
+rests on the register file's typical-only model. It meets hold by 22.8 ps at SS
+and 8.7 ps at FF, and the root clock gates' enables by at least 170.9 ps at SS
+and 76.7 ps at FF. The sustained workload measures 2.70 G NACKs/s at 1.111 ns,
+against at least 2.69, and the ``idle`` run a latency of 13 cycles. The top's
+power, ir and levels checks pass in run record_900_power, which counts each
+slice at the power of the slice's own run. The virus power of the whole block
+is 508.71 mW there, the top's own 10.63 mW and eight slices at 62.26 mW, and the
+top's drop at 1x is 1.51% on VDD and 1.83% on VSS (10.6 and 12.8 mV). Both
+figures rest on the register file's typical-only model and are estimates. The
+signing run's verdicts are given in the run record Release 1.3.
+
 Checks
 ------
 
