@@ -14,6 +14,10 @@ CHECK_MIN_SETUP_PS = 0
 CHECK_MAX_FULL_MW =
 CHECK_MAX_IDLE_MW =
 
+# The part's top rules read the top's design description when make starts, before grade-designs writes the
+# grade's, so they read it only once it exists.
+override TOP_RTL = $(shell test -f $(TOP_DESIGN) && python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
+
 # any rule of the part, made for the grade
 %-900: % ;
 
@@ -31,7 +35,7 @@ signoff-900:
 	$(MAKE) top-final top-views
 	signoff run signoff/acrux_rsb_900.toml -j 8 --out $(BUILD)/signoff/acrux_rsb_900
 	$(MAKE) checks
-	$(MAKE) figures
+	$(MAKE) figures-900
 
 # lock, design descriptions and the bench of each level at the grade's period, for continuous integration
 ci-bench-900:
@@ -83,3 +87,24 @@ vt-leakage:
 	LEAKAGE_LIBERTY="$(call CHECK_CORNER_LIBS,TT)" \
 		LEAKAGE_NETLISTS="$(LEAKAGE_FROM)/rsb_slice/final/rsb_slice.v $(LEAKAGE_FROM)/acrux_rsb/final/acrux_rsb.v" \
 		timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/vt_leakage.tcl 2>&1 | grep "^LEAKAGE"
+
+# The part's figures read the slice's views and the constraints at the part's paths, so the grade names its own.
+# The same figures: placed cells of both levels and the whole block, the top's clock arrivals with the wake flops
+# apart, and the hold at its scan inputs, at both corners.
+figures-900:
+	@mkdir -p $(CHECK_BUILD)/figures
+	python3 scripts/cell_counts.py --slice $(CHECK_SLICE_DEF) --top $(CHECK_TOP_DEF) --netlist $(BUILD)/acrux_rsb/synth/acrux_rsb.v \
+		--slice-lef $(BUILD)/rsb_slice/views/rsb_slice.lef | tee $(CHECK_BUILD)/figures/cells.txt
+	@for corner in SS FF; do \
+		view=$(BUILD)/rsb_slice/views/rsb_slice_$$(test $$corner = SS && echo slow || echo fast).lib; \
+		CLOCK_CORNER=$$corner CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CLOCK_TOP_SPEF=$(CHECK_TOP_SPEF) \
+		CLOCK_SLICE_VIEW=$$view CLOCK_SDC=constraints/acrux_rsb$(GRADE_SUFFIX).func.sdc \
+		timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/clock_figures.tcl > $(CHECK_BUILD)/figures/clock_$$corner.txt 2>&1 \
+		|| { tail -5 $(CHECK_BUILD)/figures/clock_$$corner.txt; exit 1; }; \
+		grep -v '^CLOCK read' $(CHECK_BUILD)/figures/clock_$$corner.txt; \
+		SCAN_CORNER=$$corner SCAN_TOP_NETLIST=$(CHECK_TOP_NETLIST) SCAN_TOP_SPEF=$(CHECK_TOP_SPEF) \
+		SCAN_SLICE_VIEW=$$view SCAN_SDC=constraints/acrux_rsb$(GRADE_SUFFIX).func.sdc \
+		timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/scan_input_hold.tcl > $(CHECK_BUILD)/figures/scan_hold_$$corner.txt 2>&1 \
+		|| { tail -5 $(CHECK_BUILD)/figures/scan_hold_$$corner.txt; exit 1; }; \
+		grep '^SCAN\|^FIGURE' $(CHECK_BUILD)/figures/scan_hold_$$corner.txt; \
+	done
