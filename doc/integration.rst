@@ -72,7 +72,7 @@ hclk, 900      2.5 ns     10 ns      177.9 to 181.6 ps, 179.1 ps (3.7)    87.1 t
 
 The insertion is the arrival at the top's registers from the clock pin, midway between early and late
 arrival (``make figures`` of run final_5248c3b for the 800 MHz part, whose ECO keeps the tree, and
-``make figures-900`` of run record_900 for the 900 MHz grade, both by ``scripts/clock_figures.tcl`` on the
+``make figures-900`` of run final_900_881de8e for the 900 MHz grade, both by ``scripts/clock_figures.tcl`` on the
 routed netlist and the flow's parasitics). In flat timing the slices' registers arrive within 40 ps of
 the top's mean at SS (run record Release 1.3 diagnosis, and the grade's ``make grade-paths-900``). The chip
 should balance its clock tree to these means. The eight ``wake`` flops are clocked at their slices' taps,
@@ -262,11 +262,11 @@ The grade's views are built in ``build/grade_900/rsb_slice/views`` and ``build/g
 named and read back as the part's. ``make signoff-900`` builds both levels of the grade from a clean
 checkout, with their views, their whole sign-off and the own checks, and ``make TARGET-900`` makes any
 target of the part for the grade in ``build/grade_900``. The grade has no ECO layout, since release
-1.1's change is in its RTL. Its figures at the boundary, from run record_900 and for the top's drop and
-the virus power from run record_900_power, stand beside the part's from run final_5248c3b.
+1.1's change is in its RTL. Its figures at the boundary, from run final_900_881de8e, stand beside the
+part's from run final_5248c3b.
 
 ========================================= ============================== ======================================
-figure                                    800 MHz, final_5248c3b         900 MHz, record_900
+figure                                    800 MHz, final_5248c3b         900 MHz, final_900_881de8e
 ========================================= ============================== ======================================
 ``core_clk`` in the functional mode       1.25 ns                        1.111 ns
 port budgets (NACK, window, fetch, AHB)   625, 500, 560 ps, 1.0 ns       625, 500, 560 ps, 1.0 ns
@@ -280,9 +280,9 @@ flat setup at SS, hold at FF              +50.5 ps, +10.7 ps             +29.7 p
 ``hclk`` insertion, mean (skew), SS       181.3 ps (4.6 ps)              179.1 ps (3.7 ps)
 hold at the scan inputs, SS, FF           +84.4 ps, +43.5 ps             +69.5 ps, +40.8 ps
 slice drop at 1x, share 0.3%              0.199% VDD, 0.202% VSS         0.194% VDD, 0.194% VSS
-top drop at 1x, share 2.1%                1.39% VDD, 1.68% VSS           1.51% VDD, 1.83% VSS, record_900_power
-both levels at 1.25 times, limit 3%       1.98% VDD, 2.35% VSS           to be given by ``make check-ir-900``
-power of the virus, whole block           465.15 mW                      508.71 mW, record_900_power
+top drop at 1x, share 2.1%                1.39% VDD, 1.68% VSS           1.51% VDD, 1.83% VSS
+both levels at 1.25 times, limit 3%       1.98% VDD, 2.35% VSS           2.14% VDD, 2.53% VSS
+power of the virus, whole block           465.15 mW                      508.71 mW
 full load and idle, standard cells        67.45 mW, 3.59 mW (5.32%)      78.4 mW, 4.13 mW (5.28%)
 ========================================= ============================== ======================================
 
@@ -294,15 +294,14 @@ scan input figures come from ``make figures`` on the top before the ECO and ``ma
 chip should balance its tree to the grade's means when it takes the grade. The grade's chains hold the
 same flops as the part's, in the order of the grade's own placement. Chain 2 holds 2,748 flops and does
 not invert, chain 4 holds 2,749 and inverts, chain 5 holds 2,750, and every other chain is as in the
-table under Scan (own check check-scan-top on run record_900).
+table under Scan (own check check-scan-top on run final_900_881de8e).
 
-Run record_900_power is a run of the top's power, ir and levels checks on the layouts of run
-record_900, in which sign-off counts each slice at the 62.26 mW of the slice's own run (Acrux-RSB design
+Sign-off of the grade's top counts each slice at the 62.26 mW of the slice's own run (Acrux-RSB design
 specification, section 900 MHz speed grade). The virus power is the top's own 10.63 mW and the eight
-slices, and the top's drop at 1x is 10.6 mV on VDD and 12.8 mV on VSS. The own check check-ir takes
-each level's drop only from a whole run of sign-off, so the sum at 1.25 times is to be given by
-``make check-ir-900``. The drops, the power figures and the flat setup figure rest on the register
-file's typical-only model and are estimates.
+slices, and the top's drop at 1x is 10.6 mV on VDD and 12.8 mV on VSS. With the slice's, at 1.25 times
+the virus, the own check check-ir gives 2.14% on VDD and 2.53% on VSS, against the limit of 3%. The
+drops, the power figures and the flat setup figure rest on the register file's typical-only model and are
+estimates.
 
 Estimates
 ---------

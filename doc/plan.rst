@@ -49,9 +49,10 @@ runs in continuous integration.
 The 900 MHz grade of release 1.3 runs ``core_clk`` at 1.111 ns at SS, 0.63 V
 and 100 C. Its function is release 1.2's, the frozen RTL with release 1.1's
 change to the event counters (``eco/saturating_counters``) applied to a copy,
-and it is judged by that change's testbench. Both levels are synthesized from
-that copy against the grade's clock and laid out by the part's flow, so the
-grade has no ECO layout. It keeps the part's outlines, pins and bumps, so that
+and it is judged by that change's testbench. The top is synthesized from that
+copy and the slice from the RTL, which the change does not touch, both against
+the grade's clock, and both are laid out by the part's flow, so the grade has no
+ECO layout. It keeps the part's outlines, pins and bumps, so that
 its views take the part's place. Timed against the grade's constraints, release
 1.2's layouts missed setup at SS by 88.5 ps in the slice and 16.4 ps at the top,
 with no hold miss at FF (run record Release 1.3 diagnosis), so the grade is not
@@ -70,7 +71,7 @@ shift mode and the timing exceptions are the part's.
 Each level has a sign-off configuration of its own for the grade,
 ``rsb_slice_900`` and ``acrux_rsb_900``, with the part's limits at the grade's
 period. The sustained workload must keep at least 2.69 G NACKs/s there, and it
-measures 2.70 G/s with a NACK-to-fetch latency of 13 cycles (run record_900).
+measures 2.70 G/s with a NACK-to-fetch latency of 13 cycles (run final_900_881de8e).
 Setup at SS must be at least 0. The part's guard band of 25 ps and its bounds on
 placed cells and power do not apply to the grade.
 
@@ -78,27 +79,24 @@ The part's floorplan script sets the slice's height from the cell area of its
 own netlist. The grade's netlist, with 3,104.8 um2 of cells, would have given
 135.54 x 92.07 um, one row less. The grade's floorplan hook therefore holds the
 part's 334 rows, and the slice is 135.54 x 92.34 um at 53.8% starting
-utilization (run record_900). The top derives its outline from the slice's
+utilization (run final_900_881de8e). The top derives its outline from the slice's
 abstract, which gives the part's 602.64 x 229.5 um.
 
-In run record_900 (``make signoff-900`` into ``build/grade_900``) the slice
-passes its whole sign-off:
+In run final_900_881de8e (``make signoff-900`` from a clean clone into an empty
+build folder) both levels pass their whole sign-off, each compared with the
+grade's record:
 
 ::
 
-    SIGNOFF PASS rsb_slice_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rsb_slice_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS acrux_rsb_900: 31 passed; not applicable: frozen, antenna, faults
 
-The check record is not applicable in that run, because the run wrote the
-grade's record. The grade's sign-off configuration of the top names this run of
-the slice, so the check levels finds the slice's GDS judged, and sign-off counts
-each slice at the 62.26 mW of that run in the top's virus power and drop. Run
-record_900_power, of the top's power, ir and levels checks alone on the layouts
-of run record_900, passes all three, with a virus power of 508.71 mW and a drop
-at 1x of 1.51% on VDD and 1.83% on VSS, which rest on the register file's
-typical-only model and are estimates. The top's other checks and its timing,
-which takes the slice's Liberty view, are those of run record_900. The signing
-run's verdicts are given in the run record Release 1.3. The same record gives
-the grade's targets against its results.
+The grade's sign-off configuration of the top names that run of the slice, so
+the check levels finds the slice's GDS judged, and sign-off counts each slice at
+its 62.26 mW in the top's virus power of 508.71 mW and in its drop at 1x of 1.51%
+on VDD and 1.83% on VSS, which rest on the register file's typical-only model and
+are estimates. The run record Release 1.3 gives the grade's targets against its
+results.
 
 Slice
 -----
@@ -540,13 +538,13 @@ sharper slew), so the slices' registers are clocked 7.3 ps before the top's mean
 at SS and 8.6 ps after it at FF.
 
 The 900 MHz grade's trees are built by the same scripts. The table gives
-sign-off's figures of both levels for the grade (run record_900) and for the
+sign-off's figures of both levels for the grade (run final_900_881de8e) and for the
 part (run final_5248c3b). Latency and skew are sign-off's figures at SS, the
 top's skew with the wake flops among its registers, and slew is the largest at a
 register's clock pin at TT.
 
 ===================================== ======================= =======================
-figure                                800 MHz, final_5248c3b  900 MHz, record_900
+figure                                800 MHz, final_5248c3b  900 MHz, final_900_881de8e
 ===================================== ======================= =======================
 slice latency at SS                   167.9 ps                168.6 ps
 slice skew at SS                      28.8 ps                 25.5 ps
@@ -558,7 +556,7 @@ top slew at register pins, TT         25.4 ps                 24.8 ps
 
 By ``make figures-900`` the grade's top registers are clocked 428.0 to 455.5 ps
 at SS (skew 27.4 ps) and 242.4 to 263.9 ps at FF (skew 21.5 ps), and its wake
-flops 177.4 ps before their mean at SS and 93.9 ps at FF (run record_900).
+flops 177.4 ps before their mean at SS and 93.9 ps at FF (run final_900_881de8e).
 
 Idle power
 ~~~~~~~~~~
@@ -577,9 +575,9 @@ on the register file's typical-only view and is an estimate.
 Release 1.2's figures are those of its layout, the ECO of release 1.1's change on
 release 1.2's routed top, in run final_5248c3b (commit 5248c3b); release 1.0's
 come from run release_1_0_03 (commit 607da5b). Release 1.3's are the 900 MHz
-grade's, with the activity of its runs at 1.111 ns, in run record_900
+grade's, with the activity of its runs at 1.111 ns, in run final_900_881de8e
 (``make signoff-900`` and ``make check-power-900`` on the same build), and the
-whole block's virus power in run record_900_power. The power check sets no
+whole block's virus power in run final_900_881de8e. The power check sets no
 bound on the grade's figures in milliwatts, and the grade's limit is the share
 of 15%.
 
@@ -604,7 +602,7 @@ counted with 59.06 mW from a bench without the review cases. By group of cells
 the eight slices (clock tree 14.66, registers 17.38, clock gates 1.96, logic
 13.07, buffers 7.27), against 15.2 and 56.5 mW in release 1.0. The 900 MHz
 grade's full load is 15.3 mW at the top and 63.0 mW in the eight slices
-(run record_900).
+(run final_900_881de8e).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -670,18 +668,18 @@ are estimates.
 The table gives each level's drop at the virus's own power, each against its
 share, and the own check's sum at 1.25 times, for the part and for the 900 MHz
 grade. The grade's virus runs at 1.111 ns with each SRAM counted at 1.2 mW as in
-the part. The grade's top drop is sign-off's in run record_900_power, which
+the part. The grade's top drop is sign-off's in run final_900_881de8e, which
 counts each slice at the power of its own run, and is 10.6 mV on VDD and
-12.8 mV on VSS. The own check check-ir takes each level's drop only from a whole run of sign-off, so the
-grade's sum at 1.25 times is to be given by ``make check-ir-900``. Every figure
+12.8 mV on VSS. The own check check-ir sums both levels at 1.25 times to 2.14%
+on VDD and 2.53% on VSS (``make check-ir-900``). Every figure
 rests on the SRAMs' typical-only model and is an estimate.
 
 ============================== ============ ========================= ====================================
 drop, VDD and VSS              limit        800 MHz, final_5248c3b    900 MHz
 ============================== ============ ========================= ====================================
-slice at 1x                    0.3%         0.199%, 0.202%            0.194%, 0.194% (record_900)
-top at 1x                      2.1%         1.39%, 1.68%              1.51%, 1.83% (record_900_power)
-both levels at 1.25 times      3%           1.98%, 2.35%              to be given by ``make check-ir-900``
+slice at 1x                    0.3%         0.199%, 0.202%            0.194%, 0.194% (final_900_881de8e)
+top at 1x                      2.1%         1.39%, 1.68%              1.51%, 1.83% (final_900_881de8e)
+both levels at 1.25 times      3%           1.98%, 2.35%              2.14%, 2.53% (final_900_881de8e)
 ============================== ============ ========================= ====================================
 
 
@@ -887,10 +885,10 @@ The 900 MHz grade is synthesized against its own clock. Its slice synthesizes to
 20,477 cells, 588 fewer than the part's, and its top to 24,505 cells, against
 24,806 for release 1.2's top by the same count. The table gives the placed cells
 of both grades, counted as above by ``make figures`` and ``make figures-900``
-(runs final_5248c3b and record_900).
+(runs final_5248c3b and final_900_881de8e).
 
 ============================= ======================= =======================
-placed cells                  800 MHz, final_5248c3b  900 MHz, record_900
+placed cells                  800 MHz, final_5248c3b  900 MHz, final_900_881de8e
 ============================= ======================= =======================
 slice                         23,597                  23,337
 top                           31,238                  33,044

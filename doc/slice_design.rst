@@ -365,12 +365,12 @@ a floorplan hook of the grade holds the part's 135.54 x 92.34 um (334 rows), at
 53.8% starting utilization, and the grade's slice takes the part's place at the
 top.
 
-In run record_900 the grade's slice synthesizes to 20,477 cells, 4,622 of them
+In run final_900_881de8e the grade's slice synthesizes to 20,477 cells, 4,622 of them
 flops, and places 23,337 cells besides its register files, at a utilization of
 59.7% in sign-off's report. SLVT cells are 1.34% of its cells, against 0.78% in
 the part's slice of run final_5248c3b (own check check-vt). Setup at SS is met
 by 35.7 ps, on the path from a state macro's read data to a bitmap bank's write
 data, which is an estimate because it rests on the register file's typical-only
 model. Hold is met by 34.3 ps at SS and 8.2 ps at FF. The slice passes its whole
-sign-off (``SIGNOFF PASS rsb_slice_900: 28 passed``), in which the check record
-is not applicable because the run wrote the grade's record.
+sign-off (``SIGNOFF PASS rsb_slice_900: 29 passed``), with its figures compared
+with the record, 23 of 23.

@@ -362,7 +362,7 @@ out by the top's flow on the grade's slice abstract. The outline, the spine, the
 slice places, the pins and the bumps come out as the part's, 602.64 x 229.5 um,
 and the top's port budgets keep their values in nanoseconds.
 
-In run record_900 the grade's top places 33,044 cells, 1,806 more than release
+In run final_900_881de8e the grade's top places 33,044 cells, 1,806 more than release
 1.2's, with 2,527 more hold and repair buffers and 686 fewer logic cells. SLVT
 cells are 6.98% of its cells, against 1.34% in release 1.2's top of run
 final_5248c3b, and 2.19% of the whole block's (own check check-vt). Sign-off
@@ -373,13 +373,13 @@ Flat timing with the slices' routed netlists and parasitics meets setup at SS by
 rests on the register file's typical-only model. It meets hold by 22.8 ps at SS
 and 8.7 ps at FF, and the root clock gates' enables by at least 170.9 ps at SS
 and 76.7 ps at FF. The sustained workload measures 2.70 G NACKs/s at 1.111 ns,
-against at least 2.69, and the ``idle`` run a latency of 13 cycles. The top's
-power, ir and levels checks pass in run record_900_power, which counts each
-slice at the power of the slice's own run. The virus power of the whole block
-is 508.71 mW there, the top's own 10.63 mW and eight slices at 62.26 mW, and the
+against at least 2.69, and the ``idle`` run a latency of 13 cycles. Sign-off
+counts each slice at the power of the slice's own run, and the virus power of
+the whole block is 508.71 mW, the top's own 10.63 mW and eight slices at 62.26 mW, and the
 top's drop at 1x is 1.51% on VDD and 1.83% on VSS (10.6 and 12.8 mV). Both
 figures rest on the register file's typical-only model and are estimates. The
-signing run's verdicts are given in the run record Release 1.3.
+top passes its whole sign-off (``SIGNOFF PASS acrux_rsb_900: 31 passed``), with
+its figures compared with the record, 24 of 24.
 
 Checks
 ------

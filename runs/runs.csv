@@ -73,3 +73,8 @@ grade_900_diag,both,5248c3b,signoff,-0.0885,-84.828,0.0107,,,,900 MHz grade diag
 top_g900_r12views,acrux_rsb,57126d6,route,0.0515,0.0,,,,,900 MHz top synthesized against 1.111 ns and laid out by the part's flow on release 1.2's slice views (trial clone): partial sign-off slack 35 of 36 with the top's setup +51.5 ps; the one miss is the 800 MHz slice view's own minimum period (-93.4 ps); SLVT 6.14%
 slice_g900_01,rsb_slice,42d4595,signoff,0.0400,0.0,0.0100,,0,12479,first 900 MHz slice: synthesis against 1.111 ns and the part's flow; repair after the tree went from -340.6 to +21.6 ps with 2464 threshold swaps; whole sign-off 28 passed and failed only record (no rows yet); SLVT 2.26%; clock slew 52.5 ps TT; virus 62.30 mW; its outline 135.54 x 92.07 um was one row short of the part's
 top_g900_01,acrux_rsb,42d4595,signoff,,,,,,138306,900 MHz top on slice_g900_01's views: whole sign-off failed rebuilt (the M9 straps and bumps 0.27 um off the committed bumps because of the slice's shorter outline) and was stopped before drc and mutants with every other check passed; own checks: flat setup +5.3 ps SS and hold +0.3 ps SS and +6.6 ps FF; SLVT 4.61%; scan 0 of 8 and 0 of 17; reset 0; fixed by holding the part's slice outline (80f2126)
+record_900,both,80f2126,signoff,0.0357,0.0,0.0082,,0,138306,900 MHz grade with the part's slice outline in build/grade_900: whole runs with --record; SIGNOFF PASS rsb_slice_900 (28 passed; record not applicable) with setup +35.7 ps SS and hold +8.2 ps FF and clock slew 43.5 ps TT and virus 62.26 mW; acrux_rsb_900 29 passed and failed levels (its slice macro named no run of the slice's own) with setup +72.2 ps and hold +12.0 ps; own checks: flat setup +29.7 ps SS and hold +22.8 ps SS and +8.7 ps FF; SLVT 1.34% slice 6.98% top 2.19% all; scan 0 of 8 and 0 of 17; reset 0; idle 4.13 mW of 78.36 mW (5.28%); placed cells 23337 and 33044 (219740 in all)
+record_900_power,acrux_rsb,d043856,signoff,,,,,,,900 MHz top with its slice macro naming the grade slice's run: partial run power ir levels with --record; levels passes; virus power 508.71 mW (own 10.63 mW and 8 x 62.26 mW); drop at 1x 1.83% on the worse rail
+ci_1_3,both,70def60,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 11 of 11 steps pass in 1091 s beside the 900 MHz grade's signing run (model-rates; both levels' lock design bench coverage mutants; the grade's lock design bench of both levels beside the top's mutants in 587 s; eco-bench 118 s; slice synth place equiv early floorplan check; top early 75 s)
+final_800_4f60654,both,4f60654,signoff,0.0592,0.0,0.0106,,0,138306,the 800 MHz part again after the makefiles changed for the 900 MHz grade: make signoff then make eco-layout eco-views eco-signoff eco-checks from a fresh clone into an empty build (6511 s); SIGNOFF PASS rsb_slice (29) acrux_rsb (31; record 24 of 24) acrux_rsb_eco (32; record 24 of 24); every figure of the three reports equals run final_5248c3b's but the RTL simulation's time; own checks as release 1.2 (flat setup +50.5 ps; 67.45 mW; 5.32%; IR at 1.25x 1.98%/2.35%)
+final_900_d043856,both,d043856,signoff,0.0357,0.0,0.0082,,0,138306,900 MHz grade: make signoff-900 from a fresh clone into an empty build; SIGNOFF PASS rsb_slice_900 (29; record 23 of 23) and acrux_rsb_900 (31; record 24 of 24; virus 508.71 mW); own checks pass (scan 0 of 8 and 0 of 17; reset 0; flat setup +29.7 ps SS and hold +8.7 ps FF; SLVT 2.19%; idle 5.28%; IR at 1.25x 2.14%/2.53%); then the make failed in the figures (exit 2 at 5274 s) whose scripts read the slice's views at the part's paths; fixed by the grade's figures-900 (881de8e)
