@@ -23,8 +23,8 @@ register block.
 | 1.0 | 800 MHz | 607da5b; again on 2ffa83e | release_1_0_03; final_2ffa83e | `git checkout 607da5b`, then `make signoff` | `SIGNOFF PASS rsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`<br>`SIGNOFF PASS acrux_rsb: 31 passed; not applicable: frozen, antenna, faults` |
 
 Each release is named by the commit of its signing run and builds again from that commit in a clean
-folder with the make targets of its row. Releases 1.0 to 1.2 are signed off, and `signoff/pending` is
-empty at all three configurations. Release 1.1 adds event counters that stop at 0xFFFF until a core
+folder with the make targets of its row. Releases 1.0 to 1.3 are signed off, and `signoff/pending` is
+empty at every configuration. Release 1.1 adds event counters that stop at 0xFFFF until a core
 reset, as the ECO `eco/saturating_counters` on release 1.0's routed top. Release 1.2 takes back area
 and power with release 1.0's RTL, bench, limits and outlines, which are locked, and its layout is the
 same ECO on release 1.2's routed top. For it the router's buffering against crosstalk is off at the top,
