@@ -339,9 +339,11 @@ run final_5248c3b except the RTL simulation's run time (106 of 107 at the slice,
 1.25 times 1.98% and 2.35%). Release 1.2's column of the README therefore names this run beside
 final_5248c3b.
 
-The files that the part's build reads did not change after 4f60654: ``git diff 4f60654 HEAD`` lists only the
-grade's own files (``flow/grade_900.mk``, ``flow/*/grade_900*``, ``signoff/*_900.toml``, ``scripts/vt_leakage.tcl``),
-the run records, the documents, the pictures and ``runs/*.csv``.
+After 4f60654, ``git diff 4f60654 881de8e`` and the commits of documents that follow list only the grade's own
+files (``flow/grade_900.mk``, ``flow/rsb_slice/grade_900.mk``, ``flow/rsb_slice/grade_900/floorplan.tcl``,
+``signoff/acrux_rsb_900.toml``, ``scripts/vt_leakage.tcl``), which the part's build does not read, and the
+documents, pictures, run records and run tables. Of these the part reads only ``runs/signoff.csv``, in which
+the grade's rows were added and the part's rows are unchanged.
 
 What was not run or checked
 ---------------------------
