@@ -79,3 +79,4 @@ ci_1_3,both,70def60,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 11 o
 final_800_4f60654,both,4f60654,signoff,0.0592,0.0,0.0106,,0,138306,the 800 MHz part again after the makefiles changed for the 900 MHz grade: make signoff then make eco-layout eco-views eco-signoff eco-checks from a fresh clone into an empty build (6511 s); SIGNOFF PASS rsb_slice (29) acrux_rsb (31; record 24 of 24) acrux_rsb_eco (32; record 24 of 24); every figure of the three reports equals run final_5248c3b's but the RTL simulation's time; own checks as release 1.2 (flat setup +50.5 ps; 67.45 mW; 5.32%; IR at 1.25x 1.98%/2.35%)
 final_900_d043856,both,d043856,signoff,0.0357,0.0,0.0082,,0,138306,900 MHz grade: make signoff-900 from a fresh clone into an empty build; SIGNOFF PASS rsb_slice_900 (29; record 23 of 23) and acrux_rsb_900 (31; record 24 of 24; virus 508.71 mW); own checks pass (scan 0 of 8 and 0 of 17; reset 0; flat setup +29.7 ps SS and hold +8.7 ps FF; SLVT 2.19%; idle 5.28%; IR at 1.25x 2.14%/2.53%); then the make failed in the figures (exit 2 at 5274 s) whose scripts read the slice's views at the part's paths; fixed by the grade's figures-900 (881de8e)
 final_900_881de8e,both,881de8e,signoff,0.0357,0.0,0.0082,,0,138306,release 1.3: make signoff-900 from a fresh clone into an empty build (exit 0 at 5259 s) then make ir-maps-900 and grade-paths-900; SIGNOFF PASS rsb_slice_900 (29; record 23 of 23; setup +35.7 ps SS; hold +8.2 ps FF; 62.26 mW) and acrux_rsb_900 (31; record 24 of 24; levels on the slice's run; setup +72.2 ps; hold +12.0 ps; 508.71 mW); every figure equals run final_900_d043856's but the RTL simulation's time; own checks: scan 0 of 8 and 0 of 17; reset 0; flat setup +29.7 ps SS and hold +22.8 ps SS and +8.7 ps FF; SLVT 1.34% slice 6.98% top 2.19% all; idle 4.13 of 78.36 mW (5.28%); IR at 1.25x 2.14%/2.53%; placed cells 23337 and 33044 (219740)
+ci_1_3b,both,b56f049,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 11 of 11 steps pass in 1028 s (the grade's lock design bench of both levels beside the top's bench coverage mutants)

@@ -109,8 +109,9 @@ the step each one runs, in `tools/README.rst`.
 
 ## Continuous integration
 
-CI runs `make ci` from a clean checkout. It takes about 19 minutes on this machine (1,091 s from a clean
-clone of 70def60 with a bare environment and an empty HOME, beside the grade's signing run). It runs the
+CI runs `make ci` from a clean checkout. It takes about 17 to 19 minutes on this machine (1,028 s from a
+clean clone of b56f049 with a bare environment and an empty HOME, and 1,091 s on 70def60 beside the grade's
+signing run, against 1,127 s before the grade's step). It runs the
 hold-rule cycle model, sign-off's lock, design, bench, coverage and mutant checks at both levels,
 sign-off's lock, design and bench checks of both levels of the 900 MHz grade at 1.111 ns (beside the top's
 bench and mutants), sign-off's bench on release 1.1's patched copy, the slice through global placement
