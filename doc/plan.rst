@@ -901,6 +901,84 @@ cells against 16,770), while its slice places 260 fewer. The whole block places 
 of about 208,000.
 
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells in their base layers, so that a
+later fix can be made in the metal layers alone. The cells come in modules of 15,
+each with its own tie cells. A module holds the gate types that the levels' logic
+uses most, in the forms a metal fix builds from, and one flop of each kind.
+
+======================= ====== =====================================================
+cell                    count  use
+======================= ====== =====================================================
+INVx1                   2      inversion, and the flop's true output from QN
+NAND2x1, NOR2x1         2, 2   any small function
+AOI22x1, OAI22x1        1, 1   two-level and-or functions, the form of most of the
+                               logic (AO32, AO332 and OA332 lead both netlists)
+AO22x1                  1      a two-input multiplexer with an inverter, since the
+                               kit has none
+XOR2x1                  1      compares and parity
+BUFx2                   1      a repeater on a long fix
+DFFHQNx1                1      a flop without reset; the design resets its flops
+                               through their data logic, so with a gate in front it
+                               also serves a flop with reset
+DFFASRHQNx1             1      a flop with asynchronous set and reset
+TIELOx1, TIEHIx1        1, 1   the module's ties
+======================= ====== =====================================================
+
+Every cell is RVT, the lowest-leakage threshold that the logic uses. Every input
+is tied through the module's own tie cells, low but for the set of the
+asynchronous flop, whose reset is held, so no spare switches and the held flop
+has a known output. Outputs stay open. The flops' clocks are tied low, so no
+spare joins a scan chain or a clock tree. The gates, tie cells and tie nets are
+dont_touch from their insertion, the flops from the clock tree on, since the tree
+builder stops on a dont_touch flop.
+
+The modules are placed by ``flow/spares.tcl`` right after global placement, on a
+regular grid over the rows, and on a denser one over the units where fixes are
+likeliest: at the top the register block and the fetch merge, in the slice the
+NACK pipeline, whose S1 and S2 stages it holds, and the scheduler. A dense unit's
+area is where the tenth to the ninetieth percentile of its cells lie after global
+placement. Detailed placement then legalizes the modules beside the logic.
+
+The pitch follows from how far a fix may wire within the slack of the paths it
+mends. At SS an x1 spare gate takes about 25 ps at light load, and an x1 driver
+adds 1.12 ps for each micrometre of wire (6.5 ps/fF on 0.173 fF/um). A grid of
+pitch p keeps every place within a Manhattan distance p of a module, so a fix
+through one spare costs at most 25 + 2.24 p ps, and with the 25 ps guard band that
+flat timing keeps for ECOs it fits an endpoint whose setup slack is at least
+50 + 2.24 p ps. ``make spare-reach`` gives the table from the final layouts' flat
+timing at SS. On release 1.2's layouts (run final_800_4f60654) it read:
+
+====== ================ ======== ========== ========= ======== ===============
+level  grid over        pitch    slack      endpoints covered  worst endpoint
+                        (um)     needed
+====== ================ ======== ========== ========= ======== ===============
+slice  all rows         24       104 ps     54,904    98.7%    50.5 ps
+slice  NACK pipeline    10       72 ps      1,808     100%     96.8 ps
+slice  scheduler        10       72 ps      7,352     100%     80.4 ps
+top    all rows         32       122 ps     8,160     100%     122.6 ps
+top    register block   10       72 ps      400       100%     316.6 ps
+top    fetch merge      10       72 ps      886       100%     122.6 ps
+====== ================ ======== ========== ========= ======== ===============
+
+The slice's endpoints are counted in all eight slices. The 1.3% of them that the
+coarse grid leaves uncovered lie outside the dense units, mostly in the fetch
+buffer and the free list; a fix there needs a closer module or a spare on the
+path's slack alone. The pitches also hold each level between 1% and 2% of its
+placed cells, as the plan asks: 22 modules (330 cells) in the slice and 32
+modules (480 cells) at the top, in release 1.4's placed layouts. Section Size gives
+the counts of the signed layouts, spares apart.
+
+The checks know the spares by name (prefix ``spare_``). The floorplan check
+holds every module to its cells, ties and open outputs, and fails on an untied
+input (``make slice-spare-fault`` shows it, in continuous integration). The
+placed-layout checks of both levels leave the spare flops' unclocked pins out,
+the scan checks count no spare on a chain, the power check gives the spares a
+group of their own, and ``make figures`` counts them apart.
+
+
 Test
 ----
 

@@ -46,7 +46,7 @@ top-place: $(TOP_PLACED)/acrux_rsb.def
 TOP_PLACE_HOOKS = $(filter-out flow/acrux_rsb/cts_pre.tcl flow/acrux_rsb/cts_post.tcl flow/acrux_rsb/final_rc.tcl \
 	flow/acrux_rsb/image.tcl flow/acrux_rsb/views.tcl flow/acrux_rsb/views_sdc.tcl,$(wildcard flow/acrux_rsb/*.tcl))
 
-$(TOP_PLACED)/acrux_rsb.def: $(TOP_NETLIST) $(ACRUX_SLICE_LEF) flow/common.mk flow/acrux_rsb/config.mk $(TOP_PLACE_HOOKS) \
+$(TOP_PLACED)/acrux_rsb.def: $(TOP_NETLIST) $(ACRUX_SLICE_LEF) flow/common.mk flow/spares.mk flow/acrux_rsb/config.mk $(TOP_PLACE_HOOKS) flow/spares.tcl \
 		$(ACRUX_ROUTER_SETTINGS)
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_WORK)

@@ -135,3 +135,18 @@ figures:
 		|| { tail -5 $(CHECK_BUILD)/figures/scan_hold_$$corner.txt; exit 1; }; \
 		grep '^SCAN\|^FIGURE' $(CHECK_BUILD)/figures/scan_hold_$$corner.txt; \
 	done
+
+# the spare plan's reach table (design specification, section Spare cells) on the final layouts: x1 gates at SS
+# take about 25 ps at light load and 1.12 ps for each um of wire (6.5 ps/fF on 0.173 fF/um), and the guard band
+# is the 25 ps that flat timing keeps for ECOs
+.PHONY: spare-reach
+spare-reach:
+	@mkdir -p $(CHECK_BUILD)/spare_reach
+	REACH_LIBS="$(call CHECK_CORNER_LIBS,SS)" REACH_TOP_NETLIST=$(CHECK_TOP_NETLIST) REACH_TOP_SPEF=$(CHECK_TOP_SPEF) \
+		REACH_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) REACH_SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+		REACH_SDC=constraints/acrux_rsb$(GRADE_SUFFIX).func.sdc REACH_REPORT=$(CHECK_BUILD)/spare_reach/endpoints_SS.txt \
+		timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/spare_reach.tcl > $(CHECK_BUILD)/spare_reach/sta.log 2>&1 \
+		|| { tail -5 $(CHECK_BUILD)/spare_reach/sta.log; exit 1; }
+	python3 scripts/spare_reach.py $(CHECK_BUILD)/spare_reach/endpoints_SS.txt --gate-ps 25 --wire-ps-per-um 1.12 \
+		--guard-ps $(CHECK_MIN_SETUP_PS) --grid 'slice:*:24' --grid slice:u_pipe:10 --grid slice:u_scheduler:10 \
+		--grid 'top:*:32' --grid top:u_regs:10 --grid top:u_fetch_merge:10

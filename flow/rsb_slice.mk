@@ -1,5 +1,5 @@
 # slice: synthesis, the stock flow through global placement, equivalence, early sign-off and the floorplan check
-.PHONY: slice-synth slice-place slice-equiv slice-early slice-floorplan-check slice-image slice-ci slice-final slice-views
+.PHONY: slice-synth slice-place slice-equiv slice-early slice-floorplan-check slice-spare-fault slice-image slice-ci slice-final slice-views
 
 SLICE_BUILD = $(BUILD)/rsb_slice
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsb_slice.json"))["files"]))')
@@ -41,7 +41,7 @@ slice-place: $(SLICE_PLACED)/rsb_slice.def
 # the layout's hooks, not the scripts that only read the result
 SLICE_HOOKS = $(filter-out flow/rsb_slice/views.tcl flow/rsb_slice/views_sdc.tcl flow/rsb_slice/image.tcl,$(wildcard flow/rsb_slice/*.tcl))
 
-$(SLICE_PLACED)/rsb_slice.def: $(SLICE_NETLIST) flow/common.mk flow/rsb_slice/config.mk $(SLICE_HOOKS)
+$(SLICE_PLACED)/rsb_slice.def: $(SLICE_NETLIST) flow/common.mk flow/spares.mk flow/rsb_slice/config.mk $(SLICE_HOOKS) flow/spares.tcl
 	rm -rf $(SLICE_WORK)
 	$(SLICE_FLOW) place > $(SLICE_BUILD)/flow.log 2>&1 || (tail -30 $(SLICE_BUILD)/flow.log; exit 1)
 	mkdir -p $(SLICE_PLACED)
@@ -57,6 +57,18 @@ slice-early: $(SLICE_PLACED)/rsb_slice.def
 
 slice-floorplan-check: $(SLICE_PLACED)/rsb_slice.def
 	$(SLICE_ENV) $(PNR) -exit scripts/check_floorplan.tcl
+
+# the floorplan check on the placed slice with one spare input untied, which it must fail
+SLICE_SPARE_FAULT = $(SLICE_BUILD)/spare_fault
+
+slice-spare-fault: $(SLICE_PLACED)/rsb_slice.def
+	$(SLICE_ENV) SPARE_FAULT_DIR=$(abspath $(SLICE_SPARE_FAULT)) $(PNR) -exit scripts/untie_spare.tcl > $(SLICE_BUILD)/spare_fault.log 2>&1 \
+		|| (tail -20 $(SLICE_BUILD)/spare_fault.log; exit 1)
+	@if $(SLICE_ENV) SLICE_PLACED=$(abspath $(SLICE_SPARE_FAULT)) $(PNR) -exit scripts/check_floorplan.tcl > $(SLICE_SPARE_FAULT)/check.log 2>&1; then \
+		echo "the floorplan check passed a spare with an untied input"; exit 1; \
+	fi
+	@grep "FAULT: .*untied" $(SLICE_SPARE_FAULT)/check.log || { tail -5 $(SLICE_SPARE_FAULT)/check.log; exit 1; }
+	@echo "the floorplan check fails on the untied spare, as it must"
 
 slice-image: $(SLICE_PLACED)/rsb_slice.def
 	mkdir -p doc/images
@@ -151,4 +163,4 @@ $(SLICE_VIEW_WORK)/read_back.log: $(SLICE_VIEW_FILES) $(VIEW_READ_BACK)
 
 # what CI runs for the slice, each step timed; a step that fails fails the target
 slice-ci:
-	scripts/ci.sh slice-synth slice-place slice-equiv slice-early slice-floorplan-check
+	scripts/ci.sh slice-synth slice-place slice-equiv slice-early slice-floorplan-check slice-spare-fault

@@ -12,7 +12,7 @@ import re
 import sys
 
 KINDS = ["registers", "leaf clock gates", "logic", "clock tree", "hold buffers", "repair buffers",
-         "port buffers", "ties", "hard blocks"]
+         "port buffers", "ties", "spares", "hard blocks"]
 
 FLOW_NAMES = [
     ("hold buffers", r"hold\d+$"),
@@ -20,6 +20,12 @@ FLOW_NAMES = [
     ("repair buffers", r"(load_slew|rebuffer|max_length|max_cap|split|remap|wire|fanout)\d+$"),
     ("port buffers", r"(input\d+|output\d+|scan_(in|out)_\d+_buffer)$"),
 ]
+
+
+if not os.environ.get("SPARE_PREFIX"):
+    print("cell_counts: SPARE_PREFIX is not set", file=sys.stderr)
+    sys.exit(2)
+SPARE = re.compile(re.escape(os.environ["SPARE_PREFIX"]) + r"\d+_")
 
 
 def fail(message):
@@ -127,6 +133,8 @@ def is_register(master):
 
 
 def kind_of(instance, master, blocks):
+    if SPARE.match(instance):
+        return "spares"
     if re.match(r"(TAPCELL|TAP_)", master):
         return "taps"
     if re.match(r"(FILLER|DECAP|FILL)", master):
@@ -226,6 +234,7 @@ def count_level(label, path, pins, blocks, parts):
     for kind in KINDS + ["taps", "fill"]:
         print(f"  {kind:<18}{totals[kind]:>9}")
     print(f"  {'placed cells':<18}{cells:>9}   (hard blocks, taps and fill aside)")
+    print(f"  {'without spares':<18}{cells - totals['spares']:>9}   (spares {100.0 * totals['spares'] / cells:.2f}% of placed cells)")
     print(f"  {'with taps':<18}{cells + totals['taps']:>9}")
     print(f"  {'with taps, fill':<18}{cells + totals['taps'] + totals['fill']:>9}")
 
@@ -296,6 +305,8 @@ def main():
     print(f"FIGURE placed_cells_rsb_slice {slice_cells}")
     print(f"FIGURE placed_cells_acrux_rsb {top_cells}")
     print(f"FIGURE placed_cells_all_levels {whole}")
+    print(f"FIGURE spare_cells_rsb_slice {slice_totals['spares']}")
+    print(f"FIGURE spare_cells_acrux_rsb {top_totals['spares']}")
 
 
 if __name__ == "__main__":

@@ -252,6 +252,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  # spare flops stay off the chains: their clocks are tied until a metal fix uses them
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
   if {[regexp {^(DFF|DHL|DLL)} $master]} { fault "[$inst getName] is a $master, not a scan flop" }
   if {![string match SDFH* $master]} continue
   incr flops
@@ -261,9 +263,14 @@ if {[llength $lengths] == $chains && [tcl::mathfunc::max {*}$lengths] - [tcl::ma
   fault "chain lengths $lengths differ by more than two"
 }
 
+# spare modules, each tied through its own tie cells
+source [file dirname [info script]]/spares_check.tcl
+foreach text [spare_faults $block {} spares] { fault $text }
+
 puts [format "outline %s x %s um, core %s x %s um" [um [$die dx]] [um [$die dy]] [um [expr {$core_xmax - $core_xmin}]] [um [expr {$core_ymax - $core_ymin}]]]
 puts [format "utilization %.1f%% at the start, %.1f%% placed" [expr {100 * $start}] [expr {100 * $now}]]
 puts "scan: $flops flops on chains of $lengths"
+puts "spares: [dict get $spares modules] modules, [dict get $spares cells] cells"
 foreach text $faults { puts "FAULT: $text" }
 puts "floorplan check: [llength $faults] faults"
 if {[llength $faults]} { exit 1 }

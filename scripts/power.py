@@ -172,7 +172,7 @@ def parse_power(text, name):
     return groups
 
 
-POWER_GROUPS = ("clock_tree", "registers", "clock_gates", "logic", "buffers")
+POWER_GROUPS = ("clock_tree", "registers", "clock_gates", "logic", "buffers", "spares")
 
 
 def group_table(body, name, total_mw):

@@ -45,6 +45,9 @@ proc power_group {cell} {
   if {[get_property $library_cell is_memory]} {
     return register_files
   }
+  if {[regexp "(^|/)$::env(SPARE_PREFIX)\\d+_" [get_full_name $cell]]} {
+    return spares
+  }
   if {[string match ICG* $name]} {
     return clock_gates
   }

@@ -396,6 +396,14 @@ def trace_level(module, cells, blocks, count):
         level.chains.append((length, inversions % 2))
         members += flops
     own = [name for name in members if "/chain" not in name]
+    # spare flops stay off the chains: their clocks are tied until a metal fix uses them
+    spares = [name for cell, name, pins in module.instances
+              if re.match(re.escape(os.environ["SPARE_PREFIX"]) + r"\d+_", name.lstrip("\\"))
+              and re.match(r"(S?DFF|SDF)", cell)]
+    on_chains = sorted(set(spares) & set(own))
+    if on_chains:
+        level.faults.append("%s: spare flops on a chain (%s)" % (module.name, ", ".join(on_chains[:5])))
+    level.spares = len(spares)
     repeated = len(own) - len(set(own))
     missing = set(level.scan_flops()) - set(own)
     if repeated or (missing and None not in level.chains):
@@ -476,7 +484,8 @@ def main():
     level = trace_level(modules[args.top], cells, blocks, args.chains)
     expected = level.chains
     flops = len(level.scan_flops())
-    print("%s: %d scan flops of its own, %d chains" % (args.top, flops, len(expected)))
+    print("%s: %d scan flops of its own, %d chains; %d spare flops off the chains" % (args.top, flops, len(expected),
+                                                                                   level.spares))
     faults = [fault for block in blocks.values() for fault in block.faults] + level.faults
     for fault in faults:
         print("trace: %s" % fault)

@@ -65,7 +65,12 @@ export PLACE_DENSITY = 0.60
 # hold repair then added 4,387 buffers; without it the repair after the tree met setup by +104.7 ps in sign-off
 # and hold took 2,404 buffers (runs top_r12_margin50 and top_r12_untimed).
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# spare modules, denser over the register block and the fetch merge
+export SPARE_PITCH_UM = 32
+export SPARE_DENSE_PITCH_UM = 10
+export SPARE_DENSE_UNITS = u_regs u_fetch_merge
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair.tcl
 
 # bumps

@@ -1,3 +1,7 @@
+# the tree is built, so the spare flops are held from here on
+source $::env(FLOW_DIR)/../spares.tcl
+spare_flops_dont_touch
+
 source $::env(FLOW_DIR)/geometry.tcl
 set block [ord::get_db_block]
 

@@ -63,6 +63,8 @@ foreach line [split $report "\n"] {
   if {[regexp {^Warning: (.*)$} $line -> warning]} continue
   set name [string trim $line]
   if {$name eq "" || [from_core_reset $name]} continue
+  # a spare flop's clock is tied low until a fix uses it
+  if {[string match "$::env(SPARE_PREFIX)*" $name]} continue
   lappend faults "$warning $name"
 }
 

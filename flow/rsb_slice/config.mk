@@ -49,8 +49,13 @@ export PLACE_DENSITY = 0.62
 # 1,450, setup stood at +59.2 ps and the virus's standard-cell power fell from 4.777 to 4.731 mW (runs
 # slice_r12_slew80 and slice_r12_untimed).
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/global_place_post.tcl
 export SCAN_CHAINS = 8
+
+# spare modules, denser over the NACK pipeline's S1 and S2 stages and the scheduler
+export SPARE_PITCH_UM = 24
+export SPARE_DENSE_PITCH_UM = 10
+export SPARE_DENSE_UNITS = u_pipe u_scheduler
 
 # clock tree, then the constraints again and timing repair at both corners
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl

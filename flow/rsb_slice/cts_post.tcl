@@ -1,3 +1,7 @@
+# the tree is built, so the spare flops are held from here on
+source $::env(SLICE_FLOW_DIR)/../spares.tcl
+spare_flops_dont_touch
+
 # each register file hangs on the register tree through a clock buffer of its own beside its clock pins,
 # driven from the net one level above the leaf nearest to it, so that it is clocked about as the flops are
 set block [ord::get_db_block]

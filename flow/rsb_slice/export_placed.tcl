@@ -40,6 +40,8 @@ estimate_parasitics -placement
 set unconstrained {}
 foreach pin [concat [all_registers -data_pins] [all_outputs]] {
   if {[get_property $pin slack_max] < 1e20} continue
+  # spare flops are unclocked until a fix uses them
+  if {[string match "$::env(SPARE_PREFIX)*" [get_full_name $pin]]} continue
   set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
   if {[llength $drivers] && [string match TIE* [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]]} continue
   lappend unconstrained [get_full_name $pin]
