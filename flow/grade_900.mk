@@ -26,7 +26,8 @@ grade-designs: $(BUILD)/designs/rsb_slice$(GRADE_SUFFIX).json $(BUILD)/designs/a
 
 $(BUILD)/designs/%$(GRADE_SUFFIX).json: $(GRADE_SOURCE)/designs/acrux_rsb.json scripts/grade_design.py
 	mkdir -p $(dir $@)
-	python3 scripts/grade_design.py $(GRADE_SOURCE)/designs/$*.json $@ --root $(GRADE_SOURCE) --period-ns $(GRADE_PERIOD_NS)
+	python3 scripts/grade_design.py $(GRADE_SOURCE)/designs/$*.json $@ --root $(GRADE_SOURCE) --period-ns $(GRADE_PERIOD_NS) \
+		--sdc-suffix $(GRADE_SUFFIX)
 
 # both levels from a clean checkout to GDS and their views, each level's whole sign-off, then the own checks
 signoff-900:
