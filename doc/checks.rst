@@ -175,3 +175,47 @@ It was seen to fail on reports in ``build/checks/`` that gave the top 2.3% on
 VDD (3.125% at 1.25 times with the slice's 0.2%), and to refuse a report
 without an ir section and one from a partial run. It leaves out current
 density and the drop inside the register files.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check is met at both levels, and the mutants below survive
+every bench run, at 800 MHz and in the 900 MHz grade alike (runs
+final_5248c3b, final_800_4f60654 and final_900_881de8e), the top's also on the
+ECO layout. Each is named by its level and by its number and draw in
+sign-off's mutant list. They are listed, not removed. The reasons come from
+reading the RTL and the mutated netlist, not from a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - mutants
+     - fault
+     - why no run shows it
+   * - top 1 (all) and 105 (control), slice 100 (control) and 12 (all)
+     - ``busy`` held active (top 1 and 105 in slice 4, slice 100), or the
+       root clock gate's test enable held active (slice 12)
+     - It only keeps a clock gate open, which costs power and changes no
+       port, and the bench does not measure power.
+   * - top 20 (all) and 100 (control)
+     - ``bus_reset_held`` stuck at 1, and ``crossing_rst_n`` stuck at 1 in
+       the apply step
+     - Both only decide whether a register write cut by ``hresetn`` is
+       applied, which the Acrux-RSB interface specification, section AHB
+       reset, leaves free.
+   * - top 108 (control)
+     - slice 4's tail pointer of queue 24 takes an enqueue during reset
+     - Only a core reset shorter than the specified 20 ns could show it, so
+       no bench run does.
+   * - slice 0 (all)
+     - the weight table's sampled valid keeps its input during reset
+     - No configuration write reaches a slice in its reset or in the two
+       cycles after the top's own reset ends.
+   * - slice 9 (all)
+     - one bit of the bitmap's initial clear mask
+     - OPEN clears the connection's four words before any NACK reads them,
+       so the initial clear changes no output.
+
+The top's survivors, and the bench changes made against the others, are in
+the run record Top sign-off on the current slice, section Mutants.

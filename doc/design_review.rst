@@ -277,3 +277,21 @@ that covers them. A cover marked as not run has no result yet.
      - minor
      - Top design description corrected.
      - none, a count in a document
+
+Limits of the covers of DR-21 to DR-24
+--------------------------------------
+
+DR-21 to DR-24 were fixed by correcting the interface specification to a
+derived bound, each with a test that fails at the old bound. The bounds rest in
+part on the cycle model of the slice's hold rules (the 3 in 7 dequeue floor,
+the four-cycle hold, one operation through S1 in three cycles), which
+``make model-rates`` runs in continuous integration. The model is a reading of
+the RTL, not a proof against it (Protocol models, section Hold-rule cycle
+model).
+
+The NACK-before-update bound of 44 cycles (DR-24) also needs the slice's NACKs
+on one lane and no update of another of its connections in between. The
+reference model leaves NACKs 13 to 43 cycles before an update free, which
+lowered the nodes that the ``reopen`` run checks as certain discards from 45
+to 25. DR-23 is checked by one constructed sequence in ``bank_stream``, not by
+a general assertion, because sign-off forbids probes inside the design.
