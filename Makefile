@@ -12,6 +12,7 @@ export FLOW_HOME PYTHON_EXE
 all: bench
 
 include tools/tools.mk
+-include flow/spares.mk
 -include flow/grade.mk
 -include tb/bench.mk
 -include model/model.mk
@@ -22,7 +23,7 @@ include tools/tools.mk
 -include eco/eco.mk
 
 # continuous integration
-CI_STEPS = model-rates ci-bench-slice ci-bench-top+ci-bench-900 eco-bench slice-synth slice-place slice-equiv slice-early slice-floorplan-check top-early
+CI_STEPS = model-rates ci-bench-slice ci-bench-top+ci-bench-900 eco-bench+metal-bench slice-synth slice-place slice-equiv slice-early slice-floorplan-check slice-spare-fault top-early
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -33,8 +34,9 @@ ci-bench-slice:
 ci-bench-top:
 	signoff run signoff/acrux_rsb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/acrux_rsb.bench
 
-# every level from a clean checkout to GDS and its hand-off views read back, each level's whole sign-off, then
-# the own checks
+# every level from a clean checkout to GDS and its hand-off views read back, each level's whole sign-off and the
+# own checks; then the functional ECO on the routed top and the metal-only ECO on that, each with its whole
+# sign-off and own checks
 signoff:
 	$(MAKE) slice-final slice-views
 	signoff run signoff/rsb_slice.toml -j 8 --out $(BUILD)/signoff/rsb_slice
@@ -42,6 +44,10 @@ signoff:
 	signoff run signoff/acrux_rsb.toml -j 8 --out $(BUILD)/signoff/acrux_rsb
 	$(MAKE) checks
 	$(MAKE) figures
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks
+	$(MAKE) metal-signoff
+	$(MAKE) metal-checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -127,3 +127,66 @@ wrong copies, one with the release's RTL (counters that wrap) and one with each 
 the RTL patch (``faults/limit_fffe.patch`` stops the counters at 0xFFFE), runs ``saturate`` alone on
 each, and passes only if each run prints BENCH FAIL lines. It takes about 6 minutes, so it is not part of
 continuous integration.
+
+Metal-only changes
+------------------
+
+From release 1.4 the base layers of both levels hold spare cells (Acrux-RSB design specification, section
+Spare cells), and a change to the top can be made in the metal layers alone: no cell is added, removed,
+moved or resized, fill included, and every wire on M6 and above stays as it is. Such a change is a folder
+``eco/NAME`` like any other, with a file ``base`` that names the change it is made on (its patches apply
+first), and it starts from that change's routed layout. ``make metal-signoff`` builds it, with
+``METAL_ECO=NAME`` (``bus_errors`` by default) and ``ECO`` naming the base.
+
+=================== ===============================================================================
+file                content
+=================== ===============================================================================
+``base``            the change that this one is made on, such as ``saturating_counters``
+``rtl.patch``       the RTL change, on the copy that the base's patches made
+``tb.patch``        the bench change, on the same copy
+``registers``       name patterns of the registers whose next state changes, and of new registers
+``targets.toml``    goals on the frozen check's figures: no cell added, removed, moved or resized, and
+                    the rerouted nets at most the nets that the patch touches
+``frozen.toml``     the spare flops that the change puts on a clock tree, written by the mapping and
+                    committed
+``faults/*.patch``  wrong versions of the RTL change, each of which the bench patch must fail
+=================== ===============================================================================
+
+The procedure for the next fix:
+
+1. Write the change into the interface specification and the RTL and bench patches; check the bench
+   patch with ``make metal-bench`` and ``make metal-bench-faults``.
+2. ``make metal-edit`` (``eco/spare_map.py``) synthesizes the doubly patched RTL with the release's
+   script, simulates the start's routed netlist and the new netlist on 16,384 random patterns, in blocks
+   in which each bus has a density of its own so that wide decodes switch, and finds the registers whose
+   next state changes, which must be those that ``registers`` names. It then looks for start nets whose
+   loads, given a new function, mend those registers: each candidate in their cones is forced to 0 and to
+   1, and a net qualifies where every register that it reaches takes its new next state at one of the two
+   values in every pattern. The net that mends the most registers is taken, its new function is the net
+   of the new netlist that fits it with the least logic, and the search repeats on what is left. New
+   registers take a spare flop, clocked from the leaf net of the nearest register on the same clock
+   without a clock gate. The new logic, cut at start nets of the same function or its complement, is
+   mapped by synthesis onto the spares' gate types (NAND2, NOR2, XOR2, AOI22, OAI22 and INV) and bound to
+   the free spares nearest the moved pins. A start net whose wiring reaches M6 or above is never a cut,
+   since its wiring would have to change. The edit, connections only, is simulated again on the start and
+   must give every register the new netlist's next state, or the step fails. It writes the edit, the
+   figures of the patch (``patch.txt``) and ``frozen.toml``.
+3. Set ``targets.toml`` from ``patch.txt`` before the layout, and commit ``frozen.toml``.
+4. ``make metal-layout`` (``eco/metal.tcl``) applies the edit to the start's DEF and stops if a cell
+   changed or a net changed without being listed. A changed net that only gains pins keeps its wire and
+   gets branches; every other changed net is routed anew and must have no wire above M5. Every other
+   net is made a special net with its shapes as special wires, so that the router neither moves nor
+   reroutes it, and the changed nets are routed on M2 to M5, with antennas cured by metal alone. The
+   changed nets' entries are then spliced into a copy of the start's DEF, which is read back and checked
+   for the edit's connections, no violation on a changed net and no wiring fault. The stock flow's final
+   report and GDS step follow, as for a functional ECO.
+5. ``make metal-views``, ``make metal-signoff`` (``signoff/acrux_rsb_metal_eco.toml``) and
+   ``make metal-checks``, which add to the own checks of a functional ECO the hold at FF and the clock
+   slew at TT of the spare flops put to use.
+
+Limits of a metal-only change: a spare flop is not a scan flop and joins no scan chain, so the new
+register is not tested by scan; a fix must find its logic within reach of free spares of the right types;
+a net that loses pins and has wire above M5 cannot be rerouted, so such a net is never cut and its loads
+are mended behind it; and the simulation that finds the changed registers and the mended nets can miss a
+change that no pattern excites. Sign-off's RTL check, which compares the final netlist with the doubly
+patched RTL by proof, stands behind the last.

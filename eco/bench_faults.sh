@@ -24,6 +24,9 @@ for entry in "${cases[@]}"; do
   # patched copy
   rm -rf "$dir" && mkdir -p "$dir/src"
   cp -r rtl tb designs "$dir/src/"
+  for base in ${ECO_BASE_PATCHES:-}; do
+    patch -s -p1 --no-backup-if-mismatch -d "$dir/src" < "$base" || exit 1
+  done
   if [ -n "$fault" ]; then
     patch -s -p1 --no-backup-if-mismatch -d "$dir/src" < "$fault" || exit 1
   fi

@@ -19,7 +19,10 @@ ECO ?= saturating_counters
 ECO_DIR = eco/$(ECO)
 ECO_BUILD = $(BUILD)/eco/$(ECO)
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(wildcard $(ECO_DIR)/*.patch)
+# a change made on top of another names that change in its file base; the base's patches apply first
+ECO_BASE = $(if $(wildcard $(ECO_DIR)/base),$(strip $(shell cat $(ECO_DIR)/base)))
+ECO_BASE_PATCHES = $(foreach base,$(ECO_BASE),$(sort $(wildcard eco/$(base)/*.patch)))
+ECO_PATCHES = $(ECO_BASE_PATCHES) $(sort $(wildcard $(ECO_DIR)/*.patch))
 
 # the frozen files that the patches apply to
 ECO_FROZEN = $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*.sv) designs/acrux_rsb.json
@@ -136,11 +139,120 @@ eco-bench: eco-src
 ECO_FAULT_RUN ?= saturate
 
 eco-bench-faults:
-	eco/bench_faults.sh $(ECO_BUILD)/faults $(THREADS) $(ECO_FAULT_RUN) $(ECO_DIR)/tb.patch \
-		$(wildcard $(ECO_DIR)/faults/*.patch)
+	ECO_BASE_PATCHES="$(ECO_BASE_PATCHES)" eco/bench_faults.sh $(ECO_BUILD)/faults $(THREADS) $(ECO_FAULT_RUN) \
+		$(ECO_DIR)/tb.patch $(wildcard $(ECO_DIR)/faults/*.patch)
 
 # picture of the ECO layout for the documents; generated here, committed as doc/images/acrux_rsb_eco_routed.png
 eco-image: $(ECO_FINAL)/acrux_rsb.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(ECO_FINAL)/acrux_rsb.def SLICE_LEF=$(ACRUX_SLICE_LEF) \
 		HIDDEN_LAYERS="M8 M9 V7 V8" IMAGE=$(abspath doc/images/acrux_rsb_eco_routed.png) \
 		openroad -exit flow/acrux_rsb/image.tcl > $(ECO_BUILD)/image.log 2>&1 || (tail -20 $(ECO_BUILD)/image.log; exit 1)
+
+# A metal-only change on the functional ECO's routed layout (make eco-layout), with the spare cells of the base
+# layers: the change's RTL patch applies on top of its base change (eco/NAME/base), and its new logic is mapped onto
+# spares and existing nets by eco/spare_map.py. No cell is added, removed, moved or resized.
+#
+#   make metal-edit     the new logic on spares, as an edit of connections, checked by simulation against the
+#                       netlist of the doubly patched RTL
+#   make metal-layout   the edit on the start's database, the changed nets routed on M2 to M5, every other wire
+#                       and the base layers held; then GDS and the final reports by the stock flow's last steps
+#   make metal-views    the top's hand-off views of the metal layout, each read back
+#   make metal-signoff  everything above, then the change's whole sign-off (signoff/acrux_rsb_metal_eco.toml)
+#   make metal-checks   the own checks that apply to the metal layout
+.PHONY: metal-edit metal-layout metal-views metal-signoff metal-checks metal-check-layout metal-check-ir metal-check-flops \
+	metal-bench metal-bench-faults metal-image
+
+METAL_ECO ?= bus_errors
+METAL_BUILD = $(BUILD)/eco/$(METAL_ECO)
+METAL_START = $(BUILD)/eco/$(ECO)/final
+METAL_NETLIST = $(METAL_BUILD)/synth/acrux_rsb.v
+METAL_EDIT = $(METAL_BUILD)/edit/edit.tcl
+METAL_FINAL = $(METAL_BUILD)/final
+METAL_RTL = $(shell test -f $(METAL_BUILD)/src/designs/acrux_rsb.json && python3 -c 'import json; \
+	print(" ".join(json.load(open("$(METAL_BUILD)/src/designs/acrux_rsb.json"))["files"]))')
+
+metal-edit: $(METAL_EDIT)
+
+# the change's copy and synthesis by the rules above, run for that change; the views' sub-make, which runs the top's
+# rules on the change's folders, leaves these rules out
+ifneq ($(TOP_BUILD),$(METAL_BUILD))
+ifneq ($(ECO),$(METAL_ECO))
+$(METAL_NETLIST): $(wildcard eco/$(METAL_ECO)/*.patch) $(ECO_FROZEN) $(TOP_SDC) tools/synth/acrux_rsb.tcl $(ACRUX_SLICE_LIB)
+	$(MAKE) --no-print-directory eco-synth ECO=$(METAL_ECO)
+endif
+
+$(METAL_EDIT): $(METAL_NETLIST) $(METAL_START)/acrux_rsb.def eco/spare_map.py eco/cones.py eco/$(METAL_ECO)/registers
+	mkdir -p $(METAL_BUILD)/edit
+	python3 eco/spare_map.py --start $(METAL_START)/acrux_rsb.v --start-def $(METAL_START)/acrux_rsb.def \
+		--new $(METAL_NETLIST) --registers eco/$(METAL_ECO)/registers --liberty $(ECO_LIBERTY) \
+		--macro-lef $(ACRUX_SLICE_LEF) --constant scan_en=0 --constant test_mode=0 --clock hclk \
+		--work $(METAL_BUILD)/edit/map --edit $@.new --summary $(METAL_BUILD)/edit/patch.txt \
+		--frozen $(METAL_BUILD)/edit/frozen.toml
+	mv $@.new $@
+endif
+
+-include eco/metal.mk
+
+# hand-off views of the metal layout by the top's own rules, on the change's folders
+metal-views: $(METAL_FINAL)/acrux_rsb.def
+	$(MAKE) --no-print-directory top-views TOP_BUILD=$(METAL_BUILD) -o $(METAL_BUILD)/placed/acrux_rsb.def
+
+# the change's whole sign-off; METAL_SIGNOFF_FLAGS=--record renews its figures in runs/signoff.csv
+METAL_SIGNOFF_FLAGS ?=
+metal-signoff: metal-views
+	signoff run signoff/acrux_rsb_metal_eco.toml -j 8 $(METAL_SIGNOFF_FLAGS) --out $(BUILD)/signoff/acrux_rsb_metal_eco
+
+# own checks on the metal layout: scan shift, four-state reset, flat timing, idle power, the new flops' hold and
+# clock slew, and IR at 1.25 times
+METAL_CHECKS = $(MAKE) --no-print-directory CHECK_BUILD=$(METAL_BUILD)/checks CHECK_TOP_DIR=$(METAL_FINAL) \
+	CHECK_TOP_RTL="$(METAL_RTL)" CHECK_BENCH="$(addprefix $(METAL_BUILD)/src/,rtl/rsb_pkg.sv \
+	tb/models/fakeregfile_128x64.sv tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv)"
+
+metal-checks: metal-check-layout metal-check-flops metal-check-ir
+
+metal-check-layout: $(METAL_FINAL)/acrux_rsb.def
+	@status=0; \
+	for check in check-scan-top check-reset check-flat-timing check-power; do $(METAL_CHECKS) $$check || status=1; done; \
+	exit $$status
+
+# hold at FF and clock slew at TT of the spare flops that the change put to use; both corners run, then the target
+# fails if one did
+METAL_MAX_CLOCK_SLEW_PS ?= 60
+METAL_FLOPS = FLOPS_CORNER=$(1) FLOPS_LIBS="$(call CHECK_CORNER_LIBS,$(1))" FLOPS_SLICE_LIB=$(dir $(ACRUX_SLICE_LIB))rsb_slice_$(2).lib \
+	FLOPS_NETLIST=$(METAL_FINAL)/acrux_rsb.v FLOPS_SPEF=$(METAL_FINAL)/acrux_rsb.spef FLOPS_SDC=constraints/acrux_rsb.func.sdc \
+	FLOPS_NAMES="$$(python3 -c 'import sys, tomllib; print(" ".join(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]))' \
+	$(METAL_BUILD)/edit/frozen.toml)" FLOPS_MAX_SLEW_PS=$(METAL_MAX_CLOCK_SLEW_PS) \
+	timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/flop_check.tcl > $(METAL_BUILD)/checks/flops/$(1).log 2>&1
+
+metal-check-flops: $(METAL_FINAL)/acrux_rsb.def
+	@mkdir -p $(METAL_BUILD)/checks/flops
+	@status=0; \
+	$(call METAL_FLOPS,FF,fast) || status=1; \
+	$(call METAL_FLOPS,TT,typical) || status=1; \
+	for corner in FF TT; do \
+		grep -h '^FLOPS' $(METAL_BUILD)/checks/flops/$$corner.log || { echo "FLOPS ERROR $$corner wrote no result"; status=1; }; \
+	done; \
+	exit $$status
+
+# drop at 1.25 times the virus, from the slice's and the change's whole sign-off
+metal-check-ir:
+	python3 scripts/ir_scale.py --level signoff/rsb_slice.toml=$(CHECK_SLICE_SIGNOFF) \
+		--level signoff/acrux_rsb_metal_eco.toml=$(BUILD)/signoff/acrux_rsb_metal_eco/report.json --scale 1.25 \
+		--limit-pct 3.0 --sram fakeregfile_128x64=1.5
+
+# the doubly patched bench on the doubly patched RTL, for continuous integration
+metal-bench:
+	$(MAKE) --no-print-directory eco-src ECO=$(METAL_ECO)
+	signoff run signoff/acrux_rsb_metal_eco.toml --only lock,design,bench --out $(BUILD)/ci/acrux_rsb_metal_eco.bench
+
+# the change's directed run on wrong designs, each of which it must fail: release 1.2's RTL (the base change)
+# under the change's bench patch, and each fault patch of the change
+metal-bench-faults:
+	$(MAKE) --no-print-directory eco-bench-faults ECO=$(METAL_ECO) ECO_FAULT_RUN=$(METAL_FAULT_RUN)
+
+# picture of the metal layout: spares in red, those the change used in blue, cells whose pins moved in green;
+# generated here, committed as doc/images/acrux_rsb_metal_eco.png
+metal-image: $(METAL_FINAL)/acrux_rsb.def
+	python3 scripts/spare_picture.py --def $(METAL_FINAL)/acrux_rsb.def --lef $(CHECK_KIT)/lef $(ACRUX_SLICE_LEF) \
+		--used $(METAL_BUILD)/edit/map/used.txt --pins $(METAL_BUILD)/edit/map/pins.txt --width 2400 \
+		--out doc/images/acrux_rsb_metal_eco.png
