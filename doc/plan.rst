@@ -958,18 +958,27 @@ level  grid over        pitch    slack      endpoints covered  worst endpoint
 slice  all rows         24       104 ps     54,904    98.7%    50.5 ps
 slice  NACK pipeline    10       72 ps      1,808     100%     96.8 ps
 slice  scheduler        10       72 ps      7,352     100%     80.4 ps
-top    all rows         32       122 ps     8,160     100%     122.6 ps
-top    register block   10       72 ps      400       100%     316.6 ps
+top    all rows         40       140 ps     8,160     99.7%    122.6 ps
+top    register block   9        70 ps      400       100%     316.6 ps
 top    fetch merge      10       72 ps      886       100%     122.6 ps
 ====== ================ ======== ========== ========= ======== ===============
 
 The slice's endpoints are counted in all eight slices. The 1.3% of them that the
 coarse grid leaves uncovered lie outside the dense units, mostly in the fetch
 buffer and the free list; a fix there needs a closer module or a spare on the
-path's slack alone. The pitches also hold each level between 1% and 2% of its
-placed cells, as the plan asks: 22 modules (330 cells) in the slice and 32
-modules (480 cells) at the top, in release 1.4's placed layouts. Section Size gives
-the counts of the signed layouts, spares apart.
+path's slack alone. The channels between the slice's register-file columns and
+between the top's slice columns hold few cells and no module, so a place there
+can lie farther from a module than the pitch.
+
+A dense unit's area can be widened by a margin. The register block's region is
+6 um wide and first held two modules: release 1.4's register change then needed
+57 spares, reached modules up to 60 um away and missed setup by 529 ps through
+ten spare stages in a row. Its grid now has a pitch of 9 um and reaches 10 um
+beyond its cells, and the top's coarse grid went from 32 to 40 um to stay within
+the share. The pitches hold each level between 1% and 2% of its placed cells, as
+the plan asks: 22 modules (330 cells) in the slice and 37 modules (555 cells) at
+the top, 14 of them about the register block, in release 1.4's placed layouts.
+Section Size gives the counts of the signed layouts, spares apart.
 
 The checks know the spares by name (prefix ``spare_``). The floorplan check
 holds every module to its cells, ties and open outputs, and fails on an untied

@@ -149,4 +149,12 @@ spare-reach:
 		|| { tail -5 $(CHECK_BUILD)/spare_reach/sta.log; exit 1; }
 	python3 scripts/spare_reach.py $(CHECK_BUILD)/spare_reach/endpoints_SS.txt --gate-ps 25 --wire-ps-per-um 1.12 \
 		--guard-ps $(CHECK_MIN_SETUP_PS) --grid 'slice:*:24' --grid slice:u_pipe:10 --grid slice:u_scheduler:10 \
-		--grid 'top:*:32' --grid top:u_regs:10 --grid top:u_fetch_merge:10
+		--grid 'top:*:40' --grid top:u_regs:9 --grid top:u_fetch_merge:10
+
+# pictures of both levels with their spares marked; generated here, committed as doc/images/*_spares.png
+.PHONY: spare-images
+spare-images:
+	python3 scripts/spare_picture.py --def $(CHECK_SLICE_DEF) --lef $(CHECK_KIT)/lef --width 1400 \
+		--out doc/images/rsb_slice_spares.png
+	python3 scripts/spare_picture.py --def $(CHECK_TOP_DEF) --lef $(CHECK_KIT)/lef $(CHECK_SLICE_LEF) --width 2400 \
+		--out doc/images/acrux_rsb_spares.png

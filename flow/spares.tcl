@@ -40,7 +40,6 @@ proc spare_percentile {values fraction} {
 proc spare_points {block} {
   set dbu [$block getDbUnitsPerMicron]
   set pitch [expr {round([spare_setting SPARE_PITCH_UM] * $dbu)}]
-  set dense [expr {round([spare_setting SPARE_DENSE_PITCH_UM] * $dbu)}]
   set reach [expr {round(3.0 * $dbu)}]
   set core [$block getCoreArea]
 
@@ -53,8 +52,12 @@ proc spare_points {block} {
   }
 
   # denser over each named unit, where its cells lie after global placement (tenth to ninetieth percentile),
-  # leaving out points near one already taken
-  foreach unit [spare_setting SPARE_DENSE_UNITS] {
+  # widened by the unit's margin, leaving out points near one already taken; an entry is UNIT or
+  # UNIT:PITCH_UM:MARGIN_UM
+  foreach entry [spare_setting SPARE_DENSE_UNITS] {
+    lassign [split $entry :] unit unit_pitch margin
+    set dense [expr {$unit_pitch eq "" ? round([spare_setting SPARE_DENSE_PITCH_UM] * $dbu) : round($unit_pitch * $dbu)}]
+    set margin [expr {$margin eq "" ? 0 : round($margin * $dbu)}]
     set xs {}
     set ys {}
     foreach inst [$block getInsts] {
@@ -64,10 +67,10 @@ proc spare_points {block} {
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     if {[llength $xs] < 10} { utl::error FLW 992 "unit $unit has [llength $xs] placed cells" }
-    set x0 [spare_percentile $xs 0.1]
-    set x1 [spare_percentile $xs 0.9]
-    set y0 [spare_percentile $ys 0.1]
-    set y1 [spare_percentile $ys 0.9]
+    set x0 [expr {[spare_percentile $xs 0.1] - $margin}]
+    set x1 [expr {[spare_percentile $xs 0.9] + $margin}]
+    set y0 [expr {[spare_percentile $ys 0.1] - $margin}]
+    set y1 [expr {[spare_percentile $ys 0.9] + $margin}]
     set added 0
     for {set y [expr {$y0 + $dense / 2}]} {$y <= $y1 || $added == 0} {incr y $dense} {
       for {set x [expr {$x0 + $dense / 2}]} {$x <= $x1 || $x == $x0 + $dense / 2} {incr x $dense} {
@@ -81,7 +84,7 @@ proc spare_points {block} {
       }
       if {$y > $y1} break
     }
-    utl::report [format "spare modules over %s: %d, cells between %.1f %.1f and %.1f %.1f um" $unit $added \
+    utl::report [format "spare modules over %s: %d, over %.1f %.1f to %.1f %.1f um" $unit $added \
       [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
   }
   return $points

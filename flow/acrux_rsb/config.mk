@@ -67,10 +67,12 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
-# spare modules, denser over the register block and the fetch merge
-export SPARE_PITCH_UM = 32
+# Spare modules, denser over the register block and the fetch merge. The register block's region is 6 um wide, so
+# its dense grid reaches 10 um beyond its cells: with two modules in it, release 1.4's first metal fix there needed
+# modules up to 60 um away and missed setup by 529 ps through ten spare stages.
+export SPARE_PITCH_UM = 40
 export SPARE_DENSE_PITCH_UM = 10
-export SPARE_DENSE_UNITS = u_regs u_fetch_merge
+export SPARE_DENSE_UNITS = u_regs:9:10 u_fetch_merge
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair.tcl
 
 # bumps
