@@ -295,3 +295,311 @@ reference model leaves NACKs 13 to 43 cycles before an update free, which
 lowered the nodes that the ``reopen`` run checks as certain discards from 45
 to 25. DR-23 is checked by one constructed sequence in ``bank_stream``, not by
 a general assertion, because sign-off forbids probes inside the design.
+
+Review of release 1.4's register change
+---------------------------------------
+
+Release 1.4 changes the register block. Byte and halfword reads are answered
+as word reads, STATUS bit 2 records ERROR responses, and ID reads 0x52534202.
+The change, as the Acrux-RSB interface specification states it in sections
+Registers and Responses, was reviewed in the same way from the specifications
+alone, without its RTL or bench, and DR-26 to DR-37 come from that review, one
+for each case. Sections named in the table are those of the interface
+specification unless another document is named.
+
+The bench covers the change in the run ``reset_ahb,bus_errors``, whose second
+phase ``bus_errors`` is the task ``test_bus_errors``, and with one check that
+every run makes. ``check_access`` compares bit 2 of each STATUS read with the
+reference model's flag ("bit 2 expected"). The model sets the flag in each
+observed first cycle of an ERROR, clears it at each taken STATUS read of
+``ahb_hsize`` 0 to 2 at any byte offset, and clears it at each edge with
+``hresetn`` low. Sequences of ``test_bus_errors`` are named below by the labels
+that they print, and checks by their failure messages. Within a sequence,
+``check_steps`` compares each STATUS read with the bit 2 that the step expects.
+No run of the change's bench is recorded yet, so the covers below name checks,
+not results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 9 31 30
+
+   * - id
+     - case
+     - finding
+     - outcome in the specification
+     - covered by
+   * - DR-26
+     - Byte reads at offsets 0 to 3 and halfword reads at offsets 0 and 2 of
+       ID, STATUS, ``SLICE_ENABLE``, ``WEIGHT[c]`` and ``COUNT[s][e]``, with
+       STATUS bit 0 low and high. A decode that still sees
+       ``ahb_haddr[1:0]`` answers a byte read at offset 1 to 3 as unmapped,
+       with 0 and OKAY. Two byte reads of a counter are two snapshots.
+     - well defined
+     - Unchanged. Responses states that such a read "is answered as a word
+       read of the word that holds its address, whatever ``ahb_haddr[1:0]``
+       is", with that read's response, wait states and whole word. The
+       sentence proposed on reading a counter in two parts was not added,
+       since each read takes a snapshot of its own (section Crossing and wait
+       states). The design decodes ``ahb_haddr[11:2]`` alone, and the
+       crossing carries the word address.
+     - ``bus_errors``, part "byte and halfword reads at each byte offset
+       return the whole word". Reads of size 0 and 1 at offsets 0 to 3 of ID,
+       ``SLICE_ENABLE`` (0xA5), ``WEIGHT[13]`` (0x5C), ``COUNT[3][1]`` (seven
+       outside events) and the unmapped words 0x008, 0x23C and 0x800 must
+       each return the whole word with OKAY ("expected the word"), with no
+       wait for ID and at most 16 for a core register (``check_access``).
+       The fault patch ``byte_read_offset3`` must fail the run. Partly open,
+       see below.
+   * - DR-27
+     - A byte read of STATUS at 0x005, 0x006 or 0x007, or a halfword read at
+       0x006, clears bit 2 although its byte lanes do not hold it. A master
+       that polls bit 1 with byte reads discards errors without seeing them.
+       The proposal was to clear the bit only when ``ahb_haddr[1:0]`` is 0.
+     - fault
+     - Not taken. Every read of STATUS with ``ahb_hsize`` 0, 1 or 2 clears
+       bit 2 whatever its byte offset. Responses states that such a read
+       "returns bit 2 as it stands at the edge that takes the read's address
+       phase, and clears it at that edge", and a narrow read is a word read.
+       The release defines the flag as cleared by any read of STATUS, and the
+       whole word, bit 2 included, is driven on ``ahb_hrdata``, so a master
+       that keeps only lanes 1 to 3 is the one that drops the error. The
+       sentence proposed for the STATUS paragraph of Registers ("whichever
+       byte lanes it returns") was not added.
+     - ``bus_errors``, part "narrow STATUS reads return the flag and clear
+       it". After a byte or halfword write at 0x134 + k (ERROR), a STATUS
+       read of the same size at 0x004 + k must return bit 2 set and one at
+       0x007 - k must return it clear, for k = 0 to 3 (``check_steps``).
+       Sequence "meeting" adds a byte read at 0x005 and a halfword read at
+       0x006. The fault patch ``flag_not_cleared`` must fail the run.
+   * - DR-28
+     - Byte or halfword writes to ID, STATUS, a core register and an unmapped
+       address, transfers of ``ahb_hsize`` 3 to 7, and IDLE, BUSY or
+       unselected cycles that carry such sizes. Two rows of the Responses
+       table match a narrow write to an unmapped address, or a ``COUNT``
+       write while STATUS bit 0 is high, and the table does not say which
+       applies. Its ERROR rows give the effect "none", and the AHB-Lite port
+       table served words only.
+     - ambiguity
+     - In part. The ``ahb_hsize`` row of section AHB-Lite now reads "reads
+       of 0 to 2 and writes of 2 (32 bits) are served", and Responses has one
+       row for sizes above 2 and one for narrow writes, each at any address.
+       Which row applies when two match is not stated, and the ERROR rows
+       still give the effect "none" beside "Every ERROR response sets STATUS
+       bit 2". The proposal to leave every unaligned transfer unspecified was
+       not taken, because narrow reads are served whatever
+       ``ahb_haddr[1:0]`` is. Only an unaligned word transfer is
+       unspecified. The bench takes the size rows first, and the STATUS bit 0
+       row before the ``COUNT`` write row.
+     - ``bus_errors``, part "byte and halfword writes are refused
+       everywhere, and every size above a word in both directions". Writes
+       of size 0 and 1 at offsets 0 to 3, and writes and reads of sizes 3 to
+       7, to ID, STATUS, ``SLICE_ENABLE``, ``WEIGHT[13]`` and 0x800, each
+       followed by two STATUS reads (``refused_then_status``). Each must be
+       ERROR ("answered OKAY, expected ERROR") and set the flag, and word
+       reads of ``SLICE_ENABLE`` and ``WEIGHT[13]`` afterwards must match the
+       model. Run ``ahb`` writes ID and STATUS as words with the flag clear.
+       Partly open, see below.
+   * - DR-29
+     - A read or write of an unmapped address (0x008, 0x014, 0x180, 0x20C,
+       0x27C, 0x300) while STATUS bit 0 is high. Wait states at an unmapped
+       address are free, so a design may send the holes of the core map
+       through the crossing and refuse them, which from release 1.4 also
+       sets bit 2.
+     - ambiguity
+     - Unchanged. The Responses table answers an unmapped address OKAY with
+       no condition on STATUS bit 0, and its ERROR row for bit 0 names core
+       registers, which Registers lists. The proposed sentence "An unmapped
+       address is answered OKAY also while STATUS bit 0 is high" was not
+       added. The design decodes every unmapped address in the ``hclk``
+       domain.
+     - No test yet. Run ``ahb`` reads and writes twelve holes with the core
+       domain running, and ``check_access`` fails an ERROR at an unmapped
+       address in any state, but no run reaches a hole while STATUS bit 0 is
+       high. Open.
+   * - DR-30
+     - The edge that sets bit 2, and a STATUS read whose address phase is
+       taken at the edge that ends the ERROR's second cycle. A set at that
+       edge, derived from the second cycle, makes the read return 0 and
+       leaves the error for the read after it.
+     - well defined
+     - Unchanged. "The bit is set at the ``hclk`` edge that ends the first
+       cycle of the ERROR response", and "the earliest STATUS read after an
+       ERROR has its address phase at the edge that ends the ERROR's second
+       cycle, so it returns bit 2 set and clears it" (Responses). The
+       proposed sentence that forbids a set at the end of the second cycle
+       was not added, since the first sentence excludes it.
+     - ``bus_errors``. Every STATUS read right behind an ERROR
+       (``refused_then_status`` and the sequences "meeting", "first cycle
+       after a core reset" and "first cycle after hresetn") must return bit
+       2 set, and ``check_steps`` fails such a read that does not complete
+       one cycle after the ERROR ("did not follow the ERROR back to back").
+       The fault patch ``flag_one_edge_late`` must fail the run. Partly
+       open, see below.
+   * - DR-31
+     - "Returns bit 2 as it stands at the edge that takes the read's address
+       phase, and clears it at that edge" fits a block whose ``ahb_hrdata``
+       is loaded at the address phase. A block that drives STATUS live in
+       the data phase needs a second flop to keep the value. A load at the
+       address phase with a clear at the end of the data phase reports one
+       error to two reads back to back, and live data with a clear at the
+       address phase report none.
+     - ambiguity
+     - Unchanged. The text keeps the edge, "as it stands" meaning the value
+       held in the cycle that ends there. The proposal to state only the
+       observable rule was not taken. The design loads ``ahb_hrdata`` at the
+       address phase and clears the flag at the same edge, the pairing that
+       the text describes, with one flop.
+     - ``bus_errors``. Sequence "meeting" has a STATUS read, an ERROR right
+       behind it and two STATUS reads back to back that must return 1 and 0,
+       and each "STATUS read size N offset K" step ends with a read that must
+       return 0 (``check_steps``). Either mixed pairing fails one of them.
+   * - DR-32
+     - A STATUS read and an ERROR at one edge under pipelining: a STATUS read
+       followed by an ERROR of the next transfer, an ERROR followed by a
+       STATUS read, and two ERRORs before one read. The block samples
+       ``ahb_hready``, so the stated reason holds only while the interconnect
+       returns this slave's ``ahb_hreadyout`` on ``ahb_hready`` in its data
+       phase.
+     - well defined
+     - Stated in Responses and in the row "An ERROR response and a read of
+       STATUS (release 1.4)" of section Order where requests meet. The two
+       never act on bit 2 at one edge, an ERROR behind a STATUS read is left
+       for the next read, and a set would win over a clear. The reason keeps
+       "since ``ahb_hreadyout`` is low in that cycle", which holds because
+       AHB-Lite returns the selected slave's ``ahb_hreadyout`` on
+       ``ahb_hready`` during its data phase. The design also takes no address
+       phase in that cycle, from its own state. The bench connects
+       ``ahb_hready`` to ``ahb_hreadyout``, so the proposed bench assertion
+       was not added.
+     - ``bus_errors``, sequence "meeting". A STATUS read (0), a byte write
+       refused right behind it, STATUS reads (1, 0), two ERRORs back to back
+       (a halfword write and a STATUS read of size 4), a byte read at 0x005
+       (1), an ERROR of size 3, a halfword read at 0x006 (1) and a word read
+       (0), each checked by ``check_steps`` and the model check.
+   * - DR-33
+     - ``hresetn`` low at the edge that ends an ERROR's first cycle, from the
+       edge that ends its second, after it, and during the wait states of a
+       narrow core read, then a STATUS read at the first edge after the
+       release.
+     - well defined
+     - Unchanged. "``hresetn`` clears bit 2 at every ``hclk`` edge at which
+       it is low, and takes precedence over a set at that edge", and a STATUS
+       read at the first edge after the release returns 0 (Responses).
+     - ``bus_errors``. Sequence "first cycle after hresetn" sets the flag,
+       holds ``hresetn`` low for eight cycles and reads STATUS at the first
+       edge after the release (0), then reads ID as a byte, writes 0x008 as
+       a halfword (ERROR) and reads STATUS twice (1, 0). Sequence "hresetn K
+       cycles into an ERROR", K = 0 to 3, sets the flag and drives
+       ``hresetn`` low first at the edge that would take a refused write's
+       address phase, at the edge that ends its first cycle, at the one that
+       ends its second and one edge later. A STATUS read after each release
+       must return 0. ``ahb_step`` fails ``ahb_hreadyout`` low or
+       ``ahb_hresp`` high during ``hresetn``. Partly open, see below.
+   * - DR-34
+     - ``core_rst_n`` falls while a byte read of a core register
+       (``COUNT[2][1]`` at offset 1) waits in the crossing. The response is
+       OKAY or ERROR, free (section Handshake cut by a reset), so the flag is
+       free too but must follow the response, and a bench must predict it
+       from the response that it sees.
+     - well defined, by reference
+     - Responses states that every ERROR sets bit 2, including "one refused
+       during its wait states because the core domain went into reset". The
+       sentence proposed for the ``core_rst_n`` row of Handshake cut by a
+       reset was not added, since Responses states it.
+     - ``bus_errors``, sequence "core reset K half cycles into a read", K = 0
+       to 5. A byte or halfword read of ``WEIGHT[13]`` at offset K mod 4,
+       with ``core_rst_n`` falling K half ``hclk`` cycles after its address
+       phase, then two STATUS reads. The first must show bit 2 equal to the
+       read's response ("after a read answered with error"), the second 0,
+       and at least one of the six must be refused with two or more wait
+       states ("no core register read was refused during its wait states").
+       The model check does the same for run ``reset_core``'s word reads
+       across a core reset. Partly open, see below.
+   * - DR-35
+     - An access whose address phase falls at the edge at which STATUS bit 0
+       rises, or within the 8 ``hclk`` cycles after ``core_rst_n`` falls at
+       the pin. The text does not say whether "high at its address phase"
+       means the value before or after that edge, and its example (the
+       first ``hclk`` edge after ``core_rst_n`` rises) lies inside the span in
+       which bit 0 is high, not at a boundary.
+     - ambiguity
+     - Unchanged. An access that is not refused at its address phase falls
+       under Handshake cut by a reset, and the flag follows its response
+       (DR-34), so either reading gives a specified outcome. The proposed
+       convention and the replacement of the example were not taken. The
+       example is correct, since bit 0 stays high through the core reset and
+       the initialization.
+     - ``bus_errors``, sequence "first cycle after a core reset, round N",
+       timed so that its first address phase is the first ``hclk`` edge
+       after ``core_rst_n`` rises. Round 0 reads STATUS there (bits 0 and 2
+       set, the flag kept through the core reset), then ``WEIGHT[13]`` as a
+       byte. Round 1 reads 0x136 as a halfword at that edge. Each core read
+       must be refused ("answered OKAY") and set the flag. DR-34's sequence
+       covers a fall after the address phase. Partly open, see below.
+   * - DR-36
+     - ``test_mode``, scan shift, and what the change asks of a metal-only
+       fix. The flag is the one spare flop, clocked from ``hclk`` near the
+       register block with hold checked at FF, outside chain 16 unless
+       stitched in. ASAP7 flops output through QN, the reset is a gate on D,
+       the new ID and bit 2 change ``ahb_hrdata`` bits that were constants,
+       and the size check changes.
+     - well defined
+     - Unchanged. ``test_mode`` changes the core domain's reset path and
+       root clock gates, not the rules of bit 2, and a flag loaded by scan is
+       cleared by the AHB reset that follows.
+       The fix puts the flag on the spare flop ``spare_20_dffhqn_0`` on the
+       ``hclk`` tree, whose hold at FF and clock slew ``make metal-checks``
+       measures. A spare flop is not a scan flop and joins no chain, so the
+       flag is not tested by scan (Acrux-RSB ECO procedure, section
+       Metal-only changes). Its pairing of read and clear is that of DR-31.
+     - No test yet. Every run holds ``test_mode`` at 0, and no run deposits
+       a value on the flag in place of a scan load before an AHB reset.
+       Open.
+   * - DR-37
+     - What a bench may check on ``ahb_hrdata``: only the last cycle of an
+       OKAY read, the whole word for a narrow read, STATUS bits [31:3] at 0,
+       and STATUS bits 0 and 1 at either edge, since the text does not say
+       when they are sampled.
+     - well defined
+     - Unchanged. "``ahb_hrdata`` is defined only in the last cycle of an
+       OKAY read" (Responses), and unused bits read 0 (Registers).
+     - Every run. The monitor ``ahb_step`` takes ``ahb_hrdata`` only in a
+       transfer's completing cycle, and ``check_access`` compares it only for
+       OKAY reads, requires STATUS bits [31:3] at 0 ("unused bits set"),
+       checks bit 0 only 9 or more ``hclk`` cycles from its moves, and
+       compares bit 2 with the model's flag ("bit 2 expected"). The model
+       has no rule for a set and a clear at one edge, which the monitor
+       cannot observe together.
+
+Open cases of DR-26 to DR-37
+----------------------------
+
+The parts of these cases below have no test yet, or no text in the interface
+specification.
+
+======== ==========================================================================
+id       open part
+======== ==========================================================================
+DR-26    Narrow reads of ID, STATUS, ``SLICE_ENABLE`` and ``COUNT`` while STATUS
+         bit 0 is high (only ``WEIGHT[13]`` is read so). A STATUS read after a
+         narrow read answered OKAY with no ERROR between, which would show a
+         flag set by the read itself. Run ``ahb`` reaches it only by chance.
+DR-28    A word write to STATUS while bit 2 is set. IDLE, BUSY and unselected
+         cycles that carry ``ahb_hsize`` 3 or a narrow write (the bench drives
+         them with size 2). A ``COUNT`` write while STATUS bit 0 is high. In the
+         text, which row applies when two match, and the effect "none" of the
+         ERROR rows.
+DR-29    Any access to an unmapped address while STATUS bit 0 is high.
+DR-30    A read address held on the bus from the ERROR's first cycle, and a
+         master that replaces the STATUS read with IDLE in the second cycle. The
+         bench presents the next address only in the second cycle.
+DR-33    A byte or halfword core read cut by ``hresetn``. Run ``reset_ahb`` cuts
+         word transfers only.
+DR-34    Completion at most 16 wait states after STATUS bit 0 falls, for a narrow
+         read cut by a core reset. The six offsets are fixed, not random.
+DR-35    ``core_rst_n`` falling within the 8 ``hclk`` cycles before a core
+         access's address phase. In the text, whether "at its address phase"
+         means the value before or after that edge, for bits 0 and 2.
+DR-36    ``test_mode`` at 1, and a flag loaded by scan and cleared by an AHB
+         reset. The flag lies outside every scan chain.
+======== ==========================================================================

@@ -91,7 +91,7 @@ ahb_hsel       input     1     hclk  slave select
 ahb_haddr      input     12    hclk  byte address
 ahb_htrans     input     2     hclk  transfer type
 ahb_hwrite     input     1     hclk  write when high
-ahb_hsize      input     3     hclk  transfer size, only 2 (32 bits) is served
+ahb_hsize      input     3     hclk  transfer size: reads of 0 to 2 and writes of 2 (32 bits) are served, see Responses
 ahb_hburst     input     3     hclk  burst type, not decoded
 ahb_hprot      input     4     hclk  protection, not decoded
 ahb_hmastlock  input     1     hclk  locked transfer, not decoded
@@ -316,20 +316,27 @@ a crossing.
 ================================= ============ ====== ====== =========== ===============================================
 address                           name         domain access reset       content
 ================================= ============ ====== ====== =========== ===============================================
-0x000                             ID           hclk   RO     0x52534201  identification
+0x000                             ID           hclk   RO     0x52534202  identification, 0x52534201 up to release 1.3
 0x004                             STATUS       hclk   RO     see below   bit 0 core domain in reset or initializing,
-                                                                         bit 1 crossing busy
+                                                                         bit 1 crossing busy,
+                                                                         bit 2 ERROR response since the last read
 0x010                             SLICE_ENABLE core   RW     0x000000FF  bit s enables slice s
 0x100 + 4c, c < QUEUES            WEIGHT[c]    core   RW     0x00000001  bits [7:0] weight of class c
 0x200 + 16s + 4e, s < 8, e < 3    COUNT[s][e]  core   RO     0x00000000  bits [15:0] event counter of slice s
 ================================= ============ ====== ====== =========== ===============================================
 
 With 32 queues the weights lie at 0x100 to 0x17C. The counter events are 0
-duplicate, 1 outside and 2 discard. Each counter is 16 bits wide and counts one per
-event. From release 1.1 a counter stops at 0xFFFF and holds that value until a core
-reset, so software can tell a count that has overflowed from a small one. In release 1.0
-a counter wraps from 0xFFFF to 0. Unused bits of every register read 0 and ignore writes. STATUS reads bit 0 high from a core reset until the slices
-have finished initializing, and bit 1 high while a crossing handshake is open.
+duplicate, 1 outside and 2 discard. Each counter is 16 bits wide and counts one
+per event. From release 1.1 a counter stops at 0xFFFF and holds that value until
+a core reset, so software can tell a count that has overflowed from a small one.
+In release 1.0 a counter wraps from 0xFFFF to 0. Unused bits of every register
+read 0 and ignore writes.
+
+STATUS reads bit 0 high from a core reset until the slices have finished
+initializing, and bit 1 high while a crossing handshake is open. Bit 2 is the
+error flag of release 1.4. It is 0 after an AHB reset, set by every ERROR
+response and cleared by a read of STATUS, as Responses states. Up to release
+1.3 bit 2 reads 0 and ID reads 0x52534201.
 
 A slice whose ``SLICE_ENABLE`` bit is 0 discards every NACK and window update
 sent to it. It keeps its state, and it goes on dequeuing and fetching the nodes
@@ -344,16 +351,27 @@ A transfer is taken at an ``hclk`` edge where ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high. IDLE and BUSY transfers, and cycles with
 ``ahb_hsel`` low, get a zero-wait OKAY.
 
-============================================== ================== =============================
+Reads of a byte or a halfword (``ahb_hsize`` 0 or 1) are served from release
+1.4. Such a read is answered as a word read of the word that holds its address,
+whatever ``ahb_haddr[1:0]`` is. It gets the response and wait states of that
+word read and the whole word on ``ahb_hrdata``, from which the master takes its
+byte lanes. Writes are served only as words.
+
+============================================== ================== ==========================================
 case                                           response           effect
-============================================== ================== =============================
-``ahb_hsize`` other than 2, any address        ERROR              none
-ID, STATUS                                     OKAY, no wait      read, writes ignored
+============================================== ================== ==========================================
+``ahb_hsize`` above 2, any address             ERROR              none
+write with ``ahb_hsize`` 0 or 1, any address   ERROR              none
+ID, STATUS                                     OKAY, no wait      read, writes ignored, a STATUS read
+                                                                  clears STATUS bit 2
 unmapped address                               OKAY               read 0, write ignored
 core register, core domain running             OKAY after waits   read snapshot or write
 core register, STATUS bit 0 high               ERROR              none
 write to a COUNT register                      OKAY after waits   ignored
-============================================== ================== =============================
+============================================== ================== ==========================================
+
+Up to release 1.3 every transfer with ``ahb_hsize`` other than 2 is answered
+ERROR with no effect, reads of a byte or a halfword included.
 
 ERROR is the two-cycle response of AHB-Lite. In the first cycle
 ``ahb_hreadyout`` is low and ``ahb_hresp`` high, in the second both are high.
@@ -365,6 +383,32 @@ A core register access is refused when STATUS bit 0 is high at its address
 phase. STATUS bit 0 rises at most 8 ``hclk`` cycles after ``core_rst_n`` falls
 at the pin, and falls at most 8 ``hclk`` cycles after the lanes' ``ready``
 first rises once the core reset has ended.
+
+Every ERROR response sets STATUS bit 2 (release 1.4), whatever its cause: a
+size that is not served, a core register access refused at its address phase,
+or one refused during its wait states because the core domain went into reset.
+The bit is set at the ``hclk`` edge that ends the first cycle of the ERROR
+response. A read of STATUS with ``ahb_hsize`` 0, 1 or 2 returns bit 2 as it
+stands at the edge that takes the read's address phase, and clears it at that
+edge. A read of STATUS with ``ahb_hsize`` above 2 is answered ERROR and so sets
+the bit, and a word write to STATUS leaves it unchanged.
+
+A set and a clear at one edge would leave the bit set, but the two never fall on
+one edge. The block takes no address phase at the edge that ends the first
+cycle of its ERROR response, since ``ahb_hreadyout`` is low in that cycle. The
+earliest STATUS read after an ERROR has its address phase at the edge that ends
+the ERROR's second cycle, so it returns bit 2 set and clears it. An ERROR to a
+transfer behind a STATUS read in the pipeline comes after that read's address
+phase and is left for the next read. Every ERROR response is therefore reported
+by the first STATUS read whose address phase follows it, and by no later read.
+
+``hresetn`` clears bit 2 at every ``hclk`` edge at which it is low, and takes
+precedence over a set at that edge. An ERROR response before an AHB reset, or
+one cut by it, is therefore not reported. A STATUS read whose address phase
+falls on the first edge after the release returns bit 2 as 0. A core reset
+leaves bit 2 unchanged, but a core register access that it makes fail, such as
+one whose address phase falls on the first ``hclk`` edge after ``core_rst_n``
+rises, is answered ERROR and sets the bit.
 
 Crossing and wait states
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,6 +552,12 @@ free, and a testbench must accept either outcome.
      - Takes effect at a later round. The exact cycle is free.
    * - A counter read while the counter counts
      - The snapshot lies between the counts before and after the access.
+   * - An ERROR response and a read of STATUS (release 1.4)
+     - They never act on STATUS bit 2 at one edge, since no address phase is
+       taken in an ERROR's first cycle. A read whose address phase ends the
+       ERROR's second cycle returns bit 2 set and clears it; an ERROR of a
+       transfer behind a STATUS read is left for the next read. Were they to
+       meet, the set would win.
    * - A write to ``SLICE_ENABLE`` and traffic to that slice
      - The new value applies to every NACK and window update accepted after
        the write's data phase has completed. For those accepted earlier and
