@@ -37,11 +37,15 @@ ci-bench-top:
 # every level from a clean checkout to GDS and its hand-off views read back, each level's whole sign-off and the
 # own checks; then the functional ECO on the routed top and the metal-only ECO on that, each with its whole
 # sign-off and own checks
+# SIGNOFF_FLAGS=--record renews every level's figures in runs/signoff.csv, for a release whose layouts changed.
+SIGNOFF_FLAGS ?=
+export SIGNOFF_FLAGS
+
 signoff:
 	$(MAKE) slice-final slice-views
-	signoff run signoff/rsb_slice.toml -j 8 --out $(BUILD)/signoff/rsb_slice
+	signoff run signoff/rsb_slice.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rsb_slice
 	$(MAKE) top-final top-views
-	signoff run signoff/acrux_rsb.toml -j 8 --out $(BUILD)/signoff/acrux_rsb
+	signoff run signoff/acrux_rsb.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/acrux_rsb
 	$(MAKE) checks
 	$(MAKE) figures
 	$(MAKE) eco-signoff

@@ -247,6 +247,23 @@ mode's SDC in static timing, and the GDS with the layout reader. It fails when o
 a loaded net has no parasitics, or when the abstract, the netlist and the timing models disagree on the
 pins.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.4 both levels hold spare cells in their base layers, in modules of 15 RVT cells with their
+own tie cells: 22 modules in each slice and 37 at the top, 14 of them about the register block (Acrux-RSB
+design specification, section Spare cells). Their names start with ``spare_``. Their inputs are tied,
+their outputs open and their flops' clocks tied low, so they join no scan chain and no clock tree, and
+they draw only leakage. A chip's own checks should leave them out by that name, as the block's do: the
+spare flops are unclocked registers, and the tie cells drive only their own module.
+
+A later change to the top can be made in the metal layers alone, with these spares, as release 1.4's
+register change was (Acrux-RSB ECO procedure, section Metal-only changes). Such a change keeps the base
+layers, every wire on M6 and above, the pins and the outline, so the chip's own layers over the block
+and the bumps need no change; only the block's GDS and its views are new. A new register made from a
+spare flop is not a scan flop: in release 1.4 STATUS bit 2 (``u_regs.error_flag_q``) is on no chain, so
+scan tests do not cover it.
+
 900 MHz speed grade
 -------------------
 

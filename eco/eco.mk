@@ -108,7 +108,7 @@ eco-views: $(ECO_FINAL)/acrux_rsb.def
 	$(MAKE) --no-print-directory top-views TOP_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/placed/acrux_rsb.def
 
 # the change's whole sign-off; ECO_SIGNOFF_FLAGS=--record renews its figures in runs/signoff.csv
-ECO_SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 eco-signoff: eco-views
 	signoff run signoff/acrux_rsb_eco.toml -j 8 $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/acrux_rsb_eco
 
@@ -181,13 +181,16 @@ $(METAL_NETLIST): $(wildcard eco/$(METAL_ECO)/*.patch) $(ECO_FROZEN) $(TOP_SDC) 
 	$(MAKE) --no-print-directory eco-synth ECO=$(METAL_ECO)
 endif
 
+METAL_MAP = python3 eco/spare_map.py --start $(METAL_START)/acrux_rsb.v --start-def $(METAL_START)/acrux_rsb.def \
+	--new $(METAL_NETLIST) --registers eco/$(METAL_ECO)/registers --liberty $(ECO_LIBERTY) \
+	--macro-lef $(ACRUX_SLICE_LEF) --constant scan_en=0 --constant test_mode=0 --clock hclk \
+	--work $(METAL_BUILD)/edit/map --edit $(METAL_EDIT).new --summary $(METAL_BUILD)/edit/patch.txt \
+	--frozen $(METAL_BUILD)/edit/frozen.toml --avoid $(METAL_BUILD)/edit/avoid.txt
+
 $(METAL_EDIT): $(METAL_NETLIST) $(METAL_START)/acrux_rsb.def eco/spare_map.py eco/cones.py eco/$(METAL_ECO)/registers
+	rm -rf $(METAL_BUILD)/edit
 	mkdir -p $(METAL_BUILD)/edit
-	python3 eco/spare_map.py --start $(METAL_START)/acrux_rsb.v --start-def $(METAL_START)/acrux_rsb.def \
-		--new $(METAL_NETLIST) --registers eco/$(METAL_ECO)/registers --liberty $(ECO_LIBERTY) \
-		--macro-lef $(ACRUX_SLICE_LEF) --constant scan_en=0 --constant test_mode=0 --clock hclk \
-		--work $(METAL_BUILD)/edit/map --edit $@.new --summary $(METAL_BUILD)/edit/patch.txt \
-		--frozen $(METAL_BUILD)/edit/frozen.toml
+	$(METAL_MAP)
 	mv $@.new $@
 endif
 
@@ -198,7 +201,7 @@ metal-views: $(METAL_FINAL)/acrux_rsb.def
 	$(MAKE) --no-print-directory top-views TOP_BUILD=$(METAL_BUILD) -o $(METAL_BUILD)/placed/acrux_rsb.def
 
 # the change's whole sign-off; METAL_SIGNOFF_FLAGS=--record renews its figures in runs/signoff.csv
-METAL_SIGNOFF_FLAGS ?=
+METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 metal-signoff: metal-views
 	signoff run signoff/acrux_rsb_metal_eco.toml -j 8 $(METAL_SIGNOFF_FLAGS) --out $(BUILD)/signoff/acrux_rsb_metal_eco
 
@@ -247,6 +250,8 @@ metal-bench:
 
 # the change's directed run on wrong designs, each of which it must fail: release 1.2's RTL (the base change)
 # under the change's bench patch, and each fault patch of the change
+METAL_FAULT_RUN ?= reset_ahb,bus_errors
+
 metal-bench-faults:
 	$(MAKE) --no-print-directory eco-bench-faults ECO=$(METAL_ECO) ECO_FAULT_RUN=$(METAL_FAULT_RUN)
 

@@ -19,12 +19,21 @@ $(METAL_FINAL)/acrux_rsb.def: $(METAL_EDIT) $(METAL_START)/acrux_rsb.def eco/met
 	rm -rf $(METAL_WORK) $(METAL_FINAL) $(METAL_BUILD)/layout
 	mkdir -p $(METAL_RESULTS) $(METAL_FINAL) $(METAL_BUILD)/layout
 	for sdc in 6_1_fill 6_final; do cp $(METAL_START_RESULTS)/6_final.sdc $(METAL_RESULTS)/$$sdc.sdc; done
+	@# A route that leaves violations at spares' pins names those spares, and the edit is made again without them,
+	@# up to three times.
 	start=$$(date +%s); \
-	ECO_START_DEF=$(abspath $(METAL_START)/acrux_rsb.def) ECO_EDIT=$(abspath $(METAL_EDIT)) \
-		ECO_SLICE_LEF=$(ACRUX_SLICE_LEF) ECO_OUT=$(abspath $(METAL_BUILD)/layout) ECO_DB=$(METAL_RESULTS)/6_1_fill.odb \
-		ECO_ROUTER_TCL=$(abspath tools/layout/metal_route.tcl) \
-		$(PNR) -threads $(THREADS) -exit eco/metal.tcl > $(METAL_BUILD)/metal.log 2>&1 \
-		|| { tail -30 $(METAL_BUILD)/metal.log; exit 1; }; \
+	for attempt in 1 2 3 4; do \
+		rm -f $(METAL_BUILD)/layout/avoid.txt; \
+		ECO_START_DEF=$(abspath $(METAL_START)/acrux_rsb.def) ECO_EDIT=$(abspath $(METAL_EDIT)) \
+			ECO_SLICE_LEF=$(ACRUX_SLICE_LEF) ECO_OUT=$(abspath $(METAL_BUILD)/layout) ECO_DB=$(METAL_RESULTS)/6_1_fill.odb \
+			ECO_ROUTER_TCL=$(abspath tools/layout/metal_route.tcl) \
+			$(PNR) -threads $(THREADS) -exit eco/metal.tcl > $(METAL_BUILD)/metal.log 2>&1 && break; \
+		if [ $$attempt = 4 ] || [ ! -s $(METAL_BUILD)/layout/avoid.txt ]; then tail -30 $(METAL_BUILD)/metal.log; exit 1; fi; \
+		cat $(METAL_BUILD)/layout/avoid.txt >> $(METAL_BUILD)/edit/avoid.txt; \
+		echo "metal: route attempt $$attempt left violations at $$(tr '\n' ' ' < $(METAL_BUILD)/layout/avoid.txt); edit again"; \
+		$(METAL_MAP) > $(METAL_BUILD)/edit/map.log 2>&1 || { tail -20 $(METAL_BUILD)/edit/map.log; exit 1; }; \
+		mv $(METAL_EDIT).new $(METAL_EDIT); \
+	done; \
 	echo "metal: $$(( $$(date +%s) - start )) s" | tee $(METAL_BUILD)/time.txt
 	cp $(METAL_BUILD)/layout/acrux_rsb.v $(METAL_BUILD)/edit/acrux_rsb.v
 	$(METAL_FLOW) do-6_report do-gds > $(METAL_BUILD)/final.log 2>&1 || (tail -30 $(METAL_BUILD)/final.log; exit 1)

@@ -219,6 +219,64 @@ set reach_layer [[[$block getTech] findRoutingLayer $reach] getName]
 set_routing_layers -signal $bottom_layer-$reach_layer -clock $bottom_layer-$reach_layer
 metal_detailed_route $out/metal_drc.rpt
 set violations [metal_violations $out/metal_drc.rpt [dict keys $metal]]
+
+# Violations that the route leaves between changed nets are mended by routing every changed net again, up to three
+# times, with their wires deleted. Before each round, the two inputs of a two-input spare gate on a violating net
+# trade places, which leaves its function as it is and moves the wire to the other pin: on release 1.4's change the
+# first route left three end-of-line spacings on M2 at two neighbouring spares' pins, and no route of the same
+# pins avoided them.
+proc violating_nets {report nets} {
+  set found {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source] && [string range $source 4 end] in $nets} {
+          dict set found [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $found]
+}
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+  set again [violating_nets $out/metal_drc.rpt [dict keys $metal]]
+  set swapped {}
+  foreach name $again {
+    foreach iterm [[dict get $metal $name] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match "$::env(SPARE_PREFIX)*" [$inst getName]] || [$inst getName] in $swapped} continue
+      if {![regexp {^(NAND2|NOR2|XOR2)} [[$inst getMaster] getName]]} continue
+      set a [$inst findITerm A]
+      set b [$inst findITerm B]
+      set net_a [$a getNet]
+      set net_b [$b getNet]
+      $a disconnect
+      $b disconnect
+      $a connect $net_b
+      $b connect $net_a
+      dict set expected [$net_a getName] [connections $net_a]
+      dict set expected [$net_b getName] [connections $net_b]
+      lappend swapped [$inst getName]
+    }
+  }
+  dict for {name net} $metal {
+    if {[dict exists $kept $name]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info ECO 37 "route round [expr {$round + 1}]: violations on [join $again], inputs traded at [join $swapped],\
+    every new net routed again"
+  set_global_routing_layer_adjustment $bottom_layer [expr {0.25 * $round}]
+  set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+  global_route -verbose
+  set_routing_layers -signal $bottom_layer-$reach_layer -clock $bottom_layer-$reach_layer
+  metal_detailed_route $out/metal_drc.rpt
+  set violations [metal_violations $out/metal_drc.rpt [dict keys $metal]]
+}
 set faults [metal_wiring_faults]
 utl::info ECO 32 "after the route: $violations violations on the changed nets, $faults wiring faults"
 if {[cells $block] ne $cells_before} {
@@ -253,6 +311,16 @@ dict for {name net} $metal {
   }
 }
 if {$violations > 0 || $faults > 0} {
+  # the spares at the violations, for a new edit that leaves them out
+  set channel [open $out/avoid.txt w]
+  foreach name [violating_nets $out/metal_drc.rpt [dict keys $metal]] {
+    foreach iterm [[dict get $metal $name] getITerms] {
+      if {[string match "$::env(SPARE_PREFIX)*" [[$iterm getInst] getName]]} {
+        puts $channel [[$iterm getInst] getName]
+      }
+    }
+  }
+  close $channel
   utl::error ECO 34 "the route leaves $violations violations and $faults wiring faults"
 }
 write_def $out/metal_scratch.def

@@ -116,6 +116,7 @@ def main():
     parser.add_argument("--edit", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--frozen", required=True, help="the [frozen] exceptions to write: the spare flops put to use")
+    parser.add_argument("--avoid", help="file of spares not to use, such as those at violations of an earlier route")
     args = parser.parse_args()
     if not args.spare_prefix:
         fail("no spare prefix")
@@ -133,7 +134,10 @@ def main():
     width = 256
     blocks = 64
     densities = [0.5, 0.5, 0.75, 0.9, 0.97, 0.99, 0.25, 0.1, 0.03, 0.01]
-    mask = (1 << (width * blocks)) - 1
+    # the counterexamples of earlier proofs are patterns of their own, after the random ones
+    counterexamples_path = os.path.join(args.work, "counterexamples.json")
+    counterexamples = json.load(open(counterexamples_path)) if os.path.isfile(counterexamples_path) else []
+    mask = (1 << (width * blocks + len(counterexamples))) - 1
     state = {}
 
     def pattern(key):
@@ -148,6 +152,8 @@ def main():
                     if generator.random() < density:
                         chunk |= 1 << bit
                 bits = (bits << width) | chunk
+            for example in counterexamples:
+                bits = (bits << 1) | (example[key] if key in example else generator.getrandbits(1))
             state[key] = bits
         return state[key]
 
@@ -226,12 +232,31 @@ def main():
     for name in unnamed[:20]:
         print(f"spare_map: changed but not named: {name}")
     for name in unchanged[:20]:
-        print(f"spare_map: named but unchanged: {name}")
-    if unnamed or unchanged:
-        fail("the registers that change are not the ones the change names")
+        print(f"spare_map: named but not seen to change yet: {name}")
+    if unnamed:
+        fail("registers change that the change does not name")
 
     # start nets by value, for cuts: none wired on a held layer, driven by a spare, or behind a patched net
     excluded = set()
+
+    # Of the start nets of one function, the cut is the one whose driver serves a new load best: strong and near
+    # the changed registers. A weak driver far from the spares broke the slew limit on the first layout.
+    near = [places[name][1:] for name in changed if name in places]
+    cx = sum(x for x, _ in near) / max(1, len(near))
+    cy = sum(y for _, y in near) / max(1, len(near))
+
+    def strength(master):
+        match = re.search(r"x(\d*)p?(\d*)_ASAP7", master)
+        if not match:
+            return 1.0
+        whole, part = match.groups()
+        return float(f"{whole or 0}.{part or 0}")
+
+    def cost(net):
+        driver = start.driver[net][0]
+        master = start.instances[driver][0]
+        x, y = places[driver][1:] if driver in places else (cx, cy)
+        return (abs(x - cx) + abs(y - cy) + 20000) / max(0.33, strength(master))
 
     def build_cuts():
         found = {}
@@ -239,8 +264,8 @@ def main():
             if net in held or net in excluded or driver.startswith(prefix):
                 continue
             bits = value(start, net)
-            if bits not in (0, mask):
-                found.setdefault(bits, net)
+            if bits not in (0, mask) and (bits not in found or cost(net) < cost(found[bits])):
+                found[bits] = net
         return found
 
     # the new registers' outputs are the spare flops' outputs
@@ -255,10 +280,12 @@ def main():
             return ("flop", net, False)
         leaf = new.leaf(net)
         bits = value(new, net)
-        if bits in cuts:
-            return ("start", cuts[bits], False)
+        options = [(cost(cuts[bits]), cuts[bits], False)] if bits in cuts else []
         if (mask ^ bits) in cuts:
-            return ("start", cuts[mask ^ bits], True)
+            options.append((cost(cuts[mask ^ bits]), cuts[mask ^ bits], True))
+        if options:
+            _, target, inverted = min(options)
+            return ("start", target, inverted)
         if bits in (0, mask):
             return ("constant", "1'b1" if bits else "1'b0", False)
         if leaf:
@@ -323,6 +350,36 @@ def main():
                     stack.extend(net_out for pin_out, net_out in pins.items() if start.is_output(cell, pin_out))
         return found, seen, outside
 
+    fanouts = {}
+
+    def sink_registers_of(netlist, net):
+        """Registers whose data pin or clock gate a net of a netlist reaches through logic."""
+        if id(netlist) not in fanouts:
+            fanouts[id(netlist)] = collections.defaultdict(list)
+            for name, (cell, pins) in netlist.instances.items():
+                for pin, each in pins.items():
+                    if not netlist.is_output(cell, pin):
+                        fanouts[id(netlist)][each].append((name, pin))
+        fanout = fanouts[id(netlist)]
+        found = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for name, pin in fanout.get(current, []):
+                cell, pins = netlist.instances[name]
+                if cell.startswith(("DFF", "SDF")):
+                    if pin == "D":
+                        found.add(name)
+                elif cell.startswith("ICG"):
+                    found.update(gated.get(name, ()))
+                elif cell not in netlist.macro_outputs:
+                    stack.extend(n for p, n in pins.items() if netlist.is_output(cell, p))
+        return found
+
     gated = collections.defaultdict(set)
     for name, (cell, pins) in start.instances.items():
         if cell.startswith(("DFF", "SDF")) and not name.startswith(prefix):
@@ -378,9 +435,9 @@ def main():
         if not outside:
             reach[net] = (registers_reached, closure)
     while remaining:
-        best = None
+        options = []
         for net, (registers_reached, closure) in reach.items():
-            if not registers_reached & remaining or (best and len(registers_reached & remaining) <= len(best[1])):
+            if net in [patched_net for patched_net, _, _ in patches] or not registers_reached & remaining:
                 continue
             # registers already right must stay so; of the others, those that this net alone can mend are taken
             # while their needs agree, and the rest is left to later nets
@@ -407,30 +464,38 @@ def main():
                 else:
                     care0 |= need0
                     care1 |= need1
-            if fits and mended and (best is None or len(mended) > len(best[1])):
-                best = (net, mended, care0, care1)
-        if best is None:
-            fail(f"no single start net mends {sorted(remaining)[:5]}")
-        net, mended, care0, care1 = best
+            if fits and mended:
+                options.append((-len(mended), net, mended, care0, care1))
+        options.sort(key=lambda option: (option[0], option[1]))
 
-        # the function at that net: the net of the patched netlist that fits it with the least new logic
-        closure = reach[net][1]
-        excluded.update(closure)
-        cuts = build_cuts()
-        care = care0 | care1
-        fitting = []
-        for candidate in new.driver:
-            bits = value(new, candidate)
-            if (bits & care) == care1:
-                size = region_size(candidate, cuts)
-                if size is not None:
-                    fitting.append((size, candidate, False))
-            elif ((mask ^ bits) & care) == care1:
-                size = region_size(candidate, cuts)
-                if size is not None:
-                    fitting.append((size + 1, candidate, True))
-        if not fitting:
-            fail(f"no net of the patched netlist gives the function that {net} needs")
+        # the function at the net that mends the most: the net of the patched netlist that fits it with the least
+        # new logic; where none fits, the next net is tried
+        chosen = None
+        for _, net, mended, care0, care1 in options:
+            closure = reach[net][1]
+            excluded_before = set(excluded)
+            excluded.update(closure)
+            cuts = build_cuts()
+            care = care0 | care1
+            fitting = []
+            for candidate in new.driver:
+                bits = value(new, candidate)
+                if (bits & care) == care1:
+                    size = region_size(candidate, cuts)
+                    if size is not None:
+                        fitting.append((size, candidate, False))
+                elif ((mask ^ bits) & care) == care1:
+                    size = region_size(candidate, cuts)
+                    if size is not None:
+                        fitting.append((size + 1, candidate, True))
+            if fitting:
+                chosen = (net, mended, closure, fitting)
+                break
+            excluded.clear()
+            excluded.update(excluded_before)
+        if chosen is None:
+            fail(f"no start net can be given a function of the patched netlist that mends {sorted(remaining)[:5]}")
+        net, mended, closure, fitting = chosen
         size, source, inverted = min(fitting)
         bits = value(new, source) ^ (mask if inverted else 0)
         patches.append((net, source, inverted))
@@ -489,7 +554,7 @@ def main():
         if kind == "flop":
             name, pin = flop_outputs[net]
             source = ("flop", name)
-            inverted = pin != "QN"
+            inverted = pin == "QN"
         else:
             source = ("start", target)
         port = "i_" + re.sub(r"\W", "_", "_".join(source))
@@ -546,11 +611,14 @@ def main():
             fail(f"the mapping left a {cell['type']}, which no spare takes")
 
     # free spares by module, nearest first to the pins they serve
+    avoid = set(open(args.avoid).read().split()) if args.avoid and os.path.isfile(args.avoid) else set()
     spares = collections.defaultdict(list)
     for name, (master, x, y) in places.items():
         match = re.match(re.escape(prefix) + r"(\d+)_([a-z0-9]+)_(\d+)$", name)
-        if match:
+        if match and name not in avoid:
             spares[match.group(2)].append((name, x, y))
+    if avoid:
+        print(f"spare_map: {len(avoid)} spares left out: {' '.join(sorted(avoid))}")
     anchors = [places[instance][1:] for kind, name in outputs if kind == "net"
                for instance, _ in loads[name] if instance in places]
     anchors += [places[name][1:] for name in changed if name in places]
@@ -558,17 +626,18 @@ def main():
         fail("no place for the patched pins")
     ax = sum(x for x, _ in anchors) / len(anchors)
     ay = sum(y for _, y in anchors) / len(anchors)
-    for kind in spares:
-        spares[kind].sort(key=lambda s: abs(s[1] - ax) + abs(s[2] - ay))
-
+    anchor = (ax, ay)
     used = collections.Counter()
     ops = []
 
-    def take(kind):
+    def take(kind, where):
+        """The free spare of a kind nearest a place."""
         if not spares[kind]:
             fail(f"no free spare {kind} is left")
+        best = min(range(len(spares[kind])), key=lambda i: abs(spares[kind][i][1] - where[0]) +
+                   abs(spares[kind][i][2] - where[1]))
         used[kind] += 1
-        return spares[kind].pop(0)[0]
+        return spares[kind].pop(best)[0]
 
     # the edit: nets of the mapping by bit, the start's nets by name, the spare flops' outputs
     bit_net = {}
@@ -627,14 +696,19 @@ def main():
         fail(f"no start register is clocked from {args.clock} without a gate")
     flop_nets = {}
     for name in new_registers:
-        flop = take("dffhqn")
+        flop = take("dffhqn", anchor)
+        # The flop's true output is an inverter's, on a net that takes the register's name, by which sign-off pairs
+        # it with the RTL's register; the new logic reads that net.
         qn = "metal_%s_qn" % re.sub(r"\W", "_", flop)
+        q = re.sub(r"\$.*$", "", name)
         fx, fy = places[flop][1:]
+        inverter = take("inv", (fx, fy))
         neighbour = min(clocked, key=lambda r: abs(places[r][1] - fx) + abs(places[r][2] - fy))
         clock = start.instances[neighbour][1]["CLK"]
-        flop_nets[name] = (flop, qn)
+        flop_nets[name] = (flop, qn, q)
         edit.append(f"metal_flop {tcl_name(flop)} {tcl_name(clock)} {qn}")
-        ops += [(flop, "CLK", clock), (flop, "QN", qn)]
+        edit.append(f"metal_gate {tcl_name(inverter)} {{A {qn}}} Y {tcl_name(q)}")
+        ops += [(flop, "CLK", clock), (flop, "QN", qn), (inverter, "A", qn), (inverter, "Y", q)]
     counter = [0]
 
     def fresh():
@@ -648,13 +722,65 @@ def main():
             bit_net[bit] = fresh()
         return bit_net[bit]
 
-    # region inputs: the start's nets by name, the new registers' outputs
+    # region inputs: the start's nets by name, the new registers' true outputs
     for port, (kind, target) in sources.items():
         bit = port_bits[port]
-        bit_net[bit] = target if kind == "start" else flop_nets[target][1]
-    for cell in cells:
+        bit_net[bit] = target if kind == "start" else flop_nets[target][2]
+
+    # Each gate is bound, inputs first, to the free spare nearest the mean place of what it connects to: the
+    # drivers of its inputs, bound gates and start cells alike, and the start cells whose pins it will drive.
+    where_of = {}
+    for port, (kind, target) in sources.items():
+        if kind == "start":
+            driver = start.driver.get(target, (None,))[0]
+            if driver in places:
+                where_of[port_bits[port]] = places[driver][1:]
+        else:
+            where_of[port_bits[port]] = places[flop_nets[target][0]][1:]
+    sinks_of = collections.defaultdict(list)
+    for (kind, name), port in outputs.items():
+        bit = module["ports"][port]["bits"][0]
+        if kind == "net":
+            sinks_of[bit] += [places[instance][1:] for instance, _ in loads[name] if instance in places]
+        else:
+            sinks_of[bit].append(places[flop_nets[name][0]][1:])
+    driver_cell = {cell["connections"]["Y"][0]: index for index, cell in enumerate(cells)}
+    order = []
+    visiting = set()
+
+    def visit(index):
+        if index in visiting:
+            return
+        visiting.add(index)
+        for generic in GENERIC_PINS[cells[index]["type"]]:
+            bit = cells[index]["connections"][generic][0]
+            if bit in driver_cell:
+                visit(driver_cell[bit])
+        order.append(index)
+
+    for index in range(len(cells)):
+        visit(index)
+    readers = collections.defaultdict(list)
+    for index, cell in enumerate(cells):
+        for generic in GENERIC_PINS[cell["type"]]:
+            readers[cell["connections"][generic][0]].append(index)
+
+    def downstream(bit, depth=0):
+        found = list(sinks_of.get(bit, []))
+        if depth < 4:
+            for reader in readers.get(bit, []):
+                found += downstream(cells[reader]["connections"]["Y"][0], depth + 1)
+        return found
+
+    for index in order:
+        cell = cells[index]
         kind, pins, output = SPARES[cell["type"]]
-        spare = take(kind)
+        points = [where_of[cell["connections"][generic][0]] for generic in GENERIC_PINS[cell["type"]]
+                  if cell["connections"][generic][0] in where_of]
+        points += downstream(cell["connections"]["Y"][0])
+        place = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) if points else anchor
+        spare = take(kind, place)
+        where_of[cell["connections"]["Y"][0]] = places[spare][1:]
         connections = " ".join(f"{pin} {bit_name(cell['connections'][generic][0])}"
                                for pin, generic in zip(pins, GENERIC_PINS[cell["type"]]))
         edit.append(f"metal_gate {tcl_name(spare)} {{{connections}}} {output} {bit_name(cell['connections']['Y'][0])}")
@@ -687,7 +813,7 @@ def main():
                     fail(f"the edit gives {net} two drivers")
                 patched.driver[net] = (name, pin)
     patched.values = {}
-    stands_for = {flop: name for name, (flop, _) in flop_nets.items()}
+    stands_for = {flop: name for name, (flop, _, _) in flop_nets.items()}
     plain = leaves
 
     def leaves(leaf):
@@ -696,13 +822,122 @@ def main():
         return plain(leaf)
 
     wrong = [name for name in registers if next_state(patched, start_sinks, name) != wanted[name]]
-    for name, (flop, _) in flop_nets.items():
+    for name, (flop, _, _) in flop_nets.items():
         if value(patched, patched.instances[flop][1]["D"]) != next_state(new, new_sinks, name):
             wrong.append(name)
     if wrong:
         fail(f"the edited start differs from the patched netlist at {wrong[:5]}")
     print(f"spare_map: the edited start computes the patched netlist's next state at all {len(registers)} registers "
           f"and {len(flop_nets)} new ones, over {mask.bit_length()} patterns")
+
+    # Proof: the next states of the changed registers, the new ones and every register that a moved pin reaches,
+    # in the edited start and in the patched netlist, compared by SAT. A counterexample joins the patterns, and
+    # the whole search runs again.
+    compared = set(changed)
+    for instance, pin, net in ops:
+        if start.instances[instance][0].startswith(("DFF", "SDF")) and pin == "D":
+            compared.add(instance)
+        elif net in start.driver or net in patched.driver:
+            compared |= sink_registers_of(patched, net)
+    compared = sorted(name for name in compared if name in wanted)
+    inputs_of = {}
+
+    def input_name(leaf):
+        if leaf[0] == "port" and leaf[1] in constants:
+            return None
+        key = "port " + leaf[1] if leaf[0] == "port" else (
+            "register " + stands_for.get(leaf[1], leaf[1]) if leaf[0] == "register" else "/".join(leaf))
+        name = "i_" + re.sub(r"\W", "_", key)
+        inputs_of[name] = key
+        return name
+
+    def module(netlist, title, targets):
+        body = []
+        done = set()
+        names = {}
+
+        def signal(net):
+            if net in names:
+                return names[net]
+            leaf = netlist.leaf(net)
+            if leaf:
+                if leaf[0] == "port" and leaf[1] in constants:
+                    names[net] = "1'b1" if constants[leaf[1]] == "1" else "1'b0"
+                else:
+                    base = input_name(leaf)
+                    names[net] = f"~{base}" if leaf[0] == "register" and leaf[2] == "QN" else base
+                return names[net]
+            names[net] = "n_" + re.sub(r"\W", "_", net)
+            stack.append(net)
+            return names[net]
+
+        outputs_list = []
+        for register, (data, enable) in targets.items():
+            stack = []
+            d = signal(data)
+            e = signal(enable) if enable else None
+            q = input_name(("register", register, "Q"))
+            expression = f"({e} & {d}) | (~{e} & {q})" if e else d
+            port = "o_" + re.sub(r"\W", "_", register)
+            outputs_list.append(port)
+            body.append(f"  assign {port} = {expression};")
+            while stack:
+                net = stack.pop()
+                if net in done:
+                    continue
+                done.add(net)
+                gate, pin = netlist.driver[net]
+                cell, pins = netlist.instances[gate]
+                arguments = {p: signal(n) for p, n in pins.items() if not netlist.is_output(cell, p)}
+                body.append(f"  wire {names[net]} = {liberty_to_verilog(functions[cell][pin], arguments)};")
+        return title, outputs_list, body
+
+    def targets_of(netlist, names, alias=None):
+        found = {}
+        for name in names:
+            instance = (alias or {}).get(name, name)
+            pins = netlist.instances[instance][1]
+            gate = clock_gate(netlist, instance)
+            found[name] = (pins["D"], netlist.instances[gate][1]["ENA"] if gate else None)
+        return found
+
+    gold = module(new, "gold", targets_of(new, compared + list(flop_nets)))
+    gate = module(patched, "gate", targets_of(patched, compared + list(flop_nets),
+                                               {name: flop for name, (flop, _, _) in flop_nets.items()}))
+    ports = sorted(inputs_of)
+    miter_path = os.path.join(args.work, "miter.v")
+    with open(miter_path, "w") as out:
+        for title, outputs_list, body in (gold, gate):
+            out.write(f"module {title}(\n" + ",\n".join([f"  input {p}" for p in ports] +
+                                                       [f"  output {o}" for o in outputs_list]) + "\n);\n")
+            out.write("\n".join(body) + "\nendmodule\n")
+    counterexample = os.path.join(args.work, "counterexample.json")
+    if os.path.isfile(counterexample):
+        os.remove(counterexample)
+    script = (f"read_verilog {miter_path}; miter -equiv -flatten -make_outputs gold gate miter; hierarchy -top miter; "
+              f"sat -prove trigger 0 -dump_json {counterexample} miter")
+    run = subprocess.run(["yosys", "-p", script], capture_output=True, text=True,
+                         env=dict(os.environ, TMPDIR="/tmp", TERM=os.environ.get("TERM", "xterm")))
+    open(os.path.join(args.work, "proof.log"), "w").write(run.stdout + run.stderr)
+    if run.returncode == 0 and "no model found: SUCCESS!" in run.stdout:
+        if unchanged:
+            fail(f"registers that the change names do not change: {unchanged[:5]}")
+        print(f"spare_map: proved: the edited start and the patched netlist give the same next state at "
+              f"{len(compared)} registers and {len(flop_nets)} new ones, after {len(counterexamples)} counterexamples")
+    elif run.returncode == 0 and "model found: FAIL!" in run.stdout and os.path.isfile(counterexample):
+        example = {}
+        for signal_entry in json.load(open(counterexample))["signal"]:
+            name = signal_entry["name"]
+            if name.startswith("in_") and name[3:] in inputs_of:
+                example[inputs_of[name[3:]]] = int(signal_entry["wave"][0])
+        counterexamples.append(example)
+        if len(counterexamples) > 40:
+            fail("no proof after 40 counterexamples")
+        json.dump(counterexamples, open(counterexamples_path, "w"))
+        print(f"spare_map: counterexample {len(counterexamples)}; the search runs again with it", flush=True)
+        os.execv(sys.executable, [sys.executable] + sys.argv)
+    else:
+        fail(f"the proof did not finish, see {args.work}/proof.log")
     open(args.edit, "w").write("\n".join(edit) + "\n")
     # the spares put to use and the cells whose pins moved, for the picture of the change
     with open(os.path.join(args.work, "used.txt"), "w") as out:
@@ -711,8 +946,8 @@ def main():
         out.write("\n".join(sorted({instance for instance, _, _ in ops if not instance.startswith(prefix)})) + "\n")
     with open(args.frozen, "w") as out:
         out.write("# generated by eco/spare_map.py (make metal-edit): the spare flops that the change puts on a clock tree\n")
-        out.write("[frozen]\nexcept = [%s]\n" % ", ".join(f'"{flop}"' for flop, _ in flop_nets.values()))
-        names = ", ".join(f"{name} on {flop}" for name, (flop, _) in sorted(flop_nets.items()))
+        out.write("[frozen]\nexcept = [%s]\n" % ", ".join(f'"{flop}"' for flop, _, _ in flop_nets.values()))
+        names = ", ".join(f"{name} on {flop}" for name, (flop, _, _) in sorted(flop_nets.items()))
         out.write(f'reason = "the change\'s new registers are spare flops, which join the tree of {args.clock}: {names}"\n')
 
     touched = set()

@@ -1,7 +1,7 @@
 # Targets of the metal-only change, from its patch on spares (make metal-edit writes its figures to edit/patch.txt)
-# before the layout was changed: three nets of the start get a new function from 28 spare gates and one spare flop,
-# and the edit touches 62 nets, its new ones included. No cell may be added, removed, moved or resized, and the
-# router may touch no other net.
+# before the layout was changed: five nets of the start get a new function from 55 spare gates and one spare flop,
+# proved equal to the patched netlist at 354 registers, and the edit touches 103 nets, its new ones included. No
+# cell may be added, removed, moved or resized, and the router may touch no other net.
 
 [[goal]]
 figure = "cells_added"
@@ -21,4 +21,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 62
+max = 103
