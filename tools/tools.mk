@@ -24,3 +24,15 @@ SIM_BENCH ?= $(SIM) sim -f $(BENCH_DIR)/files.f --top acrux_rsb_tb --timescale 1
 SIM_CHECK = $(SIM) sim --timescale 1ns/1ps --threads $(THREADS)
 SIM_CHECK_NETLIST = -nospecify
 SIM_CHECK_DUMP = -vcd
+
+# the router's crosstalk cure tried on a scratch copy of the routed top, counted by net and taken back; the
+# layout is not changed (make crosstalk-trial)
+.PHONY: crosstalk-trial
+crosstalk-trial:
+	mkdir -p $(BUILD)/checks/crosstalk
+	cp $(TOP_RESULTS)/6_final.odb $(BUILD)/checks/crosstalk/scratch.odb
+	TRIAL_BUILD=$(abspath $(BUILD)) TRIAL_DB=$(abspath $(BUILD)/checks/crosstalk/scratch.odb) \
+		TRIAL_SDC=$(abspath constraints/acrux_rsb.func.sdc) TRIAL_OUT=$(abspath $(BUILD)/checks/crosstalk/cured_nets.tsv) \
+		$(PNR) -threads $(THREADS) -exit tools/layout/crosstalk_trial.tcl > $(BUILD)/checks/crosstalk/trial.log 2>&1 \
+		|| { tail -20 $(BUILD)/checks/crosstalk/trial.log; exit 1; }
+	grep "^CURE" $(BUILD)/checks/crosstalk/trial.log
