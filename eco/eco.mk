@@ -160,7 +160,7 @@ eco-image: $(ECO_FINAL)/acrux_rsb.def
 #   make metal-signoff  everything above, then the change's whole sign-off (signoff/acrux_rsb_metal_eco.toml)
 #   make metal-checks   the own checks that apply to the metal layout
 .PHONY: metal-edit metal-layout metal-views metal-signoff metal-checks metal-check-layout metal-check-ir metal-check-flops \
-	metal-bench metal-bench-faults metal-image
+	metal-bench metal-bench-faults metal-image metal-masks
 
 METAL_ECO ?= bus_errors
 METAL_BUILD = $(BUILD)/eco/$(METAL_ECO)
@@ -261,3 +261,7 @@ metal-image: $(METAL_FINAL)/acrux_rsb.def
 	python3 scripts/spare_picture.py --def $(METAL_FINAL)/acrux_rsb.def --lef $(CHECK_KIT)/lef $(ACRUX_SLICE_LEF) \
 		--used $(METAL_BUILD)/edit/map/used.txt --pins $(METAL_BUILD)/edit/map/pins.txt --width 2400 \
 		--out doc/images/acrux_rsb_metal_eco.png
+
+# the masks that the metal-only change touched, for its record: routing compared net by net with the start's
+metal-masks: $(METAL_FINAL)/acrux_rsb.def
+	python3 scripts/mask_diff.py $(METAL_START)/acrux_rsb.def $(METAL_FINAL)/acrux_rsb.def
