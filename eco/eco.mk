@@ -233,7 +233,7 @@ metal-check-flops: $(METAL_FINAL)/acrux_rsb.def
 	$(call METAL_FLOPS,FF,fast) || status=1; \
 	$(call METAL_FLOPS,TT,typical) || status=1; \
 	for corner in FF TT; do \
-		grep -h '^FLOPS' $(METAL_BUILD)/checks/flops/$$corner.log || { echo "FLOPS ERROR $$corner wrote no result"; status=1; }; \
+		grep -h '^FLOPS\|^FIGURE' $(METAL_BUILD)/checks/flops/$$corner.log || { echo "FLOPS ERROR $$corner wrote no result"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -47,6 +47,8 @@ foreach name [need FLOPS_NAMES] {
   set setup [get_property $data slack_max]
   puts [format "FLOPS %s %s: clock %s, slew %.1f ps, hold %.1f ps, setup %.1f ps" $corner $name \
     [get_full_name [lindex $clocks 0]] $slew $hold $setup]
+  set worst_hold [expr {[info exists worst_hold] ? min($worst_hold, $hold) : $hold}]
+  set worst_slew [expr {[info exists worst_slew] ? max($worst_slew, $slew) : $slew}]
   if {$hold < 0} {
     puts "FLOPS FAIL $name misses hold at $corner"
     incr faults
@@ -55,5 +57,9 @@ foreach name [need FLOPS_NAMES] {
     puts "FLOPS FAIL $name has a clock slew over $::env(FLOPS_MAX_SLEW_PS) ps at $corner"
     incr faults
   }
+}
+if {[info exists worst_hold]} {
+  puts [format "FIGURE metal_flop_hold_ps_%s %.1f" $corner $worst_hold]
+  puts [format "FIGURE metal_flop_clock_slew_ps_%s %.1f" $corner $worst_slew]
 }
 exit [expr {$faults ? 1 : 0}]
