@@ -219,3 +219,28 @@ reading the RTL and the mutated netlist, not from a proof.
 
 The top's survivors, and the bench changes made against the others, are in
 the run record Top sign-off on the current slice, section Mutants.
+
+Spare cells
+-----------
+
+From release 1.4 the floorplan check of continuous integration (``scripts/check_floorplan.tcl`` through
+``scripts/spares_check.tcl``) holds every spare module to the plan of the Acrux-RSB design specification,
+section Spare cells: one TIELO and one TIEHI cell and the gates and flops of ``SPARE_CELLS``, every input on the
+module's own tie net (the flop's set on the high one), every output open, and nothing but the module's spares
+on its tie nets. The spares are known by their names (``spare_``), and every other own check leaves them out by
+that name with its reason: the floorplan and scan checks count no spare flop as a scan flop that misses its
+chain, since a spare's clock is tied until a fix uses it; the placed-layout checks of both levels leave the
+spare flops' unclocked pins out of their unconstrained endpoints; the power check gives the spares a group of
+their own; and ``make figures`` counts them apart from the placed cells. The reset check samples only control
+outputs, which no spare drives. ``make slice-spare-fault`` takes one input of a spare NAND2 off its tie in a
+copy of the placed slice and must see the floorplan check fail with that input named; it is a step of
+continuous integration.
+
+Spare flops of a metal-only change
+----------------------------------
+
+``make metal-check-flops`` (``scripts/flop_check.tcl``) times each spare flop that a metal-only change put to
+use, as ``frozen.toml`` of the change lists them, on the routed top with its parasitics: hold at its data pin at
+FF and the clock slew at its clock pin at FF and TT, against 0 and 60 ps. It prints
+``metal_flop_hold_ps_CORNER`` and ``metal_flop_clock_slew_ps_CORNER``. It was seen to fail at a slew limit of
+1 ps on the trial metal layout, and it cannot run without the named flop or a clock on it.
