@@ -4,8 +4,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M5 strap pitch: five pairs of straps to each facing pair of macros with its gap, placed so that every strap
-# stays clear of the macros' pin edges, where V4 stacks on the M4 supply pins would crowd the signal pins
+# M5 strap pitch: six pairs of straps to each facing pair of macros with its gap, placed so that every strap
+# stays clear of the macros' pin edges, where V4 stacks on the M4 supply pins would crowd the signal pins. With
+# five pairs, the first slice with spare cells dropped 0.303% on VSS at the scheduler against a share of 0.3%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -18,12 +19,13 @@ set pin_edges [list [expr {([[$west getBBox] xMax] - [$core xMin]) / double($dbu
 set strap_width 0.12
 set strap_spacing 0.072
 set pair_span [expr {2 * $strap_width + $strap_spacing}]
-set pitch [expr {$pair_width / 5}]
+set pairs 6
+set pitch [expr {$pair_width / $pairs}]
 set best_offset 0
 set best_clearance -1
 for {set offset 0.0} {$offset < $pitch} {set offset [expr {$offset + 0.048}]} {
   set clearance inf
-  for {set strap 0} {$strap < 5} {incr strap} {
+  for {set strap 0} {$strap < $pairs} {incr strap} {
     set left [expr {$pair_start + $offset + $strap * $pitch}]
     foreach edge $pin_edges {
       set clearance [expr {min($clearance, abs($edge - $left), abs($edge - $left - $pair_span))}]
