@@ -80,3 +80,12 @@ final_800_4f60654,both,4f60654,signoff,0.0592,0.0,0.0106,,0,138306,the 800 MHz p
 final_900_d043856,both,d043856,signoff,0.0357,0.0,0.0082,,0,138306,900 MHz grade: make signoff-900 from a fresh clone into an empty build; SIGNOFF PASS rsb_slice_900 (29; record 23 of 23) and acrux_rsb_900 (31; record 24 of 24; virus 508.71 mW); own checks pass (scan 0 of 8 and 0 of 17; reset 0; flat setup +29.7 ps SS and hold +8.7 ps FF; SLVT 2.19%; idle 5.28%; IR at 1.25x 2.14%/2.53%); then the make failed in the figures (exit 2 at 5274 s) whose scripts read the slice's views at the part's paths; fixed by the grade's figures-900 (881de8e)
 final_900_881de8e,both,881de8e,signoff,0.0357,0.0,0.0082,,0,138306,release 1.3: make signoff-900 from a fresh clone into an empty build (exit 0 at 5259 s) then make ir-maps-900 and grade-paths-900; SIGNOFF PASS rsb_slice_900 (29; record 23 of 23; setup +35.7 ps SS; hold +8.2 ps FF; 62.26 mW) and acrux_rsb_900 (31; record 24 of 24; levels on the slice's run; setup +72.2 ps; hold +12.0 ps; 508.71 mW); every figure equals run final_900_d043856's but the RTL simulation's time; own checks: scan 0 of 8 and 0 of 17; reset 0; flat setup +29.7 ps SS and hold +22.8 ps SS and +8.7 ps FF; SLVT 1.34% slice 6.98% top 2.19% all; idle 4.13 of 78.36 mW (5.28%); IR at 1.25x 2.14%/2.53%; placed cells 23337 and 33044 (219740)
 ci_1_3b,both,b56f049,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 11 of 11 steps pass in 1028 s (the grade's lock design bench of both levels beside the top's bench coverage mutants)
+spare_slice_place_01,rsb_slice,3bc7119+,place,-0.1346,,,,,,first spares in the slice at pitches 20 and 10 um: 31 modules and 465 cells, 2.07% of the placed cells; pitches then 24 and 10 um (22 modules, 330 cells); placement slack as release 1.2's (-133.8 ps before the tree)
+spare_top_place_01,acrux_rsb,3bc7119+,place,0.0749,,,,,,first spares at the top at pitches 40 and 15 um: 22 modules and 330 cells, 1.06%; then 32 and 10 um (32 modules, 480 cells); the tie nets took their cells' names, which a netlist reader takes as declared twice (sign-off's power run on the slice stopped), renamed spare_N_low and spare_N_high
+record_r14_top_01,acrux_rsb,8d08232+,record,-0.2599,,,,,,partial sign-off with --record on the first top with spares: slack failed, 283 core registers reached from hresetn through gates in which synthesis merged the held-off test-mode bypass of the crossing reset (-260 ps at SS); false path from hresetn into core_clk in functional mode (35a52ed); the run's record was not kept
+metal_try_01,acrux_rsb_metal_eco,4a1c8b7+,signoff,,,,,,,partial sign-off of the first metal-only layout (three nets mended from random simulation, 28 spare gates): frozen 14 of 14 and equiv pass; electrical failed (slew 0.354 ns at a far spare fed by an INVxp33); rtl failed, 66 registers differ, since the flag's spare flop had no partner
+metal_try_02,acrux_rsb_metal_eco,4a1c8b7+,signoff,-0.5293,,,,,,partial sign-off after the SAT proof and the named flop output: rtl 2 registers differ (the named net was the flop's inverted output); slew over at 57 pins and setup -529 ps through ten spare stages, the spares up to 60 um from the register block
+metal_try_03,acrux_rsb_metal_eco,9cfe8d3,signoff,,,,,,,partial sign-off after the denser spares at the register block, the true-output name and nearest binding (five nets mended, 55 gates and one flop, 103 nets): frozen 14 of 14, equiv, rtl, electrical 13 of 13 and slack 36 of 36 pass; the first route had left three end-of-line spacings at two neighbouring spares' pins, mended by an edit without them
+ci_1_4,both,9cfe8d3,ci,,,,,,,.ci/run from a clean clone with an empty HOME beside the first signing run: 13 of 13 steps pass in about 1100 s (the metal-only change's bench beside the functional ECO's, and the spare-fault step)
+final_r14_9cfe8d3,rsb_slice,9cfe8d3,signoff,,,,,,,first signing run of release 1.4 from a fresh clone: the slice's whole sign-off failed on ir alone (VSS 0.303% at the scheduler against 0.3%); 27 checks passed; the make stopped there
+slice_r14_straps6,rsb_slice,9cfe8d3+,signoff,0.0642,0.0,0.0110,,,,the slice with six M5 strap pairs to each pair of register-file columns: partial sign-off ir, slack and routing pass; drop 0.180% VDD and 0.178% VSS (56f25b5)
