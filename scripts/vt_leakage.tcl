@@ -11,7 +11,7 @@ link_design acrux_rsb
 array set scene_keys {}
 set scene [sta::parse_scene scene_keys]
 
-set classes {SLVT LVT RVT other}
+set classes {SLVT LVT RVT other spares}
 foreach level {top slice} {
   foreach class $classes {
     set count($level,$class) 0
@@ -33,7 +33,13 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
     set class [dict get {SL SLVT L LVT R RVT} $suffix]
   }
   incr count($level,$class)
-  set leakage($level,$class) [expr {$leakage($level,$class) + [lindex [sta::instance_power $cell $scene] 2]}]
+  set cell_leakage [lindex [sta::instance_power $cell $scene] 2]
+  set leakage($level,$class) [expr {$leakage($level,$class) + $cell_leakage}]
+  # spare cells, which are RVT, counted apart as well
+  if {[regexp "(^|/)$::env(SPARE_PREFIX)\\d+_" $name]} {
+    incr count($level,spares)
+    set leakage($level,spares) [expr {$leakage($level,spares) + $cell_leakage}]
+  }
 }
 
 if {$count(slice,RVT) + $count(slice,LVT) + $count(slice,SLVT) == 0} {
