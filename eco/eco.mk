@@ -117,7 +117,7 @@ ECO_CHECKS = $(MAKE) --no-print-directory CHECK_BUILD=$(ECO_BUILD)/checks CHECK_
 	CHECK_TOP_RTL="$(ECO_RTL)" CHECK_BENCH="$(addprefix $(ECO_SRC)/,rtl/rsb_pkg.sv tb/models/fakeregfile_128x64.sv \
 	tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv)"
 
-eco-checks: eco-check-layout eco-check-ir
+eco-checks: eco-check-layout eco-check-ir eco-check-spares
 
 eco-check-layout: $(ECO_FINAL)/acrux_rsb.def
 	@status=0; \
@@ -159,7 +159,7 @@ eco-image: $(ECO_FINAL)/acrux_rsb.def
 #   make metal-views    the top's hand-off views of the metal layout, each read back
 #   make metal-signoff  everything above, then the change's whole sign-off (signoff/acrux_rsb_metal_eco.toml)
 #   make metal-checks   the own checks that apply to the metal layout
-.PHONY: metal-edit metal-layout metal-views metal-signoff metal-checks metal-check-layout metal-check-ir metal-check-flops \
+.PHONY: metal-edit metal-layout metal-views metal-signoff metal-checks metal-check-layout metal-check-ir metal-check-flops metal-check-spares eco-check-spares \
 	metal-bench metal-bench-faults metal-image metal-masks
 
 METAL_ECO ?= bus_errors
@@ -211,7 +211,7 @@ METAL_CHECKS = $(MAKE) --no-print-directory CHECK_BUILD=$(METAL_BUILD)/checks CH
 	CHECK_TOP_RTL="$(METAL_RTL)" CHECK_BENCH="$(addprefix $(METAL_BUILD)/src/,rtl/rsb_pkg.sv \
 	tb/models/fakeregfile_128x64.sv tb/rsb_ref_model.sv tb/acrux_rsb_tb.sv)"
 
-metal-checks: metal-check-layout metal-check-flops metal-check-ir
+metal-checks: metal-check-layout metal-check-flops metal-check-ir metal-check-spares
 
 metal-check-layout: $(METAL_FINAL)/acrux_rsb.def
 	@status=0; \
@@ -265,3 +265,11 @@ metal-image: $(METAL_FINAL)/acrux_rsb.def
 # the masks that the metal-only change touched, for its record: routing compared net by net with the start's
 metal-masks: $(METAL_FINAL)/acrux_rsb.def
 	python3 scripts/mask_diff.py $(METAL_START)/acrux_rsb.def $(METAL_FINAL)/acrux_rsb.def
+
+# the spares of the ECO layouts held to the plan: all unused in the functional ECO's, all but the metal-only
+# change's own in its layout
+eco-check-spares: $(ECO_FINAL)/acrux_rsb.def
+	@$(call SPARES_CHECK,$(ECO_FINAL)/acrux_rsb.def,$(ACRUX_SLICE_LEF),,$(ECO_BUILD)/checks/spares.log)
+
+metal-check-spares: $(METAL_FINAL)/acrux_rsb.def
+	@$(call SPARES_CHECK,$(METAL_FINAL)/acrux_rsb.def,$(ACRUX_SLICE_LEF),$(METAL_BUILD)/edit/map/used.txt,$(METAL_BUILD)/checks/spares.log)

@@ -15,7 +15,7 @@ CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/acrux_rsb.v
 CHECK_SLICE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsb_slice.json"))["files"]))')
 CHECK_TOP_RTL ?= rtl/rsb_pkg.sv $(filter-out rtl/rsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-checks: check-scan-slice check-scan-top check-reset check-flat-timing check-vt check-power check-ir
+checks: check-scan-slice check-scan-top check-reset check-flat-timing check-vt check-power check-ir check-spares
 
 # the simulator's command lines are tool variables of tools/tools.mk
 check-simulator:
@@ -158,3 +158,12 @@ spare-images:
 		--out doc/images/rsb_slice_spares.png
 	python3 scripts/spare_picture.py --def $(CHECK_TOP_DEF) --lef $(CHECK_KIT)/lef $(CHECK_SLICE_LEF) --width 2400 \
 		--out doc/images/acrux_rsb_spares.png
+
+# every spare module of both routed levels held to the plan: ties, open outputs, nothing else on the tie nets
+.PHONY: check-spares
+SPARES_CHECK = mkdir -p $(dir $(4)); SPARES_DEF=$(1) SPARES_LEFS="$(2)" SPARES_USED=$(3) $(PNR) -exit scripts/check_spares.tcl \
+	> $(4) 2>&1; status=$$?; grep '^SPARES\|^FIGURE' $(4) || echo "SPARES ERROR no result in $(4)"; exit $$status
+
+check-spares:
+	@$(call SPARES_CHECK,$(CHECK_SLICE_DEF),,,$(CHECK_BUILD)/spares/rsb_slice.log)
+	@$(call SPARES_CHECK,$(CHECK_TOP_DEF),$(CHECK_SLICE_LEF),,$(CHECK_BUILD)/spares/acrux_rsb.log)
