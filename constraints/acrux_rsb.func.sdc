@@ -94,10 +94,14 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # In functional mode hresetn reaches the core domain only through the bus reset's register and synchronizer in
 # rsb_reset. Its test-mode bypass into the crossing reset is held off by the case analysis on test_mode, but
-# synthesis merges that bypass into gates whose other inputs keep its arc alive for the timer: on release 1.4's
-# first top, 283 core registers read hresetn through such gates, 260 ps short of a budget that the input delay
-# had already spent.
-set_false_path -from [get_ports hresetn] -to [get_clocks core_clk]
+# synthesis can merge that bypass into gates whose other inputs keep its arc alive for the timer: on release
+# 1.4's first top, 283 core registers read hresetn through such gates, 260 ps short of a budget that the input
+# delay had already spent. Synthesis and the flow therefore leave that path untimed, so that they do not spend
+# the design on it. Sign-off keeps the crossing bound on it, and a netlist in which the merged path exists fails
+# there (it did, on that first top).
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -from [get_ports hresetn] -to [get_clocks core_clk]
+}
 
 # clock crossings
 # hclk and core_clk are asynchronous. Every path between them ends at a synchronizer or at a register that loads
