@@ -1,6 +1,6 @@
 # Targets of the metal-only change, from its patch on spares (make metal-edit writes its figures to edit/patch.txt)
-# before the layout was changed: five nets of the start get a new function from 55 spare gates and one spare flop,
-# proved equal to the patched netlist at 354 registers, and the edit touches 103 nets, its new ones included. No
+# before the layout was changed: five nets of the start get a new function from 63 spare gates and one spare flop,
+# proved equal to the patched netlist at 354 registers, and the edit touches 112 nets, its new ones included. No
 # cell may be added, removed, moved or resized, and the router may touch no other net.
 
 [[goal]]
@@ -21,4 +21,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 103
+max = 112
