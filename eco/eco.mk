@@ -255,16 +255,20 @@ METAL_FAULT_RUN ?= reset_ahb,bus_errors
 metal-bench-faults:
 	$(MAKE) --no-print-directory eco-bench-faults ECO=$(METAL_ECO) ECO_FAULT_RUN=$(METAL_FAULT_RUN)
 
-# picture of the metal layout: spares in red, those the change used in blue, cells whose pins moved in green;
-# generated here, committed as doc/images/acrux_rsb_metal_eco.png
-metal-image: $(METAL_FINAL)/acrux_rsb.def
+# picture of the metal layout about the register block: spares in red, those the change used in blue, cells whose
+# pins moved in green, the changed nets' wires in black; generated here, committed as
+# doc/images/acrux_rsb_metal_eco.png
+metal-image: metal-masks
 	python3 scripts/spare_picture.py --def $(METAL_FINAL)/acrux_rsb.def --lef $(CHECK_KIT)/lef $(ACRUX_SLICE_LEF) \
-		--used $(METAL_BUILD)/edit/map/used.txt --pins $(METAL_BUILD)/edit/map/pins.txt --width 2400 \
+		--used $(METAL_BUILD)/edit/map/used.txt --pins $(METAL_BUILD)/edit/map/pins.txt \
+		--nets $(METAL_BUILD)/checks/changed_nets.txt --window 250 80 350 150 --width 1600 \
 		--out doc/images/acrux_rsb_metal_eco.png
 
 # the masks that the metal-only change touched, for its record: routing compared net by net with the start's
 metal-masks: $(METAL_FINAL)/acrux_rsb.def
-	python3 scripts/mask_diff.py $(METAL_START)/acrux_rsb.def $(METAL_FINAL)/acrux_rsb.def
+	mkdir -p $(METAL_BUILD)/checks
+	python3 scripts/mask_diff.py $(METAL_START)/acrux_rsb.def $(METAL_FINAL)/acrux_rsb.def \
+		--nets $(METAL_BUILD)/checks/changed_nets.txt
 
 # the spares of the ECO layouts held to the plan: all unused in the functional ECO's, all but the metal-only
 # change's own in its layout

@@ -67,6 +67,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
     parser.add_argument("final")
+    parser.add_argument("--nets", help="file to write the names of the nets whose routing changed")
     args = parser.parse_args()
 
     start_components, start_routes, start_vias = read(args.start)
@@ -86,6 +87,9 @@ def main():
             for layer in layers_of(statement, vias):
                 changed_layers[layer] += 1
     print(f"mask_diff: {len(nets)} nets with changed routing, {len(moved)} components changed")
+    if args.nets:
+        with open(args.nets, "w") as out:
+            out.write("\n".join(sorted(name.replace("\\", "") for _, name in nets)) + "\n")
     for layer, count in sorted(changed_layers.items()):
         print(f"mask_diff: layer {layer}: {count} segments or vias changed")
     if moved:

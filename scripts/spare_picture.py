@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Picture of a level's placement with its spare modules marked: hard blocks dark, other cells light, spares red,
-and spares that a metal-only change put to use blue, with the places of the pins whose nets it changed in green."""
+and spares that a metal-only change put to use blue, the cells whose pins it moved green and the wires of the
+nets it changed black; optionally only a window of the die."""
 
 import argparse
 import glob
@@ -18,6 +19,7 @@ COLOURS = {
     "spare": (220, 30, 30),
     "used": (30, 80, 230),
     "pin": (20, 170, 60),
+    "wire": (0, 0, 0),
 }
 
 
@@ -74,6 +76,39 @@ def read_def(path):
     return units, die, components
 
 
+def read_wires(path, names):
+    """Straight segments of the routing of the named nets, in DEF units."""
+    segments = []
+    net = None
+    section = False
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "NETS":
+            section = True
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+            break
+        if not section:
+            continue
+        if words[0] == "-":
+            net = words[1].replace("\\", "")
+        if net not in names:
+            continue
+        points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", line)
+        last = None
+        for x, y in points:
+            x = last[0] if x == "*" and last else (int(x) if x != "*" else None)
+            y = last[1] if y == "*" and last else (int(y) if y != "*" else None)
+            if x is None or y is None:
+                continue
+            if last:
+                segments.append((last[0], last[1], x, y))
+            last = (x, y)
+    return segments
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 
@@ -95,6 +130,9 @@ def main():
     parser.add_argument("--spare-prefix", default=os.environ.get("SPARE_PREFIX", ""))
     parser.add_argument("--used", help="file of spares put to use, one a line")
     parser.add_argument("--pins", help="file of instances whose pins a metal-only change moved, one a line")
+    parser.add_argument("--nets", help="file of nets whose wires are drawn, one a line")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the part of the die to draw, in um")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -109,6 +147,8 @@ def main():
     used = set(open(args.used).read().split()) if args.used else set()
     moved = set(open(args.pins).read().split()) if args.pins else set()
 
+    if args.window:
+        die = tuple(int(value * units) for value in args.window)
     scale = args.width / (die[2] - die[0])
     height = int((die[3] - die[1]) * scale) + 1
     pixels = [bytearray(COLOURS["background"] * args.width) for _ in range(height)]
@@ -118,6 +158,8 @@ def main():
         right = min(args.width - 1, int((x1 - die[0]) * scale) + grow)
         top = max(0, height - 1 - int((y1 - die[1]) * scale) - grow)
         bottom = min(height - 1, height - 1 - int((y0 - die[1]) * scale) + grow)
+        if left > right or top > bottom:
+            return
         for row in range(top, bottom + 1):
             pixels[row][left * 3:(right + 1) * 3] = bytes(colour) * (right - left + 1)
 
@@ -149,12 +191,15 @@ def main():
     for kind, grow in (("block", 0), ("cell", 0), ("spare", 1), ("used", 2), ("pin", 2)):
         for box in layers[kind]:
             fill(*box, COLOURS[kind], grow)
+    wires = read_wires(args.def_path, set(open(args.nets).read().split())) if args.nets else []
+    for x0, y0, x1, y1 in wires:
+        fill(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1), COLOURS["wire"])
     for x0, y0, x1, y1 in [(die[0], die[1], die[2], die[1]), (die[0], die[3], die[2], die[3]),
                            (die[0], die[1], die[0], die[3]), (die[2], die[1], die[2], die[3])]:
         fill(x0, y0, x1, y1, COLOURS["die"])
     write_png(args.out, args.width, height, pixels)
     print(f"spare_picture: {args.out}: {len(layers['spare']) + len(layers['used'])} spares, {len(layers['used'])} used, "
-          f"{len(layers['pin'])} cells with moved pins")
+          f"{len(layers['pin'])} cells with moved pins, {len(wires)} wire segments")
 
 
 if __name__ == "__main__":
