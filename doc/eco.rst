@@ -190,3 +190,26 @@ a net that loses pins and has wire above M5 cannot be rerouted, so such a net is
 are mended behind it; and the simulation that finds the changed registers and the mended nets can miss a
 change that no pattern excites. Sign-off's RTL check, which compares the final netlist with the doubly
 patched RTL by proof, stands behind the last.
+
+Release 1.4
+-----------
+
+Release 1.4 makes ``saturating_counters`` again on the top with spare cells, and ``bus_errors`` on that as a
+metal-only change (Acrux-RSB interface specification, sections Registers and Responses). The figures below come
+from run final_r14_4cd10c1 on commit 4cd10c1.
+
+=============================== ================================= =================================
+figure                          saturating_counters (functional)  bus_errors (metal-only)
+=============================== ================================= =================================
+registers changed               384, as named                     36 and one new register, as named
+patch                           1,079 cells, 1,938 pins on        five nets given a new function,
+                                release nets                      63 spare gates and one spare flop
+cells added, removed            1,095, 926                        0, 0
+cells moved, resized            0, 0                              0, 0
+nets rerouted                   3,075                             112
+masks changed                   every layer                       M1 to M5, VIA12 to VIA45
+setup at SS                     +126.5 ps                         +126.5 ps
+hold at FF                      +12.6 ps                          +12.6 ps
+edit to GDS                     about 1 minute                    23 s to route, about 6 minutes
+                                                                  from synthesis with the proof
+=============================== ================================= =================================

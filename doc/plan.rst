@@ -604,6 +604,13 @@ the eight slices (clock tree 14.66, registers 17.38, clock gates 1.96, logic
 grade's full load is 15.3 mW at the top and 63.0 mW in the eight slices
 (run final_900_881de8e).
 
+Release 1.4 (run final_r14_4cd10c1) adds the spare cells, which draw leakage
+alone, under 0.1 uW at either level. On its base layers the full load is
+67.9 mW (13.0 mW at the top, 54.9 mW in the eight slices) and idle 3.59 mW
+(5.28%), 493.9 and 16.0 mW with the register files; the virus draws 465.46 mW,
+each slice 57.05 mW. Both ECO layouts give the same full load and idle within
+0.01 mW (5.29%).
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -616,8 +623,8 @@ die, with its own M1, M2, M5 and M6 in the spine and the channels.
 level layer              width, spacing     pitch
 ===== ================== ================== ==========================================
 slice M1, M2 rails       0.018 um           every row
-slice M5 strap pairs     0.12 um, 0.072 um  one fifth of a macro pair, clear of the
-                                            macro pin edges
+slice M5 strap pairs     0.12 um, 0.072 um  one sixth of a macro pair (a fifth up to
+                                            release 1.3), clear of the macro pin edges
 slice M6 strap pairs     0.288 um, 0.096 um 5.4 um
 top   M5 strap pairs     0.12 um, 0.072 um  4.32 um
 top   M6 strap pairs     0.288 um, 0.096 um 8.64 um
@@ -627,6 +634,12 @@ top   M7, over slices    0.544 um, 0.536 um 2.16 um, a VSS and a VDD strap 0.54 
 top   M8 strap pairs     2.0 um, 1.0 um     6 um
 top   M9 strap pairs     2.0 um, 1.0 um     6 um
 ===== ================== ================== ==========================================
+
+Release 1.4 gives the slice six M5 strap pairs to each pair of register-file
+columns, where there were five. With five, the first slice with spare cells
+dropped 0.303% on VSS at the scheduler at 1x the virus, over its share of 0.3%
+(run final_r14_9cfe8d3); with six it dropped 0.180% on VDD and 0.178% on VSS
+(run final_r14_4cd10c1). The slice's M6 pins and the top's grid are unchanged.
 
 VDD and VSS bumps stand in a checkerboard on a 50 um pitch, centred on the die,
 12 x 5 of them on 602.64 x 229.5 um, 30 for each rail (run top_place_01). Bumps
@@ -899,6 +912,21 @@ The grade's top places 1,806 cells more than the part's, with more hold and
 repair buffers (3,299 and 4,129 against 2,071 and 2,830) and less logic (16,084
 cells against 16,770), while its slice places 260 fewer. The whole block places 219,740 cells, 5.6% above the first estimate
 of about 208,000.
+
+Release 1.4 adds the spare cells, which ``make figures`` counts apart (run
+final_r14_4cd10c1). Its slice places 23,876 cells, 330 of them spares, and its top
+places 32,058, 555 of them spares; both shares lie between 1% and 2% (1.38% and 1.73%). The whole
+block places 223,066 cells, 219,871 without the spares, 5.7% above the first estimate of about 208,000.
+Without its spares the slice places 51 fewer cells than in release 1.2, and the top 265 more.
+
+============================= ============ ============ ============================
+placed cells                  slice        top          whole block
+============================= ============ ============ ============================
+release 1.2                   23,597       31,238       220,014
+release 1.4, spares included  23,876       32,058       223,066
+spares                        330          555          3,195
+release 1.4, without spares   23,546       31,503       219,871
+============================= ============ ============ ============================
 
 
 Spare cells

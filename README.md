@@ -14,51 +14,52 @@ eight times in the top `acrux_rsb`, in two rows of four on a centre spine.
 
 | release | commit | run | part | make targets | verdicts (checks passed) |
 |---|---|---|---|---|---|
-| 1.4 | pending | pending | 800 MHz | pending | sign-off run pending |
+| 1.4 | 4cd10c1 | final_r14_4cd10c1 | 800 MHz | `make signoff` (with `SIGNOFF_FLAGS=--record`) | SIGNOFF PASS: rsb_slice 28, acrux_rsb 30, acrux_rsb_eco 31, acrux_rsb_metal_eco 31 |
 | 1.3 | 881de8e | final_900_881de8e | 900 MHz | `make signoff-900`, then `make ir-maps-900 grade-paths-900` | SIGNOFF PASS: rsb_slice_900 29, acrux_rsb_900 31 |
 | 1.2 | 5248c3b; again on 4f60654 | final_5248c3b; final_800_4f60654 | 800 MHz | `make signoff`, then `make eco-signoff eco-checks` | SIGNOFF PASS: rsb_slice 29, acrux_rsb 31, acrux_rsb_eco 32 |
 | 1.1 | 2ffa83e | final_2ffa83e | 800 MHz | `make signoff`, then `make eco-signoff eco-checks` | SIGNOFF PASS: rsb_slice 29, acrux_rsb 31, acrux_rsb_eco 32 |
 | 1.0 | 607da5b; again on 2ffa83e | release_1_0_03; final_2ffa83e | 800 MHz | `make signoff` | SIGNOFF PASS: rsb_slice 29, acrux_rsb 31 |
 
 Each release builds again from the commit of its signing run in a clean folder with the make targets of
-its row. Releases 1.0 to 1.3 are signed off, with `signoff/pending` empty at every configuration.
+its row. Releases 1.0 to 1.4 are signed off, with `signoff/pending` empty at every configuration.
 Release 1.1 adds event counters that stop at 0xFFFF, as the ECO `eco/saturating_counters` on release
 1.0's routed top. Release 1.2 takes back area and power with release 1.0's locked RTL, bench, limits and
 outlines, and carries the same ECO. Release 1.3 is the 900 MHz grade with release 1.2's function.
-Release 1.4 (spare cells and a metal-only ECO) is in progress. The run records `runs/release_1_0.rst` to
-`runs/release_1_3.rst` give the verdict lines, targets, causes and fixes.
+Release 1.4 puts spare cells into both levels of the 800 MHz part, signs that base off with release 1.2's
+function, and makes its register change (`eco/bus_errors`: byte and halfword reads, STATUS bit 2 as an
+error flag, ID 0x52534202) as a metal-only ECO on the functional ECO's routed top: no cell added,
+removed, moved or resized, and only M1 to M5 and the vias between them changed. The 900 MHz grade's
+build now reads the spares too and has not been signed off again (below). The run records
+`runs/release_1_0.rst` to `runs/release_1_4.rst` give the verdict lines, targets, causes and fixes.
 
 ## Targets
 
-Figures of the 800 MHz part (release 1.2) come from runs final_5248c3b and final_800_4f60654 (commits
-5248c3b and 4f60654, equal figures), and those of the 900 MHz grade (release 1.3) from run
-final_900_881de8e (commit 881de8e). Where a limit has a second value, it is the grade's. Every power and
-drop figure rests on the register files' typical-only view and is an estimate, and so is timing through
-the register files.
+Figures of the 800 MHz part come from run final_r14_4cd10c1 (commit 4cd10c1, release 1.4), whose release 1.2 bounds
+are in `runs/release_1_4.rst` beside release 1.2's figures, and those of the 900 MHz grade from run
+final_900_881de8e (commit 881de8e, release 1.3). Where a limit has a second value, it is the grade's.
+Every power and drop figure rests on the register files' typical-only view and is an estimate, and so is
+timing through the register files.
 
 | target | limit | 800 MHz | 900 MHz |
 |---|---|---|---|
-| whole sign-off, slice; top | SIGNOFF PASS | 29 checks; 31, ECO layout 32, record compared 24 of 24 each | 29 and 31 checks, record compared |
-| setup at SS, slice; top | >= +25 ps; >= 0 | +59.2 ps; +133.2 ps, ECO layout +133.4 ps | +35.7 ps; +72.2 ps |
-| flat timing, slices as netlists | setup at SS >= +25 ps; >= 0, hold >= 0 | setup +50.5 ps SS, hold +30.3 ps SS and +10.7 ps FF, root gates >= +75.5 ps (ECO layout) | setup +29.7 ps SS, hold +22.8 ps SS and +8.7 ps FF, root gates >= +76.7 ps |
-| hold, every corner and mode | >= 0 | slice +10.6 ps, top +12.6 ps, ECO +12.5 ps (FF) | slice +8.2 ps, top +12.0 ps (FF) |
-| SLVT share of cells | <= 32% | 0.86% (top 1.34%, slice 0.78%) | 2.19% (top 6.98%, slice 1.34%); LVT 7.15% |
-| IR drop at 1.25x own virus, both levels | <= 3% per rail | 1.98% VDD, 2.35% VSS, the same with the ECO layout | 2.14% VDD, 2.53% VSS |
-| IR drop at 1x virus, slice; top | 0.3%; 2.1% | 0.199%, 0.202%; 1.39%, 1.68% | 0.194%, 0.194%; 1.51%, 1.83% |
-| idle against full load, standard cells | <= 15% | 5.32% on the ECO layout | 5.28%, 4.13 of 78.36 mW |
-| NACK rate, sustained workload | >= 2.38 G/s; >= 2.69 G/s | 2.400 G/s | 2.70 G/s |
-| NACK to eligible for dequeue | <= 8 cycles | 8 | 8 |
-| scan shift, failing chains | 0 | 0 of 8 (slice), 0 of 17 (top, and ECO layout) | 0 of 8 (slice), 0 of 17 (top) |
-| unknown control outputs after reset | 0 | 0 at both levels, RTL and netlist (ECO layout and release top) | 0 at both levels, RTL and netlist |
-| clock slew at register pins, TT | <= 60 ps | slice 52.6 ps, top 25.4 ps | slice 43.5 ps, top 24.8 ps |
-| mutants caught, coverage | 85%, 70%; 90% | slice 90%, 95%, top 93.3%, 85%; 100%, 99.3% lines | the same |
-| die area, both levels | 12,516 and 138,306 um2 | 12,515.8 and 138,305.9 um2 | the same |
-| hand-off views read back | every view | 9 of 9 at each level and for the ECO layout | 9 of 9 at each level |
-| top placed cells | <= 36,000; none | 31,238, ECO layout 31,369 | 33,044 |
-| placed cells, whole block | about 208,000 | 220,014 (8 x 23,597 + 31,238), 5.8% over | 219,740 (8 x 23,337 + 33,044), 5.6% over |
-| full-load power, standard cells | <= 68.1 mW; none | 67.45 mW on the ECO layout, 67.44 mW before it | 78.36 mW |
-| idle power, standard cells | <= 3.74 mW; none | 3.59 mW on the ECO layout and before it | 4.13 mW |
-| power on the virus, whole block | <= 467.64 mW; none | 465.1 mW, each slice 57.00 mW, ECO 465.15 mW | 508.71 mW, each slice 62.26 mW |
+| whole sign-off: slice; top, functional ECO, metal-only ECO | SIGNOFF PASS | 28; 30, 31, 31 checks | 29; 31 checks |
+| setup at SS, slice; top | >= +25 ps; >= 0 | +64.2 ps; +126.5 ps, both ECO layouts +126.5 ps | +35.7 ps; +72.2 ps |
+| flat timing, slices as netlists | setup at SS >= +25 ps; >= 0, hold >= 0 | setup +55.2 ps SS, hold +32.3 ps SS and +10.3 ps FF, root gates >= +80.7 ps; the same within 0.5 ps on both ECO layouts | setup +29.7 ps SS, hold +8.7 ps FF |
+| hold, every corner and mode | >= 0 | slice +11.0 ps, top +12.7 ps (FF) | slice +8.2 ps, top +12.0 ps (FF) |
+| IR drop at 1.25x own virus, both levels | <= 3% per rail | 1.96% VDD, 2.32% VSS | 2.14% VDD, 2.53% VSS |
+| IR drop at 1x virus, slice; top | 0.3%; 2.1% | 0.180%, 0.178%; 1.39%, 1.68% | 0.194%, 0.194%; 1.51%, 1.83% |
+| idle against full load, standard cells | <= 15% | 5.28% | 5.28% |
+| full-load; idle power, standard cells | <= 68.1 mW; <= 3.74 mW (800) | 67.91 mW; 3.59 mW | 78.36 mW; 4.13 mW |
+| power on the virus, whole block | <= 467.64 mW; none | 465.46 mW, each slice 57.05 mW | 508.71 mW |
+| NACK rate; NACK to eligible | >= 2.38 G/s, 2.69 G/s; <= 8 cycles | 2.400 G/s; 8 | 2.70 G/s; 8 |
+| scan shift, failing chains; unknown outputs after reset | 0; 0 | 0 of 8 and 0 of 17; 0 at both levels | 0 of 8 and 17; 0 |
+| clock slew at register pins, TT | <= 60 ps | slice 47.0 ps, top 26.4 ps | slice 43.5 ps, top 24.8 ps |
+| SLVT share of cells | <= 32% | 1.31% (top 1.10%, slice 1.35%) | 2.19% |
+| placed cells: top; whole block | <= 36,000; about 208,000 | 32,058 (31,503 without spares); 223,066 (219,871 without spares) | 33,044; 219,740 |
+| spare cells, slice; top | 1% to 2% of placed cells | 330 (22 modules, 1.38%); 555 (37 modules, 1.73%) | none |
+| metal-only ECO: cells added, removed, moved, resized; nets rerouted | 0; <= 112 | 0, 0, 0, 0; 112 (frozen: no change to base layers or M6 and above) | none |
+| mutants caught, coverage | 85%, 70%; 90% | slice 90%, 95%, top 93.3%, 85%; 100% | the same as 1.2 |
+| hand-off views read back | every view | 9 of 9 at each level and ECO layout | 9 of 9 at each level |
 
 ## Build
 
@@ -66,11 +67,12 @@ Every result is rebuilt into `build/` from committed files, the 900 MHz grade in
 
 | target | what it does |
 |---|---|
-| `make signoff` | the 800 MHz part from a clean checkout to GDS and hand-off views, each level's sign-off, the own checks and figures |
+| `make signoff` | the 800 MHz part from a clean checkout to GDS and views, each level's sign-off and own checks, then both ECOs with theirs |
 | `make signoff-900`, `make TARGET-900` | the same, or any target of the part, for the 900 MHz grade |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make checks`, `make figures` | the own checks of `doc/checks.rst` and the figures |
-| `make eco-signoff`, `make eco-checks` | the ECO `eco/$(ECO)` (release 1.1's by default) on the routed top, its sign-off and own checks |
+| `make eco-signoff`, `make eco-checks` | the functional ECO `eco/$(ECO)` on the routed top, its sign-off and own checks |
+| `make metal-signoff`, `make metal-checks` | the metal-only ECO `eco/$(METAL_ECO)` on the functional ECO's top, its sign-off and own checks |
 
 ## Tools
 
@@ -82,30 +84,26 @@ synthesis, layout, simulation and equivalence tools are named, with their versio
 
 ## Continuous integration
 
-CI runs `make ci` from a clean checkout, in about 17 to 19 minutes on this machine (1,028 s from a clean
-clone of b56f049 with an empty HOME, 1,091 s on 70def60 beside the grade's signing run, 1,127 s before
-the grade's step). It runs the hold-rule cycle model, sign-off's lock, design, bench, coverage and mutant
-checks at both levels, sign-off's lock, design and bench checks of both levels of the 900 MHz grade at
-1.111 ns (beside the top's bench and mutants), sign-off's bench on release 1.1's patched copy, the slice
-through global placement with its equivalence proof, early sign-off and floorplan check, and the top
-through synthesis, placement and early sign-off.
+CI runs `make ci` from a clean checkout, in about 17 to 19 minutes on this machine (about 1,120 s from a
+clean clone of af351be with an empty HOME, beside a signing run). It runs the hold-rule cycle model,
+sign-off's lock, design, bench, coverage and mutant checks at both levels, the lock, design and bench
+checks of both grade levels at 1.111 ns, the benches of both ECOs' patched copies, the slice through
+global placement with its equivalence proof, early sign-off, floorplan check and its spare-cell fault, and
+the top through synthesis, placement and early sign-off.
 
 ## Known limits
 
 None of these is a sign-off item.
 
-- Crosstalk is unchecked at either speed. The router's buffering against it is off at the top, and no
-  check analyzes coupling delay or glitch noise on the top's long nets over the slices.
-- The slice's clock tree aims at 80 ps of slew at SS to save buffers and power, which leaves 52.6 ps at
-  TT in release 1.2 against sign-off's 60 ps (`runs/release_1_2.rst`, section Causes and fixes).
-- The top keeps 1,399 hold buffers on scan links in run final_5248c3b (`runs/release_1_2.rst`, section
-  Before and after).
-- Surviving mutants: `doc/checks.rst`, section Surviving mutants.
-- The bounds set after DR-21 to DR-24 rest in part on a cycle model, not a proof (`doc/design_review.rst`,
-  section Limits of the covers of DR-21 to DR-24).
-- `make eco-bench-faults` runs outside CI and not at gate level (`runs/release_1_2.rst`, section What was
-  not run or stays open).
-- The top's grid fix is shaped to sign-off's model of a slice's current, drawn at the middle of each M6
-  supply pin (`doc/plan.rst`, section Power grid and IR drop).
-- The top's M7 and M9 straps end 9 nm beyond the north and south edges (`doc/integration.rst`, section
-  Supply and power grid).
+- The 900 MHz grade was signed off as release 1.3 on commit 881de8e. Its build now reads the spares,
+  the top's constraints and its own design descriptions of release 1.4, and it has not been built and
+  signed off again (`runs/release_1_4.rst`, section The 900 MHz grade).
+- Crosstalk is unchecked at either speed, with the router's buffering against it off at the top. No tool
+  here reports the nets it would buffer; a trial on a copy of release 1.4's top buffers 4,138 buffers on 3,801 nets
+  (`make crosstalk-trial`, `runs/release_1_4.rst`, section Crosstalk).
+- STATUS bit 2, the metal-only ECO's new register, is a spare flop on no scan chain, so scan does not test it.
+- Surviving mutants: `doc/checks.rst`, section Surviving mutants. Review cases without a test yet: DR-29 and
+  DR-36, and parts of others (`doc/design_review.rst`, section Open cases of DR-26 to DR-37).
+- The bounds set after DR-21 to DR-24 rest in part on a cycle model (`doc/design_review.rst`).
+- `make eco-bench-faults` and `make metal-bench-faults` run outside CI and not at gate level.
+- The top's M7 and M9 straps end 9 nm beyond the north and south edges (`doc/integration.rst`).
