@@ -14,23 +14,19 @@ eight times in the top `acrux_rsb`, in two rows of four on a centre spine.
 
 | release | commit | run | part | make targets | verdicts (checks passed) |
 |---|---|---|---|---|---|
-| 1.4 | 4cd10c1 | final_r14_4cd10c1 | 800 MHz | `make signoff` (with `SIGNOFF_FLAGS=--record`) | SIGNOFF PASS: rsb_slice 28, acrux_rsb 30, acrux_rsb_eco 31, acrux_rsb_metal_eco 31 |
+| 1.4 | 4cd10c1 | final_r14_4cd10c1 | 800 MHz | `make signoff`'s steps with `--record` (run record) | SIGNOFF PASS: rsb_slice 28, acrux_rsb 30, acrux_rsb_eco 31, acrux_rsb_metal_eco 31 |
 | 1.3 | 881de8e | final_900_881de8e | 900 MHz | `make signoff-900`, then `make ir-maps-900 grade-paths-900` | SIGNOFF PASS: rsb_slice_900 29, acrux_rsb_900 31 |
 | 1.2 | 5248c3b; again on 4f60654 | final_5248c3b; final_800_4f60654 | 800 MHz | `make signoff`, then `make eco-signoff eco-checks` | SIGNOFF PASS: rsb_slice 29, acrux_rsb 31, acrux_rsb_eco 32 |
 | 1.1 | 2ffa83e | final_2ffa83e | 800 MHz | `make signoff`, then `make eco-signoff eco-checks` | SIGNOFF PASS: rsb_slice 29, acrux_rsb 31, acrux_rsb_eco 32 |
 | 1.0 | 607da5b; again on 2ffa83e | release_1_0_03; final_2ffa83e | 800 MHz | `make signoff` | SIGNOFF PASS: rsb_slice 29, acrux_rsb 31 |
 
 Each release builds again from the commit of its signing run in a clean folder with the make targets of
-its row. Releases 1.0 to 1.4 are signed off, with `signoff/pending` empty at every configuration.
-Release 1.1 adds event counters that stop at 0xFFFF, as the ECO `eco/saturating_counters` on release
-1.0's routed top. Release 1.2 takes back area and power with release 1.0's locked RTL, bench, limits and
-outlines, and carries the same ECO. Release 1.3 is the 900 MHz grade with release 1.2's function.
-Release 1.4 puts spare cells into both levels of the 800 MHz part, signs that base off with release 1.2's
-function, and makes its register change (`eco/bus_errors`: byte and halfword reads, STATUS bit 2 as an
-error flag, ID 0x52534202) as a metal-only ECO on the functional ECO's routed top: no cell added,
-removed, moved or resized, and only M1 to M5 and the vias between them changed. The 900 MHz grade's
-build now reads the spares too and has not been signed off again (below). The run records
-`runs/release_1_0.rst` to `runs/release_1_4.rst` give the verdict lines, targets, causes and fixes.
+its row; `signoff/pending` is empty at every configuration. Release 1.1 adds counters that stop at 0xFFFF
+(`eco/saturating_counters`, an ECO on the routed top); 1.2 takes back area and power and carries that
+ECO; 1.3 is the 900 MHz grade. Release 1.4 puts spare cells into both levels of the 800 MHz part and
+makes its register change (`eco/bus_errors`: byte and halfword reads, STATUS bit 2 as an error flag, ID
+0x52534202) as a metal-only ECO on the functional ECO's top: no cell added, removed, moved or resized,
+only M1 to M5 and their vias changed. Run records: `runs/release_1_0.rst` to `runs/release_1_4.rst`.
 
 ## Targets
 
@@ -104,6 +100,5 @@ None of these is a sign-off item.
 - STATUS bit 2, the metal-only ECO's new register, is a spare flop on no scan chain, so scan does not test it.
 - Surviving mutants: `doc/checks.rst`, section Surviving mutants. Review cases without a test yet: DR-29 and
   DR-36, and parts of others (`doc/design_review.rst`, section Open cases of DR-26 to DR-37).
-- The bounds set after DR-21 to DR-24 rest in part on a cycle model (`doc/design_review.rst`).
 - `make eco-bench-faults` and `make metal-bench-faults` run outside CI and not at gate level.
 - The top's M7 and M9 straps end 9 nm beyond the north and south edges (`doc/integration.rst`).
