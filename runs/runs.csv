@@ -92,3 +92,4 @@ slice_r14_straps6,rsb_slice,9cfe8d3+,signoff,0.0642,0.0,0.0110,,,,the slice with
 final_r14_56f25b5,both,56f25b5,signoff,0.1265,0.0,0.0127,,,,second signing run: SIGNOFF PASS rsb_slice (28; drop 0.180%/0.178%); stopped in the top's sign-off, whose exception check found the false path from hresetn matching no path in that top (its synthesis had not merged the bypass), and whose ECO patches (1079 cells; 63 spare gates, 112 nets) no longer matched the committed targets and lists from the layouts before the grid change
 ci_1_4b,both,af351be,ci,,,,,,,.ci/run from a clean clone with an empty HOME beside the second signing run: 13 of 13 steps pass in about 1120 s
 final_r14_4cd10c1,both,4cd10c1,signoff,0.0642,0.0,0.0110,,0,138306,release 1.4: make signoff's steps from a fresh clone into an empty build with --record at every sign-off and the flows and own checks beside the sign-offs (8554 s); SIGNOFF PASS rsb_slice (28; setup +64.2 ps; drop 0.180%/0.178%; 330 spares) acrux_rsb (30; setup +126.5 ps; hold +12.7 ps; 32058 placed cells with 555 spares; 465.46 mW) acrux_rsb_eco (31; frozen 0 changes; 1095 added 926 removed 3075 rerouted) acrux_rsb_metal_eco (31; frozen base layers and M6 to M9 0 changes; 0 cells added removed moved resized; 112 nets rerouted; 63 spare gates and one flop); own checks pass: scan 0 of 8 and 0 of 17; reset 0; flat setup +55.2 ps SS hold +10.3 ps FF; full load 67.91 mW idle 3.59 mW (5.28%); IR at 1.25x 1.96%/2.32%; spare flop hold +73.8 ps FF slew 20.0 ps TT; record renewed, not compared
+ci_1_4c,both,a04c9ac,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 13 of 13 steps pass in about 1040 s (the metal-only change's bench beside the functional ECO's, and the spare-fault step)

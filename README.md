@@ -80,8 +80,8 @@ synthesis, layout, simulation and equivalence tools are named, with their versio
 
 ## Continuous integration
 
-CI runs `make ci` from a clean checkout, in about 17 to 19 minutes on this machine (about 1,120 s from a
-clean clone of af351be with an empty HOME, beside a signing run). It runs the hold-rule cycle model,
+CI runs `make ci` from a clean checkout, in about 17 to 19 minutes on this machine (about 1,040 s from a
+clean clone of a04c9ac with an empty HOME). It runs the hold-rule cycle model,
 sign-off's lock, design, bench, coverage and mutant checks at both levels, the lock, design and bench
 checks of both grade levels at 1.111 ns, the benches of both ECOs' patched copies, the slice through
 global placement with its equivalence proof, early sign-off, floorplan check and its spare-cell fault, and
