@@ -93,3 +93,6 @@ final_r14_56f25b5,both,56f25b5,signoff,0.1265,0.0,0.0127,,,,second signing run: 
 ci_1_4b,both,af351be,ci,,,,,,,.ci/run from a clean clone with an empty HOME beside the second signing run: 13 of 13 steps pass in about 1120 s
 final_r14_4cd10c1,both,4cd10c1,signoff,0.0642,0.0,0.0110,,0,138306,release 1.4: make signoff's steps from a fresh clone into an empty build with --record at every sign-off and the flows and own checks beside the sign-offs (8554 s); SIGNOFF PASS rsb_slice (28; setup +64.2 ps; drop 0.180%/0.178%; 330 spares) acrux_rsb (30; setup +126.5 ps; hold +12.7 ps; 32058 placed cells with 555 spares; 465.46 mW) acrux_rsb_eco (31; frozen 0 changes; 1095 added 926 removed 3075 rerouted) acrux_rsb_metal_eco (31; frozen base layers and M6 to M9 0 changes; 0 cells added removed moved resized; 112 nets rerouted; 63 spare gates and one flop); own checks pass: scan 0 of 8 and 0 of 17; reset 0; flat setup +55.2 ps SS hold +10.3 ps FF; full load 67.91 mW idle 3.59 mW (5.28%); IR at 1.25x 1.96%/2.32%; spare flop hold +73.8 ps FF slew 20.0 ps TT; record renewed, not compared
 ci_1_4c,both,a04c9ac,ci,,,,,,,.ci/run from a clean clone with an empty HOME: 13 of 13 steps pass in about 1040 s (the metal-only change's bench beside the functional ECO's, and the spare-fault step)
+xtalk_trial_r12,acrux_rsb,5248c3b,trial,,,,,,,make crosstalk-trial's script on a scratch copy of release 1.2's routed top (run final_800_4f60654's build): the repair with the crosstalk cure adds 4094 buffers on 3732 released nets; taken back, the copy's cells and connections unchanged; no report-only mode exists in the router or the timer
+xtalk_trial_r14,acrux_rsb,4cd10c1,trial,,,,,,,make crosstalk-trial on a scratch copy of release 1.4's routed top (run final_r14_4cd10c1's build): 4138 buffers on 3801 released nets, worst fetch2_data[29] with 31.5 of 38.7 fF coupled; taken back
+eco_checks_r14_again,acrux_rsb_eco,4cd10c1,checks,,,,,,,make eco-check-layout again from run final_r14_4cd10c1's clone after the run, since its power run had met the ECO layout being rewritten: scan 0 of 17, reset 0, flat setup +55.2 ps SS and hold +10.3 ps FF, 67.91 mW, idle 3.59 mW (5.29%)

@@ -54,8 +54,8 @@ timing through the register files.
 | placed cells: top; whole block | <= 36,000; about 208,000 | 32,058 (31,503 without spares); 223,066 (219,871 without spares) | 33,044; 219,740 |
 | spare cells, slice; top | 1% to 2% of placed cells | 330 (22 modules, 1.38%); 555 (37 modules, 1.73%) | none |
 | metal-only ECO: cells added, removed, moved, resized; nets rerouted | 0; <= 112 | 0, 0, 0, 0; 112 (frozen: no change to base layers or M6 and above) | none |
-| mutants caught, coverage | 85%, 70%; 90% | slice 90%, 95%, top 93.3%, 85%; 100% | the same as 1.2 |
-| hand-off views read back | every view | 9 of 9 at each level and ECO layout | 9 of 9 at each level |
+| mutants caught, coverage | 85%, 70%; 90% | slice 90%, 95%, top 93.3%, 85%; 100% | slice 90%, 95%, top 93.3%, 85%; 100% |
+| hand-off views read back | every view | 9 of 9 at each level and both ECO layouts | 9 of 9 at each level |
 
 ## Build
 
@@ -95,7 +95,7 @@ None of these is a sign-off item.
   the top's constraints and its own design descriptions of release 1.4, and it has not been built and
   signed off again (`runs/release_1_4.rst`, section The 900 MHz grade).
 - Crosstalk is unchecked at either speed, with the router's buffering against it off at the top. No tool
-  here reports the nets it would buffer; a trial on a copy of release 1.4's top buffers 4,138 buffers on 3,801 nets
+  here reports the nets it would buffer; a trial on a copy of release 1.4's top adds 4,138 buffers on 3,801 nets
   (`make crosstalk-trial`, `runs/release_1_4.rst`, section Crosstalk).
 - STATUS bit 2, the metal-only ECO's new register, is a spare flop on no scan chain, so scan does not test it.
 - Surviving mutants: `doc/checks.rst`, section Surviving mutants. Review cases without a test yet: DR-29 and
