@@ -295,11 +295,12 @@ Each slice has one queue per class and a weight per class, set by the
 ``WEIGHT`` registers and the same in every slice. The scheduler visits the
 non-empty queues in turn. A visit to a queue with weight ``w`` gives it ``w``
 consecutive picks, or fewer if the queue empties first, and then the scheduler
-moves on to the next non-empty queue. A weight of 0 counts as 1. The order in
-which queues are visited within a round is free, but every queue that stays
-non-empty is visited once per round. Picks are consecutive among the slice's
-picks, not necessarily in consecutive cycles, since a slice only picks while its
-fetch path has room.
+moves on to the next non-empty queue. A weight of 0 counts as 1. A visit takes
+its queue's weight when it starts, and Order where requests meet gives when a
+written weight applies. The order in which queues are visited within a round is
+free, but every queue that stays non-empty is visited once per round. Picks are
+consecutive among the slice's picks, not necessarily in consecutive cycles,
+since a slice only picks while its fetch path has room.
 
 With the reset weights of 1 the scheduler is a plain round robin over the
 non-empty queues.
@@ -434,10 +435,8 @@ another core access, as the Acrux-RSB top design description, section Register
 block and crossing, derives.
 
 A write has taken effect in the core domain when its data phase completes, so a
-later read returns the new value. A new weight reaches every slice a few cycles
-later and takes effect at a later round of its scheduler, at a free cycle. A
-change of ``SLICE_ENABLE`` takes effect as listed under Order where requests
-meet.
+later read returns the new value. A new weight and a change of ``SLICE_ENABLE``
+take effect as listed under Order where requests meet.
 
 A read of a counter returns a snapshot taken in one ``core_clk`` cycle, anywhere
 between the address phase and the end of the data phase. A counter that counts
@@ -475,10 +474,13 @@ free, and a testbench must accept either outcome.
      - Order free. The earlier one is normally applied first, but a lane FIFO
        held behind another slice can delay it.
    * - Two NACKs of one PSN in window with its bit clear
-     - Exactly one is queued and the other is a duplicate. On one lane the
-       earlier NACK is queued. Accepted in one cycle, the lower lane's NACK is
-       queued and the node has its class. Otherwise which one is queued, and
-       so the node's class, is free.
+     - Exactly one is queued and the other is a duplicate, unless the later
+       one is accepted within the free interval of the earlier one's dequeue
+       (see A NACK of a PSN whose node is being dequeued). Then both can be
+       queued, and the PSN is fetched twice, each time with its NACK's class.
+       Where one is queued, on one lane it is the earlier NACK, and of two
+       accepted in one cycle it is the lower lane's, whose class the node
+       has. Otherwise which one is queued, and so the node's class, is free.
    * - Two window updates of one connection
      - Applied in acceptance order, across both lanes. In one cycle lane 0
        comes first.
@@ -549,7 +551,9 @@ free, and a testbench must accept either outcome.
        ACK clear is forwarded into the duplicate test of every NACK in
        flight, so no update restores a cleared bit.
    * - An AHB write to a weight while the scheduler uses it
-     - Takes effect at a later round. The exact cycle is free.
+     - The new weight applies to every visit of its queue that starts after
+       the write's data phase has completed. A visit that starts earlier
+       uses the old or the new weight.
    * - A counter read while the counter counts
      - The snapshot lies between the counts before and after the access.
    * - An ERROR response and a read of STATUS (release 1.4)
@@ -560,8 +564,9 @@ free, and a testbench must accept either outcome.
        meet, the set would win.
    * - A write to ``SLICE_ENABLE`` and traffic to that slice
      - The new value applies to every NACK and window update accepted after
-       the write's data phase has completed. For those accepted earlier and
-       still inside the top it is free.
+       the write's data phase has completed. For those accepted in the 12
+       ``core_clk`` cycles before the completion, or still waiting in their
+       lane FIFO then, it is free. The others get the old value.
    * - Fetches on one port
      - Each port keeps, for the fetches it carries, each slice's dequeue
        order. Fetches of one queue leave in queue order.
@@ -711,8 +716,8 @@ its free nodes run out, and the lanes that carry NACKs for it then stall. Window
 updates keep flowing. Every NACK accepted before the stall still gets exactly one
 outcome, and the queued ones are fetched once the ports are ready again.
 
-The sustained workload (a NACK on every lane in every cycle over all slices,
-window updates on both lanes, fetch ports always ready) must show an accepted
-NACK rate of at least 2.38 G NACKs per second, which is the rate of minimum
-84-byte frames from two 800G ports. The testbench's ``workload`` run measures
-2.400 G NACKs per second on the RTL.
+The sustained workload (a NACK on every lane in every cycle, consecutive NACKs
+going to the slices in turn, window updates on both lanes, fetch ports always
+ready) must show an accepted NACK rate of at least 2.38 G NACKs per second,
+which is the rate of minimum 84-byte frames from two 800G ports. The
+testbench's ``workload`` run measures 2.400 G NACKs per second on the RTL.
