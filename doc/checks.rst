@@ -166,10 +166,13 @@ power of its workload. The limit of 3% per rail at 1.25 times the power virus
 is linear in current, so the script multiplies each level's drop by 1.25. The
 drops of the two levels add, because the slice's grid is fed from the top's, so
 the script adds the slice's drop to the top's for each rail. It reads each
-level's configuration, which must take power from the ``virus`` run and count
-each register file at 1.2 mW (1.5 mW at 1.25 times), and the report of a whole
-run (not ``--early`` or ``--only``), which must hold an ir section whose items
-give each net's drop and agree with ``ir_drop_pct``.
+level's configuration, which must take power from the ``virus`` run and add
+1.2 mW (the requirement's 1.5 mW over 1.25) to each register file, on top of the
+power of its view, and the report of a whole run (not ``--early`` or
+``--only``), which must hold an ir section whose items give each net's drop and
+agree with ``ir_drop_pct``. Each register file then counts 4.36 mW at the
+virus's power (run macro_power_r14), so the sum is pessimistic (Acrux-RSB design
+specification, section Power grid and IR drop).
 
 It was seen to fail on reports in ``build/checks/`` that gave the top 2.3% on
 VDD (3.125% at 1.25 times with the slice's 0.2%), and to refuse a report

@@ -70,8 +70,9 @@ shift mode and the timing exceptions are the part's.
 
 Each level has a sign-off configuration of its own for the grade,
 ``rsb_slice_900`` and ``acrux_rsb_900``, with the part's limits at the grade's
-period. The sustained workload must keep at least 2.69 G NACKs/s there, and it
-measures 2.70 G/s with a NACK-to-fetch latency of 13 cycles (run final_900_881de8e).
+period. The sustained workload (Acrux-RSB interface specification, section
+Throughput) must keep at least 2.69 G NACKs/s there, and it measures 2.70 G/s
+with a NACK-to-fetch latency of 13 cycles (run final_900_881de8e).
 Setup at SS must be at least 0. The part's guard band of 25 ps and its bounds on
 placed cells and power do not apply to the grade.
 
@@ -662,30 +663,34 @@ sign-off makes. It is shared between the levels, whose drops add:
 ========== ======= ==========================================================
 level      share   basis
 ========== ======= ==========================================================
-top        2.1%    bump sources on M9, M7 to M9 straps, about 1.6 W/mm2 at
+top        2.1%    bump sources on M9, M7 to M9 straps, about 4.2 W/mm2 at
                    1.25 times the virus (estimate)
 slice      0.3%    own grid fed over its whole area from the top's M7, about
                    0.2% expected (estimate)
 ========== ======= ==========================================================
 
-Each SRAM is counted at 1.2 mW in that run, which is 1.5 mW at 1.25 times, so
-the 96 macros give about 115 mW. These SRAM figures rest on the kit's
-typical-only model and are estimates. Hot spots are expected over the macro rows
-and under clustered clock buffers. They are cleared by added straps and vias and
-by spreading clock buffers, and the IR maps from before and after are kept. The
-slice drops 0.185% (run slice_ir_01) and the top 1.75% on its worse rail,
-which the own check scales to 2.42% at 1.25 times for both levels together
-(run top_signoff_01). These figures rest on the SRAMs' typical-only model and
-are estimates.
+In that run the sign-off configuration adds 1.2 mW to each SRAM on top of the
+power of its own view, which is 3.16 mW on the virus. Each SRAM therefore counts
+4.36 mW, or 5.44 mW at 1.25 times, above the requirement's 1.5 mW, so the drop
+figures are pessimistic. The 96 macros are 418 mW of the block's 465.46 mW
+(run macro_power_r14). Hot spots are expected over the macro rows and under
+clustered clock buffers. They are cleared by added straps and vias and by
+spreading clock buffers, and the IR maps from before and after are kept. The
+slice drops 0.185% (run slice_ir_01) and the top 1.75% on its worse rail, which
+the own check scales to 2.42% at 1.25 times for both levels together (run
+top_signoff_01). These figures rest on the SRAMs' typical-only model and are
+estimates.
 
 The table gives each level's drop at the virus's own power, each against its
 share, and the own check's sum at 1.25 times, for the part and for the 900 MHz
-grade. The grade's virus runs at 1.111 ns with each SRAM counted at 1.2 mW as in
-the part. The grade's top drop is sign-off's in run final_900_881de8e, which
-counts each slice at the power of its own run, and is 10.6 mV on VDD and
+grade. The grade's virus runs at 1.111 ns, where each SRAM's view gives
+3.53 mW. With the added 1.2 mW each SRAM counts 4.73 mW, or 5.91 mW at 1.25
+times, and the 96 macros are 454 mW of the block's 508.71 mW (run
+macro_power_900). The grade's top drop is sign-off's in run final_900_881de8e,
+which counts each slice at the power of its own run, and is 10.6 mV on VDD and
 12.8 mV on VSS. The own check check-ir sums both levels at 1.25 times to 2.14%
-on VDD and 2.53% on VSS (``make check-ir-900``). Every figure
-rests on the SRAMs' typical-only model and is an estimate.
+on VDD and 2.53% on VSS (``make check-ir-900``). Every figure rests on the SRAMs'
+typical-only model and is an estimate.
 
 ============================== ============ ========================= ====================================
 drop, VDD and VSS              limit        800 MHz, final_5248c3b    900 MHz

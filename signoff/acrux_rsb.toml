@@ -83,8 +83,8 @@ names = [
 ]
 reason = "the fetch word is zero above its class field, 40 bits with 32 queues (Acrux-RSB interface specification, Word formats)"
 
-# power and drop on the power virus; each slice counts with its own run's power, which holds its register files
-# at 1.2 mW each, and the bumps feed the M9 straps under their pads
+# power and drop on the power virus; each slice counts with its own run's power, in which each register file
+# is its view's 3.16 mW and 1.2 mW more, above the required 1.5 mW, and the bumps feed the M9 straps under their pads
 [power]
 workload = "test=virus"
 

@@ -34,8 +34,8 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 against = "mean"
 
-# power and IR drop on the power virus, every register file counted at 1.2 mW, which is 1.5 mW at the
-# 1.25 times the virus's power that the drop limit is set for
+# power and IR drop on the power virus; 1.2 mW is added to each register file's own view of 3.53 mW, so each
+# counts 4.73 mW, 5.91 mW at the 1.25 times that the drop limit is set for, above the required 1.5 mW
 [power]
 workload = "test=virus"
 macro_mw.fakeregfile_128x64 = 1.2
