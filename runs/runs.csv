@@ -99,3 +99,4 @@ eco_checks_r14_again,acrux_rsb_eco,4cd10c1,checks,,,,,,,make eco-check-layout ag
 macro_power_r14,rsb_slice,de730f0,signoff,,,,,,,make slice-final then signoff run signoff/rsb_slice.toml --only power: slice layout as release 1.4's (57.051 mW on the virus against 57.0507 in final_r14_4cd10c1); macro_power_mw 52.271 for the twelve register files, each its view's 3.152 to 3.164 mW (mean 3.156) and the configuration's 1.2 mW, so 4.356 mW each and 418.2 mW for the 96 of the block
 macro_power_900,rsb_slice_900,de730f0,signoff,,,,,,,make slice-final-900 then signoff run signoff/rsb_slice_900.toml --only power: the grade slice as the current flow builds it (with spares; 62.234 mW on the virus against release 1.3's 62.260); macro_power_mw 56.783, each register file its view's 3.527 to 3.541 mW (mean 3.532) and 1.2 mW, so 4.732 mW each and 454.3 mW for the 96 of the block
 ci_docs_8933394,both,8933394,ci,,,,,,,.ci/run from a clean clone with an empty HOME on a new machine: 13 of 13 steps pass in about 1340 s (installs from empty caches)
+ci_docs_75cda3b,both,75cda3b,ci,,,,,,,.ci/run from a clean clone with an empty HOME again, with nothing else running: 13 of 13 steps pass in 1307 s; ci-bench-slice 264 s and the top and grade benches 661 s, against 213 and 641 s in ci_docs_8933394, over the aim of 20 minutes on this machine

@@ -80,8 +80,9 @@ synthesis, layout, simulation and equivalence tools are named, with their versio
 
 ## Continuous integration
 
-CI runs `make ci` from a clean checkout, in about 17 to 19 minutes on this machine (about 1,040 s from a
-clean clone of a04c9ac with an empty HOME). It runs the hold-rule cycle model,
+CI runs `make ci` from a clean checkout. From a clean clone with an empty HOME it took about 1,040 s on
+a04c9ac, and about 1,310 to 1,340 s on 8933394 and 75cda3b on the present machine, over the aim of
+20 minutes, with the same steps, each simulation step about a quarter slower. It runs the hold-rule cycle model,
 sign-off's lock, design, bench, coverage and mutant checks at both levels, the lock, design and bench
 checks of both grade levels at 1.111 ns, the benches of both ECOs' patched copies, the slice through
 global placement with its equivalence proof, early sign-off, floorplan check and its spare-cell fault, and
@@ -101,4 +102,5 @@ None of these is a sign-off item.
 - Surviving mutants: `doc/checks.rst`, section Surviving mutants. Review cases without a test yet: DR-29 and
   DR-36, and parts of others (`doc/design_review.rst`, section Open cases of DR-26 to DR-37).
 - `make eco-bench-faults` and `make metal-bench-faults` run outside CI and not at gate level.
+- CI takes about 22 minutes on the present machine, over its aim of 20 (section Continuous integration).
 - The top's M7 and M9 straps end 9 nm beyond the north and south edges (`doc/integration.rst`).
