@@ -81,8 +81,8 @@ synthesis, layout, simulation and equivalence tools are named, with their versio
 ## Continuous integration
 
 CI runs `make ci` from a clean checkout. From a clean clone with an empty HOME it took about 1,040 s on
-a04c9ac, and about 1,310 to 1,340 s on 8933394 and 75cda3b on the present machine, over the aim of
-20 minutes, with the same steps; the benches and mutant runs take most of the added time. It runs the hold-rule cycle model,
+a04c9ac, and 1,307 to 1,344 s with the same steps on 8933394 and 75cda3b on the present machine, over
+the aim of 20 minutes. It runs the hold-rule cycle model,
 sign-off's lock, design, bench, coverage and mutant checks at both levels, the lock, design and bench
 checks of both grade levels at 1.111 ns, the benches of both ECOs' patched copies, the slice through
 global placement with its equivalence proof, early sign-off, floorplan check and its spare-cell fault, and
